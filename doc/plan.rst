@@ -79,7 +79,7 @@ A pass
 3. Add the written bits into the column accumulators.
 4. After row 127, freeze the column state.
 
-The codeword has converged after a pass in which no row was failing and every frozen column state is (0, 0). Every row and column is then a codeword.
+The codeword has converged after a pass in which no row was failing and every frozen column state is (0, 0). Every row and column is then a codeword. Convergence is checked after every pass, pass 1 included, so a page read without errors leaves after one pass. The passes field of the status header counts the load pass, the hard passes and the Chase passes, but not the output pass.
 
 The passes run in this order:
 
@@ -101,7 +101,7 @@ In Chase pass i of a round (i counts from 0, and passes beyond 7 use entry 7), w
 
     cost(c) = floor(s_i * v / 4) + (f_i if column c's frozen state was (0, 0), else 0)
 
-where v = T_n[z] when the bit's current value is 1 and v = -T_n[z] when it is 0, T_n is the zone table for n reads, s_i is the scaling weight and f_i the fallback weight. A table entry is signed towards 1, so a bit whose reads favour the other value has a negative cost and is flipped cheaply. The cost is a 9-bit signed value, from -120 to 183.
+where v = T_n[z] when the bit's value after its column fix is 1 and v = -T_n[z] when it is 0, T_n is the zone table for n reads, s_i is the scaling weight and f_i the fallback weight. A table entry is signed towards 1, so a bit whose reads favour the other value has a negative cost and is flipped cheaply. The cost is a 9-bit signed value, from -120 to 183.
 
 Chase decoding of a row
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -112,7 +112,7 @@ A Chase pass decodes a row that is failing after its column fixes as follows. Ot
 2. Form 16 test patterns, each a set of flips: pattern 0 is empty, patterns 1 to 5 are {q0} to {q4}, and patterns 6 to 15 are the pairs {q0,q1}, {q0,q2}, {q0,q3}, {q0,q4}, {q1,q2}, {q1,q3}, {q1,q4}, {q2,q3}, {q2,q4}, {q3,q4}.
 3. For each pattern F, take S' = S + the sum of loc(q) over F, and P' = P XOR (size of F mod 2). If P' = 0 and S' = 0, the flips are F. If P' = 1, the flips are F with position e (loc(e) = S') added, or removed when it is already in F. If P' = 0 and S' is not 0, the pattern is invalid.
 4. The metric of a valid pattern is the sum of cost(c) over its flips. The valid pattern with the least metric wins, the lowest pattern number on a tie. Its flips are applied, and the row has been corrected.
-5. When no pattern is valid, the row is left as it is and is failing.
+5. When no pattern is valid, the row is left as it is and is failing. Note that a failing row has even parity, so every single-flip pattern is valid and a Chase pass leaves no row failing. Only the column state can then keep the codeword from converging.
 
 The search scans ``CHASE_POSITIONS`` (P) positions a cycle, so a failing row takes 128 / P cycles. The P candidates of a cycle are sorted in feed-forward pipeline stages, and only the merge of the best five new candidates into the running five closes a one-cycle loop. The 16 patterns are evaluated P / 8 a cycle while the next row is searched.
 
@@ -300,3 +300,8 @@ Budgets
      - under 10% of cell area at each level
    * - Scan chains
      - at most 500 flops each, 16 in each engine and 24 in the spine
+
+References
+----------
+
+The row decoding follows the elementary soft-input BCH decoder of *The case study of block turbo decoders on a framework for portable synthesis on FPGA* (Dezan, Jégo, Pottier, Gouyen, Lagadec), section II-B: the least reliable positions of a row, test patterns built from them, algebraic decoding of each pattern and selection by metric. That section keeps five least reliable positions for the (128,120,4) extended BCH code, as this design does. Its section V discusses the minimum search over 128 reliabilities as a tree or a cascade, and the parity of the extended code. This design replaces the paper's Euclidean distance by the sum of the costs of the flipped bits, and computes no extrinsic information, since its reliabilities come from read counts.
