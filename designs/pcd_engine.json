@@ -16,6 +16,8 @@
     "rtl/pcd_chase.sv",
     "rtl/pcd_fusion.sv",
     "rtl/pcd_egress_pack.sv",
+    "rtl/pcd_eng_queue.sv",
+    "rtl/pcd_eng_pass.sv",
     "rtl/pcd_eng_ctrl.sv",
     "rtl/pcd_engine.sv"
   ],
