@@ -1,7 +1,7 @@
 // Decode engine
 
 module pcd_engine #(
-  parameter int CHASE_POSITIONS = 16
+  parameter int CHASE_POSITIONS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
