@@ -260,7 +260,28 @@ Every engine port is registered inside the engine, at its pin, and the spine has
 Sizing
 ------
 
-The engine is sized by ``CHASE_POSITIONS``, which may be 8, 16 or 32. It is set to the value whose first synthesis comes nearest 26,000 cells.
+The engine is sized by ``CHASE_POSITIONS``, which may be 8, 16 or 32. It is set to the value whose first synthesis comes nearest the estimate of 26,000 cells. The first synthesis at the slow corner gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Flops
+   * - Chase unit, 8 positions
+     - 12,817
+     - 2,781
+   * - Chase unit, 16 positions
+     - 18,502
+     - 3,342
+   * - Chase unit, 32 positions
+     - 31,915
+     - 5,670
+   * - Engine with 16 positions
+     - 56,282
+     - 12,661
+
+The rest of the engine is about 37,800 cells, so every setting lies above the estimate, and 8 positions comes nearest it. ``CHASE_POSITIONS`` is therefore 8, a failing row takes 16 cycles of search, and the engine holds about 50,500 cells. The estimate was low mainly because of the 128 column accumulators with their frozen state and fix mask (about 12,900 cells), the two configuration copies, the input FIFO and the pending-word queue of the Chase pass. The spine's first synthesis gave 31,160 cells and 12,185 flops, against an estimate of 16,000 to 19,000 cells. Both levels stay inside the sizes that the limits allow (1.5 times 52,000 and 32,000 cells).
 
 Floorplan
 ---------
