@@ -48,21 +48,21 @@ Top ports
    * - ``scan_en``
      - in
      - scan shift enable, held 0 in mode ``func``
-   * - ``scan_in[151:0]``
+   * - ``scan_in[243:0]``
      - in
      - scan chain inputs
-   * - ``scan_out[151:0]``
+   * - ``scan_out[243:0]``
      - out
      - scan chain outputs
 
-Chains 0 to 127 are the engines' (engine E owns chains 16E to 16E+15), and chains 128 to 151 are the spine's.
+Chains 0 to 215 are the engines' (engine E owns chains 27E to 27E+26), and chains 216 to 243 are the spine's.
 
 Reset
 -----
 
 ``rst_n`` resets the whole block and is also the reset of the link partners. While it is low, a channel controller clears its credit count and abandons any packet that it has open, and the buffer manager discards any egress packet that it has open. It must stay low for at least 8 cycles of ``clk``.
 
-The block holds ``ingK_credit`` and ``egrJ_valid`` low while ``rst_n`` is low and until the first credit below. Ingress beats that arrive before the first credit are not accepted.
+The block drives ``ingK_credit`` and ``egrJ_valid`` low from the first rising edge of ``clk`` after ``rst_n`` falls, and holds them low while ``rst_n`` is low and until the first credit below. A beat shown on an egress port in the cycle in which ``rst_n`` falls is discarded by the buffer manager. Ingress beats that arrive before the first credit are not accepted.
 
 Count the first rising edge of ``clk`` at which ``rst_n`` is high as edge 0. Each ingress port then returns its initial 8 credits as pulses launched by edges 16 to 23 (one edge later when ``rst_n`` rises too close to edge 0 for the synchroniser). A controller must be counting credits by edge 8, and may send a beat in the cycle after it samples its first credit. The buffer manager may assert ``egrJ_ready`` from edge 0.
 

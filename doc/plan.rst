@@ -217,7 +217,7 @@ Every engine port is registered inside the engine, at its pin, and the spine has
    * - ``clk``, ``rst_n``
      - in
      - clock, synchronous reset from the spine
-   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - ``scan_en``, ``scan_in[26:0]``, ``scan_out[26:0]``
      - in, in, out
      - scan
    * - ``in_valid``, ``in_last``, ``in_error``, ``in_data[127:0]``
@@ -320,7 +320,7 @@ Budgets
    * - Hold buffers
      - under 10% of cell area at each level
    * - Scan chains
-     - at most 500 flops each, 16 in each engine and 24 in the spine
+     - at most 500 flops each, 27 in each engine and 28 in the spine (about 450 flops a chain at the first synthesis)
 
 References
 ----------

@@ -34,7 +34,7 @@ module pcd_engine_tb #(
   logic         ctl_close_ack = 1'b0;
   logic         ctl_release = 1'b0;
   logic         ctl_free;
-  logic [15:0]  scan_out;
+  logic [26:0]  scan_out;
 
   pcd_engine #(
     .CHASE_POSITIONS(CHASE_POSITIONS)
@@ -42,7 +42,7 @@ module pcd_engine_tb #(
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
-    .scan_in(16'd0),
+    .scan_in(27'd0),
     .scan_out(scan_out),
     .in_valid(in_valid),
     .in_last(in_last),

@@ -1,0 +1,164 @@
+// Egress port
+
+module pcd_egress_port (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         grant_valid,
+  input  logic         grant_new,
+  input  logic         grant_long,
+  input  logic [3:0]   grant_source,
+  output logic         credit,
+  input  logic         write_valid,
+  input  logic         write_last,
+  input  logic [255:0] write_data,
+  output logic         done,
+  output logic         left_valid,
+  output logic [3:0]   left_source,
+  output logic         retry_sent,
+  output logic [3:0]   retry_source,
+  output logic         pin_valid,
+  output logic         pin_last,
+  output logic [255:0] pin_data,
+  input  logic         pin_ready
+);
+
+  // A credit returns as a beat in the buffer 6 cycles after it is sent: the
+  // spine's credit flop, the engine's pin flop and credit count, its beat flop,
+  // the collection stage and the buffer write. Two more entries cover the read
+  // and the next credit, so the depth is 6 + 2.
+  localparam int DEPTH = 8;
+
+  localparam logic [5:0] LENGTH_LONG = 6'd58;
+  localparam logic [5:0] LENGTH_SHORT = 6'd1;
+
+  localparam logic [3:0] STATUS_RETRY = 4'd2;
+  localparam logic [3:0] SOURCE_SPINE = 4'd15;
+
+  logic [255:0]     entry_data [DEPTH];
+  logic [DEPTH-1:0] entry_last;
+  logic [DEPTH-1:0] entry_first;
+  logic [2:0]       write_pointer;
+  logic [2:0]       read_pointer;
+  logic [3:0]       count;
+  logic [3:0]       reserved;
+  logic [5:0]       remaining;
+  logic [5:0]       remaining_now;
+  logic             expect_first;
+  logic [255:0]     stamped_data;
+  logic             load;
+  logic             read;
+  logic             move;
+  logic             pin_first;
+  logic [3:0]       packet_source;
+
+  // Send the packet's credits while the buffer has room
+  assign remaining_now = grant_new ? (grant_long ? LENGTH_LONG : LENGTH_SHORT) : remaining;
+  assign credit = grant_valid && remaining_now != 6'd0 && reserved < 4'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      remaining <= '0;
+    end else begin
+      remaining <= remaining_now - {5'd0, credit};
+    end
+  end
+
+  // Write the source field into each header
+  assign done = write_valid && write_last;
+
+  always_comb begin
+    stamped_data = write_data;
+    if (expect_first) begin
+      stamped_data[35:32] = grant_source;
+    end
+  end
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic         entry_clk;
+    logic [255:0] data_q;
+    logic         last_q;
+    logic         first_q;
+
+    pcd_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_valid && write_pointer == 3'(index)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= stamped_data;
+      last_q <= write_last;
+      first_q <= expect_first;
+    end
+
+    assign entry_data[index] = data_q;
+    assign entry_last[index] = last_q;
+    assign entry_first[index] = first_q;
+  end
+
+  // Load the output register whenever it is empty or its beat moves
+  assign load = !pin_valid || pin_ready;
+  assign read = load && count != 4'd0;
+  assign move = pin_valid && pin_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      reserved <= '0;
+      expect_first <= 1'b1;
+      pin_valid <= 1'b0;
+    end else begin
+      if (write_valid) begin
+        write_pointer <= write_pointer + 3'd1;
+        expect_first <= write_last;
+      end
+      if (read) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      count <= count + {3'd0, write_valid} - {3'd0, read};
+      reserved <= reserved + {3'd0, credit} - {3'd0, read};
+      if (load) begin
+        pin_valid <= count != 4'd0;
+      end
+    end
+  end
+
+  logic pin_clk;
+
+  pcd_clock_gate u_pin_gate (
+    .clk(clk),
+    .enable(read),
+    .test_enable(scan_en),
+    .gated_clk(pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_data <= entry_data[read_pointer];
+    pin_last <= entry_last[read_pointer];
+    pin_first <= entry_first[read_pointer];
+  end
+
+  // Report packets leaving, and retry requests for the wait timers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      left_valid <= 1'b0;
+      retry_sent <= 1'b0;
+    end else begin
+      left_valid <= move && pin_last;
+      retry_sent <= move && pin_first && pin_data[19:16] == STATUS_RETRY && pin_data[35:32] != SOURCE_SPINE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move && pin_first) begin
+      packet_source <= pin_data[35:32];
+    end
+    left_source <= pin_first ? pin_data[35:32] : packet_source;
+    retry_source <= pin_data[35:32];
+  end
+
+endmodule
