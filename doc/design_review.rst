@@ -32,7 +32,7 @@ A test named ``bench:NAME`` is the run ``+test=NAME`` of the top-level testbench
    * - R4
      - An egress buffer of 6 beats is shorter than the 8-cycle credit loop, so an output pass stretches and eight engines deliver only 302 Gb/s.
      - high
-     - No spine register at the engine boundary, and each port buffer as deep as the counted loop plus two.
+     - No spine register at the engine boundary, and each port buffer as deep as the counted loop plus room for the output pass's bubbles (16 beats), with a long packet's header held until 6 of its beats are buffered.
      - ``bench:workload`` throughput figure; ``bench:stalls`` back-to-back check
    * - R5
      - Zone counts that start at zero leave out the page read, so a weak cell looks like every strong cell and Chase picks the wrong positions.

@@ -48,14 +48,14 @@ Top ports
    * - ``scan_en``
      - in
      - scan shift enable, held 0 in mode ``func``
-   * - ``scan_in[243:0]``
+   * - ``scan_in[252:0]``
      - in
      - scan chain inputs
-   * - ``scan_out[243:0]``
+   * - ``scan_out[252:0]``
      - out
      - scan chain outputs
 
-Chains 0 to 215 are the engines' (engine E owns chains 27E to 27E+26), and chains 216 to 243 are the spine's.
+Chains 0 to 215 are the engines' (engine E owns chains 27E to 27E+26), and chains 216 to 252 are the spine's.
 
 Reset
 -----

@@ -139,7 +139,7 @@ Spine
    * - ``pcd_egress_xbar``
      - egress allocator and the pipelined AND-OR collection of engine beats along the spine
    * - ``pcd_egress_port`` x2
-     - port buffer, credits to the granted engine, output register with same-cycle ``ready``
+     - 16-beat port buffer, credits to the granted engine, output register with same-cycle ``ready``
    * - ``pcd_reset_sync``
      - reset synchroniser
 
@@ -151,6 +151,11 @@ Dispatch rules
 * An engine that fails its hard passes asks for a place under the cap. The spine counts an engine as held from that grant until its codeword leaves, through its merges, Chase rounds and output. With the cap full the answer is no, and the codeword leaves with status 3. The cap never exceeds 7, so one engine always stays free for page reads.
 * An engine that wants to leave (output, resend or drop) asks to close. The spine grants it only when no retry plane is being routed to that engine, and removes the tag in the same cycle. A plane whose header is looked up after that is dropped with reason 2.
 * A held codeword's wait timer starts when its retry request's header leaves an egress port and stops when a plane for it is routed. At the wait limit the spine removes the tag and releases the engine, which sends status 4 and leaves.
+
+Egress credit loop
+~~~~~~~~~~~~~~~~~~
+
+An egress port issues credits to the engine that it has granted, one for each free buffer entry, and a credit comes back as a data beat about 12 cycles later: the spine's credit flop, the engine's pin flop and count, its macro read and gearbox, its beat flop, the collection stage and the buffer write. The output pass also makes only 15 beats from every 16 words read, so a packet has three bubbles. Each port buffer is 16 beats deep (12 + 4), and a long packet's header is held until 6 of its beats are buffered. A port whose ``ready`` stays high then sends the 58 beats of a packet in consecutive cycles.
 
 Engine
 ------
@@ -281,7 +286,7 @@ The engine is sized by ``CHASE_POSITIONS``, which may be 8, 16 or 32. It is set 
      - 56,282
      - 12,661
 
-The rest of the engine is about 37,800 cells, so every setting lies above the estimate, and 8 positions comes nearest it. ``CHASE_POSITIONS`` is therefore 8, a failing row takes 16 cycles of search, and the engine holds about 50,500 cells. The estimate was low mainly because of the 128 column accumulators with their frozen state and fix mask (about 12,900 cells), the two configuration copies, the input FIFO and the pending-word queue of the Chase pass. The spine's first synthesis gave 31,160 cells and 12,185 flops, against an estimate of 16,000 to 19,000 cells. Both levels stay inside the sizes that the limits allow (1.5 times 52,000 and 32,000 cells).
+The rest of the engine is about 37,800 cells, so every setting lies above the estimate, and 8 positions comes nearest it. ``CHASE_POSITIONS`` is therefore 8, a failing row takes 16 cycles of search, and the engine holds about 50,500 cells. The estimate was low mainly because of the 128 column accumulators with their frozen state and fix mask (about 12,900 cells), the two configuration copies, the input FIFO and the pending-word queue of the Chase pass. The spine's first synthesis gave 31,160 cells and 12,185 flops, against an estimate of 16,000 to 19,000 cells. The egress port buffers then grew from 8 to 16 beats (see *Egress credit loop* below), which adds about 4,100 flops to the spine. Both levels stay inside the sizes that the limits allow (1.5 times 52,000 and 32,000 cells).
 
 Floorplan
 ---------
@@ -320,7 +325,7 @@ Budgets
    * - Hold buffers
      - under 10% of cell area at each level
    * - Scan chains
-     - at most 500 flops each, 27 in each engine and 28 in the spine (about 450 flops a chain at the first synthesis)
+     - at most 500 flops each, 27 in each engine and 37 in the spine (about 450 flops a chain at the first synthesis)
 
 References
 ----------

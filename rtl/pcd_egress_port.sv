@@ -23,11 +23,15 @@ module pcd_egress_port (
   input  logic         pin_ready
 );
 
-  // A credit returns as a beat in the buffer 6 cycles after it is sent: the
-  // spine's credit flop, the engine's pin flop and credit count, its beat flop,
-  // the collection stage and the buffer write. Two more entries cover the read
-  // and the next credit, so the depth is 6 + 2.
-  localparam int DEPTH = 8;
+  // A credit returns as a data beat in the buffer about 12 cycles after it is
+  // sent: the spine's credit flop, the engine's pin flop and credit count, the
+  // engine's macro read and gearbox, its beat flop, the collection stage and
+  // the buffer write. Four spare entries cover the three gearbox bubbles of a
+  // long packet, so the depth is 12 + 4.
+  localparam int DEPTH = 16;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int START_BEATS = 6;
 
   localparam logic [5:0] LENGTH_LONG = 6'd58;
   localparam logic [5:0] LENGTH_SHORT = 6'd1;
@@ -38,10 +42,10 @@ module pcd_egress_port (
   logic [255:0]     entry_data [DEPTH];
   logic [DEPTH-1:0] entry_last;
   logic [DEPTH-1:0] entry_first;
-  logic [2:0]       write_pointer;
-  logic [2:0]       read_pointer;
-  logic [3:0]       count;
-  logic [3:0]       reserved;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   count;
+  logic [COUNT_BITS-1:0]   reserved;
   logic [5:0]       remaining;
   logic [5:0]       remaining_now;
   logic             expect_first;
@@ -49,12 +53,13 @@ module pcd_egress_port (
   logic             load;
   logic             read;
   logic             move;
+  logic             header_waits;
   logic             pin_first;
   logic [3:0]       packet_source;
 
   // Send the packet's credits while the buffer has room
   assign remaining_now = grant_new ? (grant_long ? LENGTH_LONG : LENGTH_SHORT) : remaining;
-  assign credit = grant_valid && remaining_now != 6'd0 && reserved < 4'(DEPTH);
+  assign credit = grant_valid && remaining_now != 6'd0 && reserved < COUNT_BITS'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -82,7 +87,7 @@ module pcd_egress_port (
 
     pcd_clock_gate u_gate (
       .clk(clk),
-      .enable(write_valid && write_pointer == 3'(index)),
+      .enable(write_valid && write_pointer == POINTER_BITS'(index)),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -100,7 +105,10 @@ module pcd_egress_port (
 
   // Load the output register whenever it is empty or its beat moves
   assign load = !pin_valid || pin_ready;
-  assign read = load && count != 4'd0;
+  // Hold a long packet's header until START_BEATS of it are buffered, so the
+  // gearbox bubbles behind it never show as idle cycles at the pins.
+  assign header_waits = entry_first[read_pointer] && !entry_last[read_pointer] && count < COUNT_BITS'(START_BEATS);
+  assign read = load && count != '0 && !header_waits;
   assign move = pin_valid && pin_ready;
 
   always_ff @(posedge clk) begin
@@ -113,16 +121,16 @@ module pcd_egress_port (
       pin_valid <= 1'b0;
     end else begin
       if (write_valid) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
         expect_first <= write_last;
       end
       if (read) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + {3'd0, write_valid} - {3'd0, read};
-      reserved <= reserved + {3'd0, credit} - {3'd0, read};
+      count <= count + COUNT_BITS'(write_valid) - COUNT_BITS'(read);
+      reserved <= reserved + COUNT_BITS'(credit) - COUNT_BITS'(read);
       if (load) begin
-        pin_valid <= count != 4'd0;
+        pin_valid <= count != '0 && !header_waits;
       end
     end
   end

@@ -28,8 +28,8 @@ module pcd_top (
   output logic [255:0] egr1_data,
   input  logic         egr1_ready,
   input  logic         scan_en,
-  input  logic [243:0] scan_in,
-  output logic [243:0] scan_out
+  input  logic [252:0] scan_in,
+  output logic [252:0] scan_out
 );
 
   logic              rst_sync_n;
@@ -452,7 +452,7 @@ module pcd_top (
   );
 
   // Tie off the spine's chains until scan insertion
-  assign scan_out[243:216] = '0;
+  assign scan_out[252:216] = '0;
 
   pcd_egress_xbar u_egress_xbar (
     .clk(clk),
