@@ -44,6 +44,8 @@
       "rtl/pcd_egress_xbar.sv",
       "rtl/pcd_egress_port.sv",
       "rtl/pcd_top.sv",
+      "tb/pcd_tb_pkg.sv",
+      "tb/pcd_tb_links.sv",
       "tb/pcd_tb.sv"
     ],
     "inc": [
@@ -52,9 +54,17 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=columns",
+      "+test=soft",
+      "+test=errors",
+      "+test=cap",
+      "+test=config",
+      "+test=reset",
+      "+test=mixed"
     ],
     "instance": "dut.u_engine_0"
   },

@@ -44,6 +44,8 @@
   "bench": {
     "top": "pcd_tb",
     "files": [
+      "tb/pcd_tb_pkg.sv",
+      "tb/pcd_tb_links.sv",
       "tb/pcd_tb.sv"
     ],
     "inc": [
@@ -52,15 +54,24 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=columns",
+      "+test=soft",
+      "+test=errors",
+      "+test=cap",
+      "+test=config",
+      "+test=reset",
+      "+test=mixed"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pcd_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "pcd_engine"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,74 @@
+# Fennimore-PCD top constraints
+
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# Core clock
+set period [expr {$mode eq "scan_shift" ? 5000.0 : 888.8}]
+create_clock -name core_clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 5 [get_clocks core_clk]
+
+# Mode select
+# scan_en is held low in func and high while shifting, so each mode times only its own path through the scan flops.
+set_case_analysis [expr {$mode eq "scan_shift" ? 1 : 0}] [get_ports scan_en]
+
+# Design rules
+set_max_transition 150 [current_design]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The plane macros have a typical view only, so they carry twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# Port electrical environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Ingress ports
+set ingress_inputs [get_ports {ing*_valid ing*_last ing*_data[*]}]
+set_input_delay {*}$outside -max 580 $ingress_inputs
+set_input_delay {*}$outside -min 0 $ingress_inputs
+set_output_delay {*}$outside -max 580 [get_ports ing*_credit]
+set_output_delay {*}$outside -min 0 [get_ports ing*_credit]
+
+# Egress ports
+set_input_delay {*}$outside -max 400 [get_ports egr*_ready]
+set_input_delay {*}$outside -min 0 [get_ports egr*_ready]
+set egress_outputs [get_ports {egr*_valid egr*_last egr*_data[*]}]
+set_output_delay {*}$outside -max 400 $egress_outputs
+set_output_delay {*}$outside -min 0 $egress_outputs
+
+# Scan ports
+# In func the scan inputs carry nothing, because scan_en is held low. They keep a zero delay rather than a false
+# path, which would leave the scan input of the first flop of every chain as an unconstrained endpoint.
+set scan_budget [expr {$mode eq "scan_shift" ? 2500 : 0}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# scan_out only carries chain data while scan_en is high, so a func capture never ends there.
+if {$mode eq "func"} {
+  set_false_path -to [get_ports scan_out[*]]
+}
+
+# Reset
+set_input_delay {*}$outside 0 [get_ports rst_n]
+
+# rst_n is asynchronous and only reaches pcd_reset_sync, so it gets a bound of one period instead of a budget, and no hold check.
+set_max_delay -ignore_clock_latency 888.8 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,152 @@
+# Top floorplan
+
+source $::env(FLOW_DIR)/views.tcl
+set out $::env(OUT_DIR)
+
+read_verilog $out/1_synth.v
+link_design pcd_top
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+
+# Swap flops for scan flops
+source $::env(FLOW_DIR)/scan_replace.tcl
+
+# Find the engines
+set engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend engines $inst
+  }
+}
+set engines [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $engines]
+if {[llength $engines] != 8} {
+  error "expected 8 engines, found [llength $engines]"
+}
+set engine_master [[lindex $engines 0] getMaster]
+set engine_width [ord::dbu_to_microns [$engine_master getWidth]]
+set engine_height [ord::dbu_to_microns [$engine_master getHeight]]
+
+# Size the spine from its horizontal wiring
+# The spine carries about SPINE_TRACKS wires on M4 (48 nm pitch) and M6 (64 nm pitch), filled to SPINE_TRACK_FILL.
+set tracks_per_um [expr {1.0 / 0.048 + 1.0 / 0.064}]
+set spine_height [expr {$::env(SPINE_TRACKS) / ($tracks_per_um * $::env(SPINE_TRACK_FILL))}]
+set row_height 0.270
+set spine_height [expr {ceil($spine_height / $row_height) * $row_height}]
+set channel $::env(ENGINE_CHANNEL)
+set edge $::env(TOP_EDGE)
+
+# Frame the die around two rows of four engines
+set site_width 0.054
+set die_width [expr {2 * $edge + 4 * $engine_width + 3 * $channel}]
+set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+set die_height [expr {2 * $edge + 2 * $engine_height + $spine_height}]
+set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+set margin 1.080
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M2-$::env(MAX_LAYER)
+puts [format "Top: die %.3f x %.3f um, engine %.3f x %.3f um, spine %.3f um, channel %.3f um" \
+  $die_width $die_height $engine_width $engine_height $spine_height $channel]
+
+# Place the engines
+# u_engine_0..3 face the spine from the north as R0, u_engine_4..7 from the south as MX.
+set top_y [expr {$edge + $engine_height + $spine_height}]
+foreach inst $engines {
+  regexp {([0-9]+)$} [$inst getName] -> index
+  set column [expr {$index % 4}]
+  set x [expr {$edge + $column * ($engine_width + $channel)}]
+  if {$index < 4} {
+    place_macro -macro_name [$inst getName] -location [list $x $top_y] -orientation R0
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $edge] -orientation MX
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# Add keep-outs around the engines
+set halo [ord::microns_to_dbu $::env(ENGINE_HALO)]
+foreach inst $engines {
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# Insert well taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $::env(ENGINE_HALO) \
+  -halo_width_y $::env(ENGINE_HALO)
+
+# Collect the pin groups
+set ports [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]]
+proc matching {ports pattern} {
+  lmap name $ports {expr {[regexp $pattern $name] ? $name : [continue]}}
+}
+set ingress [matching $ports {^ing[0-9]+_}]
+set egress [matching $ports {^egr[0-9]+_}]
+set west [concat [matching $ports {^scan_en$}] [matching $ports {^scan_in}]]
+set east [matching $ports {^scan_out}]
+set centre [matching $ports {^(clk|rst_n)$}]
+set placed [concat $ingress $egress $west $east $centre]
+set missing [lmap name $ports {expr {[lsearch -exact $placed $name] < 0 ? $name : [continue]}}]
+if {[llength $missing]} {
+  error "ports without a pin group: $missing"
+}
+
+# List the M5 tracks in front of each channel
+set mouths {}
+for {set column 1} {$column < 4} {incr column} {
+  set right [expr {$edge + $column * ($engine_width + $channel)}]
+  set slots {}
+  for {set x [expr {0.012 + ceil(($right - $channel + 0.5 - 0.012) / 0.048) * 0.048}]} {$x < $right - 0.5} {set x [expr {$x + 0.048}]} {
+    lappend slots $x
+  }
+  lappend mouths $slots
+}
+
+# Keep the centre tracks of the south centre channel for clk and rst_n
+set centre_slots [lindex $mouths 1]
+set middle [expr {[llength $centre_slots] / 2}]
+set clock_slots [lrange $centre_slots [expr {$middle - 1}] [expr {$middle + [llength $centre] - 2}]]
+set south_slots [concat [lindex $mouths 0] [lreplace $centre_slots [expr {$middle - 1}] [expr {$middle + [llength $centre] - 2}]] [lindex $mouths 2]]
+set north_slots [concat {*}$mouths]
+
+# Spread a pin group evenly over its tracks
+proc place_on_slots {names slots y} {
+  if {[llength $names] > [llength $slots]} {
+    error "[llength $names] pins for [llength $slots] tracks"
+  }
+  set index 0
+  foreach name $names {
+    set x [lindex $slots [expr {int($index * [llength $slots] / [llength $names])}]]
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.4} -force_to_die_boundary
+    incr index
+  }
+}
+
+# Place the ingress, clock and egress pins in front of the channels
+place_on_slots $ingress $south_slots 0.2
+place_on_slots $centre $clock_slots 0.2
+place_on_slots $egress $north_slots [expr {$die_height - 0.2}]
+puts "Pins: [llength $ingress] ingress on [llength $south_slots] tracks, [llength $egress] egress on [llength $north_slots] tracks"
+
+# Place the scan pins on the west and east edges along the spine
+set spine_low [expr {$edge + $engine_height}]
+foreach side {west east} {
+  set names [set $side]
+  set pitch [expr {floor($spine_height / [llength $names] / 0.048) * 0.048}]
+  set x [expr {$side eq "west" ? 0.2 : $die_width - 0.2}]
+  set position 0
+  foreach name $names {
+    set y [expr {0.012 + round(($spine_low + ($position + 0.5) * $pitch - 0.012) / 0.048) * 0.048}]
+    place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size {0.4 0.024} -force_to_die_boundary
+    incr position
+  }
+}
+
+# Build the power grid
+source $::env(FLOW_DIR)/pdn_top.tcl
+
+write_db $out/2_floorplan.odb
+write_sdc $out/2_floorplan.sdc

@@ -1,0 +1,78 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set chain_base [expr {[info exists ::env(SCAN_BASE)] ? $::env(SCAN_BASE) : 0}]
+set chain_limit 500
+
+# Collect the scan flops with their places
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set total [llength $flops]
+if {$total == 0} {
+  error "no scan flops to stitch"
+}
+
+# Cut the block into one vertical strip a chain
+# Each chain runs north along the west half of its strip and back south along the east half, so it starts and ends at the south edge.
+set flops [lsort -integer -index 1 $flops]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set strip [lrange $flops $first $last]
+  set half [expr {[llength $strip] / 2}]
+  set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+  set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+  lappend chains [concat $north $south]
+}
+
+# Connect scan_in through the chain to scan_out
+set longest 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  set longest [expr {max($longest, [llength $members])}]
+  set port_index [expr {$chain_base + $chain}]
+  set scan_in [$block findBTerm "scan_in\[$port_index\]"]
+  set scan_out [$block findBTerm "scan_out\[$port_index\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "no scan port for chain $port_index"
+  }
+  set previous [$scan_in getNet]
+  foreach entry $members {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_[$inst getName]"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # Give scan_out a net of its own driven by the last flop
+  set old_net [$scan_out getNet]
+  if {$old_net ne "NULL"} {
+    $scan_out disconnect
+    if {[llength [$old_net getITerms]] + [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  set out_net [odb::dbNet_create $block "scan_chain_out_$port_index"]
+  $scan_out connect $out_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_chain_buffer_$port_index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  set last_box [[lindex $members end 0] getBBox]
+  $buffer setLocation [$last_box xMin] [$last_box yMin]
+  $buffer setPlacementStatus PLACED
+}
+# Leave an over-long chain to the floorplan check, so the placement can still be timed
+if {$longest > $chain_limit} {
+  puts "Warning: longest scan chain has $longest flops, over $chain_limit"
+}
+puts "Scan stitching: $total flops in $chain_count chains from port $chain_base, longest $longest"
