@@ -37,7 +37,7 @@ endef
 openroad = /usr/bin/time -v -o $(@D)/$(1).time openroad -no_init -no_splash -exit -threads $(THREADS) -log $(@D)/$(1).log $(2) > /dev/null
 yosys = /usr/bin/time -v -o $(@D)/$(1).time yosys -q -l $(@D)/$(1).log -c $(2) > /dev/null
 
-.PHONY: all libs engine-synth engine-floorplan engine-place engine-views engine-check \
+.PHONY: all libs engine-synth engine-floorplan engine-place engine-views engine-check ci ci-model ci-function ci-early \
 	top-synth top-floorplan top-place top-check ci-place images clean FORCE
 FORCE:
 
@@ -62,7 +62,7 @@ $(LIB_DIR)/%.lib: $(PDK_LIB)/%.lib
 engine-synth: $(ENGINE)/1_synth.v
 
 $(ENGINE)/synth.sum: $(LIBS) FORCE
-	$(call stamp,$(ENGINE_RTL) $(ENGINE_JSON) flow/synth.tcl,$(PERIOD_PS))
+	$(call stamp,$(ENGINE_RTL) flow/synth.tcl,$(PERIOD_PS) $(ENGINE_RTL))
 
 $(ENGINE)/1_synth.v: $(ENGINE)/synth.sum
 	DESIGN=pcd_engine OUT_DIR=$(@D) DESIGN_JSON=$(ENGINE_JSON) CLOCK_PERIOD_PS=$(PERIOD_PS) \
@@ -120,7 +120,7 @@ $(ENGINE)/constraints.log: $(ENGINE)/3_place.odb constraints/pcd_engine.sdc flow
 top-synth: $(TOP)/1_synth.v
 
 $(TOP)/synth.sum: $(LIBS) FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_JSON) flow/synth.tcl,$(PERIOD_PS))
+	$(call stamp,$(TOP_RTL) flow/synth.tcl,$(PERIOD_PS) $(TOP_RTL))
 
 $(TOP)/1_synth.v: $(TOP)/synth.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) DESIGN_JSON=$(TOP_JSON) CLOCK_PERIOD_PS=$(PERIOD_PS) BLACKBOX=pcd_engine \
@@ -164,6 +164,25 @@ $(BUILD)/%/place.png: $(BUILD)/%/3_place.odb flow/image.py
 
 # Continuous integration
 ci-place: $(ENGINE)/constraints.log engine-check
+
+SIGNOFF_CORES := 8
+CI := $(BUILD)/ci
+
+ci: ci-model ci-function ci-place ci-early
+
+ci-model:
+	python3 model/test_model.py
+
+ci-function:
+	signoff run signoff/pcd_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI)/pcd_top
+	signoff run signoff/pcd_engine.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI)/pcd_engine
+
+ci-early: $(ENGINE)/3_place.odb $(TOP)/1_synth.v
+	signoff run signoff/pcd_engine.toml -j $(SIGNOFF_CORES) --early $(ENGINE)/3_place.odb --out $(CI)/pcd_engine.early
+	signoff run signoff/pcd_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/1_synth.v --out $(CI)/pcd_top.early
+
+-include flow/backend.mk
+-include scripts/checks.mk
 
 clean:
 	rm -rf $(ENGINE) $(TOP)

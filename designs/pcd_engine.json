@@ -66,7 +66,8 @@
       "+test=reset",
       "+test=mixed"
     ],
-    "instance": "dut.u_engine_0"
+    "instance": "dut.u_engine_0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/pcd_model.py",

@@ -65,7 +65,8 @@
       "+test=config",
       "+test=reset",
       "+test=mixed"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/pcd_model.py",

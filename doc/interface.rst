@@ -132,7 +132,7 @@ The following packets are drained from the port without effect, and a status-onl
 
 A packet with ``last`` missing at its expected end is drained up to and including its next beat with ``last``. A page read of the wrong length has already entered an engine when the fault is seen. The engine then abandons the codeword and reports the drop itself, and the engine is free again once its status packet has left.
 
-A retry plane of the wrong length has also entered its engine, and some of its rows have been merged into the zone counts. Those counts can no longer be trusted, so the engine releases the codeword with status 3 (resend), and the reason field is 4.
+The engine's status 5 header for such a page read carries 0 passes and 0 planes. A retry plane of the wrong length has also entered its engine, and some of its rows have been merged into the zone counts. Those counts can no longer be trusted, so the engine releases the codeword with status 3 (resend), and the reason field is 4.
 
 Configuration registers
 -----------------------
@@ -204,6 +204,8 @@ Each egress packet is a status header followed, for status 0 and 1, by 57 data b
      - passes run on the codeword (hard and Chase), limited to 15
    * - ``[26:24]``
      - retry planes merged, limited to 7
+   * - ``[27]``
+     - zero
    * - ``[31:28]``
      - reason code of a dropped packet, else 0
    * - ``[35:32]``

@@ -150,7 +150,7 @@ Dispatch rules
 * A retry plane is routed by its tag. A configuration packet waits in its buffer until complete, then is broadcast.
 * An engine that fails its hard passes asks for a place under the cap. The spine counts an engine as held from that grant until its codeword leaves, through its merges, Chase rounds and output. With the cap full the answer is no, and the codeword leaves with status 3. The cap never exceeds 7, so one engine always stays free for page reads.
 * An engine that wants to leave (output, resend or drop) asks to close. The spine grants it only when no retry plane is being routed to that engine, and removes the tag in the same cycle. A plane whose header is looked up after that is dropped with reason 2.
-* A held codeword's wait timer starts when its retry request's header leaves an egress port and stops when a plane for it is routed. At the wait limit the spine removes the tag and releases the engine, which sends status 4 and leaves.
+* A held codeword's wait timer starts when its retry request's header leaves an egress port and stops when a plane for it is routed. At the wait limit the spine removes the tag and releases the engine, which sends status 4 and leaves. Its header appears on an egress port within 150 cycles of the limit when the port is free, and carries the passes and planes of the last retry request.
 
 Egress credit loop
 ~~~~~~~~~~~~~~~~~~

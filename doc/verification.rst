@@ -1,0 +1,130 @@
+Verification
+============
+
+The top-level testbench ``pcd_tb`` checks ``pcd_top`` through its ports alone. It was written from :doc:`interface` and :doc:`plan` without the RTL, and it never looks inside ``dut``. Every run sends a fixed set of ingress packets, plays the channel controllers and the buffer managers at the ports, and compares every egress beat with the packet that the reference model in ``model/`` expects.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/pcd_tb.sv``
+     - the bench top: clock, reset, the design as ``dut``, the control sequence, reset checks, watchdog and results
+   * - ``tb/pcd_tb_pkg.sv``
+     - the case tables and the scoreboard
+   * - ``tb/pcd_tb_links.sv``
+     - the link-partner models: one channel controller for each ingress port and one buffer manager for each egress port
+   * - ``tests/gen_cases.py``
+     - the case generator, which draws codewords and errors with fixed seeds and asks the reference model for the results
+   * - ``tests/cases/NAME_*.hex``
+     - the generated cases of run ``NAME``, read with ``$readmemh``
+
+Each run reads four files. ``NAME_ingress.hex`` holds the ingress beats, ``NAME_script.hex`` the packets of each port and the control actions, ``NAME_expect.hex`` the expected egress packets and ``NAME_egress.hex`` their beats. The first script entry holds the run's watchdog limit and options. The cases are generated files, so you change them only through the generator.
+
+A script entry can wait for a gate before it starts, and then for a delay in cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Gate
+     - Opens when
+   * - header
+     - a given number of headers with a given tag and status has left the egress ports
+   * - delivered
+     - a given number of expected packets of the phase has arrived in full, which serves as a barrier between the steps of a run
+   * - sent
+     - the last beat of another script entry has been sent
+   * - all open
+     - every ingress and every egress port is inside a packet
+
+Control actions change the egress ready pattern or pull ``rst_n`` low. A reset ends the current phase: the expected packets still open are dropped, every port moves to the packets of the next phase, and the scoreboard loads that phase's expected packets.
+
+Link-partner models
+-------------------
+
+The channel controller follows *Flow control* and *Reset* in :doc:`interface`. It clears its credit count and abandons its open packet while ``rst_n`` is low, counts credits from edge 8 after reset, spends one credit for each beat and sends a beat in the cycle after the edge at which it samples a credit. A packet can wait for its gate, and a configuration packet can be sent with idle cycles between its beats. More than 8 credits held at once is an error.
+
+The buffer manager drives ``ready`` from its own random generator (seeded by ``+seed``, 1 by default), so a run repeats exactly. Its modes are a fixed probability of ready in each cycle, bursty stalls, bursty stalls in alternating windows of 500 cycles with ready held high in between, and ready held low for a given time. It takes a beat at every edge at which ``valid`` and ``ready`` are both high and discards its open packet in reset.
+
+Checks
+------
+
+The scoreboard keeps, for every tag, a queue of the packets that its codeword's engine must send and a queue of the drops that the spine must report. A header is matched with the next entry of its tag, so packets of different engines may arrive in any order while a codeword's own packets must arrive in order. The following is checked in every run:
+
+* every header field except the source, and every data beat of a status 0 or 1 packet (bit 27, which no field uses, is not checked),
+* ``last`` on exactly the final beat, and 1 or 58 beats as the status requires,
+* a beat that has not moved holds, with ``valid`` high and the same data and ``last``,
+* a source of 15 on the spine's drops and of 0 to 7 on engine packets, with every packet of a resident codeword from the same engine, and the engine itself where a run knows which engines are free,
+* at most 8 credits held by each controller,
+* no credit and no egress ``valid`` from the second edge of a reset until the first credit (the first edge samples what was launched before the reset), and the 8 credits of each port launched by edges 16 to 23 after reset,
+* no unexpected packet, every expected packet delivered, and no open egress packet at the end.
+
+Where the timing leaves a choice, an expected packet can have alternatives. A timed packet must arrive within a window after the previous header of its tag, and a loose packet is checked for its status alone.
+
+A run ends 400 cycles after the last expected packet. It stops with ``BENCH FAIL`` at its cycle limit, or when no beat has moved for 30,000 cycles. The last line is ``BENCH PASS`` only when no check failed. Every run prints ``FIGURE cycles`` (the cycles after the first reset).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Run
+     - Traffic and checks
+     - Covers
+   * - ``workload``
+     - 96 codewords that converge in two passes (single errors and rows with two errors that the columns fix), all four ingress ports at full rate, egress ready at 95%. It prints ``FIGURE throughput_gbps``, the payload bits per second delivered between the eighth payload packet and the last ingress beat at the clock of ``+period_ns``. The target is 307.2 Gb/s, which the sign-off goal judges.
+     - throughput target, R4
+   * - ``stalls``
+     - 40 codewords of one and two passes under bursty egress stalls of one cycle and longer, every beat checked. In the windows with ready held high, a packet whose header has moved must send all 58 beats in consecutive cycles.
+     - R2, R4
+   * - ``columns``
+     - rows with two errors that the columns correct (columns 10 and 20 of row 5, rows 0, 127 and 125, three rows in one codeword), single errors in rows 0 and 127 and in check rows and columns, and a clean codeword. Each must converge in the pass count of the model. Then a lone page read must get engine 0, four page reads at once engines 0 to 3, and four more behind them engines 4 to 7.
+     - *Column fixes*, *Dispatch rules*, R1
+   * - ``soft``
+     - weak bits that one plane corrects through Chase, six planes without convergence (status 1 with the best payload), a second plane during a Chase pass and two planes on two ports at once (status 0 checked), seven and eight reads whose planes merge during 15 hard passes (two truly-1 bits read 0 on the page read and 1 on every retry), other zone tables and weights with noisy retry reads, and limits written as 0
+     - *Zone counts and reliabilities*, *Chase decoding of a row*, R5, S1
+   * - ``errors``
+     - unknown types (short and long), unknown tag, a plane for a codeword that has left, a duplicate tag while the first codeword is resident, configuration packets with no write and with 8 writes, page reads of 61 and 140 beats, retry planes of 59 and 138 beats (status 3, reason 4). A normal codeword follows each fault on its port.
+     - *Dropped packets*, S2
+   * - ``cap``
+     - nine failing codewords on one port with their planes behind the page reads and egress ready held low for 1,500 cycles during the wait (four held, five resent with status 3 and then delivered), a wait limit of 800 that releases a codeword 800 to 950 cycles after its retry request has left (ready held low while the request waits), a cap of 1 with one engine in 15 Chase passes, and a cap of 7 that leaves one engine for page reads
+     - *Dispatch rules*, R3, S4
+   * - ``config``
+     - configuration packets of 7 writes sent one beat every 21 cycles on port 3, as a controller starved of credits would send them, while page reads stream in on ports 0 to 2, alternating the hard pass limit between 4 and 1 under a cap of 0. Then two packets that complete on two ports at once, both of which must apply.
+     - *Configuration registers*, R7
+   * - ``reset``
+     - a reset of 20 cycles with every ingress and egress port inside a packet, under a changed configuration. Then traffic at the reset values with ready high from edge 0, a reset of 8 cycles with every port open, and more traffic.
+     - *Reset*, R6, S3
+   * - ``mixed``
+     - nine random packets on each port under bursty egress stalls: codewords of one and two passes, Chase codewords with their planes (on ports 0 and 1 only, so that no more than four are held), unknown types, unknown tags and page reads cut short
+     - interleaving of all of the above
+
+In ``config``, each page read is matched with the configuration that its arrival allows. It must use the configuration in force when its header was sent more than 40 cycles after the last beat of a configuration packet, and the earlier one when its header was sent at least 16 cycles before the packet's first beat, which the bench takes as having reached an engine before then. Between these, either configuration is accepted. The run prints how many page reads fell on each side.
+
+Running the bench
+-----------------
+
+The sign-off tool builds and runs the bench from the project root with the plusargs listed in the design's configuration:
+
+.. code-block:: sh
+
+   signoff run signoff/pcd_top.toml --only bench
+
+To build and run it yourself, list the design files of ``designs/pcd_top.json`` and then the models and the bench:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -j 3 --top-module pcd_tb -Mdir build/bench/obj \
+     $(python3 -c "import json; print(' '.join(json.load(open('designs/pcd_top.json'))['files']))") \
+     tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+     tb/pcd_tb_pkg.sv tb/pcd_tb_links.sv tb/pcd_tb.sv -o pcd_tb
+   build/bench/obj/pcd_tb +test=workload +period_ns=0.8888
+
+Each run takes a few seconds. Use ``+seed=N`` to draw another egress ready pattern. After a change to the reference model or to a run, regenerate the cases with ``python3 tests/gen_cases.py``, which prints the size of every run's files.

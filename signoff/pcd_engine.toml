@@ -1,0 +1,42 @@
+include = "signoff/pcd_engine.limits.toml"
+design = "designs/pcd_engine.json"
+
+[files]
+synth = "build/pcd_engine/1_synth.v"
+odb = "build/pcd_engine/6_final.odb"
+gds = "build/pcd_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcd_engine.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/pcd_engine.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# Engine port budgets: every engine port is registered at its pin, and the spine keeps 600 ps of each crossing
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
