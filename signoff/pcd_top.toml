@@ -1,0 +1,38 @@
+include = "signoff/pcd_top.limits.toml"
+design = "designs/pcd_top.json"
+patience = 4
+
+[files]
+synth = "build/pcd_top/1_synth.v"
+odb = "build/pcd_top/6_final.odb"
+gds = "build/pcd_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcd_top.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/pcd_top.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "pcd_engine"
+lef = "build/pcd_engine/pcd_engine.lef"
+gds = "build/pcd_engine/6_final.gds"
+lib = { slow = "build/pcd_engine/pcd_engine_SS.lib", fast = "build/pcd_engine/pcd_engine_FF.lib", typical = "build/pcd_engine/pcd_engine_TT.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the block's asynchronous reset enters the two-flop synchroniser pcd_reset_sync"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
