@@ -54,6 +54,12 @@ module pcd_egress_port (
   logic             read;
   logic             move;
   logic             header_waits;
+  logic             can_read;
+  logic [COUNT_BITS-1:0]   count_keep;
+  logic [COUNT_BITS-1:0]   count_less;
+  logic [COUNT_BITS-1:0]   reserved_keep;
+  logic [COUNT_BITS-1:0]   reserved_less;
+  logic [POINTER_BITS-1:0] read_pointer_next;
   logic             pin_first;
   logic [3:0]       packet_source;
 
@@ -103,12 +109,23 @@ module pcd_egress_port (
     assign entry_first[index] = first_q;
   end
 
-  // Load the output register whenever it is empty or its beat moves
-  assign load = !pin_valid || pin_ready;
   // Hold a long packet's header until START_BEATS of it are buffered, so the
   // gearbox bubbles behind it never show as idle cycles at the pins.
   assign header_waits = entry_first[read_pointer] && !entry_last[read_pointer] && count < COUNT_BITS'(START_BEATS);
-  assign read = load && count != '0 && !header_waits;
+  assign can_read = count != '0 && !header_waits;
+
+  // Prepare both next states ahead of the ready pin
+  // pin_ready arrives 400 ps into the cycle and crosses a channel, so it only
+  // selects between values computed from registers.
+  assign count_keep = count + COUNT_BITS'(write_valid);
+  assign count_less = count_keep - 1'b1;
+  assign reserved_keep = reserved + COUNT_BITS'(credit);
+  assign reserved_less = reserved_keep - 1'b1;
+  assign read_pointer_next = read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+
+  // Load the output register whenever it is empty or its beat moves
+  assign load = !pin_valid || pin_ready;
+  assign read = load && can_read;
   assign move = pin_valid && pin_ready;
 
   always_ff @(posedge clk) begin
@@ -124,14 +141,10 @@ module pcd_egress_port (
         write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
         expect_first <= write_last;
       end
-      if (read) begin
-        read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
-      end
-      count <= count + COUNT_BITS'(write_valid) - COUNT_BITS'(read);
-      reserved <= reserved + COUNT_BITS'(credit) - COUNT_BITS'(read);
-      if (load) begin
-        pin_valid <= count != '0 && !header_waits;
-      end
+      read_pointer <= read ? read_pointer_next : read_pointer;
+      count <= read ? count_less : count_keep;
+      reserved <= read ? reserved_less : reserved_keep;
+      pin_valid <= load ? can_read : pin_valid;
     end
   end
 
