@@ -55,9 +55,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # Give scan_out a net of its own driven by the last flop
+  # Synthesis tied the RTL's scan_out low through a buffer, which must go with
+  # its net, or the written netlist keeps a second driver named scan_out.
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
     $scan_out disconnect
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        set input_nets {}
+        foreach pin [$driver getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            lappend input_nets [$pin getNet]
+          }
+        }
+        odb::dbInst_destroy $driver
+        foreach tie_net $input_nets {
+          if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+            set tie [[lindex [$tie_net getITerms] 0] getInst]
+            if {[string match TIE* [[$tie getMaster] getName]]} {
+              odb::dbInst_destroy $tie
+              odb::dbNet_destroy $tie_net
+            }
+          }
+        }
+      }
+    }
     if {[llength [$old_net getITerms]] + [llength [$old_net getBTerms]] == 0} {
       odb::dbNet_destroy $old_net
     }

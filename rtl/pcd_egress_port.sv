@@ -136,6 +136,7 @@ module pcd_egress_port (
       reserved <= '0;
       expect_first <= 1'b1;
       pin_valid <= 1'b0;
+      pin_last <= 1'b0;
     end else begin
       if (write_valid) begin
         write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
@@ -145,6 +146,7 @@ module pcd_egress_port (
       count <= read ? count_less : count_keep;
       reserved <= read ? reserved_less : reserved_keep;
       pin_valid <= load ? can_read : pin_valid;
+      pin_last <= read ? entry_last[read_pointer] : pin_last;
     end
   end
 
@@ -159,7 +161,6 @@ module pcd_egress_port (
 
   always_ff @(posedge pin_clk) begin
     pin_data <= entry_data[read_pointer];
-    pin_last <= entry_last[read_pointer];
     pin_first <= entry_first[read_pointer];
   end
 
