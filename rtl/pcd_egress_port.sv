@@ -43,9 +43,15 @@ module pcd_egress_port (
   logic [DEPTH-1:0] entry_last;
   logic [DEPTH-1:0] entry_first;
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [DEPTH-1:0]        read_select;
+  logic                    read_taken;
+  logic [COUNT_BITS-1:0]   count_held;
+  logic [COUNT_BITS-1:0]   reserved_held;
   logic [COUNT_BITS-1:0]   count;
   logic [COUNT_BITS-1:0]   reserved;
+  logic [255:0]            head_data;
+  logic                    head_last;
+  logic                    head_first;
   logic [5:0]       remaining;
   logic [5:0]       remaining_now;
   logic             expect_first;
@@ -55,11 +61,6 @@ module pcd_egress_port (
   logic             move;
   logic             header_waits;
   logic             can_read;
-  logic [COUNT_BITS-1:0]   count_keep;
-  logic [COUNT_BITS-1:0]   count_less;
-  logic [COUNT_BITS-1:0]   reserved_keep;
-  logic [COUNT_BITS-1:0]   reserved_less;
-  logic [POINTER_BITS-1:0] read_pointer_next;
   logic             pin_first;
   logic [3:0]       packet_source;
 
@@ -109,19 +110,28 @@ module pcd_egress_port (
     assign entry_first[index] = first_q;
   end
 
+  // Select the head entry by a one-hot pointer
+  always_comb begin
+    head_data = '0;
+    head_last = 1'b0;
+    head_first = 1'b0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head_data = head_data | (entry_data[index] & {256{read_select[index]}});
+      head_last = head_last | (entry_last[index] && read_select[index]);
+      head_first = head_first | (entry_first[index] && read_select[index]);
+    end
+  end
+
+  // Take last cycle's read off the held counts
+  // pin_ready arrives 400 ps into the cycle and crosses a channel, so it only
+  // reaches a flop through a gate or two, and the counts see it a cycle later.
+  assign count = count_held - COUNT_BITS'(read_taken);
+  assign reserved = reserved_held - COUNT_BITS'(read_taken);
+
   // Hold a long packet's header until START_BEATS of it are buffered, so the
   // gearbox bubbles behind it never show as idle cycles at the pins.
-  assign header_waits = entry_first[read_pointer] && !entry_last[read_pointer] && count < COUNT_BITS'(START_BEATS);
+  assign header_waits = head_first && !head_last && count < COUNT_BITS'(START_BEATS);
   assign can_read = count != '0 && !header_waits;
-
-  // Prepare both next states ahead of the ready pin
-  // pin_ready arrives 400 ps into the cycle and crosses a channel, so it only
-  // selects between values computed from registers.
-  assign count_keep = count + COUNT_BITS'(write_valid);
-  assign count_less = count_keep - 1'b1;
-  assign reserved_keep = reserved + COUNT_BITS'(credit);
-  assign reserved_less = reserved_keep - 1'b1;
-  assign read_pointer_next = read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
 
   // Load the output register whenever it is empty or its beat moves
   assign load = !pin_valid || pin_ready;
@@ -131,9 +141,10 @@ module pcd_egress_port (
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
-      reserved <= '0;
+      read_select <= DEPTH'(1);
+      read_taken <= 1'b0;
+      count_held <= '0;
+      reserved_held <= '0;
       expect_first <= 1'b1;
       pin_valid <= 1'b0;
       pin_last <= 1'b0;
@@ -142,11 +153,12 @@ module pcd_egress_port (
         write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
         expect_first <= write_last;
       end
-      read_pointer <= read ? read_pointer_next : read_pointer;
-      count <= read ? count_less : count_keep;
-      reserved <= read ? reserved_less : reserved_keep;
+      read_select <= read ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
+      read_taken <= read;
+      count_held <= count + COUNT_BITS'(write_valid);
+      reserved_held <= reserved + COUNT_BITS'(credit);
       pin_valid <= load ? can_read : pin_valid;
-      pin_last <= read ? entry_last[read_pointer] : pin_last;
+      pin_last <= read ? head_last : pin_last;
     end
   end
 
@@ -160,8 +172,8 @@ module pcd_egress_port (
   );
 
   always_ff @(posedge pin_clk) begin
-    pin_data <= entry_data[read_pointer];
-    pin_first <= entry_first[read_pointer];
+    pin_data <= head_data;
+    pin_first <= head_first;
   end
 
   // Report packets leaving, and retry requests for the wait timers
