@@ -36,3 +36,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# The engine's own run draws its mutants, with this same bench, so the top draws only the spine's.
+[[mutants.keep]]
+module = "pcd_engine"
+reason = "the engine is a hardened block whose mutants are drawn and caught in its own sign-off run with this bench"
+

@@ -1,0 +1,123 @@
+# Back end of the physical flow
+
+# Clock tree and repair
+# The SRAM clock lead and the hold margins are in ps at the fast corner. SKIP_SETUP_REPAIR=1 serves a stub whose
+# timing is not meant to close.
+ENGINE_MACRO_CLOCK_LEAD = 40
+ENGINE_HOLD_MARGIN = 10
+TOP_HOLD_MARGIN = 10
+SKIP_SETUP_REPAIR ?= 0
+
+# Detailed routing passes
+# Markers that no pass removes, such as a pin against a neighbouring macro's obstruction, keep the router to its
+# last pass, so the count is capped well under the router's 64.
+ROUTE_ITERATIONS = 30
+
+BACKEND_TCL := flow/corners.tcl
+ENGINE_VIEWS := $(ENGINE)/pcd_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/pcd_engine_$(corner).lib)
+
+.PHONY: engine-cts engine-route engine-final engine-gds engine-views top-cts top-route top-final top-gds
+
+# Engine clock tree
+engine-cts: $(ENGINE)/4_cts.odb
+
+$(ENGINE)/cts.sum: $(ENGINE)/3_place.odb FORCE
+	$(call stamp,$< constraints/pcd_engine.sdc $(BACKEND_TCL) flow/cts.tcl, \
+	$(ENGINE_MACRO_CLOCK_LEAD) $(ENGINE_HOLD_MARGIN) $(SKIP_SETUP_REPAIR))
+
+$(ENGINE)/4_cts.odb: $(ENGINE)/cts.sum
+	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc MACRO_CLOCK_LEAD=$(ENGINE_MACRO_CLOCK_LEAD) \
+	HOLD_MARGIN_PS=$(ENGINE_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) $(call openroad,4_cts,flow/cts.tcl)
+
+# Engine routing
+engine-route: $(ENGINE)/5_route.odb
+
+$(ENGINE)/route.sum: $(ENGINE)/4_cts.odb FORCE
+	$(call stamp,$< constraints/pcd_engine.sdc $(BACKEND_TCL) flow/route.tcl, \
+	$(ENGINE_MAX_LAYER) $(ENGINE_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(ROUTE_ITERATIONS))
+
+$(ENGINE)/5_route.odb: $(ENGINE)/route.sum
+	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc ROUTE_TOP_LAYER=$(ENGINE_MAX_LAYER) \
+	HOLD_MARGIN_PS=$(ENGINE_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	$(call openroad,5_route,flow/route.tcl)
+
+# Engine final database, exposure and clock report
+engine-final: $(ENGINE)/6_final.odb $(ENGINE)/b0_exposure.txt $(ENGINE)/clock_report.txt
+
+$(ENGINE)/final.sum: $(ENGINE)/5_route.odb FORCE
+	$(call stamp,$< constraints/pcd_engine.sdc $(BACKEND_TCL) flow/finish.tcl,)
+
+$(ENGINE)/6_final.odb: $(ENGINE)/final.sum
+	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc $(call openroad,6_final,flow/finish.tcl)
+
+$(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ENGINE)/6_final.spef: $(ENGINE)/6_final.odb
+
+$(ENGINE)/b0_exposure.txt: $(ENGINE)/6_final.odb flow/b0_exposure.tcl
+	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc $(call openroad,b0_exposure,flow/b0_exposure.tcl)
+
+$(ENGINE)/clock_report.txt: $(ENGINE)/6_final.odb flow/clock_report.tcl
+	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc $(call openroad,clock_report,flow/clock_report.tcl)
+
+# Engine GDS
+engine-gds: $(ENGINE)/6_final.gds
+
+$(ENGINE)/6_final.gds: $(ENGINE)/6_final.odb flow/stream_gds.py
+	DESIGN=pcd_engine OUT_DIR=$(@D) /usr/bin/time -v -o $(@D)/6_gds.time $(PYTHON_EXE) flow/stream_gds.py > $(@D)/6_gds.log 2>&1
+
+# Engine hand-off views, one session a corner
+engine-views: $(ENGINE_VIEWS)
+
+$(ENGINE)/pcd_engine_%.lib: $(ENGINE)/6_final.odb flow/abstract.tcl constraints/pcd_engine.sdc
+	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc CORNER=$* $(call openroad,views_$*,flow/abstract.tcl)
+
+$(ENGINE)/pcd_engine.lef: $(ENGINE)/pcd_engine_TT.lib
+
+# Top clock tree
+top-cts: $(TOP)/4_cts.odb
+
+$(TOP)/cts.sum: $(TOP)/3_place.odb $(ENGINE_VIEWS) FORCE
+	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/cts.tcl,$(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR))
+
+$(TOP)/4_cts.odb: $(TOP)/cts.sum
+	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
+	MACRO_CLOCK_LEAD=0 HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) \
+	$(call openroad,4_cts,flow/cts.tcl)
+
+# Top routing
+top-route: $(TOP)/5_route.odb
+
+$(TOP)/route.sum: $(TOP)/4_cts.odb FORCE
+	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/route.tcl, \
+	$(TOP_MAX_LAYER) $(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(ROUTE_ITERATIONS))
+
+$(TOP)/5_route.odb: $(TOP)/route.sum
+	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
+	ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) \
+	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(call openroad,5_route,flow/route.tcl)
+
+# Top final database, exposure and clock report
+top-final: $(TOP)/6_final.odb $(TOP)/b0_exposure.txt $(TOP)/clock_report.txt
+
+$(TOP)/final.sum: $(TOP)/5_route.odb FORCE
+	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/finish.tcl,)
+
+$(TOP)/6_final.odb: $(TOP)/final.sum
+	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
+	$(call openroad,6_final,flow/finish.tcl)
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+$(TOP)/b0_exposure.txt: $(TOP)/6_final.odb flow/b0_exposure.tcl
+	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
+	$(call openroad,b0_exposure,flow/b0_exposure.tcl)
+
+$(TOP)/clock_report.txt: $(TOP)/6_final.odb $(ENGINE)/clock_report.txt flow/clock_report.tcl
+	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
+	$(call openroad,clock_report,flow/clock_report.tcl)
+
+# Top GDS with the engine's layout
+top-gds: $(TOP)/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(ENGINE)/6_final.gds $(ENGINE)/pcd_engine.lef flow/stream_gds.py
+	DESIGN=pcd_top OUT_DIR=$(@D) BLOCK_LEFS=$(ENGINE)/pcd_engine.lef BLOCK_GDS=$(ENGINE)/6_final.gds \
+	/usr/bin/time -v -o $(@D)/6_gds.time $(PYTHON_EXE) flow/stream_gds.py > $(@D)/6_gds.log 2>&1

@@ -1,0 +1,206 @@
+# Clock tree and timing repair
+
+source $::env(FLOW_DIR)/corners.tcl
+set out $::env(OUT_DIR)
+set design $::env(DESIGN)
+set started [clock seconds]
+
+read_db $out/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The platform's clock estimate is 51 ohm/um, while the tree is routed on M4 to M6 at about 19.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the tree
+# The builder would put the SRAMs on a macro tree of their own, clocked well before the flops,
+# so their pins are hung on an earlier branch of the register tree once it is built.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [string match fakeram* [$master getName]]} {
+    set iterm [$inst findITerm clk]
+    lappend macro_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $macro_pins] SRAM clock pins held back"
+
+# Build the tree
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*}
+repair_clock_inverters
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -root_buf BUFx12_ASAP7_75t_SL
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Rise arrival of a clock pin at one corner
+proc clock_rise_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set time ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) } [$path tag] -> name] && $name eq $corner} {
+      set time [expr {$time eq "" ? [$path arrival] : max($time, [$path arrival])}]
+    }
+  }
+  $paths finish
+  return $time
+}
+
+# Hang each SRAM on an earlier branch
+# The SRAM inputs need 50 ps of hold at every corner, and their input flops sit beside the pins, so the SRAM clock
+# must lead the flops by that hold less the flops' clock-to-output. The lead is set at the fast corner, where it is
+# smallest, and each SRAM gets a driver of its own so that its 25 fF pin does not slow the branch it taps.
+set fast [lindex $corners end]
+set lead [expr {$::env(MACRO_CLOCK_LEAD) * 1e-12}]
+set register_times {}
+foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
+  set time [clock_rise_arrival $pin $fast]
+  if {$time ne ""} {
+    lappend register_times $time
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+
+set taps {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![string match BUF* $name] || ![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set time [clock_rise_arrival [get_pins [$inst getName]/Y] $fast]
+  if {$time ne ""} {
+    set box [$inst getBBox]
+    lappend taps [list [$output getNet] $time [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+foreach source [get_property [all_clocks] sources] {
+  set bterm [$block findBTerm [get_full_name $source]]
+  set time [clock_rise_arrival $source $fast]
+  if {$bterm ne "NULL" && $time ne ""} {
+    set box [$bterm getBBox]
+    lappend taps [list [$bterm getNet] $time [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+
+# Place a driver beside each SRAM clock pin
+set driver_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set target [expr {$register_mean - $lead}]
+set drivers {}
+set index 0
+foreach iterm $macro_pins {
+  set driver [odb::dbInst_create $block $driver_master "clkmacro_$index"]
+  set macro_net [odb::dbNet_create $block "clkmacro_net_$index"]
+  $macro_net setSigType CLOCK
+  [$driver findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  set pin_box [$iterm getBBox]
+  $driver setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $driver setPlacementStatus PLACED
+  lappend drivers [list $driver $iterm]
+  incr index
+}
+detailed_placement
+
+# Try taps from the latest that can reach the lead
+# The first guess allows 15 ps for the driver and 0.4 ps a micron of wire at the fast corner, and each try is then
+# timed. The latest tap that meets the lead wins, and the earliest one tried stands when none does.
+foreach entry $drivers {
+  lassign $entry driver iterm
+  set name [[$iterm getInst] getName]
+  set box [$driver getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set guesses {}
+  foreach tap $taps {
+    lassign $tap net time tap_x tap_y
+    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    set guess [expr {$time + 15e-12 + 0.4e-12 * $distance}]
+    if {$guess <= $target + 10e-12} {
+      lappend guesses [list $net $guess]
+    }
+  }
+  if {![llength $guesses]} {
+    set guesses [list [lindex [lsort -real -index 1 $taps] 0]]
+  }
+  set tries 0
+  set earliest {}
+  foreach guess [lsort -real -decreasing -index 1 $guesses] {
+    set net [lindex $guess 0]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $net
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrival [clock_rise_arrival [get_pins $name/clk] $fast]
+    if {$earliest eq {} || $arrival < [lindex $earliest 1]} {
+      set earliest [list $net $arrival]
+    }
+    incr tries
+    if {$arrival <= $target || $tries == 8} {
+      break
+    }
+  }
+  if {$arrival > $target} {
+    lassign $earliest net arrival
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $net
+  }
+  puts [format "Clock tree: %s on %s after %d tries, %.1f ps before the flops at %s" \
+    $name [$net getName] $tries [expr {($register_mean - $arrival) * 1e12}] $fast]
+}
+global_connect
+estimate_parasitics -placement
+
+# Read the constraints again on the built tree
+# Port budgets now count from the mean register arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Time the shift paths too
+# Leaving scan_en free lets hold repair see the scan-in paths of the shift mode; its 2.5 ns input budget belongs to that mode.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# Repair setup, then hold with margin, at both corners
+set hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1.0}]
+if {!$::env(SKIP_SETUP_REPAIR)} {
+  repair_timing -setup -repair_tns 100 -verbose
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report timing at each corner
+estimate_parasitics -placement
+set report $out/cts_timing.rpt
+close [open $report w]
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+  foreach {key side} {wns max whs min} {
+    puts [format "Figure cts_%s_%s_ps: %.1f" $key $corner [sta::worst_slack -$side -scene $corner]]
+  }
+  puts [format "Figure cts_tns_%s_ps: %.1f" $corner [sta::total_negative_slack -max -scene $corner]]
+}
+puts "Clock tree: stage took [expr {[clock seconds] - $started}] s"
+
+write_db $out/4_cts.odb
+write_sdc $out/4_cts.sdc

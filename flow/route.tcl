@@ -1,0 +1,108 @@
+# Global and detailed routing
+
+source $::env(FLOW_DIR)/corners.tcl
+set out $::env(OUT_DIR)
+set design $::env(DESIGN)
+set top_layer $::env(ROUTE_TOP_LAYER)
+set started [clock seconds]
+
+read_db $out/4_cts.odb
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set block [ord::get_db_block]
+
+# Read the constraints on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Time the shift paths too
+# Leaving scan_en free lets hold repair see the scan-in paths of the shift mode; its 2.5 ns input budget belongs to that mode.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# Set the routing layers
+# Clock nets stay on M4 and above, where the tree was estimated.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# Reserve routing capacity per layer
+# M2 carries the rail vias and nearly every pin escape of the 7.5-track cells, so half of it is left to the detailed
+# router. M3 takes the vertical escapes and keeps a third. The upper layers run long and free, and keep the platform's 0.2.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set upper {M4 M5 M6 M7}
+foreach layer [lrange $upper 0 [lsearch -exact $upper $top_layer]] {
+  set_global_routing_layer_adjustment $layer 0.2
+}
+
+# Route globally
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file $out/5_route_congestion.rpt \
+  -verbose
+estimate_parasitics -global_routing
+
+# Repair slew and load on the routed estimates
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_route_congestion_design.rpt
+
+# Repair setup, then hold with margin, at both corners
+estimate_parasitics -global_routing
+set hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1.0}]
+if {!$::env(SKIP_SETUP_REPAIR)} {
+  repair_timing -setup -repair_tns 100 -verbose
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_route_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+# Report timing at global route
+estimate_parasitics -global_routing
+foreach corner $corners {
+  foreach {key side} {wns max whs min} {
+    puts [format "Figure grt_%s_%s_ps: %.1f" $key $corner [sta::worst_slack -$side -scene $corner]]
+  }
+  puts [format "Figure grt_tns_%s_ps: %.1f" $corner [sta::total_negative_slack -max -scene $corner]]
+}
+write_db $out/5_1_grt.odb
+write_guides $out/5_1_grt.guide
+
+# Repair antennas on the global routes
+# The ASAP7 technology LEF states no antenna rules, so this normally finds nothing.
+set antenna_nets [check_antennas -report_file $out/5_1_grt_antenna.rpt]
+if {$antenna_nets > 0} {
+  repair_antennas -iterations 3
+  check_placement -verbose
+}
+
+# Route in detail
+detailed_route \
+  -output_drc $out/5_route_drc.rpt \
+  -output_maze $out/5_route_maze.log \
+  -drc_report_iter_step 10 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -verbose 1
+
+# Check antennas again on the real wires
+set antenna_nets [check_antennas -report_file $out/5_route_antenna.rpt]
+puts "Figure antenna_nets: $antenna_nets"
+
+# Count the router's violations
+set violations 0
+if {[file exists $out/5_route_drc.rpt]} {
+  set channel [open $out/5_route_drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[string match "*violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $channel
+}
+puts "Figure router_violations: $violations"
+puts "Routing: stage took [expr {[clock seconds] - $started}] s"
+
+write_db $out/5_route.odb
