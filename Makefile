@@ -37,7 +37,7 @@ endef
 openroad = /usr/bin/time -v -o $(@D)/$(1).time openroad -no_init -no_splash -exit -threads $(THREADS) -log $(@D)/$(1).log $(2) > /dev/null
 yosys = /usr/bin/time -v -o $(@D)/$(1).time yosys -q -l $(@D)/$(1).log -c $(2) > /dev/null
 
-.PHONY: all libs engine-synth engine-floorplan engine-place engine-views engine-check ci ci-model ci-function ci-early \
+.PHONY: all libs engine-synth engine-floorplan engine-place engine-views engine-check ci ci-model ci-function ci-layout \
 	top-synth top-floorplan top-place top-check ci-place images clean FORCE
 FORCE:
 
@@ -73,12 +73,12 @@ engine-floorplan: $(ENGINE)/2_floorplan.odb
 
 $(ENGINE)/floorplan.sum: $(ENGINE)/1_synth.v FORCE
 	$(call stamp,$< constraints/pcd_engine.sdc flow/views.tcl flow/floorplan_engine.tcl flow/scan_replace.tcl flow/pdn_engine.tcl, \
-	$(ENGINE_CORE_UTIL) $(ENGINE_PLACE_GROWTH) $(ENGINE_MACRO_HALO_X) $(ENGINE_MACRO_HALO_Y) \
+	$(ENGINE_CORE_UTIL) $(ENGINE_PLACE_GROWTH) $(ENGINE_MACRO_HALO_X) $(ENGINE_MACRO_HALO_Y) $(ENGINE_MACRO_GAP) \
 	$(ENGINE_WEST_ORIENT) $(ENGINE_EAST_ORIENT) $(ENGINE_MAX_LAYER))
 
 $(ENGINE)/2_floorplan.odb: $(ENGINE)/floorplan.sum
 	OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc CORE_UTIL=$(ENGINE_CORE_UTIL) PLACE_GROWTH=$(ENGINE_PLACE_GROWTH) \
-	MACRO_HALO_X=$(ENGINE_MACRO_HALO_X) MACRO_HALO_Y=$(ENGINE_MACRO_HALO_Y) WEST_ORIENT=$(ENGINE_WEST_ORIENT) \
+	MACRO_HALO_X=$(ENGINE_MACRO_HALO_X) MACRO_HALO_Y=$(ENGINE_MACRO_HALO_Y) MACRO_GAP=$(ENGINE_MACRO_GAP) WEST_ORIENT=$(ENGINE_WEST_ORIENT) \
 	EAST_ORIENT=$(ENGINE_EAST_ORIENT) MAX_LAYER=$(ENGINE_MAX_LAYER) $(call openroad,2_floorplan,flow/floorplan_engine.tcl)
 
 # Engine placement
@@ -165,10 +165,12 @@ $(BUILD)/%/place.png: $(BUILD)/%/3_place.odb flow/image.py
 # Continuous integration
 ci-place: $(ENGINE)/constraints.log engine-check
 
-SIGNOFF_CORES := 8
+SIGNOFF_CORES := 6
 CI := $(BUILD)/ci
 
-ci: ci-model ci-function ci-place ci-early
+# Run the function checks beside the layout, since each leaves half the cores idle
+ci: ci-model
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
 ci-model:
 	python3 model/test_model.py
@@ -177,7 +179,7 @@ ci-function:
 	signoff run signoff/pcd_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI)/pcd_top
 	signoff run signoff/pcd_engine.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI)/pcd_engine
 
-ci-early: $(ENGINE)/3_place.odb $(TOP)/1_synth.v
+ci-layout: ci-place $(TOP)/1_synth.v
 	signoff run signoff/pcd_engine.toml -j $(SIGNOFF_CORES) --early $(ENGINE)/3_place.odb --out $(CI)/pcd_engine.early
 	signoff run signoff/pcd_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/1_synth.v --out $(CI)/pcd_top.early
 

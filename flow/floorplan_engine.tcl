@@ -81,11 +81,17 @@ set macro_width [ord::dbu_to_microns [$macro_master getWidth]]
 set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
 set west $::env(WEST_ORIENT)
 set east $::env(EAST_ORIENT)
+
+# Leave a gap between the two macros of a stack
+# Abutted, the upper macro's lowest M4 pin sits against the lower macro's obstruction, which no route can fix.
+set gap $::env(MACRO_GAP)
+set lower_y [expr {$core_ury - 2 * $macro_height - $gap}]
+set upper_y [expr {$core_ury - $macro_height}]
 set slots [list \
-  [list $hard $core_llx [expr {$core_ury - 2 * $macro_height}] $west] \
-  [list [lindex $others 0] $core_llx [expr {$core_ury - $macro_height}] $west] \
-  [list [lindex $others 1] [expr {$core_urx - $macro_width}] [expr {$core_ury - 2 * $macro_height}] $east] \
-  [list [lindex $others 2] [expr {$core_urx - $macro_width}] [expr {$core_ury - $macro_height}] $east]]
+  [list $hard $core_llx $lower_y $west] \
+  [list [lindex $others 0] $core_llx $upper_y $west] \
+  [list [lindex $others 1] [expr {$core_urx - $macro_width}] $lower_y $east] \
+  [list [lindex $others 2] [expr {$core_urx - $macro_width}] $upper_y $east]]
 foreach slot $slots {
   lassign $slot inst x y orient
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient

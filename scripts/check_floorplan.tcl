@@ -260,7 +260,9 @@ if {$level eq "pcd_engine"} {
     verdict [expr {abs($top_gap) < 0.001}] [format "$side stack %.3f um from the north core edge" $top_gap]
     set between [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
     set aligned [expr {[[$upper getBBox] xMin] == [[$lower getBBox] xMin]}]
-    verdict [expr {abs($between) < 0.001 && $aligned}] [format "$side stack abutted (gap %.3f um, aligned %d)" $between $aligned]
+    set planned_gap [dict get $settings ENGINE_MACRO_GAP]
+    verdict [expr {abs($between - $planned_gap) < 0.001 && $aligned}] \
+      [format "$side stack gap %.3f um (%.3f), aligned %d" $between $planned_gap $aligned]
     if {$side eq "west"} {
       set name [string map {\\ {}} [$lower getName]]
       verdict [regexp {\[0\]\.[^.]+\.u_macro$} $name] "lower west macro $name is plane 0"

@@ -1,0 +1,81 @@
+Runs
+====
+
+Every run that decided something, in order. Setup figures are at the slow corner (SS) with 5% OCV and 27 ps of setup uncertainty. Hold at placement is with an ideal clock and means little. Area is the placed cell area without macros, and utilization counts cells, taps and macros over the core. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 10 8 8 22
+
+   * - Run (record)
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area, utilization
+   * - engine placement, first (``2026-12-21-pcd_engine-place``)
+     - stopped in placement after 27 min
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - engine placement, 16 Chase positions (same record)
+     - global placement
+     - +33.5
+     - 0
+     - -4.4
+     - -
+     - -
+     - 63,267 cells, 54.22%
+   * - engine placement, 8 Chase positions (same record)
+     - global placement
+     - +23.5
+     - 0
+     - -4.4
+     - -
+     - -
+     - 57,449 cells, 54.32%
+   * - top placement, first (``2026-12-21-pcd_top-place``)
+     - global placement
+     - -1,495.6
+     - -19,673
+     - -
+     - -
+     - -
+     - 47,762 cells, 78.06%
+   * - top placement, repair after stitching (same record)
+     - global placement
+     - -299.5
+     - -2,373.6
+     - -
+     - -
+     - -
+     - 56,707 cells, 78.34%
+   * - top placement, 37 spine chains, 16-beat egress buffers (``2026-12-21-pcd_top-egress``)
+     - global placement
+     - -199.6
+     - -3,263.9
+     - -5.7
+     - -
+     - -
+     - 59,681 cells, 78.44%
+   * - top placement, ready selects prepared states (same record)
+     - global placement
+     - -187.1
+     - -1,220.3
+     - -5.7
+     - -
+     - -
+     - 78.44%
+   * - engine back end, 16 Chase positions (``2026-12-21-pcd_engine-backend``)
+     - detailed routing, stopped
+     - -2.5 at global route
+     - -7.4
+     - +19.9 (SS), +10.0 (FF)
+     - 0
+     - 21,361 after the first pass
+     - 6,606 hold buffers after the tree
