@@ -64,7 +64,8 @@
       "+test=cap",
       "+test=config",
       "+test=reset",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=chase"
     ],
     "instance": "dut.u_engine_0",
     "timescale": "1ns/1ps"

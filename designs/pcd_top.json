@@ -64,7 +64,8 @@
       "+test=cap",
       "+test=config",
       "+test=reset",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=chase"
     ],
     "timescale": "1ns/1ps"
   },

@@ -172,7 +172,7 @@ A configuration packet is applied only once it is complete in its ingress buffer
      - 4
      - spine
 
-The reset zone table for n reads gives entry z the value ``(62*z - 31*n) / n``, rounded towards zero and limited to 31, so a count that favours 1 gives a positive entry.
+Chase passes run only after a retry plane has merged, so the table for one read (address 0x00) is held but never used. The reset zone table for n reads gives entry z the value ``(62*z - 31*n) / n``, rounded towards zero and limited to 31, so a count that favours 1 gives a positive entry.
 
 Each engine keeps a shadow copy, written by the broadcast, and an active copy, which a codeword uses from start to end. The active copy is loaded when a page read's header is accepted by the engine. If a broadcast is in progress then, the load waits for its last write, so a codeword uses the last configuration whose broadcast ended before its header reached its engine, or the one being broadcast at that moment. The spine's registers take effect at once.
 

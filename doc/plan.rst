@@ -112,7 +112,7 @@ A Chase pass decodes a row that is failing after its column fixes as follows. Ot
 2. Form 16 test patterns, each a set of flips: pattern 0 is empty, patterns 1 to 5 are {q0} to {q4}, and patterns 6 to 15 are the pairs {q0,q1}, {q0,q2}, {q0,q3}, {q0,q4}, {q1,q2}, {q1,q3}, {q1,q4}, {q2,q3}, {q2,q4}, {q3,q4}.
 3. For each pattern F, take S' = S + the sum of loc(q) over F, and P' = P XOR (size of F mod 2). If P' = 0 and S' = 0, the flips are F. If P' = 1, the flips are F with position e (loc(e) = S') added, or removed when it is already in F. If P' = 0 and S' is not 0, the pattern is invalid.
 4. The metric of a valid pattern is the sum of cost(c) over its flips. The valid pattern with the least metric wins, the lowest pattern number on a tie. Its flips are applied, and the row has been corrected.
-5. When no pattern is valid, the row is left as it is and is failing. Note that a failing row has even parity, so every single-flip pattern is valid and a Chase pass leaves no row failing. Only the column state can then keep the codeword from converging.
+5. When no pattern is valid, the row is left as it is and is failing. Note that a failing row has even parity, so every single-flip pattern is valid and a Chase pass leaves no row failing. The winning pattern then flips exactly two bits of the row. Only the column state can keep the codeword from converging.
 
 The search scans ``CHASE_POSITIONS`` (P) positions a cycle, so a failing row takes 128 / P cycles. The P candidates of a cycle are sorted in feed-forward pipeline stages, and only the merge of the best five new candidates into the running five closes a one-cycle loop. The 16 patterns are evaluated P / 8 a cycle while the next row is searched.
 

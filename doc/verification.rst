@@ -85,7 +85,7 @@ Runs
      - 40 codewords of one and two passes under bursty egress stalls of one cycle and longer, every beat checked. In the windows with ready held high, a packet whose header has moved must send all 58 beats in consecutive cycles.
      - R2, R4
    * - ``columns``
-     - rows with two errors that the columns correct (columns 10 and 20 of row 5, rows 0, 127 and 125, three rows in one codeword), single errors in rows 0 and 127 and in check rows and columns, and a clean codeword. Each must converge in the pass count of the model. Then a lone page read must get engine 0, four page reads at once engines 0 to 3, and four more behind them engines 4 to 7.
+     - rows with two errors that the columns correct (columns 10 and 20 of row 5, rows 0, 127 and 125, three rows in one codeword), single errors in rows 0 and 127 and in check rows and columns, and a clean codeword. Two codewords of error chains follow. In one of them each column holds a single error in a row with two, so that row decodes in pass 2 only after the column's fix. Each must converge in the pass count of the model. Then a lone page read must get engine 0, four page reads at once engines 0 to 3, and four more behind them engines 4 to 7.
      - *Column fixes*, *Dispatch rules*, R1
    * - ``soft``
      - weak bits that one plane corrects through Chase, six planes without convergence (status 1 with the best payload), a second plane during a Chase pass and two planes on two ports at once (status 0 checked), seven and eight reads whose planes merge during 15 hard passes (two truly-1 bits read 0 on the page read and 1 on every retry), other zone tables and weights with noisy retry reads, and limits written as 0
@@ -100,11 +100,14 @@ Runs
      - configuration packets of 7 writes sent one beat every 21 cycles on port 3, as a controller starved of credits would send them, while page reads stream in on ports 0 to 2, alternating the hard pass limit between 4 and 1 under a cap of 0. Then two packets that complete on two ports at once, both of which must apply.
      - *Configuration registers*, R7
    * - ``reset``
-     - a reset of 20 cycles with every ingress and egress port inside a packet, under a changed configuration. Then traffic at the reset values with ready high from edge 0, a reset of 8 cycles with every port open, and more traffic.
+     - a reset of 20 cycles with every ingress and egress port inside a packet, under a changed configuration. Then traffic at the reset values with ready high from edge 0, a reset of 8 cycles with every port open, and more traffic. Last, a reset of 10 cycles in the middle of a Chase pass over dense failing rows, followed by four such Chase codewords.
      - *Reset*, R6, S3
    * - ``mixed``
      - nine random packets on each port under bursty egress stalls: codewords of one and two passes, Chase codewords with their planes (on ports 0 and 1 only, so that no more than four are held), unknown types, unknown tags and page reads cut short
      - interleaving of all of the above
+   * - ``chase``
+     - dense codewords of 16 to 44 failing rows, two errors in each row and in each of their columns, so that hard decoding corrects nothing and Chase decides tens of rows in a pass. Every zone table is written with a zero entry for ties, and pass 0 of a round weighs the reads while later passes weigh the column state. Six codewords with noisy retry planes need several Chase passes a round, and four of them decode differently when every pass uses the weights of pass 0. The planes of port 1 arrive with two idle cycles between beats. Then, with one Chase pass a round, two codewords use every table from two to seven reads, and their packets depend on the sign of entry 3 of the table for six reads.
+     - *Zone counts and reliabilities*, *Chase decoding of a row*, R5
 
 In ``config``, each page read is matched with the configuration that its arrival allows. It must use the configuration in force when its header was sent more than 40 cycles after the last beat of a configuration packet, and the earlier one when its header was sent at least 16 cycles before the packet's first beat, which the bench takes as having reached an engine before then. Between these, either configuration is accepted. The run prints how many page reads fell on each side.
 

@@ -250,6 +250,37 @@ def double_rows(rng, count, rows_taken, columns_taken):
     return positions
 
 
+def column_chains(rng):
+    """Return the errors of codewords in which every column, in one of them, alone fixes a row.
+
+    A chain has rows a and b and columns x, c and d, with errors at (a, x), (a, c), (b, c) and (b, d).
+    Columns x and d each hold one error, which pass 2 fixes, and rows a and b then correct the error at c.
+    Without the fix at x or d, row a or b still fails in pass 2.
+    """
+    uncovered = list(range(SIZE))
+    rng.shuffle(uncovered)
+    codewords = []
+    while uncovered:
+        others = [column for column in range(SIZE) if column not in uncovered]
+        rng.shuffle(others)
+        order = uncovered + others
+        triples = []
+        while len(order) >= 3:
+            x, d = order.pop(0), order.pop(0)
+            c = order.pop() if others and order[-1] in others else order.pop(0)
+            triples.append((x, c, d))
+        rows = rng.sample(range(SIZE), 2 * len(triples))
+        errors = []
+        for index, (x, c, d) in enumerate(triples):
+            a, b = rows[2 * index], rows[2 * index + 1]
+            errors += [(a, x), (a, c), (b, c), (b, d)]
+            for column in (x, d):
+                if column in uncovered:
+                    uncovered.remove(column)
+        codewords.append(errors)
+    return codewords
+
+
 def two_pass_codeword(rng, config=None):
     """Return (array, page, events) of a codeword that converges in exactly two passes."""
     config = config or model.Config()
@@ -321,6 +352,64 @@ def failing_codeword(rng, config, rounds):
             return page, events
 
 
+def dense_errors(rng, rows, consecutive=False):
+    """Return two errors in each of a cycle of rows and columns, so that no row or column decodes alone."""
+    if consecutive:
+        start = rng.randrange(SIZE - rows + 1)
+        chosen_rows = list(range(start, start + rows))
+    else:
+        chosen_rows = rng.sample(range(SIZE), rows)
+    chosen_columns = rng.sample(range(SIZE), rows)
+    errors = []
+    for index, row in enumerate(chosen_rows):
+        errors += [(row, chosen_columns[index]), (row, chosen_columns[(index + 1) % rows])]
+    return errors
+
+
+def noisy_planes(rng, array, errors, kept, noise, count=6):
+    """Return retry planes that read each error right with probability kept and noise other bits wrong."""
+    planes = []
+    for _ in range(count):
+        wrong = [error for error in errors if rng.random() >= kept]
+        wrong += [(rng.randrange(SIZE), rng.randrange(SIZE)) for _ in range(noise)]
+        planes.append(flipped(array, wrong))
+    return planes
+
+
+def chase_profile(page, planes, config):
+    """Return (events, rows) of a codeword, where rows counts the failing rows of every Chase pass."""
+    codeword = model.Codeword(page, config)
+    codeword.load_pass()
+    while not codeword.converged and codeword.passes < config.hard_limit:
+        codeword.hard_pass()
+    rows = []
+    if not codeword.converged:
+        for plane in planes:
+            codeword.merge(plane)
+            for index in range(config.chase_limit):
+                rows.append(sum(1 for bits in codeword.output_rows() if model.hard_row(bits)[0] == "failing"))
+                if codeword.chase_pass(index):
+                    break
+            if codeword.converged or codeword.planes_merged >= 6:
+                break
+    events = model.decode(page, planes, config)
+    if sum(1 for event in events if event["status"] == STATUS_RETRY) != codeword.planes_merged:
+        raise RuntimeError("the Chase profile of a codeword disagrees with the model")
+    return events, rows
+
+
+def dense_chase_codeword(rng, config):
+    """Return (array, page, planes, events) of dense failing rows that Chase corrects within one round."""
+    while True:
+        array = clean_array(rng)
+        errors = dense_errors(rng, rng.randint(30, 44), consecutive=True)
+        page = flipped(array, errors)
+        planes = noisy_planes(rng, array, errors, 0.8, 100)
+        events, rows = chase_profile(page, planes, config)
+        if [event["status"] for event in events] == [STATUS_RETRY, STATUS_CORRECTED] and rows[0] >= 30:
+            return array, page, planes, events
+
+
 # Runs
 
 def workload():
@@ -380,6 +469,18 @@ def columns():
                 or events[0]["payload"] != model.payload_bits(array):
             raise RuntimeError(f"columns pattern {errors} decodes as {events}")
         case.send(index % 4, page_read(tag, page))
+        case.expect_events(tag, events)
+
+    # Chains in which every column must fix its error in pass 2, since its row has a second error
+    for errors in column_chains(rng):
+        tag = case.new_tag()
+        array = clean_array(rng)
+        page = flipped(array, errors)
+        events = model.decode(page, [], model.Config())
+        if [(event["status"], event["passes"]) for event in events] != [(STATUS_CORRECTED, 2)] \
+                or events[0]["payload"] != model.payload_bits(array):
+            raise RuntimeError(f"column chains decode as {events}")
+        case.send(0, page_read(tag, page))
         case.expect_events(tag, events)
 
     # A lone page read gets engine 0, the lowest free one
@@ -776,6 +877,24 @@ def reset():
             _, page, events = two_pass_codeword(rng)
             case.send(port, page_read(tag, page))
             case.expect_events(tag, events)
+
+    # A reset while a Chase pass decides dense failing rows
+    tag = case.new_tag()
+    array, page, planes, events = dense_chase_codeword(rng, model.Config())
+    case.send(0, page_read(tag, page), gate=case.barrier())
+    plane = case.send(0, retry_plane(tag, planes[0]), gate=("header", tag, STATUS_RETRY, 1))
+    case.expect_events(tag, events[:1])
+    case.reset(10, gate=("sent", plane), delay=300)
+
+    # Chase codewords after that reset
+    case.new_phase()
+    for port in range(4):
+        tag = case.new_tag()
+        array, page, planes, events = dense_chase_codeword(rng, model.Config())
+        case.send(port, page_read(tag, page))
+        for count in range(sum(1 for event in events if event["status"] == STATUS_RETRY)):
+            case.send(port, retry_plane(tag, planes[count]), gate=("header", tag, STATUS_RETRY, count + 1))
+        case.expect_events(tag, events)
     return case
 
 
@@ -818,7 +937,87 @@ def mixed():
     return case
 
 
-RUNS = (workload, stalls, columns, soft, errors, cap, config_run, reset, mixed)
+def chase():
+    case = Case("chase", 1111, 30000)
+    rng = case.rng
+
+    # Draw tables for every number of reads, with a zero entry in each for ties
+    config = model.Config()
+    for reads in range(1, 8):
+        table = [max(-32, min(31, entry // 2 + rng.randint(-6, 6))) for entry in model.reset_zone_table(reads)]
+        table[rng.randrange(1, 7)] = 0
+        config.zone_tables[reads - 1] = table
+
+    # Weigh the reads in pass 0 of a round and the column state in the passes after it
+    config.scale = [rng.randint(8, 15)] + [rng.randint(1, 4) for _ in range(7)]
+    config.fallback = [rng.randint(0, 4)] + [rng.randint(30, 63) for _ in range(7)]
+    config.hard_limit = 2
+    config.chase_limit = 4
+    config.cap = 7
+    writes = config.writes()
+    tables = case.send(3, config_packet(case.new_tag(), writes[:7]))
+    weights = case.send(3, config_packet(case.new_tag(), writes[7:]), gate=("sent", tables))
+
+    # The same codeword with the weights of pass 0 in every pass of a round
+    first_weights = config.copy()
+    first_weights.scale = [config.scale[0]] * 8
+    first_weights.fallback = [config.fallback[0]] * 8
+
+    # Dense failing rows that Chase decides over several passes, two codewords held on each port
+    sensitive = 0
+    for index in range(6):
+        port = index % 3
+        while True:
+            array = clean_array(rng)
+            errors = dense_errors(rng, rng.randint(24, 44), consecutive=index < 3)
+            page = flipped(array, errors)
+            planes = noisy_planes(rng, array, errors, rng.choice((0.5, 0.7)), rng.choice((50, 200, 500)))
+            events, rows = chase_profile(page, planes, config)
+            if events[-1]["status"] not in (STATUS_CORRECTED, STATUS_FAILED) or len(events) > 4 or sum(rows) < 40:
+                continue
+            depends = events != model.decode(page, planes, first_weights)
+            if index < 4 and not depends:
+                continue
+            sensitive += depends
+            break
+        # Send the planes of port 1 with two idle cycles between beats
+        tag = case.new_tag()
+        case.send(port, page_read(tag, page), gate=("sent", weights), delay=60)
+        for count in range(sum(1 for event in events if event["status"] == STATUS_RETRY)):
+            case.send(port, retry_plane(tag, planes[count]), gate=("header", tag, STATUS_RETRY, count + 1),
+                      gap=2 if port == 1 else 0)
+        case.expect_events(tag, events)
+        print(f"  chase codeword {tag:#x}: {len(events) - 1} planes, Chase rows by pass {rows}", flush=True)
+    print(f"  {sensitive} codewords depend on the weights of later passes", flush=True)
+
+    # One Chase pass a round, so that every table from two to seven reads decides rows. Keep a
+    # codeword only when the sign of entry 3 of the table for six reads changes its packets.
+    config.write(ADDRESS_LIMITS, 0x12)
+    limits = case.send(3, config_packet(case.new_tag(), [(ADDRESS_LIMITS, 0x12)]), gate=case.barrier())
+    entry = config.zone_tables[5][3]
+    changed = config.copy()
+    changed.zone_tables[5][3] = entry - 32 if entry >= 0 else entry + 32
+    for port in range(2):
+        while True:
+            array = clean_array(rng)
+            errors = dense_errors(rng, rng.randint(16, 32))
+            page = flipped(array, errors)
+            planes = noisy_planes(rng, array, errors, 0.35, 100)
+            events, rows = chase_profile(page, planes, config)
+            if sum(1 for event in events if event["status"] == STATUS_RETRY) < 6:
+                continue
+            if events != model.decode(page, planes, changed):
+                break
+        tag = case.new_tag()
+        case.send(port, page_read(tag, page), gate=("sent", limits), delay=60)
+        for count in range(sum(1 for event in events if event["status"] == STATUS_RETRY)):
+            case.send(port, retry_plane(tag, planes[count]), gate=("header", tag, STATUS_RETRY, count + 1))
+        case.expect_events(tag, events)
+        print(f"  rounds codeword {tag:#x}: status {events[-1]['status']}, Chase rows by pass {rows}", flush=True)
+    return case
+
+
+RUNS = (workload, stalls, columns, soft, errors, cap, config_run, reset, mixed, chase)
 
 
 def main():
