@@ -53,9 +53,9 @@ set_output_delay {*}$outside -max 400 $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
 
 # Scan ports
-# In func the scan inputs carry nothing, because scan_en is held low. They keep a zero delay rather than a false
-# path, which would leave the scan input of the first flop of every chain as an unconstrained endpoint.
-set scan_budget [expr {$mode eq "scan_shift" ? 2500 : 0}]
+# In func the scan inputs carry nothing, because scan_en is held low. They keep a nominal 50 ps rather than a false
+# path, which would leave the scan input of the first flop of all 253 chains as an unconstrained endpoint.
+set scan_budget [expr {$mode eq "scan_shift" ? 2500 : 50}]
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out[*]]

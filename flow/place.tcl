@@ -13,6 +13,11 @@ proc progress {text} {
   puts "[clock format [clock seconds] -format %H:%M:%S] $text"
 }
 
+# Hold the top's pin registers at the die edge
+if {$design eq "pcd_top"} {
+  source $::env(FLOW_DIR)/pin_regions.tcl
+}
+
 # Place timing-driven
 progress "global placement"
 set place_args [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]

@@ -42,3 +42,30 @@ reason = "scan flops are swapped in at the floorplan and stitched after global p
 module = "pcd_engine"
 reason = "the engine is a hardened block whose mutants are drawn and caught in its own sign-off run with this bench"
 
+
+# Functional ports keep their budgets while scan shifts, so the shift mode times them alike
+[[timing.port]]
+name = ["ing*_credit"]
+modes = ["scan_shift"]
+output_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = ["ing*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = ["egr*_ready"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["egr*"]
+modes = ["scan_shift"]
+output_ns = [0.0, 0.400]
+
+# The scan inputs carry nothing in func; their nominal delay only keeps the first flop of each chain constrained
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.050]
