@@ -8,32 +8,36 @@ The picture is the top after global placement (run `2026-12-21-pcd_top-place`): 
 
 ## Status
 
-The design is **not signed off**. RTL, testbench and the flow through global placement are in place at both levels. Clock tree, routing, GDS and the whole `signoff` run are not done yet, so every layout, timing-after-route and power figure is still open.
+The design is **not signed off**. RTL, testbench and the flow through global placement are in place at both levels, and CI holds the bench, mutants, constraints and the placed engine's floorplan. Clock tree, routing, GDS and the whole `signoff` run are not done yet, so every layout, timing-after-route and power figure is still open.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Payload throughput, workload run | at least 307.2 Gb/s | 346.2 Gb/s | bench `+test=workload`, RTL simulation at 888.8 ps, 4a728a5 |
-| Bench runs | all pass | 9 of 9 pass | `signoff run --only bench`, both levels, 4a728a5 |
-| Engine cells (estimate 26,000; limit 78,000 in synthesis) | nearest setting of `CHASE_POSITIONS` | 50,650 at 8 positions | engine synthesis, f472619 |
-| Spine cells (estimate 16,000 to 19,000; limit 48,000) | | 40,504 | top synthesis, f472619 |
-| Engine utilization, shape | 54%, near-square | 54.32%, 167.1 x 167.4 um core | `2026-12-21-pcd_engine-place`, f472619 |
+| Payload throughput, workload run | at least 307.2 Gb/s | 346.2 Gb/s | bench `+test=workload`, RTL at 888.8 ps, 7020232 |
+| Bench runs | all pass | 10 of 10 pass, about 13 s | `signoff run --only bench` at both levels, 7020232 |
+| Mutants caught, all and control | 85% and 70% | top 83% and 90% (75f9720), engine 83% and 85% (7020232) | `signoff run --only mutants` at both levels; the misses stand in `signoff/pending` |
+| Engine cells (estimate 26,000; 78,000 allowed in synthesis) | nearest setting of `CHASE_POSITIONS` | 50,650 at 8 positions (12,098 flops) | engine synthesis, f472619 |
+| Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 40,504 (16,437 flops) | top synthesis, f472619 |
+| Engine utilization, shape | 54%, near-square | 54.29%, 167.1 x 167.4 um core | `make ci-place`, 75f9720 |
 | Engine setup at placement, SS | WNS no worse than -45 ps | WNS +23.5 ps, TNS 0 | `2026-12-21-pcd_engine-place`, f472619 |
-| Top setup at placement, SS | WNS no worse than -45 ps | WNS -199.6 ps, TNS -3,264 ps (before the egress ready fix) | `2026-12-21-pcd_top-place`, 4a728a5 |
+| Top setup at placement, SS | WNS no worse than -45 ps | WNS -148.5 ps, TNS -788 ps | `2026-12-21-pcd_top-egress`, 7020232 |
 | Channels between engines | at most 12 um | 11.48 to 11.53 um | `2026-12-21-pcd_top-place` |
-| Scan chains | at most 500 flops | engine 27 chains, longest 449 | `2026-12-21-pcd_engine-place` |
-| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | synthesis of both levels, f472619 |
+| Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 445 | `make ci-place` and the top's placement, 75f9720 |
+| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | both levels' placement |
+| Hold buffers | under 10% of cell area | 5% after the tree on an earlier engine | `2026-12-21-pcd_engine-backend` |
 | Setup and hold after routing, both corners, both modes | no violation | not run | |
-| Max transition | 150 ps | not run after routing | |
+| Max transition | 150 ps | not judged after routing | |
 | Static IR drop | 1.0% engine, 2.0% top | not run | |
-| Hold buffers | under 10% of cell area | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS | no class of error beyond a stock block's | not run | |
 
 ## Open items
 
-- The clock tree, routing, fill and GDS stages exist as scripts but have not yet produced a routed database of either level, so `signoff run` has not run whole.
-- The top misses setup at placement on the egress `ready` path (RTL fix landed, placement being repeated), and by 6 ps on three ingress data bits.
-- The engine is about twice its cell estimate at every setting of `CHASE_POSITIONS` (see the plan's Sizing section). At 8 positions a failing row costs about 45 cycles of a Chase pass when failing rows are sparse, against the plan's 16, because words are written back in order behind a 4-word queue.
-- Mutants and coverage are not yet judged in CI.
+- No level has been routed yet. The back-end scripts took a small stand-in engine to GDS, and an earlier engine through global routing (no overflow, -2.5 ps at SS), but detailed routing of the current engine has not run, so `signoff run` has not run whole and none of the layout, routed timing, power, IR, DRC or LVS figures exists.
+- The top misses setup at placement by 148.5 ps, from the egress output flops to the north pins. The pin registers are now held in the border strips in front of their pins; the placement that tests this is the next run.
+- Mutants: both levels catch 25 of 30 drawn over all modules, against 26. The engine's five survivors change nothing at the ports; the spine's include the egress round-robin order, which the interface leaves free. Both rows stand in `signoff/pending`.
+- The engine is about twice its cell estimate at every setting of `CHASE_POSITIONS` (see the plan's Sizing section). At 8 positions a failing row costs about 45 cycles of a Chase pass when failing rows are sparse, against the 16 of the search alone, because words are written back in order behind a 4-word queue.
+- The Chase unit and the column fold carry a third flip slot that a failing row never uses, since its winning pattern flips exactly two bits.
+- Scan stitching by location puts about 3,000 hold buffers on shift paths of the engine; stitching by clock leaf should remove most of them.
+- Coverage is not yet judged in CI, and RTL freeze is not declared.
 
 ## Build and test
 
@@ -41,7 +45,9 @@ The test command, which `.ci/run` calls after installing its packages:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist.
+It runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side and take about 25 minutes on this machine. Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
+
+The project's own checks for what `signoff` does not measure (scan shift through every chain, a four-state simulation after reset, SLVT and hold-buffer shares, chain lengths, channel widths, utilization, IR split and B0 exposure) are `make checks`, described in `doc/checks.rst`. They are not part of CI yet.
 
 Other targets: `make engine-place`, `make top-place`, `make images`. Build products go to `build/`, which may be a link to a cache folder.
 
