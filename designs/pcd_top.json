@@ -54,7 +54,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=stalls",
@@ -65,7 +65,8 @@
       "+test=config",
       "+test=reset",
       "+test=mixed",
-      "+test=chase"
+      "+test=chase",
+      "+test=spine +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

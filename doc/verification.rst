@@ -108,6 +108,9 @@ Runs
    * - ``chase``
      - dense codewords of 16 to 44 failing rows, two errors in each row and in each of their columns, so that hard decoding corrects nothing and Chase decides tens of rows in a pass. Every zone table is written with a zero entry for ties, and pass 0 of a round weighs the reads while later passes weigh the column state. Six codewords with noisy retry planes need several Chase passes a round, and four of them decode differently when every pass uses the weights of pass 0. The planes of port 1 arrive with two idle cycles between beats. Then, with one Chase pass a round, two codewords use every table from two to seven reads, and their packets depend on the sign of entry 3 of the table for six reads.
      - *Zone counts and reliabilities*, *Chase decoding of a row*, R5
+   * - ``spine``
+     - Twenty-four drops of one tag queue at one egress port while a payload holds the other with ready low, and must leave in order. The run is given ``+seed=3``, whose ready pattern queues more than 15 of them at one port. Then engine 3 queues seven drops of short page reads and a retry request at one port, and its Chase codeword's payload must follow that request after the other port is freed. Under a cap of 7 and a wait limit of 2,000, a slow page read on engine 0 and seven codewords on engines 1 to 7 fail their hard passes, merge four planes each from four ports and are released with status 4 within 150 cycles of the limit. Every port sends a duplicate page read of every resident codeword. Five more such codewords fill engines 0 to 4, two of them streamed in step so that engines 3 and 4 ask for a place under the cap in the same cycle. Last, five codewords wait on engines 0 to 4 without a limit in reach while a codeword on engine 5 alone sends three retry requests, and a wait limit of 600 then releases all six.
+     - *Dispatch rules*, egress *Packets*, R3
 
 In ``config``, each page read is matched with the configuration that its arrival allows. It must use the configuration in force when its header was sent more than 40 cycles after the last beat of a configuration packet, and the earlier one when its header was sent at least 16 cycles before the packet's first beat, which the bench takes as having reached an engine before then. Between these, either configuration is accepted. The run prints how many page reads fell on each side.
 

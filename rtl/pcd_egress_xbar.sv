@@ -38,7 +38,8 @@ module pcd_egress_xbar (
   logic [SOURCES-1:0]      source_long;
   logic [SOURCES-1:0]      source_granted;
   logic [1:0][SOURCES-1:0] source_waiting;
-  logic [1:0][SOURCES-1:0][3:0] outstanding;
+  // A port can hold 16 buffered packets of one source, one shown and one in flight
+  logic [1:0][SOURCES-1:0][4:0] outstanding;
   logic [1:0][3:0]         round_robin;
   logic                    turn;
   logic                    pick_found;
@@ -67,7 +68,7 @@ module pcd_egress_xbar (
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       for (int source = 0; source < SOURCES; source++) begin
-        source_waiting[port][source] = outstanding[port][source] != 4'd0;
+        source_waiting[port][source] = outstanding[port][source] != 5'd0;
       end
     end
   end
@@ -145,7 +146,7 @@ module pcd_egress_xbar (
           round_robin[port] <= (offer_source == 4'(SOURCES - 1)) ? 4'd0 : offer_source + 4'd1;
         end
         for (int source = 0; source < SOURCES; source++) begin
-          outstanding[port][source] <= outstanding[port][source] + {3'd0, offer_valid && offer_port == 1'(port) && offer_source == 4'(source)} - {3'd0, left_select[port][source]};
+          outstanding[port][source] <= outstanding[port][source] + {4'd0, offer_valid && offer_port == 1'(port) && offer_source == 4'(source)} - {4'd0, left_select[port][source]};
         end
       end
       if (offer_valid) begin

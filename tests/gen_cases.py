@@ -1017,7 +1017,143 @@ def chase():
     return case
 
 
-RUNS = (workload, stalls, columns, soft, errors, cap, config_run, reset, mixed, chase)
+def spine():
+    case = Case("spine", 1212, 40000)
+    rng = case.rng
+
+    # Queue the spine's drops of one tag at port 1 while a payload holds port 0, with ready held low
+    case.ready(READY_HOLD_LOW, hold=700, ports=1)
+    case.ready(READY_HOLD_LOW, hold=1400, ports=2)
+    case.ready(READY_INDEPENDENT, high=300, ports=2)
+    tag = case.new_tag()
+    _, page, events = two_pass_codeword(rng)
+    long_packet = case.send(0, page_read(tag, page))
+    case.expect_events(tag, events)
+    queued = case.new_tag()
+    drops = 24
+    for index in range(drops):
+        if index % 2:
+            case.send(1, config_packet(queued, []))
+            case.expect_drop(queued, REASON_LENGTH)
+        else:
+            case.send(1, [model.ingress_header(queued, rng.choice((0, 4, 7, 15)))],
+                      gate=("sent", long_packet) if index == 0 else None, delay=300 if index == 0 else 0)
+            case.expect_drop(queued, REASON_TYPE)
+    case.ready(READY_INDEPENDENT, ports=2, gate=("delivered", drops + 1))
+
+    # Queue eight packets of engine 3 at port 1 while a payload holds port 0. Engines 0 to 2 stay busy with
+    # that payload and two slow page reads, so that every short page read and the Chase codeword behind them
+    # take engine 3. Port 0 is freed before the Chase codeword converges, and its payload must still follow
+    # its retry request.
+    barrier = case.barrier()
+    case.ready(READY_HOLD_LOW, hold=6000, ports=1, gate=barrier)
+    case.ready(READY_HOLD_LOW, hold=3000, ports=2)
+    tag = case.new_tag()
+    _, page, events = two_pass_codeword(rng)
+    stuck = case.send(0, page_read(tag, page), gate=barrier, delay=20)
+    case.expect_events(tag, events, engines=0x07)
+    for port in (2, 3):
+        tag = case.new_tag()
+        _, page, events = two_pass_codeword(rng)
+        case.send(port, page_read(tag, page), gate=barrier, delay=20, gap=20)
+        case.expect_events(tag, events, engines=0x07)
+    for index in range(7):
+        tag = case.new_tag()
+        _, page, _ = one_pass_codeword(rng)
+        gate = ("sent", stuck) if index == 0 else None
+        case.send(1, page_read(tag, page)[:2], gate=gate, delay=250 if index == 0 else 60)
+        case.expect_drop(tag, REASON_LENGTH, spine=False, passes=(0, 1))
+    tag = case.new_tag()
+    array, page, events = chase_codeword(rng)
+    resident = case.send(1, page_read(tag, page), delay=60)
+    case.expect_events(tag, events, engines=0x08)
+    case.send(1, retry_plane(tag, array), gate=("sent", resident), delay=700)
+    case.ready(READY_HOLD_LOW, hold=0, ports=1, gate=("sent", resident), delay=550)
+
+    # Hold seven engines under a cap of 7 and release them at a short wait limit
+    wait_limit = 2000
+    settings = model.Config()
+    writes = [(ADDRESS_LIMITS, 0x14), (ADDRESS_CAP, 7), (ADDRESS_WAIT, wait_limit)]
+    for address, data in writes:
+        settings.write(address, data)
+    config = case.send(3, config_packet(case.new_tag(), writes), gate=case.barrier())
+
+    # Keep engine 0 busy with a slow page read, so that the failing codewords take engines 1 to 7
+    first = case.new_tag()
+    _, first_page, events = two_pass_codeword(rng, settings)
+    case.send(3, page_read(first, first_page), gate=("sent", config), delay=60, gap=3)
+    case.expect_events(first, events, engines=0x01)
+    case.send(3, page_read(first, first_page))
+    case.expect_drop(first, REASON_DUPLICATE)
+
+    def failing(port, gate, delay, engines, gap=0):
+        tag = case.new_tag()
+        page, events = failing_codeword(rng, settings, 4)
+        entry = case.send(port, page_read(tag, page), gate=gate, delay=delay, gap=gap)
+        case.expect_events(tag, events, engines=engines)
+        case.expect_drop(tag, 0, spine=False, passes=(events[-1]["passes"],), planes=(events[-1]["planes"],),
+                         status=STATUS_RELEASED, timed=(wait_limit, wait_limit + 150))
+        return tag, page, entry
+
+    held = []
+    for index in range(7):
+        port = index % 3
+        held.append(failing(port, ("sent", config) if index < 3 else None, 90 if index < 3 else 0, 0xFE))
+    last_page = held[-1][2]
+
+    # Send duplicate page reads of every resident codeword from every port
+    for port in range(4):
+        tags = [(first, first_page)] if port < 3 else []
+        for position, (tag, page_bits) in enumerate(tags + [(tag, bits) for tag, bits, _ in held]):
+            case.send(port, page_read(tag, page_bits), gate=("sent", last_page) if position == 0 else None)
+            case.expect_drop(tag, REASON_DUPLICATE)
+
+    # Answer four retry requests of each codeword, each from another port
+    for round_number in range(4):
+        for index, (tag, page_bits, _) in enumerate(held):
+            case.send((index + round_number) % 4, retry_plane(tag, page_bits),
+                      gate=("header", tag, STATUS_RETRY, round_number + 1))
+
+    # Fill engines 0 to 2, then stream two page reads in step so that engines 3 and 4 fail in the same cycle
+    barrier = case.barrier()
+    held = [failing(0, barrier, 20, 0x03), failing(1, barrier, 20, 0x03)]
+    held.append(failing(1, None, 0, 0x04))
+    for port in (2, 3):
+        held.append(failing(port, ("sent", held[2][2]), 10, 0x18, gap=3))
+    for round_number in range(4):
+        for index, (tag, page_bits, _) in enumerate(held):
+            case.send((index + round_number) % 4, retry_plane(tag, page_bits),
+                      gate=("header", tag, STATUS_RETRY, round_number + 1))
+
+    # Hold codewords on engines 0 to 4 with no wait limit in reach, so that they send nothing more
+    barrier = case.barrier()
+    settings.write(ADDRESS_WAIT, 100000)
+    config = case.send(3, config_packet(case.new_tag(), [(ADDRESS_WAIT, 100000)]), gate=barrier)
+    waiting = []
+    for index in range(5):
+        tag = case.new_tag()
+        _, page_bits, events = chase_codeword(rng, settings)
+        case.send(index % 4, page_read(tag, page_bits), gate=("sent", config) if index < 4 else None, delay=60)
+        case.expect_events(tag, events[:1], engines=0x1F)
+        waiting.append((tag, events[0]))
+
+    # Let engine 5 alone send three retry requests, then release every codeword at a short wait limit
+    tag = case.new_tag()
+    page_bits, events = failing_codeword(rng, settings, 2)
+    case.send(0, page_read(tag, page_bits), gate=("delivered", barrier[1] + len(waiting)))
+    case.expect_events(tag, events, engines=0x20)
+    for round_number in range(2):
+        case.send(1 + round_number, retry_plane(tag, page_bits), gate=("header", tag, STATUS_RETRY, round_number + 1))
+    wait_limit = 600
+    case.send(3, config_packet(case.new_tag(), [(ADDRESS_WAIT, wait_limit)]), gate=("header", tag, STATUS_RETRY, 3))
+    for other, event in waiting:
+        case.expect_drop(other, 0, spine=False, passes=(event["passes"],), status=STATUS_RELEASED)
+    case.expect_drop(tag, 0, spine=False, passes=(events[-1]["passes"],), planes=(events[-1]["planes"],),
+                     status=STATUS_RELEASED, timed=(wait_limit, wait_limit + 150))
+    return case
+
+
+RUNS = (workload, stalls, columns, soft, errors, cap, config_run, reset, mixed, chase, spine)
 
 
 def main():
