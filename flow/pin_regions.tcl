@@ -46,7 +46,8 @@ foreach entry $groups {
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
-    if {[string match $registers [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[string match $registers $plain] && [[$inst getMaster] isSequential]} {
       $group addInst $inst
       incr count
     }
