@@ -13,11 +13,6 @@ proc progress {text} {
   puts "[clock format [clock seconds] -format %H:%M:%S] $text"
 }
 
-# Hold the top's pin registers at the die edge
-if {$design eq "pcd_top"} {
-  source $::env(FLOW_DIR)/pin_regions.tcl
-}
-
 # Place timing-driven
 progress "global placement"
 set place_args [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
@@ -28,6 +23,11 @@ if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY)} {
   lappend place_args -routability_driven
 }
 global_placement {*}$place_args
+
+# Move the top's pin registers to the die edge
+if {$design eq "pcd_top"} {
+  source $::env(FLOW_DIR)/pin_regions.tcl
+}
 
 # Repair slew, load and fanout
 progress "repair_design"

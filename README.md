@@ -13,8 +13,8 @@ The design is **not signed off**. RTL, testbench and the flow through global pla
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Payload throughput, workload run | at least 307.2 Gb/s | 346.2 Gb/s | bench `+test=workload`, RTL at 888.8 ps, 7020232 |
-| Bench runs | all pass | 10 of 10 pass, about 13 s | `signoff run --only bench` at both levels, 7020232 |
-| Mutants caught, all and control | 85% and 70% | top 83% and 90% (75f9720), engine 83% and 85% (7020232) | `signoff run --only mutants` at both levels; the misses stand in `signoff/pending` |
+| Bench runs | all pass | 11 of 11 pass, about 18 s | `signoff run --only bench` at both levels, 2ba69ca |
+| Mutants caught, all and control | 85% and 70% | top 93% and 100%, engine 83% and 90% (2ba69ca) | `signoff run --only mutants` at both levels; the misses stand in `signoff/pending` |
 | Engine cells (estimate 26,000; 78,000 allowed in synthesis) | nearest setting of `CHASE_POSITIONS` | 50,650 at 8 positions (12,098 flops) | engine synthesis, f472619 |
 | Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 40,504 (16,437 flops) | top synthesis, f472619 |
 | Engine utilization, shape | 54%, near-square | 54.29%, 167.1 x 167.4 um core | `make ci-place`, 75f9720 |
@@ -33,7 +33,7 @@ The design is **not signed off**. RTL, testbench and the flow through global pla
 
 - No level has been routed yet. The back-end scripts took a small stand-in engine to GDS, and an earlier engine through global routing (no overflow, -2.5 ps at SS), but detailed routing of the current engine has not run, so `signoff run` has not run whole and none of the layout, routed timing, power, IR, DRC or LVS figures exists.
 - The top misses setup at placement by 148.5 ps, from the egress output flops to the north pins. The pin registers are now held in the border strips in front of their pins; the placement that tests this is the next run.
-- Mutants: both levels catch 25 of 30 drawn over all modules, against 26. The engine's five survivors change nothing at the ports; the spine's include the egress round-robin order, which the interface leaves free. Both rows stand in `signoff/pending`.
+- Mutants: the engine catches 25 of 30 drawn over all modules, against 26. Its five survivors change nothing at the ports (two of them sit in the unused third flip slot below), and the row stands in `signoff/pending`. The top passes with 28 of 30 and 20 of 20.
 - The engine is about twice its cell estimate at every setting of `CHASE_POSITIONS` (see the plan's Sizing section). At 8 positions a failing row costs about 45 cycles of a Chase pass when failing rows are sparse, against the 16 of the search alone, because words are written back in order behind a 4-word queue.
 - The Chase unit and the column fold carry a third flip slot that a failing row never uses, since its winning pattern flips exactly two bits.
 - Scan stitching by location puts about 3,000 hold buffers on shift paths of the engine; stitching by clock leaf should remove most of them.
