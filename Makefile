@@ -144,12 +144,12 @@ top-place: $(TOP)/3_place.odb
 
 $(TOP)/place.sum: $(TOP)/2_floorplan.odb FORCE
 	$(call stamp,$< $(ENGINE)/pcd_engine.lef $(ENGINE)/pcd_engine.lib constraints/pcd_top.sdc flow/views.tcl \
-	flow/place.tcl flow/pin_regions.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl,$(TOP_PLACE_DENSITY) $(TOP_PIN_STRIP_ROWS) $(TOP_PLACE_TIMING) $(TOP_PLACE_ROUTABILITY) $(TOP_SCAN_CHAINS) $(TOP_SCAN_BASE))
+	flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl,$(TOP_PLACE_DENSITY) $(TOP_PLACE_TIMING) $(TOP_PLACE_ROUTABILITY) $(TOP_SCAN_CHAINS) $(TOP_SCAN_BASE))
 
 $(TOP)/3_place.odb: $(TOP)/place.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	ENGINE_LIB=$(ENGINE)/pcd_engine.lib PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_TIMING=$(TOP_PLACE_TIMING) \
-	PLACE_ROUTABILITY=$(TOP_PLACE_ROUTABILITY) PIN_STRIP_ROWS=$(TOP_PIN_STRIP_ROWS) SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_BASE=$(TOP_SCAN_BASE) \
+	PLACE_ROUTABILITY=$(TOP_PLACE_ROUTABILITY) SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_BASE=$(TOP_SCAN_BASE) \
 	$(call openroad,3_place,flow/place.tcl)
 
 top-check: $(TOP)/3_place.odb

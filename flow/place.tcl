@@ -24,11 +24,6 @@ if {[info exists ::env(PLACE_ROUTABILITY)] && $::env(PLACE_ROUTABILITY)} {
 }
 global_placement {*}$place_args
 
-# Move the top's pin registers to the die edge
-if {$design eq "pcd_top"} {
-  source $::env(FLOW_DIR)/pin_regions.tcl
-}
-
 # Repair slew, load and fanout
 progress "repair_design"
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 pcd_top egress path, 2026-12-21
 ===============================
 
-These runs placed the top again after the egress port buffers grew to 16 beats and the spine's chains to 37, and then twice more after changes to the egress port. The engine abstract came from the engine placed at the same time.
+These runs placed the top again after the egress port buffers grew to 16 beats and the spine's chains to 37, then after two changes to the egress port, and once with the pin registers moved to the die edge. The engine abstract came from the engine placed at the same time.
 
 Ready through the counters
 --------------------------
@@ -37,25 +37,44 @@ The head entry is now chosen by a one-hot pointer through an AND-OR, and the cou
      - 16-beat buffers
      - prepared states
      - one-hot head, counts a cycle later
+     - pin registers in the north strip
    * - WNS at SS
      - -199.6 ps
      - -187.1 ps
-     - see below
+     - -148.5 ps
+     - -539.2 ps
    * - TNS at SS
      - -3,263.9 ps
      - -1,220.3 ps
-     - see below
+     - -788.4 ps
+     - -2,227.1 ps
    * - Worst path
      - ``egr1_ready`` to ``reserved``
      - read pointer to ``pin_data``
-     -
-   * - Cells (flops)
-     - 59,681 (16,437)
-     -
-     -
+     - ``pin_last`` to ``egr1_last``
+     - ``egr1_ready`` to ``pin_last``
    * - Utilization, engines included
      - 78.44%
      - 78.44%
-     -
+     - 78.34%
+     - 78.34%
 
-The three ingress bits that show -5.7 ps are hold paths with an ideal clock, which the tree and hold repair settle.
+With the one-hot head (commit 7020232) the worst path is the output flop ``pin_last`` to ``egr1_last``, 148.5 ps short: the timing-driven placer keeps the output flops near the spine logic that reads them, 180 um from the north pins, and the wire takes about 400 ps of the 462 ps budget. ``egr1_ready`` still misses by 37 ps.
+
+Pin registers at the edge
+-------------------------
+
+A further run held the ingress and egress pin registers in the border strips under their pins. Inclusive regions first made the detailed placer fail::
+
+    [ERROR DPL-0017] cannot place instance g_ingress\[0\].u_port.pin_valid_q_reg.
+
+because the global placer had left the registers in the spine, out of the detailed placer's reach. Packing them eight rows deep under their pins after global placement then placed legally, but the top missed by 539.2 ps::
+
+    Startpoint: egr1_ready (input port clocked by core_clk)
+    Endpoint: g_egress[1].u_port.pin_last_reg
+      685.79 v place61900/Y (BUFx5_ASAP7_75t_L)      (ready reaches the spine)
+      803.47 v _49122_/Y (AOI21x1_ASAP7_75t_L)        (the read decision)
+     1351.14 v g_egress[1].u_port.pin_last_reg/D      (back at the north strip)
+     -539.23   slack (VIOLATED)
+
+The read decision needs the buffer's count and head entry, which stay in the spine, so ``ready`` crossed the channel twice in one cycle. The move was taken out again. Both crossings of the egress port can only fit when the logic that ``ready`` drives sits beside the pins: a small output stage at the north edge, fed a cycle ahead from the 16-beat buffer in the spine, whose own read pointer ``ready`` then drives locally. That is an RTL change of ``pcd_egress_port`` and stays open.

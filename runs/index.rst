@@ -71,6 +71,22 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - 78.44%
+   * - top placement, one-hot egress head (same record)
+     - global placement
+     - -148.5
+     - -788.4
+     - -4.8
+     - -
+     - -
+     - 78.34%
+   * - top placement, pin registers under their pins (same record)
+     - global placement
+     - -539.2
+     - -2,227.1
+     - -5.5
+     - -
+     - -
+     - 78.34%
    * - engine back end, 16 Chase positions (``2026-12-21-pcd_engine-backend``)
      - detailed routing, stopped
      - -2.5 at global route
