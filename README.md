@@ -32,7 +32,7 @@ The design is **not signed off**. RTL, testbench and the flow through global pla
 ## Open items
 
 - No level has been routed yet. The back-end scripts took a small stand-in engine to GDS, and an earlier engine through global routing (no overflow, -2.5 ps at SS), but detailed routing of the current engine has not run, so `signoff run` has not run whole and none of the layout, routed timing, power, IR, DRC or LVS figures exists.
-- The top misses setup at placement by 148.5 ps, from the egress output flops to the north pins. The pin registers are now held in the border strips in front of their pins; the placement that tests this is the next run.
+- The top misses setup at placement by 148.5 ps (TNS -788 ps), from the egress output flops to the north pins, and by 37 ps from `egr1_ready`. Same-cycle `ready` (review case R2) makes both the ready pin and the output flops cross the 180 um between the spine and the north edge within one cycle. Moving the output flops under the pins made `ready` cross twice (-539 ps, run `2026-12-21-pcd_top-egress`). The fix is an RTL change: a small output stage beside the north pins, fed a cycle ahead from the 16-beat buffer in the spine, so that `ready` drives only logic at the pins. It has not been made yet.
 - Mutants: the engine catches 25 of 30 drawn over all modules, against 26. Its five survivors change nothing at the ports (two of them sit in the unused third flip slot below), and the row stands in `signoff/pending`. The top passes with 28 of 30 and 20 of 20.
 - The engine is about twice its cell estimate at every setting of `CHASE_POSITIONS` (see the plan's Sizing section). At 8 positions a failing row costs about 45 cycles of a Chase pass when failing rows are sparse, against the 16 of the search alone, because words are written back in order behind a 4-word queue.
 - The Chase unit and the column fold carry a third flip slot that a failing row never uses, since its winning pattern flips exactly two bits.
