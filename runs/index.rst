@@ -95,3 +95,11 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 0
      - 21,361 after the first pass
      - 6,606 hold buffers after the tree
+   * - engine clock tree, 8 Chase positions (``2026-12-21-pcd_engine-cts``)
+     - clock tree
+     - -22.5
+     - -160.6
+     - +21.3 (SS), +9.7 (FF)
+     - -
+     - -
+     - 4,901 hold buffers
