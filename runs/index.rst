@@ -103,3 +103,11 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - 4,901 hold buffers
+   * - engine global routing, 8 Chase positions (same record)
+     - global routing
+     - -0.7
+     - -0.7
+     - +20.9 (SS), +9.2 (FF)
+     - 0
+     - -
+     - 630.5 mm of wire
