@@ -19,6 +19,7 @@ The design is **not signed off**. RTL, testbench and the flow through global pla
 | Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 40,504 (16,437 flops) | top synthesis, f472619 |
 | Engine utilization, shape | 54%, near-square | 54.29%, 167.1 x 167.4 um core | `make ci-place`, 75f9720 |
 | Engine setup at placement, SS | WNS no worse than -45 ps | WNS +23.5 ps, TNS 0 | `2026-12-21-pcd_engine-place`, f472619 |
+| Engine after the clock tree and global routing | no violation | SS -0.7 ps (TNS -0.7 ps), hold +20.9 ps at SS and +9.2 ps at FF, no overflow | `2026-12-21-pcd_engine-cts`, fc2a04f |
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS -148.5 ps, TNS -788 ps | `2026-12-21-pcd_top-egress`, 7020232 |
 | Channels between engines | at most 12 um | 11.48 to 11.53 um | `2026-12-21-pcd_top-place` |
 | Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 445 | `make ci-place` and the top's placement, 75f9720 |
@@ -31,7 +32,7 @@ The design is **not signed off**. RTL, testbench and the flow through global pla
 
 ## Open items
 
-- No level has been routed yet. The back-end scripts took a small stand-in engine to GDS, and an earlier engine through global routing (no overflow, -2.5 ps at SS), but detailed routing of the current engine has not run, so `signoff run` has not run whole and none of the layout, routed timing, power, IR, DRC or LVS figures exists.
+- No level has been routed in detail yet. The back-end scripts took a small stand-in engine to GDS, and the current engine through its clock tree and global routing (no overflow, -0.7 ps at SS), but its detailed routing has not finished, so `signoff run` has not run whole and none of the layout, routed timing, power, IR, DRC or LVS figures exists. The top's back end has not run.
 - The top misses setup at placement by 148.5 ps (TNS -788 ps), from the egress output flops to the north pins, and by 37 ps from `egr1_ready`. Same-cycle `ready` (review case R2) makes both the ready pin and the output flops cross the 180 um between the spine and the north edge within one cycle. Moving the output flops under the pins made `ready` cross twice (-539 ps, run `2026-12-21-pcd_top-egress`). The fix is an RTL change: a small output stage beside the north pins, fed a cycle ahead from the 16-beat buffer in the spine, so that `ready` drives only logic at the pins. It has not been made yet.
 - Mutants: the engine catches 25 of 30 drawn over all modules, against 26. Its five survivors change nothing at the ports (two of them sit in the unused third flip slot below), and the row stands in `signoff/pending`. The top passes with 28 of 30 and 20 of 20.
 - The engine is about twice its cell estimate at every setting of `CHASE_POSITIONS` (see the plan's Sizing section). At 8 positions a failing row costs about 45 cycles of a Chase pass when failing rows are sparse, against the 16 of the search alone, because words are written back in order behind a 4-word queue.
