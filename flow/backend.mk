@@ -52,7 +52,7 @@ $(ENGINE)/6_final.odb: $(ENGINE)/final.sum
 
 $(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ENGINE)/6_final.spef: $(ENGINE)/6_final.odb
 
-$(ENGINE)/b0_exposure.txt: $(ENGINE)/6_final.odb flow/b0_exposure.tcl
+$(ENGINE)/b0_exposure.txt: $(ENGINE)/6_final.odb flow/b0_exposure.tcl flow/b0_counts.tcl
 	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc $(call openroad,b0_exposure,flow/b0_exposure.tcl)
 
 $(ENGINE)/clock_report.txt: $(ENGINE)/6_final.odb flow/clock_report.tcl
@@ -107,7 +107,7 @@ $(TOP)/6_final.odb: $(TOP)/final.sum
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 
-$(TOP)/b0_exposure.txt: $(TOP)/6_final.odb flow/b0_exposure.tcl
+$(TOP)/b0_exposure.txt: $(TOP)/6_final.odb flow/b0_exposure.tcl flow/b0_counts.tcl
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	$(call openroad,b0_exposure,flow/b0_exposure.tcl)
 

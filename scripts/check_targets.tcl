@@ -316,48 +316,15 @@ if {!$routed_stage} {
   set_propagated_clock [all_clocks]
   sta::worst_slack_cmd max
 
-  # Count the level's instances, fill and taps aside
-  set instances 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
-      incr instances
-    }
-  }
+  # Count the level's instances and its nets over 100 ps at the slow corner
+  source $::env(FLOW_DIR)/b0_counts.tcl
+  set instances [countable_instances $block]
   set allowed [expr {int(0.04 * $instances)}]
-
-  # Take the slowest edge on each net at the slow corner, in ps
-  set slow [sta::find_scene SS]
-  set net_slew {}
-  foreach pin [get_pins -hierarchical *] {
-    set net [$pin net]
-    if {$net eq "NULL" || $net eq ""} {
-      continue
-    }
-    set worst 0.0
-    foreach vertex [$pin vertices] {
-      foreach edge {rise fall} {
-        set value [$vertex slew_scenes_string $edge [list $slow] max 0 3]
-        if {[string is double -strict $value]} {
-          set worst [expr {max($worst, $value)}]
-        }
-      }
-    }
-    set name [get_full_name $net]
-    if {![dict exists $net_slew $name] || [dict get $net_slew $name] < $worst} {
-      dict set net_slew $name $worst
-    }
-  }
-  set slow_nets 0
-  dict for {name worst} $net_slew {
-    if {$worst > 100.0} {
-      incr slow_nets
-    }
-  }
+  lassign [nets_over_slew 100.0] slow_nets net_count
   figure [lindex $exposure_names 0] "$slow_nets nets" "$allowed (4% of $instances)" [expr {$slow_nets <= $allowed}]
 
   # Count endpoints with under 5 ps of hold slack at the fast corner
-  set thin [llength [find_timing_paths -path_delay min -scenes FF -slack_max 5.0 -group_path_count 1000000 \
-    -endpoint_path_count 1]]
+  set thin [thin_hold_endpoints 5.0]
   figure [lindex $exposure_names 1] "$thin endpoints" "$allowed (4% of $instances)" [expr {$thin <= $allowed}]
 }
 
