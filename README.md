@@ -24,7 +24,7 @@ The design is **not signed off**. RTL, testbench and the flow through global pla
 | Channels between engines | at most 12 um | 11.48 to 11.53 um | `2026-12-21-pcd_top-place` |
 | Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 445 | `make ci-place` and the top's placement, 75f9720 |
 | SLVT share | at most 35% of cells | 0% (LVT and RVT only) | both levels' placement |
-| Hold buffers | under 10% of cell area | 5% after the tree on an earlier engine | `2026-12-21-pcd_engine-backend` |
+| Hold buffers | under 10% of cell area | engine 3.67% (4,902 cells) after the clock tree; SLVT 4.1% there; utilization 57.3% | `make check-targets` on `2026-12-21-pcd_engine-cts`, fc2a04f |
 | Setup and hold after routing, both corners, both modes | no violation | not run | |
 | Max transition | 150 ps | not judged after routing | |
 | Static IR drop | 1.0% engine, 2.0% top | not run | |
@@ -38,6 +38,7 @@ The design is **not signed off**. RTL, testbench and the flow through global pla
 - The engine is about twice its cell estimate at every setting of `CHASE_POSITIONS` (see the plan's Sizing section). At 8 positions a failing row costs about 45 cycles of a Chase pass when failing rows are sparse, against the 16 of the search alone, because words are written back in order behind a 4-word queue.
 - The Chase unit and the column fold carry a third flip slot that a failing row never uses, since its winning pattern flips exactly two bits.
 - Scan stitching by location puts about 3,000 hold buffers on shift paths of the engine; stitching by clock leaf should remove most of them.
+- After the clock tree and hold repair the engine's utilization is 57.3%, just over the own check's band of 54% +/- 3 (`make check-targets`), while placement sits at 54.3%. Giving the engine inputs a realistic minimum delay should remove most of the hold buffers that cause it.
 - Coverage is not yet judged in CI, and RTL freeze is not declared.
 
 ## Build and test
