@@ -176,7 +176,7 @@ Chase passes run only after a retry plane has merged, so the table for one read 
 
 Each engine keeps a shadow copy, written by the broadcast, and an active copy, which a codeword uses from start to end. The active copy is loaded when a page read's header is accepted by the engine. If a broadcast is in progress then, the load waits for its last write, so a codeword uses the last configuration whose broadcast ended before its header reached its engine, or the one being broadcast at that moment. The spine's registers take effect at once.
 
-Seen from the ports, a page read whose header is accepted at an ingress port more than 40 cycles after the last beat of a configuration packet was accepted, while the ingress buffers of the other ports hold no configuration packet, uses that configuration. One whose header beat was accepted before the configuration packet's first beat, and that reached an engine before then, uses the old one. Between these, either can apply.
+A configuration packet waits in its port behind the packets ahead of it, including a page read that waits for a free engine. Seen from the ports, a page read whose header is accepted at an ingress port more than 40 cycles after the last beat of a configuration packet was accepted, while no packet ahead of that configuration packet is still waiting in its port and the ingress buffers of the other ports hold no configuration packet, uses that configuration. One whose header beat was accepted before the configuration packet's first beat, and that reached an engine before then, uses the old one. Between these, either can apply.
 
 Egress ports
 ------------
