@@ -8,7 +8,7 @@ The picture is the top after global placement (run `2026-12-21-pcd_top-place`): 
 
 ## Status
 
-The design is **not signed off**. RTL, testbench and the flow through global placement are in place at both levels, and CI holds the bench, mutants, constraints and the placed engine's floorplan. Clock tree, routing, GDS and the whole `signoff` run are not done yet, so every layout, timing-after-route and power figure is still open.
+The design is **not signed off**. RTL, testbench and the flow through global placement are in place at both levels, and CI holds the bench, mutants, constraints and the placed engine's floorplan. Detailed routing, GDS and the whole `signoff` run are not done yet (the engine has reached global routing), so every layout, routed-timing and power figure is still open.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -47,7 +47,7 @@ The test command, which `.ci/run` calls after installing its packages:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side and take about 25 minutes on this machine. Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
+It runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side; a run from a clean clone with an empty HOME took 19 minutes on this machine (commit fc2a04f). Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
 
 The project's own checks for what `signoff` does not measure (scan shift through every chain, a four-state simulation after reset, SLVT and hold-buffer shares, chain lengths, channel widths, utilization, IR split and B0 exposure) are `make checks`, described in `doc/checks.rst`. They are not part of CI yet.
 
