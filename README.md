@@ -25,6 +25,8 @@ The design is **not signed off**. RTL, testbench and the flow through global pla
 | Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 445 | `make ci-place` and the top's placement, 75f9720 |
 | SLVT share | at most 35% of cells | 0% (LVT and RVT only) | both levels' placement |
 | Hold buffers | under 10% of cell area | engine 3.67% (4,902 cells) after the clock tree; SLVT 4.1% there; utilization 57.3% | `make check-targets` on `2026-12-21-pcd_engine-cts`, fc2a04f |
+| Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains, spine 37 chains | `make check-scan` on the placed databases, 0ce5018 |
+| Control outputs after reset, four-state (own check) | none unknown | pass at both levels | `make check-fourstate` on the synthesized netlists, 0ce5018 |
 | Setup and hold after routing, both corners, both modes | no violation | not run | |
 | Max transition | 150 ps | not judged after routing | |
 | Static IR drop | 1.0% engine, 2.0% top | not run | |
