@@ -46,4 +46,4 @@ Global routing found no overflow on any layer, with M2 at 48.6% and M3 at 44.4% 
     Figure grt_wns_FF_ps: 144.3
     Figure grt_whs_FF_ps: 9.2
 
-Detailed routing started after this and had not finished when this record was written, so no router violation count, routed timing, GDS or B0 exposure exists for this database.
+Detailed routing started after this and was stopped during its pin access step, after 5 minutes, to free the cores for other runs. No router violation count, routed timing, GDS or B0 exposure exists for this database.
