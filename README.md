@@ -17,13 +17,13 @@ The design is **not signed off**. RTL, testbench and the flow through global pla
 | Mutants caught, all and control | 85% and 70% | top 93% and 100%, engine 83% and 90% (2ba69ca) | `signoff run --only mutants` at both levels; the misses stand in `signoff/pending` |
 | Engine cells (estimate 26,000; 78,000 allowed in synthesis) | nearest setting of `CHASE_POSITIONS` | 50,650 at 8 positions (12,098 flops) | engine synthesis, f472619 |
 | Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 40,504 (16,437 flops) | top synthesis, f472619 |
-| Engine utilization, shape | 54%, near-square | 54.29%, 167.1 x 167.4 um core | `make ci-place`, 75f9720 |
+| Engine utilization, shape | 54%, near-square | 54.29%, 167.1 x 167.4 um core | `make ci-place` in the CI trial, 0aed658 |
 | Engine setup at placement, SS | WNS no worse than -45 ps | WNS +23.5 ps, TNS 0 | `2026-12-21-pcd_engine-place`, f472619 |
 | Engine after the clock tree and global routing | no violation | SS -0.7 ps (TNS -0.7 ps), hold +20.9 ps at SS and +9.2 ps at FF, no overflow | `2026-12-21-pcd_engine-cts`, fc2a04f |
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS -148.5 ps, TNS -788 ps | `2026-12-21-pcd_top-egress`, 7020232 |
-| Channels between engines | at most 12 um | 11.48 to 11.53 um | `2026-12-21-pcd_top-place` |
-| Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 445 | `make ci-place` and the top's placement, 75f9720 |
-| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | both levels' placement |
+| Channels between engines | at most 12 um | 11.48 to 11.53 um | `2026-12-21-pcd_top-egress`, 7020232 |
+| Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 446 | `make check-scan` on the placed databases, 0ce5018 |
+| SLVT share | at most 35% of cells | 0% at placement (LVT and RVT only) | `2026-12-21-pcd_engine-place` and `2026-12-21-pcd_top-egress`, 7020232 |
 | Hold buffers | under 10% of cell area | engine 3.67% (4,902 cells) after the clock tree; SLVT 4.1% there; utilization 57.3% | `make check-targets` on `2026-12-21-pcd_engine-cts`, fc2a04f |
 | Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains, spine 37 chains | `make check-scan` on the placed databases, 0ce5018 |
 | Control outputs after reset, four-state (own check) | none unknown | pass at both levels | `make check-fourstate` on the synthesized netlists, 0ce5018 |
