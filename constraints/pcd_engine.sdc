@@ -46,7 +46,10 @@ set outside [at_mean_arrival core_clk]
 # of each crossing for its crossbar and collection logic and the engine gets the remaining 262 ps after uncertainty.
 set spine_inputs [get_ports {rst_n in_valid in_last in_error in_data[*] cfg_* egr_credit ctl_wait_ok ctl_wait_no ctl_close_ack ctl_release}]
 set_input_delay {*}$outside -max 600 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+
+# Every spine input comes from a spine flop through at least the crossbar's AND-OR, so it changes no earlier than
+# 30 ps after the mean clock arrival at the fast corner. A minimum of 0 made hold repair pad every input pin flop.
+set_input_delay {*}$outside -min 30 $spine_inputs
 set spine_outputs [get_ports {in_credit egr_req egr_long egr_valid egr_last egr_data[*] ctl_fail_req ctl_close_req ctl_free}]
 set_output_delay {*}$outside -max 600 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs

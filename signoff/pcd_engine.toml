@@ -24,7 +24,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
 
-# Engine port budgets: every engine port is registered at its pin, and the spine keeps 600 ps of each crossing
+# Engine port budgets: every engine port is registered at its pin, the spine keeps 600 ps of each crossing,
+# and every spine input changes at least 30 ps after the clock
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -38,5 +39,5 @@ output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.6]
+input_ns = [0.03, 0.6]
 output_ns = [0.0, 0.6]
