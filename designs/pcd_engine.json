@@ -42,6 +42,7 @@
       "rtl/pcd_dispatch.sv",
       "rtl/pcd_ingress_xbar.sv",
       "rtl/pcd_egress_xbar.sv",
+      "rtl/pcd_egress_stage.sv",
       "rtl/pcd_egress_port.sv",
       "rtl/pcd_top.sv",
       "tb/pcd_tb_pkg.sv",

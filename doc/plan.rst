@@ -139,7 +139,7 @@ Spine
    * - ``pcd_egress_xbar``
      - egress allocator and the pipelined AND-OR collection of engine beats along the spine
    * - ``pcd_egress_port`` x2
-     - 16-beat port buffer, credits to the granted engine, output register with same-cycle ``ready``
+     - 16-beat port buffer, credits to the granted engine, and a three-beat output stage (``pcd_egress_stage``) beside the north pins with same-cycle ``ready``
    * - ``pcd_reset_sync``
      - reset synchroniser
 
@@ -156,6 +156,8 @@ Egress credit loop
 ~~~~~~~~~~~~~~~~~~
 
 An egress port issues credits to the engine that it has granted, one for each free buffer entry, and a credit comes back as a data beat about 12 cycles later: the spine's credit flop, the engine's pin flop and count, its macro read and gearbox, its beat flop, the collection stage and the buffer write. The output pass also makes only 15 beats from every 16 words read, so a packet has three bubbles. Each port buffer is 16 beats deep (12 + 4), and a long packet's header is held until 6 of its beats are buffered. A port whose ``ready`` stays high then sends the 58 beats of a packet in consecutive cycles.
+
+The buffer sits in the spine, about 180 um from the north pins, so ``ready`` cannot reach it and its output register in one cycle. Each port therefore ends in an output stage beside its pins: the pin register and two skid entries. The buffer sends its head beat to the stage whenever it holds a stage credit, and ``ready`` drives only the stage's own load and skid selects. A stage credit is taken when a beat is sent and comes back as a registered pulse when a beat moves at the pins, so the loop is three cycles (send, move, return) and three entries keep the port at one beat a cycle. A beat sent into an empty stage reaches the pins at the next edge, as a beat loaded into the old output register did.
 
 Engine
 ------
@@ -312,7 +314,7 @@ Budgets
      - 888.8 - 580 - 27 = 282 ps
    * - Credit flop to pin
      - 282 ps, so the credit flop sits at the channel mouth
-   * - Egress flop to pin, ``ready`` pin to the output register
+   * - Egress flop to pin, ``ready`` pin to the output stage
      - 888.8 - 400 - 27 = 462 ps
    * - Macro read
      - 218 ps access, 240 ps with the 10% derate of a typical-only view

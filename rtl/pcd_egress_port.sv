@@ -36,17 +36,11 @@ module pcd_egress_port (
   localparam logic [5:0] LENGTH_LONG = 6'd58;
   localparam logic [5:0] LENGTH_SHORT = 6'd1;
 
-  localparam logic [3:0] STATUS_RETRY = 4'd2;
-  localparam logic [3:0] SOURCE_SPINE = 4'd15;
-
   logic [255:0]     entry_data [DEPTH];
   logic [DEPTH-1:0] entry_last;
   logic [DEPTH-1:0] entry_first;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [DEPTH-1:0]        read_select;
-  logic                    read_taken;
-  logic [COUNT_BITS-1:0]   count_held;
-  logic [COUNT_BITS-1:0]   reserved_held;
   logic [COUNT_BITS-1:0]   count;
   logic [COUNT_BITS-1:0]   reserved;
   logic [255:0]            head_data;
@@ -56,13 +50,11 @@ module pcd_egress_port (
   logic [5:0]       remaining_now;
   logic             expect_first;
   logic [255:0]     stamped_data;
-  logic             load;
   logic             read;
-  logic             move;
   logic             header_waits;
   logic             can_read;
-  logic             pin_first;
-  logic [3:0]       packet_source;
+  logic [1:0]       stage_credits;
+  logic             stage_moved;
 
   // Send the packet's credits while the buffer has room
   assign remaining_now = grant_new ? (grant_long ? LENGTH_LONG : LENGTH_SHORT) : remaining;
@@ -122,77 +114,53 @@ module pcd_egress_port (
     end
   end
 
-  // Take last cycle's read off the held counts
-  // pin_ready arrives 400 ps into the cycle and crosses a channel, so it only
-  // reaches a flop through a gate or two, and the counts see it a cycle later.
-  assign count = count_held - COUNT_BITS'(read_taken);
-  assign reserved = reserved_held - COUNT_BITS'(read_taken);
-
   // Hold a long packet's header until START_BEATS of it are buffered, so the
   // gearbox bubbles behind it never show as idle cycles at the pins.
   assign header_waits = head_first && !head_last && count < COUNT_BITS'(START_BEATS);
   assign can_read = count != '0 && !header_waits;
 
-  // Load the output register whenever it is empty or its beat moves
-  assign load = !pin_valid || pin_ready;
-  assign read = load && can_read;
-  assign move = pin_valid && pin_ready;
+  // Send the head beat while the output stage has room
+  // The stage sits beside the north pins and holds three beats, which covers its credit loop of three cycles
+  // (read, pin move, returned move), so a packet still leaves at one beat a cycle.
+  assign read = can_read && stage_credits != 2'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_select <= DEPTH'(1);
-      read_taken <= 1'b0;
-      count_held <= '0;
-      reserved_held <= '0;
+      count <= '0;
+      reserved <= '0;
       expect_first <= 1'b1;
-      pin_valid <= 1'b0;
-      pin_last <= 1'b0;
+      stage_credits <= 2'd3;
     end else begin
       if (write_valid) begin
         write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
         expect_first <= write_last;
       end
       read_select <= read ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
-      read_taken <= read;
-      count_held <= count + COUNT_BITS'(write_valid);
-      reserved_held <= reserved + COUNT_BITS'(credit);
-      pin_valid <= load ? can_read : pin_valid;
-      pin_last <= read ? head_last : pin_last;
+      count <= count + COUNT_BITS'(write_valid) - COUNT_BITS'(read);
+      reserved <= reserved + COUNT_BITS'(credit) - COUNT_BITS'(read);
+      stage_credits <= stage_credits - 2'(read) + 2'(stage_moved);
     end
   end
 
-  logic pin_clk;
-
-  pcd_clock_gate u_pin_gate (
+  pcd_egress_stage u_stage (
     .clk(clk),
-    .enable(read),
-    .test_enable(scan_en),
-    .gated_clk(pin_clk)
+    .reset(reset),
+    .scan_en(scan_en),
+    .beat_valid(read),
+    .beat_last(head_last),
+    .beat_first(head_first),
+    .beat_data(head_data),
+    .moved(stage_moved),
+    .left_valid(left_valid),
+    .left_source(left_source),
+    .retry_sent(retry_sent),
+    .retry_source(retry_source),
+    .pin_valid(pin_valid),
+    .pin_last(pin_last),
+    .pin_data(pin_data),
+    .pin_ready(pin_ready)
   );
-
-  always_ff @(posedge pin_clk) begin
-    pin_data <= head_data;
-    pin_first <= head_first;
-  end
-
-  // Report packets leaving, and retry requests for the wait timers
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      left_valid <= 1'b0;
-      retry_sent <= 1'b0;
-    end else begin
-      left_valid <= move && pin_last;
-      retry_sent <= move && pin_first && pin_data[19:16] == STATUS_RETRY && pin_data[35:32] != SOURCE_SPINE;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (move && pin_first) begin
-      packet_source <= pin_data[35:32];
-    end
-    left_source <= pin_first ? pin_data[35:32] : packet_source;
-    retry_source <= pin_data[35:32];
-  end
 
 endmodule
