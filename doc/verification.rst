@@ -88,10 +88,10 @@ Runs
      - rows with two errors that the columns correct (columns 10 and 20 of row 5, rows 0, 127 and 125, three rows in one codeword), single errors in rows 0 and 127 and in check rows and columns, and a clean codeword. Two codewords of error chains follow. In one of them each column holds a single error in a row with two, so that row decodes in pass 2 only after the column's fix. Each must converge in the pass count of the model. Then a lone page read must get engine 0, four page reads at once engines 0 to 3, and four more behind them engines 4 to 7.
      - *Column fixes*, *Dispatch rules*, R1
    * - ``soft``
-     - weak bits that one plane corrects through Chase, six planes without convergence (status 1 with the best payload), a second plane during a Chase pass and two planes on two ports at once (status 0 checked), seven and eight reads whose planes merge during 15 hard passes (two truly-1 bits read 0 on the page read and 1 on every retry), other zone tables and weights with noisy retry reads, and limits written as 0
+     - weak bits that one plane corrects through Chase, six planes without convergence (status 1 with the best payload), a second plane during a Chase pass and two planes on two ports at once (status 0 checked), six planes of which the second merges during the first Chase round, so that the second round follows with no retry request before it, seven, eight and nine reads whose planes merge during 15 hard passes (two truly-1 bits read 0 on the page read and 1 on every retry, with the header's plane count held at 7), other zone tables and weights with noisy retry reads, and limits written as 0
      - *Zone counts and reliabilities*, *Chase decoding of a row*, R5, S1
    * - ``errors``
-     - unknown types (short and long), unknown tag, a plane for a codeword that has left, a duplicate tag while the first codeword is resident, configuration packets with no write and with 8 writes, page reads of 61 and 140 beats, retry planes of 59 and 138 beats (status 3, reason 4). A normal codeword follows each fault on its port.
+     - unknown types (short and long), unknown tag, a plane for a codeword that has left, a duplicate tag while the first codeword is resident, configuration packets with no write and with 8 writes, page reads of 61 and 140 beats, retry planes of 59 and 138 beats (status 3, reason 4). A normal codeword follows each fault on its port. Then a retry plane of one row arrives during the hard passes and must release its codeword with status 3 and reason 4 after pass 2 or 3. Last, two planes arrive while egress ready holds back two payloads and the retry requests wait in their engines. A whole plane must merge before its request leaves and give status 0, and a plane of 59 rows must give status 3 with reason 4.
      - *Dropped packets*, S2
    * - ``cap``
      - nine failing codewords on one port with their planes behind the page reads and egress ready held low for 1,500 cycles during the wait (four held, five resent with status 3 and then delivered), a wait limit of 800 that releases a codeword 800 to 950 cycles after its retry request has left (ready held low while the request waits), a cap of 1 with one engine in 15 Chase passes, and a cap of 7 that leaves one engine for page reads

@@ -41,3 +41,19 @@ output_ns = [0.0, 2.5]
 name = ["*"]
 input_ns = [0.03, 0.6]
 output_ns = [0.0, 0.6]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "pcd_chase_eval"
+text = ["end else if (cost_subtract[lane]) begin"]
+reason = "the Chase unit only receives failing rows (parity 0, syndrome not 0), where only a single-flip pattern has odd parity, and its error position equals that flip only for a syndrome of 0, so no pattern ever cancels one of its flips"
+
+[[coverage.exclude]]
+module = "pcd_eng_pass"
+text = ["if (chase_result_valid && !chase_result_corrected) begin"]
+reason = "every row that reaches the Chase unit is failing and so has even parity, which makes each single-flip pattern valid, so every Chase result is a correction"
+
+[[coverage.exclude]]
+module = "pcd_eng_ctrl"
+text = ["if (header_end) begin"]
+reason = "the ingress port drops a page read whose header beat carries last and reports it from the spine with reason 4, so no engine receives a page read header that ends its packet"

@@ -540,6 +540,19 @@ def soft():
         case.send(port, retry_plane(tag, array), gate=("header", tag, STATUS_RETRY, 1))
     case.expect_events(tag, events, loose_last=True)
 
+    # Draw the codewords added here from a generator of their own, so that the other cases keep their draws
+    extra = random.Random(4041)
+
+    # Merge a second plane during the first Chase round, so that the next round follows with no retry request
+    tag = case.new_tag()
+    page, events = early_plane_codeword(extra, model.Config())
+    case.send(0, page_read(tag, page), gate=barrier)
+    first_plane = case.send(0, retry_plane(tag, page), gate=("header", tag, STATUS_RETRY, 1))
+    case.send(0, retry_plane(tag, page), gate=("sent", first_plane), delay=100)
+    for count in range(2, 6):
+        case.send(0, retry_plane(tag, page), gate=("header", tag, STATUS_RETRY, count))
+    case.expect_events(tag, events)
+
     # Seven and eight reads, with the planes merged during long hard passes
     config = model.Config()
     config.write(ADDRESS_LIMITS, 0x4F)
@@ -557,6 +570,18 @@ def soft():
             ports = spread[planes]
             case.send(ports[count % len(ports)], retry_plane(tag, array), gate=("sent", page_entry), delay=50)
         case.expect_events(tag, events)
+
+    # Merge an eighth plane while the plane count already stands at 7
+    tag = case.new_tag()
+    array, page = seven_reads_codeword(extra)
+    events = seven_reads_events(page, [array] * 8, config)
+    if [(event["status"], event["planes"]) for event in events] != [(STATUS_CORRECTED, 7)] \
+            or events[0]["payload"] != model.payload_bits(array):
+        raise RuntimeError(f"soft: nine reads give {events}")
+    page_entry = case.send(0, page_read(tag, page), gate=case.barrier())
+    for count in range(8):
+        case.send(count % 4, retry_plane(tag, array), gate=("sent", page_entry), delay=50)
+    case.expect_events(tag, events)
 
     # Other zone tables and weights, limits written as 0, noisy retry reads
     config = model.Config()
@@ -628,6 +653,54 @@ def seven_reads_events(page, planes, config):
         "planes": min(codeword.planes_merged, 7),
         "payload": codeword.payload(),
     }]
+
+
+def codeword_event(codeword, status):
+    """Return the egress packet of a model codeword that leaves or waits with a status."""
+    return {
+        "status": status,
+        "passes": min(codeword.passes, 15),
+        "planes": min(codeword.planes_merged, 7),
+        "payload": codeword.payload() if status in (STATUS_CORRECTED, STATUS_FAILED) else None,
+    }
+
+
+def early_plane_events(page, config, before):
+    """Return the events of a codeword with six planes equal to its page read, whose second plane merges
+    during the first Chase round. before merges it as that round starts, else as it ends."""
+    codeword = model.Codeword(page, config)
+    codeword.load_pass()
+    while not codeword.converged and codeword.passes < config.hard_limit:
+        codeword.hard_pass()
+    events = []
+    merges = (2, 0, 1, 1, 1, 1) if before else (1, 1, 1, 1, 1, 1)
+    for round_number, count in enumerate(merges):
+        if round_number != 1:
+            events.append(codeword_event(codeword, STATUS_RETRY))
+        for _ in range(count):
+            codeword.merge(page)
+        for index in range(config.chase_limit):
+            if codeword.chase_pass(index):
+                return events + [codeword_event(codeword, STATUS_CORRECTED)]
+    return events + [codeword_event(codeword, STATUS_FAILED)]
+
+
+def early_plane_codeword(rng, config):
+    """Return (page, events) of a codeword that never converges and whose second plane merges during
+    its first Chase round.
+
+    Every read of a bit agrees, so each table gives it the same cost whatever the number of reads, and
+    the rows of that round decide alike however much of the plane has merged. The events must agree
+    when the plane merges as the round starts and as it ends, and must be those of the same planes
+    sent on request, less the second request.
+    """
+    while True:
+        page, events = failing_codeword(rng, config, 6)
+        if [event["status"] for event in events] != [STATUS_RETRY] * 6 + [STATUS_FAILED]:
+            continue
+        early = early_plane_events(page, config, True)
+        if early == early_plane_events(page, config, False) == events[:1] + events[2:]:
+            return page, early
 
 
 def errors():
@@ -703,6 +776,31 @@ def errors():
         case.expect_drop(tag, REASON_LENGTH, spine=False, passes=(events[0]["passes"],), planes=(0, 1),
                          status=STATUS_RESEND)
         normal(3)
+
+    # Cut a plane to one row during the hard passes, which releases its codeword at the end of that pass
+    tag = case.new_tag()
+    array, page, _ = chase_codeword(rng)
+    case.send(0, page_read(tag, page), gate=case.barrier())
+    case.send(0, retry_plane(tag, array)[:2])
+    case.expect_drop(tag, REASON_LENGTH, spine=False, passes=(2, 3), status=STATUS_RESEND)
+
+    # Send planes while the retry requests wait behind two payloads that egress ready holds back. Each plane
+    # arrives after the hard passes of its codeword, and ready stays low until both have been taken in.
+    barrier = case.barrier()
+    case.ready(READY_HOLD_LOW, hold=1600, gate=barrier)
+    for port in (0, 1):
+        normal(port, gate=barrier, delay=20)
+    for port, length in ((2, None), (3, 60)):
+        tag = case.new_tag()
+        array, page, events = chase_codeword(rng)
+        entry = case.send(port, page_read(tag, page), gate=barrier, delay=20)
+        case.send(port, retry_plane(tag, array)[:length], gate=("sent", entry), delay=600)
+        if length is None:
+            case.expect_events(tag, events)
+        else:
+            case.expect_events(tag, events[:1])
+            case.expect_drop(tag, REASON_LENGTH, spine=False, passes=(events[0]["passes"],), planes=(0, 1),
+                             status=STATUS_RESEND)
     return case
 
 
