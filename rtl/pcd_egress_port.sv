@@ -51,6 +51,10 @@ module pcd_egress_port (
   logic             expect_first;
   logic [255:0]     stamped_data;
   logic             read;
+  logic [DEPTH-1:0] next_select;
+  logic [COUNT_BITS-1:0] next_count;
+  logic             next_first;
+  logic             next_last;
   logic             header_waits;
   logic             can_read;
   logic [1:0]       stage_credits;
@@ -114,15 +118,32 @@ module pcd_egress_port (
     end
   end
 
-  // Hold a long packet's header until START_BEATS of it are buffered, so the
-  // gearbox bubbles behind it never show as idle cycles at the pins.
-  assign header_waits = head_first && !head_last && count < COUNT_BITS'(START_BEATS);
-  assign can_read = count != '0 && !header_waits;
-
   // Send the head beat while the output stage has room
   // The stage sits beside the north pins and holds three beats, which covers its credit loop of three cycles
-  // (read, pin move, returned move), so a packet still leaves at one beat a cycle.
+  // (read, pin move, returned move), so a packet still leaves at one beat a cycle. read crosses to the stage, so
+  // it is taken from registers only.
   assign read = can_read && stage_credits != 2'd0;
+  assign next_select = read ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
+  assign next_count = count + COUNT_BITS'(write_valid) - COUNT_BITS'(read);
+
+  // Look ahead at the next head entry, which may be written in this cycle
+  always_comb begin
+    next_first = 1'b0;
+    next_last = 1'b0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (write_valid && write_pointer == POINTER_BITS'(index)) begin
+        next_first = next_first | (expect_first && next_select[index]);
+        next_last = next_last | (write_last && next_select[index]);
+      end else begin
+        next_first = next_first | (entry_first[index] && next_select[index]);
+        next_last = next_last | (entry_last[index] && next_select[index]);
+      end
+    end
+  end
+
+  // Hold a long packet's header until START_BEATS of it are buffered, so the
+  // gearbox bubbles behind it never show as idle cycles at the pins.
+  assign header_waits = next_first && !next_last && next_count < COUNT_BITS'(START_BEATS);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -132,15 +153,17 @@ module pcd_egress_port (
       reserved <= '0;
       expect_first <= 1'b1;
       stage_credits <= 2'd3;
+      can_read <= 1'b0;
     end else begin
       if (write_valid) begin
         write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
         expect_first <= write_last;
       end
-      read_select <= read ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
-      count <= count + COUNT_BITS'(write_valid) - COUNT_BITS'(read);
+      read_select <= next_select;
+      count <= next_count;
       reserved <= reserved + COUNT_BITS'(credit) - COUNT_BITS'(read);
       stage_credits <= stage_credits - 2'(read) + 2'(stage_moved);
+      can_read <= next_count != '0 && !header_waits;
     end
   end
 
