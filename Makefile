@@ -37,11 +37,11 @@ endef
 openroad = /usr/bin/time -v -o $(@D)/$(1).time openroad -no_init -no_splash -exit -threads $(THREADS) -log $(@D)/$(1).log $(2) > /dev/null
 yosys = /usr/bin/time -v -o $(@D)/$(1).time yosys -q -l $(@D)/$(1).log -c $(2) > /dev/null
 
-.PHONY: all libs engine-synth engine-floorplan engine-place engine-views engine-check ci ci-model ci-function ci-layout \
+.PHONY: all signoff libs engine-synth engine-floorplan engine-place engine-abstract engine-views engine-check ci ci-model ci-function ci-layout \
 	top-synth top-floorplan top-place top-check ci-place images clean FORCE
 FORCE:
 
-all: engine-place top-place
+all: engine-gds engine-views engine-final top-gds top-final
 
 # Run-time Liberty
 LIB_NAMES := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(notdir $(basename $(wildcard $(PDK_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))) \
@@ -93,16 +93,16 @@ $(ENGINE)/3_place.odb: $(ENGINE)/place.sum
 	PLACE_TIMING=$(ENGINE_PLACE_TIMING) PLACE_ROUTABILITY=$(ENGINE_PLACE_ROUTABILITY) SCAN_CHAINS=$(ENGINE_SCAN_CHAINS) \
 	SCAN_BASE=$(ENGINE_SCAN_BASE) $(call openroad,3_place,flow/place.tcl)
 
-# Engine views for the top
-engine-views: $(ENGINE)/pcd_engine.lib
+# Early engine views
+engine-abstract: $(ENGINE)/early/pcd_engine.lib
 
-$(ENGINE)/views.sum: $(ENGINE)/3_place.odb FORCE
+$(ENGINE)/early/views.sum: $(ENGINE)/3_place.odb FORCE
 	$(call stamp,$< constraints/pcd_engine.sdc flow/views.tcl flow/abstract.tcl,)
 
-$(ENGINE)/pcd_engine.lef: $(ENGINE)/pcd_engine.lib
+$(ENGINE)/early/pcd_engine.lef: $(ENGINE)/early/pcd_engine.lib
 
-$(ENGINE)/pcd_engine.lib: $(ENGINE)/views.sum
-	OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc $(call openroad,views,flow/abstract.tcl)
+$(ENGINE)/early/pcd_engine.lib: $(ENGINE)/early/views.sum
+	OUT_DIR=$(ENGINE) SDC_FILE=constraints/pcd_engine.sdc $(call openroad,views,flow/abstract.tcl)
 
 # Engine checks
 engine-check: $(ENGINE)/3_place.odb
@@ -115,6 +115,12 @@ $(ENGINE)/constraints.log: $(ENGINE)/3_place.odb constraints/pcd_engine.sdc flow
 	@if grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matched nothing|no valid objects)' $@.tmp; then \
 	  echo "FAIL: an SDC constraint matches nothing"; exit 1; fi
 	mv $@.tmp $@
+
+# Engine views that the top is placed with
+# The top is floorplanned and placed on the placed engine's abstract, so that it can start before the engine is
+# routed. Its clock tree and every later stage read the routed engine's views, whose LEF must equal the early one.
+TOP_ENGINE_LEF := $(ENGINE)/early/pcd_engine.lef
+TOP_ENGINE_LIB := $(ENGINE)/early/pcd_engine.lib
 
 # Top synthesis
 top-synth: $(TOP)/1_synth.v
@@ -129,13 +135,13 @@ $(TOP)/1_synth.v: $(TOP)/synth.sum
 # Top floorplan
 top-floorplan: $(TOP)/2_floorplan.odb
 
-$(TOP)/floorplan.sum: $(TOP)/1_synth.v $(ENGINE)/pcd_engine.lib FORCE
-	$(call stamp,$< $(ENGINE)/pcd_engine.lef $(ENGINE)/pcd_engine.lib constraints/pcd_top.sdc flow/views.tcl \
-	flow/floorplan_top.tcl flow/scan_replace.tcl flow/pdn_top.tcl, \
+$(TOP)/floorplan.sum: $(TOP)/1_synth.v $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) FORCE
+	$(call stamp,$< $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) constraints/pcd_top.sdc flow/views.tcl \
+	flow/floorplan_top.tcl flow/egress_stage_place.tcl flow/scan_replace.tcl flow/pdn_top.tcl, \
 	$(TOP_ENGINE_CHANNEL) $(TOP_EDGE) $(TOP_ENGINE_HALO) $(TOP_SPINE_TRACKS) $(TOP_SPINE_TRACK_FILL) $(TOP_MAX_LAYER))
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum
-	OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef ENGINE_LIB=$(ENGINE)/pcd_engine.lib \
+	OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(TOP_ENGINE_LEF) ENGINE_LIB=$(TOP_ENGINE_LIB) \
 	ENGINE_CHANNEL=$(TOP_ENGINE_CHANNEL) TOP_EDGE=$(TOP_EDGE) ENGINE_HALO=$(TOP_ENGINE_HALO) SPINE_TRACKS=$(TOP_SPINE_TRACKS) \
 	SPINE_TRACK_FILL=$(TOP_SPINE_TRACK_FILL) MAX_LAYER=$(TOP_MAX_LAYER) $(call openroad,2_floorplan,flow/floorplan_top.tcl)
 
@@ -143,12 +149,12 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum
 top-place: $(TOP)/3_place.odb
 
 $(TOP)/place.sum: $(TOP)/2_floorplan.odb FORCE
-	$(call stamp,$< $(ENGINE)/pcd_engine.lef $(ENGINE)/pcd_engine.lib constraints/pcd_top.sdc flow/views.tcl \
+	$(call stamp,$< $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) constraints/pcd_top.sdc flow/views.tcl \
 	flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl,$(TOP_PLACE_DENSITY) $(TOP_PLACE_TIMING) $(TOP_PLACE_ROUTABILITY) $(TOP_SCAN_CHAINS) $(TOP_SCAN_BASE))
 
 $(TOP)/3_place.odb: $(TOP)/place.sum
-	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
-	ENGINE_LIB=$(ENGINE)/pcd_engine.lib PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_TIMING=$(TOP_PLACE_TIMING) \
+	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(TOP_ENGINE_LEF) \
+	ENGINE_LIB=$(TOP_ENGINE_LIB) PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_TIMING=$(TOP_PLACE_TIMING) \
 	PLACE_ROUTABILITY=$(TOP_PLACE_ROUTABILITY) SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_BASE=$(TOP_SCAN_BASE) \
 	$(call openroad,3_place,flow/place.tcl)
 
@@ -160,7 +166,7 @@ top-check: $(TOP)/3_place.odb
 images: $(ENGINE)/place.png $(TOP)/place.png
 
 $(BUILD)/%/place.png: $(BUILD)/%/3_place.odb flow/image.py
-	LEVEL=$* DEF=$(@D)/3_place.def PNG=$@ ENGINE_LEF=$(ENGINE)/pcd_engine.lef $(PYTHON_EXE) flow/image.py
+	LEVEL=$* DEF=$(@D)/3_place.def PNG=$@ ENGINE_LEF=$(TOP_ENGINE_LEF) $(PYTHON_EXE) flow/image.py
 
 # Continuous integration
 ci-place: $(ENGINE)/constraints.log engine-check
@@ -176,8 +182,8 @@ ci-model:
 	python3 model/test_model.py
 
 ci-function:
-	signoff run signoff/pcd_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI)/pcd_top
-	signoff run signoff/pcd_engine.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI)/pcd_engine
+	signoff run signoff/pcd_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/pcd_top
+	signoff run signoff/pcd_engine.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/pcd_engine
 
 ci-layout: ci-place $(TOP)/1_synth.v
 	signoff run signoff/pcd_engine.toml -j $(SIGNOFF_CORES) --early $(ENGINE)/3_place.odb --out $(CI)/pcd_engine.early
@@ -185,6 +191,13 @@ ci-layout: ci-place $(TOP)/1_synth.v
 
 -include flow/backend.mk
 -include scripts/checks.mk
+
+# Whole sign-off of both levels, then the project checks
+# The engine runs first, because the top's check of its levels reads the engine's report.
+signoff: all
+	signoff run signoff/pcd_engine.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/pcd_top.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory checks check-flat
 
 clean:
 	rm -rf $(ENGINE) $(TOP)

@@ -3,20 +3,23 @@
 # Pick the corner and the source database
 # Hand-off views come from the routed engine, one session a corner, because with several corners loaded every view
 # gets the slow clock-to-output and hides hold at the top. Without CORNER, one early view of the placed engine is written
-# at the slow corner, so that the top can be floorplanned before the engine is routed.
+# at the slow corner into early/, so that a top placement can be judged before the engine is routed.
 set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "pcd_engine"}]
 set out $::env(OUT_DIR)
 if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
   set corner $::env(CORNER)
   set ::env(CORNERS) $corner
   set stage 6_final
-  set lib_file $out/${design}_$corner.lib
+  set view_dir $out
+  set lib_file $view_dir/${design}_$corner.lib
   set library ${design}_$corner
 } else {
   set corner SS
   set ::env(CORNERS) SS
   set stage 3_place
-  set lib_file $out/$design.lib
+  set view_dir $out/early
+  file mkdir $view_dir
+  set lib_file $view_dir/$design.lib
   set library $design
 }
 source $::env(FLOW_DIR)/corners.tcl
@@ -55,6 +58,6 @@ puts "Views: wrote $lib_file from $stage at $corner"
 
 # Write the LEF from the typical session, or with the early view
 if {$corner eq "TT" || $stage ne "6_final"} {
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
-  puts "Views: wrote $out/$design.lef from $stage"
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  puts "Views: wrote $view_dir/$design.lef from $stage"
 }

@@ -76,6 +76,8 @@ $(ENGINE)/pcd_engine.lef: $(ENGINE)/pcd_engine_TT.lib
 top-cts: $(TOP)/4_cts.odb
 
 $(TOP)/cts.sum: $(TOP)/3_place.odb $(ENGINE_VIEWS) FORCE
+	@cmp -s $(ENGINE)/pcd_engine.lef $(ENGINE)/early/pcd_engine.lef || \
+	  { echo "FAIL: the routed engine's LEF differs from the early one that the top was placed with"; exit 1; }
 	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/cts.tcl,$(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.sum

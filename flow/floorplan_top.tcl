@@ -145,6 +145,10 @@ foreach side {west east} {
   }
 }
 
+# Fix the egress output stages under the north pins
+set band_low [expr {$top_y + $engine_height + $::env(ENGINE_HALO)}]
+source $::env(FLOW_DIR)/egress_stage_place.tcl
+
 # Build the power grid
 source $::env(FLOW_DIR)/pdn_top.tcl
 

@@ -1,0 +1,124 @@
+# Flat timing of the top with every engine
+
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set top_dir [expr {[info exists ::env(TOP_SIGNOFF)] ? $::env(TOP_SIGNOFF) : "build/signoff/pcd_top"}]
+set engine_dir [expr {[info exists ::env(ENGINE_SIGNOFF)] ? $::env(ENGINE_SIGNOFF) : "build/signoff/pcd_engine"}]
+set engines [expr {[info exists ::env(ENGINE_INSTANCES)] ? $::env(ENGINE_INSTANCES) : \
+  "u_engine_0 u_engine_1 u_engine_2 u_engine_3 u_engine_4 u_engine_5 u_engine_6 u_engine_7"}]
+set lib_dir $::env(LIB_DIR)
+set failures 0
+
+proc progress {text} {
+  puts "[clock format [clock seconds] -format %H:%M:%S] $text"
+}
+
+proc fail {text} {
+  global failures
+  incr failures
+  puts "FAIL  $text"
+}
+
+# Check the inputs
+set inputs [list $top_dir/layout/final.v $engine_dir/layout/final.v $top_dir/parasitics/$corner.spef \
+  $engine_dir/parasitics/$corner.spef]
+foreach path $inputs {
+  if {![file exists $path]} {
+    puts "FAIL  missing input $path"
+    exit 1
+  }
+}
+
+# Read the kit's cells and the SRAM at one corner
+# The engine is read as its netlist, never as its timing model.
+progress "reading $corner Liberty"
+suppress_message STA 1212
+foreach vt {L R SL} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set files [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib]]
+    read_liberty [lindex $files end]
+  }
+}
+read_liberty $lib_dir/fakeram7_64x256.lib
+
+# Link the engine netlist under the top's
+progress "reading netlists"
+read_verilog $engine_dir/layout/final.v
+read_verilog $top_dir/layout/final.v
+link_design pcd_top
+
+# Annotate the top and each engine copy
+progress "reading parasitics"
+read_spef $top_dir/parasitics/$corner.spef
+foreach instance $engines {
+  read_spef -path $instance $engine_dir/parasitics/$corner.spef
+}
+
+# Read the top's constraints for the mode
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc constraints/pcd_top.sdc
+set_propagated_clock [all_clocks]
+
+# Require every loaded net to be annotated
+# A net without parasitics would be timed as an ideal wire, which hides the very boundary delays this check is for.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || \
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "annotation report not understood"
+} elseif {$unannotated > 0 || $partial > 0} {
+  fail "$unannotated drivers without parasitics, $partial partly annotated"
+}
+
+# Time the whole design
+progress "timing $mode at $corner"
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "Figure flat_setup_%s_%s_ps: %.1f" $mode $corner [expr {$setup * 1e12}]]
+puts [format "Figure flat_hold_%s_%s_ps: %.1f" $mode $corner [expr {$hold * 1e12}]]
+
+# Time the paths that cross an engine boundary
+set boundary {}
+foreach instance $engines {
+  foreach pin [get_pins $instance/*] {
+    set name [get_full_name $pin]
+    if {![string match */clk $name]} {
+      lappend boundary $pin
+    }
+  }
+}
+set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "build/checks/flat_${mode}_$corner.rpt"}]
+file mkdir [file dirname $report_file]
+report_checks -path_delay max -through $boundary -group_path_count 5 -format full_clock_expanded > $report_file
+report_checks -path_delay min -through $boundary -group_path_count 5 -format full_clock_expanded >> $report_file
+report_checks -path_delay max -group_path_count 3 >> $report_file
+report_checks -path_delay min -group_path_count 3 >> $report_file
+foreach {side key} {max setup min hold} {
+  set paths [find_timing_paths -path_delay $side -through $boundary -group_path_count 1]
+  if {![llength $paths]} {
+    fail "no $key path crosses an engine boundary"
+    continue
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  puts [format "Figure flat_boundary_%s_%s_%s_ps: %.1f" $key $mode $corner [expr {$slack * 1e12}]]
+  if {$slack < 0} {
+    fail [format "boundary %s slack %.1f ps in %s at %s" $key [expr {$slack * 1e12}] $mode $corner]
+  }
+}
+if {$setup < 0} {
+  fail [format "setup slack %.1f ps in %s at %s" [expr {$setup * 1e12}] $mode $corner]
+}
+if {$hold < 0} {
+  fail [format "hold slack %.1f ps in %s at %s" [expr {$hold * 1e12}] $mode $corner]
+}
+puts "Paths: $report_file"
+
+if {$failures} {
+  puts "FAIL  flat timing, $mode at $corner: $failures findings"
+  exit 1
+}
+puts "PASS  flat timing, $mode at $corner"
+exit 0
