@@ -111,3 +111,27 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 0
      - -
      - 630.5 mm of wire
+   * - top placement, egress output stage placed freely (``2026-12-21-pcd_top-stage``)
+     - global placement
+     - -34.2
+     - -220.4
+     - -
+     - -
+     - -
+     - 78.55%
+   * - top placement, stage fixed in the north band (same record)
+     - global placement
+     - -104.8
+     - -2,004.0
+     - -5.8
+     - -
+     - -
+     - 78.57%
+   * - top placement, stage fixed, registered read decision (same record)
+     - global placement
+     - +11.0
+     - 0
+     - -5.7
+     - -
+     - -
+     - 59,414 cells, 78.58%
