@@ -62,6 +62,7 @@ The scoreboard keeps, for every tag, a queue of the packets that its codeword's 
 * a source of 15 on the spine's drops and of 0 to 7 on engine packets, with every packet of a resident codeword from the same engine, and the engine itself where a run knows which engines are free,
 * at most 8 credits held by each controller,
 * no credit and no egress ``valid`` from the second edge of a reset until the first credit (the first edge samples what was launched before the reset), and the 8 credits of each port launched by edges 16 to 23 after reset,
+* no egress ``valid`` after a reset until the block has taken an ingress beat, because a reset loses every packet,
 * no unexpected packet, every expected packet delivered, and no open egress packet at the end.
 
 Where the timing leaves a choice, an expected packet can have alternatives. A timed packet must arrive within a window after the previous header of its tag, and a loose packet is checked for its status alone.
@@ -100,7 +101,7 @@ Runs
      - configuration packets of 7 writes sent one beat every 21 cycles on port 3, as a controller starved of credits would send them, while page reads stream in on ports 0 to 2, alternating the hard pass limit between 4 and 1 under a cap of 0. Then two packets that complete on two ports at once, both of which must apply.
      - *Configuration registers*, R7
    * - ``reset``
-     - a reset of 20 cycles with every ingress and egress port inside a packet, under a changed configuration. Then traffic at the reset values with ready high from edge 0, a reset of 8 cycles with every port open, and more traffic. Last, a reset of 10 cycles in the middle of a Chase pass over dense failing rows, followed by four such Chase codewords.
+     - a reset of 20 cycles with every ingress and egress port inside a packet, under a changed configuration. Then traffic at the reset values with ready high from edge 0, a reset of 8 cycles with every port open, and more traffic. Then a reset of 10 cycles in the middle of a Chase pass over dense failing rows, followed by four such Chase codewords. Last, a reset of 12 cycles while egress ready is held low and both egress ports are inside a payload, so that their output stages are full. Ready stays low for about 50 cycles after the reset, and two drops of the spine are the first packets to leave after it, each with source 15, followed by four codewords.
      - *Reset*, R6, S3
    * - ``mixed``
      - nine random packets on each port under bursty egress stalls: codewords of one and two passes, Chase codewords with their planes (on ports 0 and 1 only, so that no more than four are held), unknown types, unknown tags and page reads cut short

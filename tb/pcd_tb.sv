@@ -103,6 +103,7 @@ module pcd_tb;
   int settings = 0;
   int control_entries[$];
   bit first_beat_pending [INGRESS_PORTS] = '{default: 1'b0};
+  bit beat_since_reset = 0;
 
   // Load the case tables
   task automatic load_case();
@@ -242,6 +243,16 @@ module pcd_tb;
         end
       end
     end
+
+    // Check that egress stays idle until a new ingress beat
+    if (rst_n && initial_reset_done && edge_number > FIRST_CREDIT_EDGE + 1 && !beat_since_reset) begin
+      foreach (egr_valid[port]) begin
+        if (egr_valid[port]) begin
+          board.fail($sformatf("egress %0d is valid on edge %0d after reset, before any ingress beat was taken",
+                               port, edge_number));
+        end
+      end
+    end
   endtask
 
   // Print the run's results and stop
@@ -326,6 +337,15 @@ module pcd_tb;
         edge_number++;
       end
       check_reset_outputs();
+
+      // Note the first ingress beat after a reset
+      if (!rst_n) begin
+        beat_since_reset = 0;
+      end else begin
+        foreach (ing_valid[port]) begin
+          beat_since_reset |= ing_valid[port];
+        end
+      end
 
       // Step the channel controllers
       foreach (channel[port]) begin

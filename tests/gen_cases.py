@@ -993,6 +993,28 @@ def reset():
         for count in range(sum(1 for event in events if event["status"] == STATUS_RETRY)):
             case.send(port, retry_plane(tag, planes[count]), gate=("header", tag, STATUS_RETRY, count + 1))
         case.expect_events(tag, events)
+
+    # Reset the block while egress ready is low and both egress ports are inside a payload
+    barrier = case.barrier()
+    for port in range(4):
+        tag = case.new_tag()
+        _, page, events = two_pass_codeword(rng)
+        held = case.send(port, page_read(tag, page), gate=barrier)
+        case.expect_events(tag, events)
+    case.ready(READY_HOLD_LOW, hold=560, gate=("sent", held))
+    case.reset(12, gate=("sent", held), delay=500)
+
+    # Send two drops of the spine first, so that they are the first packets to leave after that reset
+    case.new_phase()
+    for port in range(2):
+        tag = case.new_tag()
+        case.send(port, [model.ingress_header(tag, 0)])
+        case.expect_drop(tag, REASON_TYPE)
+    for port in range(4):
+        tag = case.new_tag()
+        _, page, events = two_pass_codeword(rng)
+        case.send(port, page_read(tag, page))
+        case.expect_events(tag, events)
     return case
 
 
