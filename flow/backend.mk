@@ -72,18 +72,23 @@ $(ENGINE)/pcd_engine_%.lib: $(ENGINE)/6_final.odb flow/abstract.tcl constraints/
 
 $(ENGINE)/pcd_engine.lef: $(ENGINE)/pcd_engine_TT.lib
 
+# Engine LEF without its implant layers
+# The routed engine adds SLVT implant obstructions, which the top's placement and routing never read.
+lef_routing = awk '/LAYER [A-Z]*VT[NP] ;/ {skip = 1; next} skip && /RECT/ {next} {skip = 0; print}'
+
 # Top clock tree
 top-cts: $(TOP)/4_cts.odb
 
-$(TOP)/cts.sum: $(TOP)/3_place.odb $(ENGINE_VIEWS) FORCE
-	@cmp -s $(ENGINE)/pcd_engine.lef $(ENGINE)/early/pcd_engine.lef || \
+$(TOP)/cts.sum: $(TOP)/3_place.odb $(ENGINE_VIEWS) $(ENGINE)/clock_report.txt FORCE
+	@cmp -s <($(lef_routing) $(ENGINE)/pcd_engine.lef) <($(lef_routing) $(ENGINE)/early/pcd_engine.lef) || \
 	  { echo "FAIL: the routed engine's LEF differs from the early one that the top was placed with"; exit 1; }
-	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/cts.tcl,$(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR))
+	$(call stamp,$< $(ENGINE_VIEWS) $(ENGINE)/clock_report.txt constraints/pcd_top.sdc $(BACKEND_TCL) flow/cts.tcl \
+	flow/cts_blocks.tcl,$(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
-	MACRO_CLOCK_LEAD=0 HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) \
-	$(call openroad,4_cts,flow/cts.tcl)
+	MACRO_CLOCK_LEAD=$$(awk '$$1 == "registers" && $$2 == "FF" {print $$8}' $(ENGINE)/clock_report.txt) \
+	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) $(call openroad,4_cts,flow/cts.tcl)
 
 # Top routing
 top-route: $(TOP)/5_route.odb

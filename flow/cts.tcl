@@ -14,19 +14,25 @@ set block [ord::get_db_block]
 # The platform's clock estimate is 51 ohm/um, while the tree is routed on M4 to M6 at about 19.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the tree
-# The builder would put the SRAMs on a macro tree of their own, clocked well before the flops,
-# so their pins are hung on an earlier branch of the register tree once it is built.
+# Take the macro clock pins off the tree
+# The builder would put the SRAMs, or a top's hardened blocks, on a macro tree of their own, with the SRAMs
+# clocked well before the flops and the blocks' leaves 770 ps apart from them, so their pins are hung on an
+# earlier branch of the register tree once it is built.
 set macro_pins {}
+set block_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [string match fakeram* [$master getName]]} {
-    set iterm [$inst findITerm clk]
-    lappend macro_pins $iterm
-    $iterm disconnect
+  if {![$master isBlock]} {
+    continue
   }
+  set iterm [$inst findITerm clk]
+  lappend macro_pins $iterm
+  if {![string match fakeram* [$master getName]]} {
+    lappend block_pins $iterm
+  }
+  $iterm disconnect
 }
-puts "Clock tree: [llength $macro_pins] SRAM clock pins held back"
+puts "Clock tree: [llength $macro_pins] macro clock pins held back, [llength $block_pins] of them hardened blocks"
 
 # Build the tree
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*}
@@ -55,10 +61,11 @@ proc clock_rise_arrival {pin corner} {
   return $time
 }
 
-# Hang each SRAM on an earlier branch
+# Hang each macro on an earlier branch
 # The SRAM inputs need 50 ps of hold at every corner, and their input flops sit beside the pins, so the SRAM clock
-# must lead the flops by that hold less the flops' clock-to-output. The lead is set at the fast corner, where it is
-# smallest, and each SRAM gets a driver of its own so that its 25 fF pin does not slow the branch it taps.
+# must lead the flops by that hold less the flops' clock-to-output. A hardened block's pin must lead by the block's
+# own insertion delay. The lead is set at the fast corner, where it is smallest, and each macro gets a driver of
+# its own so that its pin does not slow the branch it taps.
 set fast [lindex $corners end]
 set lead [expr {$::env(MACRO_CLOCK_LEAD) * 1e-12}]
 set register_times {}
@@ -161,6 +168,11 @@ foreach entry $drivers {
   }
   puts [format "Clock tree: %s on %s after %d tries, %.1f ps before the flops at %s" \
     $name [$net getName] $tries [expr {($register_mean - $arrival) * 1e12}] $fast]
+}
+
+# Balance the blocks' leaves to the registers
+if {[llength $block_pins]} {
+  source $::env(FLOW_DIR)/cts_blocks.tcl
 }
 global_connect
 estimate_parasitics -placement

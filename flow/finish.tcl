@@ -8,6 +8,18 @@ set started [clock seconds]
 read_db $out/5_route.odb
 set block [ord::get_db_block]
 
+# Rename nets that share a cell's name
+# The scan enable tree gives each buffer and its output net one name, which a Verilog netlist cannot hold.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "Finish: $renamed nets renamed apart from their cells"
+
 # Fill every row
 # Plain fillers only, since decap placed after routing can break spacing to the wires. The placer needs fillers of
 # each Vt, so that a gap is filled with the flavour of its neighbours.
