@@ -35,11 +35,20 @@ foreach inst [$block getInsts] {
 puts "Clock tree: [llength $macro_pins] macro clock pins held back, [llength $block_pins] of them hardened blocks"
 
 # Build the tree
+# The builder treats clock gates as macros. Left to itself it clusters them four at a time within 343 um at the top,
+# where 88 gates spread over the spine, and one gated branch came out 810 ps after the rest, so a level with
+# MACRO_CLUSTERING set clusters them like registers.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*}
 repair_clock_inverters
+set macro_clustering {}
+if {[info exists ::env(MACRO_CLUSTERING)] && $::env(MACRO_CLUSTERING) ne ""} {
+  lassign $::env(MACRO_CLUSTERING) size diameter
+  set macro_clustering [list -macro_clustering_size $size -macro_clustering_max_diameter $diameter]
+}
 clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets \
+  {*}$macro_clustering \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -root_buf BUFx12_ASAP7_75t_SL
 set_propagated_clock [all_clocks]
