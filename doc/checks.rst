@@ -164,3 +164,6 @@ Each check was run once on a bad input, made from the databases and netlists of 
    * - targets
      - a copy of the top's placed database with ``u_engine_1`` moved 2 um east
      - ``FAIL widest channel between engines 13.472 um``
+   * - flat timing
+     - a run before the top had any sign-off output
+     - ``FAIL  missing input build/signoff/pcd_top/layout/final.v`` and exit status 1. The check has not yet run on real inputs.

@@ -135,3 +135,35 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - 59,414 cells, 78.58%
+   * - engine routed, 8 Chase positions, 30 ps input minimum (``2026-12-21-pcd_engine-route``)
+     - GDS and views
+     - +9.1 (SS, extracted)
+     - 0
+     - +14.3 (SS), +1.0 (FF)
+     - 0
+     - 0 router violations
+     - 65,211 cells, 9,739.9 um2, 57.3%
+   * - engine whole sign-off (``2026-12-21-pcd_engine-signoff``)
+     - sign-off, FAIL on rtl, structure, electrical
+     - +9.1
+     - 0
+     - +0.95 (FF)
+     - -
+     - 0 (deck), 23,068 stock markers
+     - 57.3%
+   * - top clock tree, engines on the stock tree (``2026-12-21-pcd_top-cts``)
+     - clock tree, stopped in hold repair
+     - -
+     - -
+     - 13,968 endpoints short
+     - -
+     - -
+     - 770.6 ps skew
+   * - top clock tree, engines held off and balanced (same record)
+     - clock tree, stopped in hold repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 780.3 ps skew
