@@ -6,18 +6,15 @@
 ENGINE_MACRO_CLOCK_LEAD = 40
 ENGINE_HOLD_MARGIN = 10
 TOP_HOLD_MARGIN = 10
+SKIP_SETUP_REPAIR ?= 0
 
 # Clock gate clustering at the top, in sinks and um
 TOP_MACRO_CLUSTERING = 10 50
-SKIP_SETUP_REPAIR ?= 0
 
 # Detailed routing passes
 # Markers that no pass removes, such as a pin against a neighbouring macro's obstruction, keep the router to its
 # last pass, so the count is capped well under the router's 64.
 ROUTE_ITERATIONS = 30
-
-# Slew repair on the extracted wires, in ps under the limit
-REPAIR_SLEW_MARGIN = 15
 
 BACKEND_TCL := flow/corners.tcl
 ENGINE_VIEWS := $(ENGINE)/pcd_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/pcd_engine_$(corner).lib)
@@ -47,18 +44,10 @@ $(ENGINE)/5_route.odb: $(ENGINE)/route.sum
 	HOLD_MARGIN_PS=$(ENGINE_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	$(call openroad,5_route,flow/route.tcl)
 
-# Engine slew repair on the routed wires
-$(ENGINE)/repair.sum: $(ENGINE)/5_route.odb FORCE
-	$(call stamp,$< constraints/pcd_engine.sdc $(BACKEND_TCL) flow/route_repair.tcl,$(REPAIR_SLEW_MARGIN) $(ROUTE_ITERATIONS))
-
-$(ENGINE)/5_2_repair.odb: $(ENGINE)/repair.sum
-	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) \
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(call openroad,5_2_repair,flow/route_repair.tcl)
-
 # Engine final database, exposure and clock report
 engine-final: $(ENGINE)/6_final.odb $(ENGINE)/b0_exposure.txt $(ENGINE)/clock_report.txt
 
-$(ENGINE)/final.sum: $(ENGINE)/5_2_repair.odb FORCE
+$(ENGINE)/final.sum: $(ENGINE)/5_route.odb FORCE
 	$(call stamp,$< constraints/pcd_engine.sdc $(BACKEND_TCL) flow/finish.tcl,)
 
 $(ENGINE)/6_final.odb: $(ENGINE)/final.sum
@@ -117,19 +106,10 @@ $(TOP)/5_route.odb: $(TOP)/route.sum
 	ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) \
 	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(call openroad,5_route,flow/route.tcl)
 
-# Top slew repair on the routed wires
-$(TOP)/repair.sum: $(TOP)/5_route.odb FORCE
-	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/route_repair.tcl, \
-	$(REPAIR_SLEW_MARGIN) $(ROUTE_ITERATIONS))
-
-$(TOP)/5_2_repair.odb: $(TOP)/repair.sum
-	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
-	REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(call openroad,5_2_repair,flow/route_repair.tcl)
-
 # Top final database, exposure and clock report
 top-final: $(TOP)/6_final.odb $(TOP)/b0_exposure.txt $(TOP)/clock_report.txt
 
-$(TOP)/final.sum: $(TOP)/5_2_repair.odb FORCE
+$(TOP)/final.sum: $(TOP)/5_route.odb FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/finish.tcl,)
 
 $(TOP)/6_final.odb: $(TOP)/final.sum

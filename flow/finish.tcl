@@ -5,7 +5,7 @@ set out $::env(OUT_DIR)
 set design $::env(DESIGN)
 set started [clock seconds]
 
-read_db $out/5_2_repair.odb
+read_db $out/5_route.odb
 set block [ord::get_db_block]
 
 # Rename nets that share a cell's name

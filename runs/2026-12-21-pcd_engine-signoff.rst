@@ -44,7 +44,7 @@ Passed: lock, design, bench, coverage, gatesim (22 runs on both netlists), size,
 Failures
 --------
 
-``structure`` found 16 unread inputs, ``cfg_data[48]`` to ``cfg_data[63]``. The configuration bus carries a write's 64-bit data field and no engine register is wider than 48 bits, so they are now listed under ``[[allow]]`` with that reason.
+``structure`` found 16 unread inputs, ``cfg_data[48]`` to ``cfg_data[63]``. The configuration bus carries a write's 64-bit data field and no engine register is wider than 48 bits, so they are now listed under ``[[allow]]`` with that reason. ``signoff run --only structure`` then passed 7 of 7 items on the same database.
 
 ``electrical`` found 100 pins over the 150 ps slew limit at SS (25 at FF)::
 
@@ -52,7 +52,15 @@ Failures
     scan_out[2]                             0.150000    0.265645   -0.115645 (VIOLATED)
     place9927/A                             0.150000    0.228028   -0.078028 (VIOLATED)
 
-They are the scan outputs, driven by a BUFx2 over a long wire into 10 fF, and long nets that repair had judged from estimated wires. ``flow/route_repair.tcl`` now repairs slew on the extracted wires before the final stage (109 violations found, 47 cells resized and 84 buffers added on the first try).
+They are the scan outputs, driven by a BUFx2 over a long wire into 10 fF, and long nets that repair had judged from estimated wires. A slew repair stage on the routed wires was tried next: it extracted the routed database, found 109 violations, resized 47 cells, added 84 buffers, unrouted the 495 nets of the cells it had touched and ran the detailed router again, which died on signal 11 after 39.6 minutes at 30.6 GB, before writing a database::
+
+    [INFO RSZ-0034] Found 109 slew violations.
+    [INFO RSZ-0039] Resized 47 instances.
+    [INFO RSZ-0038] Inserted 84 buffers in 83 nets.
+    Route repair: 495 nets to route again
+    Command terminated by signal 11
+
+The stage was taken out of the flow again, and the slew misses stand in ``signoff/pending``. The next engine build should size the scan output buffers at stitching and give repair a slew margin before routing.
 
 ``rtl`` could not pair the final netlist with the RTL::
 

@@ -20,7 +20,7 @@ The design is **not signed off**. The engine (`pcd_engine`) is routed to GDS wit
 | Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 39,409 without buffers, 59,414 placed (17,527 flops) | `2026-12-21-pcd_top-stage`, 35ceeb3 |
 | Engine utilization, shape | 54%, near-square | 54.29% placed, 57.3% routed; 167.1 x 167.4 um core | `2026-12-21-pcd_engine-signoff`, 0445fd0; the routed figure stands in `signoff/pending` |
 | Engine setup and hold, routed, both modes | no violation | SS setup +9.1 ps, FF hold +0.95 ps (36 of 36 items) | `2026-12-21-pcd_engine-signoff`, 0445fd0 |
-| Engine max transition | 150 ps | 100 pins over at SS (worst `scan_out[3]` 324 ps) before the slew repair stage | `2026-12-21-pcd_engine-signoff`, 0445fd0 |
+| Engine max transition | 150 ps | 100 pins over at SS (worst `scan_out[3]` 324 ps) | `2026-12-21-pcd_engine-signoff`, 0445fd0; stands in `signoff/pending` |
 | Engine static IR drop | 1.0% | 0.49% | `2026-12-21-pcd_engine-signoff`, 0445fd0 |
 | Engine DRC, LVS | no class of error beyond a stock block's | DRC 0 violations, LVS 7 of 7 items | `2026-12-21-pcd_engine-signoff`, 0445fd0 |
 | Engine hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 3.75% of cell area, 4.2% SLVT | `2026-12-21-pcd_engine-route`, 0445fd0 |
@@ -36,7 +36,7 @@ The design is **not signed off**. The engine (`pcd_engine`) is routed to GDS wit
 ## Open items
 
 - The top has not been routed. Its clock tree leaves the spine's gated egress buffer registers up to 780 ps apart (run `2026-12-21-pcd_top-cts`), because the buffers spread up the channels between the top-row engines towards the output stages fixed at the north edge. The next change keeps each port buffer and its head select in the spine and registers the head beat there, which needs a fourth output stage entry and 38 spine chains. Until then the top has no whole `signoff` run, and the flat timing script (`make check-flat`) has not run, since it reads both levels' sign-off outputs.
-- The engine's first whole `signoff` run failed `structure` (16 unread configuration bits, now listed with their reason), `electrical` (slew on the scan outputs and long nets, which the new slew repair stage on the routed wires addresses) and `rtl`, and is open on `mutants` (run `2026-12-21-pcd_engine-signoff`). `rtl` fails because synthesis gave 2,013 registers generated names, so the check cannot pair them with the RTL, while `equiv` and `gatesim` pass. Synthesis must keep those names, which means a new engine build.
+- The engine's first whole `signoff` run failed `structure` (16 unread configuration bits, now listed with their reason), `electrical` (slew on the scan outputs and long nets; a slew repair on the routed wires crashed the detailed router and was taken out again) and `rtl`, and is open on `mutants` (run `2026-12-21-pcd_engine-signoff`). `rtl` fails because synthesis gave 2,013 registers generated names, so the check cannot pair them with the RTL, while `equiv` and `gatesim` pass. Synthesis must keep those names, which means a new engine build.
 - Mutants: the engine catches 25 of 30 drawn over all modules, against 26. None of its survivors changes anything at the ports (`signoff/pending`). The top passes with 28 of 30 and 19 of 20.
 - The engine's utilization is 57.3% after routing, against the 54% that placement meets, because of the hold buffers on the scan inputs of chains stitched across clock leaves. Stitching by clock leaf, or a core sized for the routed area, is the fix.
 - The engine is about twice its cell estimate at every setting of `CHASE_POSITIONS` (see the plan's Sizing section). At 8 positions a failing row costs about 45 cycles of a Chase pass when failing rows are sparse, against the 16 of the search alone, because words are written back in order behind a 4-word queue.
@@ -52,7 +52,7 @@ The test command, which `.ci/run` calls after installing its packages:
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side. Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
 
-`make` builds both levels to GDS: the engine through routing, its slew repair on the routed wires, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. The engine alone took about 3 h 10 min at 8 threads, 2 h of it in detailed routing. `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
+`make` builds both levels to GDS: the engine through routing, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. The engine took about 3 h 10 min at 8 threads, 2 h of it in detailed routing. The top's stages after its clock tree have not yet run on the real top (see Open items). `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
 
 The project's own checks for what `signoff` does not measure are `make checks` (scan shift through every chain, a four-state simulation after reset, SLVT and hold-buffer shares, chain lengths, channel widths, utilization, IR split and B0 exposure) and `make check-flat` (the top timed flat with every engine's netlist and SPEF), described in `doc/checks.rst`. They are not part of CI.
 
