@@ -327,7 +327,7 @@ Budgets
    * - Hold buffers
      - under 10% of cell area at each level
    * - Scan chains
-     - at most 500 flops each, 27 in each engine and 37 in the spine (about 450 flops a chain at the first synthesis)
+     - at most 500 flops each, 27 in each engine and 37 in the spine (about 450 flops a chain at the first synthesis, 474 in the spine once the egress output stages were added)
 
 References
 ----------
