@@ -66,7 +66,7 @@ The block drives ``ingK_credit`` and ``egrJ_valid`` low from the first rising ed
 
 Count the first rising edge of ``clk`` at which ``rst_n`` is high as edge 0. Each ingress port then returns its initial 8 credits as pulses launched by edges 16 to 23 (one edge later when ``rst_n`` rises too close to edge 0 for the synchroniser). A controller must be counting credits by edge 8, and may send a beat in the cycle after it samples its first credit. The buffer manager may assert ``egrJ_ready`` from edge 0.
 
-A reset in mid-traffic loses everything inside the block: resident codewords, packets in buffers, configuration (it returns to its reset values) and waiting codewords.
+A reset in mid-traffic loses everything inside the block: resident codewords, packets in buffers, configuration (it returns to its reset values) and waiting codewords. After a reset, no egress beat appears until an ingress beat has been taken, because every egress packet answers an ingress packet.
 
 Ingress ports
 -------------

@@ -23,7 +23,7 @@ The design is **not signed off**. The engine (`pcd_engine`) is routed to GDS wit
 | Engine max transition | 150 ps | 100 pins over at SS (worst `scan_out[3]` 324 ps) | `2026-12-21-pcd_engine-signoff`, 0445fd0; stands in `signoff/pending` |
 | Engine static IR drop | 1.0% | 0.49% | `2026-12-21-pcd_engine-signoff`, 0445fd0 |
 | Engine DRC, LVS | no class of error beyond a stock block's | DRC 0 violations, LVS 7 of 7 items | `2026-12-21-pcd_engine-signoff`, 0445fd0 |
-| Engine hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 3.75% of cell area, 4.2% SLVT | `2026-12-21-pcd_engine-route`, 0445fd0 |
+| Engine hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 3.75% of cell area (4,830 cells), 4.3% SLVT | `make check-targets` on `2026-12-21-pcd_engine-route`, 0445fd0 |
 | Engine B0 exposure (own check) | under 4% of instances | 873 of 2,608 allowed (855 nets over 100 ps, 18 endpoints under 5 ps) | `2026-12-21-pcd_engine-route`, 0445fd0 |
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS +11.0 ps, TNS 0 | `2026-12-21-pcd_top-stage`, 35ceeb3 |
 | Top clock tree | skew near zero at the port registers | 780 ps of spread at SS, not routed | `2026-12-21-pcd_top-cts`, 7392243 |
