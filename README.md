@@ -30,7 +30,7 @@ The design is **not signed off**. The engine (`pcd_engine`) is routed to GDS wit
 | Channels between engines | at most 12 um | 11.48 to 11.53 um | `make check-targets` on `2026-12-21-pcd_top-stage`, 35ceeb3 |
 | Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 474 | `make check-targets` on the placed databases, 35ceeb3 |
 | Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains on the routed netlist (13,851 bits), spine 37 chains on placement (19,906 bits, longest 474) | `make check-scan` on `2026-12-21-pcd_engine-route` (0445fd0) and `2026-12-21-pcd_top-stage` (35ceeb3) |
-| Control outputs after reset, four-state (own check) | none unknown | pass at both levels | `make check-fourstate` on the synthesized netlists, 0ce5018 |
+| Control outputs after reset, four-state (own check) | none unknown | pass at both levels | `make check-fourstate` on the synthesized netlists with the egress output stage, 35ceeb3 |
 | Top routing, timing, IR, DRC, LVS; flat timing | no violation | not run | |
 
 ## Open items
