@@ -26,7 +26,7 @@ The design is **not signed off**. The engine (`pcd_engine`) is routed to GDS wit
 | Engine hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 3.75% of cell area (4,830 cells), 4.3% SLVT | `make check-targets` on `2026-12-21-pcd_engine-route`, 0445fd0 |
 | Engine B0 exposure (own check) | under 4% of instances | 873 of 2,608 allowed (855 nets over 100 ps, 18 endpoints under 5 ps) | `2026-12-21-pcd_engine-route`, 0445fd0 |
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS +11.0 ps, TNS 0 | `2026-12-21-pcd_top-stage`, 35ceeb3 |
-| Top clock tree | skew near zero at the port registers | 780 ps of spread at SS, not routed | `2026-12-21-pcd_top-cts`, 7392243 |
+| Top clock tree | balanced to the engines' leaves, port registers within 30 ps of the mean | engines' leaves within 5 ps of the spine registers at FF, but 780 ps of spread among gated spine registers at SS; not routed | `2026-12-21-pcd_top-cts`, 7392243 |
 | Channels between engines | at most 12 um | 11.48 to 11.53 um | `make check-targets` on `2026-12-21-pcd_top-stage`, 35ceeb3 |
 | Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 474 | `make check-targets` on the placed databases, 35ceeb3 |
 | Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains on the routed netlist (13,851 bits), spine 37 chains on placement (19,906 bits, longest 474) | `make check-scan` on `2026-12-21-pcd_engine-route` (0445fd0) and `2026-12-21-pcd_top-stage` (35ceeb3) |
