@@ -93,6 +93,13 @@ Hold at FF fell from +9.6 ps at global routing to +1.0 ps on the extracted wires
 
 The first whole sign-off run stopped at once in equivalence: the netlist had a net and a cell both named ``scan_en_tree_0_0``, which Yosys refuses. ``flow/finish.tcl`` now renames such nets, and the final stage and everything after it were run again.
 
+Layout
+------
+
+.. image:: 2026-12-21-pcd_engine-route.png
+
+The final engine with fill (``flow/image.py`` on ``6_final.def``): the two SRAM stacks along the west and east edges at the north, the datapath channel between them, and the band along the spine face at the south.
+
 Open
 ----
 

@@ -167,3 +167,19 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - 780.3 ps skew
+   * - engine slew repair on the routed wires (``2026-12-21-pcd_engine-signoff``)
+     - detailed routing of 495 repaired nets, crashed (signal 11)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 109 slew misses found, 47 resized, 84 buffers, 30.6 GB
+   * - engine structure check with the unread bits listed (same record)
+     - sign-off, structure only, PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7 of 7 items
