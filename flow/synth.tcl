@@ -21,7 +21,8 @@ foreach lib [concat $cell_libs $macro_libs] {
 
 # Read the RTL in compile order
 set files [exec python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv\[1\]))\['files'\]))" $::env(DESIGN_JSON)]
-set slang_args [list -D SYNTHESIS --top $top --ignore-assertions --no-implicit-memories]
+# Arrays are read as memories and mapped word by word, so that their registers keep the RTL's names
+set slang_args [list -D SYNTHESIS --top $top --ignore-assertions]
 set blackboxes [expr {[info exists ::env(BLACKBOX)] ? $::env(BLACKBOX) : ""}]
 foreach module $blackboxes {
   lappend slang_args --blackboxed-module $module
