@@ -73,11 +73,11 @@ engine-floorplan: $(ENGINE)/2_floorplan.odb
 
 $(ENGINE)/floorplan.sum: $(ENGINE)/1_synth.v FORCE
 	$(call stamp,$< constraints/pcd_engine.sdc flow/views.tcl flow/floorplan_engine.tcl flow/scan_replace.tcl flow/pdn_engine.tcl, \
-	$(ENGINE_CORE_UTIL) $(ENGINE_PLACE_GROWTH) $(ENGINE_MACRO_HALO_X) $(ENGINE_MACRO_HALO_Y) $(ENGINE_MACRO_GAP) \
+	$(ENGINE_CORE_UTIL) $(ENGINE_AREA_GROWTH) $(ENGINE_MACRO_HALO_X) $(ENGINE_MACRO_HALO_Y) $(ENGINE_MACRO_GAP) \
 	$(ENGINE_WEST_ORIENT) $(ENGINE_EAST_ORIENT) $(ENGINE_MAX_LAYER))
 
 $(ENGINE)/2_floorplan.odb: $(ENGINE)/floorplan.sum
-	OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc CORE_UTIL=$(ENGINE_CORE_UTIL) PLACE_GROWTH=$(ENGINE_PLACE_GROWTH) \
+	OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc CORE_UTIL=$(ENGINE_CORE_UTIL) AREA_GROWTH=$(ENGINE_AREA_GROWTH) \
 	MACRO_HALO_X=$(ENGINE_MACRO_HALO_X) MACRO_HALO_Y=$(ENGINE_MACRO_HALO_Y) MACRO_GAP=$(ENGINE_MACRO_GAP) WEST_ORIENT=$(ENGINE_WEST_ORIENT) \
 	EAST_ORIENT=$(ENGINE_EAST_ORIENT) MAX_LAYER=$(ENGINE_MAX_LAYER) $(call openroad,2_floorplan,flow/floorplan_engine.tcl)
 

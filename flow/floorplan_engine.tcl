@@ -12,9 +12,9 @@ set block [ord::get_db_block]
 source $::env(FLOW_DIR)/scan_replace.tcl
 
 # Size the core from the netlist
-# Placement adds repair buffers, so the cell area is grown by PLACE_GROWTH before sizing.
+# Placement, the clock tree and routing add cells, so the cell area is grown by AREA_GROWTH before sizing.
 set target_util $::env(CORE_UTIL)
-set growth $::env(PLACE_GROWTH)
+set growth $::env(AREA_GROWTH)
 set cell_area 0.0
 set macro_area 0.0
 set macros {}

@@ -1,8 +1,10 @@
 # Flow settings
 
 # Engine floorplan
+# The core is sized for the routed cell area, which was 17.0% above the scan netlist's in the first routed engine
+# (runs 2026-12-21-pcd_engine-route): repair buffers, the clock tree, hold buffers and routing repairs.
 ENGINE_CORE_UTIL = 0.54
-ENGINE_PLACE_GROWTH = 0.05
+ENGINE_AREA_GROWTH = 0.17
 ENGINE_MACRO_HALO_X = 4.0
 ENGINE_MACRO_HALO_Y = 2.0
 ENGINE_MACRO_GAP = 1.92
