@@ -41,8 +41,10 @@ global_route \
   -verbose
 estimate_parasitics -global_routing
 
-# Repair slew and load on the routed estimates
-repair_design
+# Repair slew and load on the routed estimates, with margin
+# Detailed routes came out longer and lower than the global ones, and the first routed engine had 100 pins over the
+# slew limit at SS, the worst a scan output at 324 ps and the far loads of a 45 fF fan-out net at 228 ps.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_route_congestion_design.rpt
