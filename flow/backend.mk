@@ -8,8 +8,14 @@ ENGINE_HOLD_MARGIN = 10
 TOP_HOLD_MARGIN = 10
 SKIP_SETUP_REPAIR ?= 0
 
-# Clock gate clustering at the top, in sinks and um
+# Clock gate clustering and splitting at the top, in sinks and um
 TOP_MACRO_CLUSTERING = 10 50
+TOP_GATE_SPLIT = 64 50
+
+# Skew in ps at the slow corner beyond which a group of top port registers, or of other registers, gets a driver
+# of its own
+TOP_PORT_SKEW = 20
+TOP_REGISTER_SKEW = 40
 
 # Detailed routing passes
 # Markers that no pass removes, such as a pin against a neighbouring macro's obstruction, keep the router to its
@@ -86,13 +92,15 @@ $(TOP)/cts.sum: $(TOP)/3_place.odb $(ENGINE_VIEWS) $(ENGINE)/clock_report.txt FO
 	@cmp -s <($(lef_routing) $(ENGINE)/pcd_engine.lef) <($(lef_routing) $(ENGINE)/early/pcd_engine.lef) || \
 	  { echo "FAIL: the routed engine's LEF differs from the early one that the top was placed with"; exit 1; }
 	$(call stamp,$< $(ENGINE_VIEWS) $(ENGINE)/clock_report.txt constraints/pcd_top.sdc $(BACKEND_TCL) flow/cts.tcl \
-	flow/cts_blocks.tcl,$(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(TOP_MACRO_CLUSTERING))
+	flow/cts_blocks.tcl flow/clock_gate_split.tcl flow/clock_edit.tcl flow/cts_skew.tcl,$(TOP_HOLD_MARGIN) \
+	$(SKIP_SETUP_REPAIR) $(TOP_MACRO_CLUSTERING) $(TOP_GATE_SPLIT) $(TOP_PORT_SKEW) $(TOP_REGISTER_SKEW))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	MACRO_CLOCK_LEAD=$$(awk '$$1 == "registers" && $$2 == "FF" {print $$8}' $(ENGINE)/clock_report.txt) \
-	MACRO_CLUSTERING="$(TOP_MACRO_CLUSTERING)" HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) \
-	$(call openroad,4_cts,flow/cts.tcl)
+	MACRO_CLUSTERING="$(TOP_MACRO_CLUSTERING)" GATE_SPLIT="$(TOP_GATE_SPLIT)" PORT_SKEW_PS=$(TOP_PORT_SKEW) \
+	REGISTER_SKEW_PS=$(TOP_REGISTER_SKEW) \
+	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) $(call openroad,4_cts,flow/cts.tcl)
 
 # Top routing
 top-route: $(TOP)/5_route.odb

@@ -34,6 +34,12 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $macro_pins] macro clock pins held back, [llength $block_pins] of them hardened blocks"
 
+# Split wide clock gates
+if {[info exists ::env(GATE_SPLIT)] && $::env(GATE_SPLIT) ne ""} {
+  source $::env(FLOW_DIR)/clock_gate_split.tcl
+  detailed_placement
+}
+
 # Build the tree
 # The builder treats clock gates as macros. Left to itself it clusters them four at a time within 343 um at the top,
 # where 88 gates spread over the spine, and one gated branch came out 810 ps after the rest, so a level with
@@ -134,9 +140,13 @@ detailed_placement
 
 # Try taps from the latest that can reach the lead
 # The first guess allows 15 ps for the driver and 0.4 ps a micron of wire at the fast corner, and each try is then
-# timed. The latest tap that meets the lead wins, and the earliest one tried stands when none does.
+# timed. The latest tap that meets the lead wins, and the earliest one tried stands when none does. Hardened blocks
+# get a branch of their own from the root below.
 foreach entry $drivers {
   lassign $entry driver iterm
+  if {[lsearch -exact $block_pins $iterm] >= 0} {
+    continue
+  }
   set name [[$iterm getInst] getName]
   set box [$driver getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -179,12 +189,18 @@ foreach entry $drivers {
     $name [$net getName] $tries [expr {($register_mean - $arrival) * 1e12}] $fast]
 }
 
-# Balance the blocks' leaves to the registers
+# Drive the blocks from the root and balance their leaves to the registers
 if {[llength $block_pins]} {
   source $::env(FLOW_DIR)/cts_blocks.tcl
 }
+
+# Bring the registers that are far off to the mean arrival
+if {[info exists ::env(PORT_SKEW_PS)] && $::env(PORT_SKEW_PS) ne ""} {
+  source $::env(FLOW_DIR)/cts_skew.tcl
+}
 global_connect
 estimate_parasitics -placement
+write_db $out/4_1_tree.odb
 
 # Read the constraints again on the built tree
 # Port budgets now count from the mean register arrival.

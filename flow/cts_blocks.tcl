@@ -1,89 +1,123 @@
-# Balance the hardened blocks' leaves to the registers
+# Hardened block clock branches
 
 # Each block's registers sit MACRO_CLOCK_LEAD (its own mean insertion delay at the fast corner) after its clock pin,
-# and its pin has been hung on the earliest branch that reaches that lead. Where no branch is early enough, the
-# register tree is delayed at its root with the tree's own buffer until the blocks' leaves and the registers arrive
-# together, and where the blocks come out early their drivers are delayed instead. The balance is set at the fast
-# corner, and since both paths are mostly cell delay it holds at the slow corner too.
-# Expects block, block_pins, lead, fast and clock_rise_arrival from cts.tcl.
+# so the pin must be clocked that much before the spine's registers. Hung on taps of the register tree, blocks far
+# from any branch came out up to 126 ps late, and their long wires loaded the root with 81 fF. Each block is therefore
+# driven by a branch of its own from the root: a trunk up the centre channel to the middle of the spine, a chain along
+# the spine to the block's column, and delay buffers in front of its driver until its pin meets the lead. The balance
+# is set at the fast corner, and since both paths are mostly cell delay it holds at the slow corner too.
+# Expects block, drivers, block_pins, lead, fast and clock_rise_arrival from cts.tcl.
 
 set source [lindex [get_property [all_clocks] sources] 0]
-set source_net [[$block findBTerm [get_full_name $source]] getNet]
+set source_bterm [$block findBTerm [get_full_name $source]]
+set source_net [$source_bterm getNet]
+set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set step [ord::microns_to_dbu 80]
 
-# Mean rise arrival of the register clock pins
-proc register_mean_arrival {corner} {
-  set times {}
-  foreach pin [all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      continue
+source $::env(FLOW_DIR)/clock_edit.tcl
+
+# Chain buffers from one point to another, one every step along x and then y
+proc clock_chain {name from_x from_y to_x to_y input_net} {
+  global chain_master step
+  set net $input_net
+  set index 0
+  foreach {axis start end} [list x $from_x $to_x y $from_y $to_y] {
+    set length [expr {abs($end - $start)}]
+    set direction [expr {$end >= $start ? 1 : -1}]
+    for {set travelled $step} {$travelled < $length + $step / 2} {incr travelled $step} {
+      set along [expr {$start + $direction * min($travelled, $length)}]
+      if {$axis eq "x"} {
+        set net [clock_buffer $chain_master ${name}_$index $along $from_y $net]
+      } else {
+        set net [clock_buffer $chain_master ${name}_$index $to_x $along $net]
+      }
+      incr index
     }
-    set time [clock_rise_arrival $pin $corner]
-    if {$time ne ""} {
-      lappend times $time
-    }
   }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return $net
 }
 
-# Mean arrival of the blocks' registers, their pins plus the blocks' own delay
-proc block_leaf_arrival {corner} {
-  global block_pins lead
-  set times {}
-  foreach iterm $block_pins {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    lappend times [expr {[clock_rise_arrival [get_pins $name] $corner] + $lead}]
+# Find the middle of the spine between the two rows of blocks
+set die [$block getDieArea]
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set lower_top [$die yMin]
+set upper_bottom [$die yMax]
+foreach iterm $block_pins {
+  set box [[$iterm getInst] getBBox]
+  if {[$box yMin] < $die_middle} {
+    set lower_top [expr {max($lower_top, [$box yMax])}]
+  } else {
+    set upper_bottom [expr {min($upper_bottom, [$box yMin])}]
   }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
+set spine_y [expr {($lower_top + $upper_bottom) / 2}]
 
-# Put one delay buffer in front of a list of input pins that share a net
-proc insert_delay {iterms name} {
-  global block delay_master
-  set upstream [[lindex $iterms 0] getNet]
-  set delay [odb::dbInst_create $block $delay_master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
+# Run the trunk from the clock pin to the middle of the spine
+set port_box [$source_bterm getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set root_y [[$block getCoreArea] yMin]
+set root_net [clock_buffer $chain_master clkblock_root $root_x $root_y $source_net]
+set spine_net [clock_chain clkblock_trunk $root_x $root_y $root_x $spine_y $root_net]
+
+# Run a chain along the spine to each column of blocks, shared by the block above and the one below
+set columns {}
+foreach entry $drivers {
+  lassign $entry driver iterm
+  if {[lsearch -exact $block_pins $iterm] < 0} {
+    continue
   }
-  [$delay findITerm A] connect $upstream
-  [$delay findITerm Y] connect $net
-  $delay setLocation {*}[[[lindex $iterms 0] getInst] getLocation]
-  $delay setPlacementStatus PLACED
-  return [$delay findITerm A]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {![dict exists $columns $pin_x]} {
+    dict set columns $pin_x [clock_chain clkblock_column_[dict size $columns] $root_x $spine_y $pin_x $spine_y $spine_net]
+  }
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect [dict get $columns $pin_x]
 }
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 
-# Add delay on the earlier side, one buffer at a time
-# The register tree's root buffers are the inputs on the source net. The blocks' side is each block driver's input.
+# Delay the register tree where a block's branch cannot lead by enough
+# The register tree's root buffers are the other inputs on the source net.
+set latest 0.0
+foreach iterm $block_pins {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set latest [expr {max($latest, [clock_rise_arrival [get_pins $name] $fast])}]
+}
+set registers [register_mean_arrival $fast]
+set needed [expr {$latest + $lead}]
 set register_roots {}
 foreach iterm [$source_net getITerms] {
-  if {[$iterm isInputSignal] && ![string match clkmacro_* [[$iterm getInst] getName]]} {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkblock_root"} {
     lappend register_roots $iterm
   }
 }
-set inserted 0
-while {$inserted < 40} {
-  set registers [register_mean_arrival $fast]
-  set leaves [block_leaf_arrival $fast]
-  set lag [expr {$leaves - $registers}]
-  puts [format "Clock tree: block leaves at %.1f ps, registers at %.1f ps at %s" [expr {$leaves * 1e12}] \
-    [expr {$registers * 1e12}] $fast]
-  if {abs($lag) < 6e-12} {
-    break
+set root_delays 0
+while {$registers < $needed && $root_delays < 20} {
+  set delayed [clock_buffer $delay_master clkblock_register_delay_$root_delays $root_x $root_y $source_net]
+  foreach iterm $register_roots {
+    $iterm disconnect
+    $iterm connect $delayed
   }
-  if {$lag > 0} {
-    set register_roots [list [insert_delay $register_roots clkdelay_$inserted]]
-  } else {
-    foreach iterm $block_pins {
-      set driver [[[$iterm getNet] getFirstOutput] getInst]
-      insert_delay [list [$driver findITerm A]] clkdelay_${inserted}_[[$iterm getInst] getName]
-    }
-  }
-  incr inserted
+  set register_roots [list [[$block findInst clkblock_register_delay_$root_delays] findITerm A]]
+  incr root_delays
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+  set registers [register_mean_arrival $fast]
 }
-detailed_placement
-puts "Clock tree: $inserted rounds of delay buffers to balance the blocks"
+puts [format "Clock tree: registers at %.1f ps at %s after %d delay buffers at the root, the latest block pin at %.1f ps" \
+  [expr {$registers * 1e12}] $fast $root_delays [expr {$latest * 1e12}]]
+
+# Delay each block's driver until its pin leads the registers by the block's own insertion delay
+set target [expr {$registers - $lead}]
+set groups {}
+foreach entry $drivers {
+  lassign $entry driver iterm
+  if {[lsearch -exact $block_pins $iterm] >= 0} {
+    lappend groups [list clkblock_[[$iterm getInst] getName] $driver \
+      [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $target]
+  }
+}
+pad_clock_groups $groups $fast $delay_master

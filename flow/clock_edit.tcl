@@ -1,0 +1,94 @@
+# Clock tree edits
+
+# Place a buffer that drives a new clock net
+proc clock_buffer {master name x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Mean rise arrival of the register clock pins
+proc register_mean_arrival {corner} {
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set time [clock_rise_arrival $pin $corner]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Mean rise arrival of a list of pin names
+proc pins_mean_arrival {names corner} {
+  set times {}
+  foreach name $names {
+    lappend times [clock_rise_arrival [get_pins $name] $corner]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Delay groups of clock pins until each group meets its target
+# A group is {label driver pins target}. Delay buffers go in front of the driver's input, several at a time from the
+# delay that the group's last buffers gave, and the whole design is timed once a round.
+proc pad_clock_groups {groups corner master} {
+  set unit [dict create]
+  set added [dict create]
+  set last [dict create]
+  foreach group $groups {
+    lassign $group label
+    dict set unit $label 15e-12
+    dict set added $label 0
+  }
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set pending 0
+    foreach group $groups {
+      lassign $group label driver pins target
+      set arrival [pins_mean_arrival $pins $corner]
+      if {[dict exists $last $label]} {
+        lassign [dict get $last $label] before count
+        if {$count > 0 && $arrival > $before} {
+          dict set unit $label [expr {max(($arrival - $before) / $count, 5e-12)}]
+        }
+      }
+      set gap [expr {$target - $arrival}]
+      set count [expr {min(int(floor(($gap + 4e-12) / [dict get $unit $label])), 8)}]
+      dict set last $label [list $arrival [expr {max($count, 0)}]]
+      if {$count <= 0} {
+        continue
+      }
+      incr pending
+      set location [$driver getLocation]
+      for {set index 0} {$index < $count} {incr index} {
+        set number [dict get $added $label]
+        set upstream [[$driver findITerm A] getNet]
+        set delayed [clock_buffer $master ${label}_delay_$number {*}$location $upstream]
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $delayed
+        dict incr added $label
+      }
+    }
+    if {!$pending} {
+      break
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach group $groups {
+    lassign $group label driver pins target
+    puts [format "Clock tree: %s at %.1f ps for a target of %.1f ps at %s, %d delay buffers" $label \
+      [expr {[pins_mean_arrival $pins $corner] * 1e12}] [expr {$target * 1e12}] $corner [dict get $added $label]]
+  }
+}
