@@ -195,8 +195,8 @@ ci-layout: ci-place $(TOP)/1_synth.v
 # Whole sign-off of both levels, then the project checks
 # The engine runs first, because the top's check of its levels reads the engine's report.
 signoff: all
-	signoff run signoff/pcd_engine.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/pcd_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/pcd_engine.toml -D build=$(BUILD) -j $(SIGNOFF_CORES)
+	signoff run signoff/pcd_top.toml -D build=$(BUILD) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory checks check-flat
 
 clean:

@@ -1,10 +1,14 @@
 include = "signoff/pcd_engine.limits.toml"
 design = "designs/pcd_engine.json"
 
+# The build folder, which -D build=FOLDER changes
+[vars]
+build = "build"
+
 [files]
-synth = "build/pcd_engine/1_synth.v"
-odb = "build/pcd_engine/6_final.odb"
-gds = "build/pcd_engine/6_final.gds"
+synth = "$build/pcd_engine/1_synth.v"
+odb = "$build/pcd_engine/6_final.odb"
+gds = "$build/pcd_engine/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -2,10 +2,14 @@ include = "signoff/pcd_top.limits.toml"
 design = "designs/pcd_top.json"
 patience = 4
 
+# The build folder, which -D build=FOLDER changes
+[vars]
+build = "build"
+
 [files]
-synth = "build/pcd_top/1_synth.v"
-odb = "build/pcd_top/6_final.odb"
-gds = "build/pcd_top/6_final.gds"
+synth = "$build/pcd_top/1_synth.v"
+odb = "$build/pcd_top/6_final.odb"
+gds = "$build/pcd_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +25,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "pcd_engine"
-lef = "build/pcd_engine/pcd_engine.lef"
-gds = "build/pcd_engine/6_final.gds"
-lib = { slow = "build/pcd_engine/pcd_engine_SS.lib", fast = "build/pcd_engine/pcd_engine_FF.lib", typical = "build/pcd_engine/pcd_engine_TT.lib" }
+lef = "$build/pcd_engine/pcd_engine.lef"
+gds = "$build/pcd_engine/6_final.gds"
+lib = { slow = "$build/pcd_engine/pcd_engine_SS.lib", fast = "$build/pcd_engine/pcd_engine_FF.lib", typical = "$build/pcd_engine/pcd_engine_TT.lib" }
 
 [[crossing]]
 scheme = "reset"
