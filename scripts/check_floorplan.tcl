@@ -201,8 +201,10 @@ if {$chains == 0} {
 
 if {$level eq "pcd_engine"} {
   # Check utilisation and shape
+  # The 54% holds for the routed engine (make check-targets). The core is sized for the routed cell area, so a
+  # placement that is already over 57% leaves no room for the clock tree, hold buffers and routing repairs.
   set util [expr {100.0 * $area / ($core_width * $core_height)}]
-  verdict [expr {abs($util - 54.0) <= 3.0}] [format "utilisation %.2f%% (54 +/- 3)" $util]
+  verdict [expr {$util <= 57.0}] [format "utilisation %.2f%% at placement (at most 57; 54 +/- 3 once routed)" $util]
   set setting [expr {100.0 * [dict get $settings ENGINE_CORE_UTIL]}]
   verdict [expr {abs($setting - 54.0) <= 3.0}] [format "utilisation setting %.1f%% (54 +/- 3)" $setting]
   set aspect [expr {$core_width / $core_height}]
