@@ -183,3 +183,43 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - 7 of 7 items
+   * - top clock tree trials, split gates, block branches, balanced leaves (``2026-12-22-pcd_top-cts``)
+     - clock tree, before repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - registers 579 to 759 ps at SS, then -44 to +51 ps of the mean
+   * - top clock tree stage (same record)
+     - clock tree with repair
+     - -20.5
+     - -69.8
+     - -37.5 (SS), -49.2 (FF)
+     - -
+     - -
+     - 1,229 hold cells, port registers -22 to +35 ps of the mean at SS
+   * - top global routing (same record)
+     - global routing, stopped after 36 min; one iteration in a trial
+     - -
+     - -
+     - -
+     - 10,113
+     - -
+     - 90% of it along the engines' pin faces in the spine
+   * - engine rebuild (``2026-12-22-pcd_engine-rebuild``)
+     - GDS and views
+     - -32.9 (final stage)
+     - -638.2
+     - +18.2 (SS), +2.5 (FF)
+     - 0
+     - 0 router violations
+     - 65,809 cells, 9,791.5 um2, 53.7%
+   * - engine rebuild, whole sign-off (same record)
+     - sign-off, FAIL on slack (rtl and record only on stale entries)
+     - -30.9
+     - -539
+     - +2.5 (FF)
+     - -
+     - 0 (deck), 24,730 stock markers
+     - 53.7%
