@@ -31,7 +31,7 @@ ENGINE_VIEWS := $(ENGINE)/pcd_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/pcd
 engine-cts: $(ENGINE)/4_cts.odb
 
 $(ENGINE)/cts.sum: $(ENGINE)/3_place.odb FORCE
-	$(call stamp,$< constraints/pcd_engine.sdc $(BACKEND_TCL) flow/cts.tcl, \
+	$(call stamp,$< constraints/pcd_engine.sdc $(BACKEND_TCL) flow/cts.tcl flow/clock_edit.tcl, \
 	$(ENGINE_MACRO_CLOCK_LEAD) $(ENGINE_HOLD_MARGIN) $(SKIP_SETUP_REPAIR))
 
 $(ENGINE)/4_cts.odb: $(ENGINE)/cts.sum

@@ -83,17 +83,8 @@ proc clock_rise_arrival {pin corner} {
 # its own so that its pin does not slow the branch it taps.
 set fast [lindex $corners end]
 set lead [expr {$::env(MACRO_CLOCK_LEAD) * 1e-12}]
-set register_times {}
-foreach pin [all_registers -clock_pins] {
-  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-    continue
-  }
-  set time [clock_rise_arrival $pin $fast]
-  if {$time ne ""} {
-    lappend register_times $time
-  }
-}
-set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+source $::env(FLOW_DIR)/clock_edit.tcl
+set register_mean [register_mean_arrival $fast]
 
 set taps {}
 foreach inst [$block getInsts] {

@@ -6,7 +6,7 @@
 # driven by a branch of its own from the root: a trunk up the centre channel to the middle of the spine, a chain along
 # the spine to the block's column, and delay buffers in front of its driver until its pin meets the lead. The balance
 # is set at the fast corner, and since both paths are mostly cell delay it holds at the slow corner too.
-# Expects block, drivers, block_pins, lead, fast and clock_rise_arrival from cts.tcl.
+# Expects block, drivers, block_pins, lead, fast, clock_rise_arrival and the procedures of clock_edit.tcl from cts.tcl.
 
 set source [lindex [get_property [all_clocks] sources] 0]
 set source_bterm [$block findBTerm [get_full_name $source]]
@@ -14,8 +14,6 @@ set source_net [$source_bterm getNet]
 set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set step [ord::microns_to_dbu 80]
-
-source $::env(FLOW_DIR)/clock_edit.tcl
 
 # Chain buffers from one point to another, one every step along x and then y
 proc clock_chain {name from_x from_y to_x to_y input_net} {

@@ -8,10 +8,9 @@
 # the leaf and delayed when the group is early, through a buffer at an earlier tap of the tree when it is late.
 # The groups are balanced at the slow corner, because their branches carry more wire than the tree's and came out
 # 63 ps early at SS when balanced at FF.
-# Expects block, corners and clock_rise_arrival from cts.tcl, and PORT_SKEW_PS and REGISTER_SKEW_PS as the skew
-# allowed at SS for port registers and for the others.
+# Expects block, corners, clock_rise_arrival and the procedures of clock_edit.tcl from cts.tcl, and PORT_SKEW_PS
+# and REGISTER_SKEW_PS as the skew allowed at SS for port registers and for the others.
 
-source $::env(FLOW_DIR)/clock_edit.tcl
 set port_tolerance [expr {$::env(PORT_SKEW_PS) * 1e-12}]
 set register_tolerance [expr {$::env(REGISTER_SKEW_PS) * 1e-12}]
 set slow [lindex $corners 0]
