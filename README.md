@@ -48,7 +48,7 @@ The top's clock tree figures come from the placement of commit 35ceeb3 with the 
 - The engine is about twice its cell estimate at every setting of `CHASE_POSITIONS` (see the plan's Sizing section). At 8 positions a failing row costs about 45 cycles of a Chase pass when failing rows are sparse, against the 16 of the search alone, because words are written back in order behind a 4-word queue.
 - The Chase unit and the column fold carry a third flip slot that a failing row never uses, since its winning pattern flips exactly two bits.
 - RTL freeze is not declared. The top's clock tree no longer calls for an RTL change, but with the rebuilt engine's larger outline the egress path from the port buffers to the output stages misses setup by 23.3 ps at placement, and a register at the buffer's head may still be needed once the top routes.
-- The rebuilt engine's clock tree ran before `flow/cts.tcl` gained the top's hooks for gate splitting, block branches and leaf balancing (efc7498). Each hook is off for the engine, so its steps are as they were and it was not rebuilt for them.
+- The rebuilt engine's clock tree ran before `flow/cts.tcl` gained the top's hooks for gate splitting, block branches and leaf balancing (efc7498) and took its register mean from `flow/clock_edit.tcl` (3610c16). Each hook is off for the engine, and the engine's clock tree stage run again with the final scripts on the same placement gave the same slack figures (SS +0.5 ps setup, FF +9.9 ps hold), so the engine was not rebuilt for them.
 
 ## Build and test
 
