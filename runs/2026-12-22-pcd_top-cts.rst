@@ -112,11 +112,37 @@ Global routing
      - 1,566
      - 1,087
 
-Nine tenths of the overflow lies in the spine's two rows along the engines' pin faces, and most of it is horizontal. The placement packed the spine's cells between x = 150 and 600 um, towards the six channels that carry the ports (see ``2026-12-21-pcd_top-stage.png``), while the outer engines' 533 pins each lie along x = 10 to 170 um and 552 to 712 um. That points to the signals of the outer engines running along the spine edge to the packed cells, the largest cell (7,422) being where ``u_engine_4``'s face meets them. M7, which could carry part of it, is 3% used.
+Nine tenths of the overflow lies in the spine's two rows along the engines' pin faces, and most of it is horizontal. M7, which could carry part of it, is 3% used.
+
+The same one-iteration trial on databases from before the clock tree separates the causes. These trials read no SDC, so every net may use M2 to M7:
+
+.. list-table:: Overflow after one global routing iteration
+   :header-rows: 1
+
+   * - Database
+     - Overflow
+     - Setup WNS at placement, SS
+   * - placement of 35ceeb3 (density 0.60, timing-driven)
+     - 4,938
+     - +11.0 ps
+   * - the same floorplan placed at density 0.45
+     - 6,485
+     - -28.8 ps
+   * - the same floorplan placed routability-driven at 0.60
+     - 5,104
+     - +7.0 ps
+   * - clock tree stage of this record
+     - 10,113
+     - -
+   * - clock tree stage, clock nets allowed on M2 and M3 as well
+     - 10,016
+     - -
+
+Spreading the placement made it worse, and the clock tree stage doubled it. In the bin of 50 x 25 um at x = 150 to 200 um and y = 175 to 200 um, which holds the largest overflow after the tree (7,422), the tree stage added 490 hold cells, 111 clock gate copies and 78 dummy loads of the tree builder to 636 registers and 345 placement buffers. The hold cells sit on the ingress input paths of ``ing0``, whose flops the tree clocks late at FF (see above). Before the tree, the largest overflow (964) lay at the centre channel's mouth into the spine.
 
 Next
 ----
 
-* Keep each engine's ingress slice and egress collection stage in a region of the spine in front of that engine, so that engine signals cross the spine instead of running along it.
-* Balance the port registers at both corners rather than at SS alone, and give the ingress input paths hold delay that fits the setup slack at SS.
+* Balance the port registers at both corners rather than at SS alone, and clock the ingress input flops a little before the mean, where their setup slack allows it, so that their inputs need few hold cells.
+* Keep the clock gate copies, dummy loads and hold cells out of the channel mouths, or give those mouths more room.
 * Route the top only once global routing converges, then run its whole sign-off and the flat timing.

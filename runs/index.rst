@@ -223,3 +223,11 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - 0 (deck), 24,730 stock markers
      - 53.7%
+   * - top global routing trials on the placement, density 0.60, 0.45 and routability-driven (``2026-12-22-pcd_top-cts``)
+     - global routing, one iteration
+     - +11.0, -28.8, +7.0
+     - -
+     - -
+     - 4,938, 6,485, 5,104
+     - -
+     - -

@@ -41,7 +41,7 @@ The top's clock tree figures come from the placement of commit 35ceeb3 with the 
 
 ## Open items
 
-- The top is not routed. Global routing of the clock tree database left 10,113 overflows after one iteration, 90% of them in the spine's two rows along the engines' pin faces, and the full run did not finish its congestion iterations in 36 minutes (run `2026-12-22-pcd_top-cts`). Placement packs the spine's cells between x = 150 and 600 um, towards the six channels that carry the ports, so the outer engines' signals run along the spine edge. The next change keeps each engine's ingress slice and egress collection stage in a region of the spine in front of that engine. Until the top routes it has no whole `signoff` run and the flat timing script (`make check-flat`) has not run, since it reads both levels' sign-off outputs.
+- The top is not routed. Global routing of the clock tree database left 10,113 overflows after one iteration, 90% of them in the spine's two rows along the engines' pin faces, and the full run did not finish its congestion iterations in 36 minutes (run `2026-12-22-pcd_top-cts`). The placement alone leaves 4,938, and spreading it made that worse. The clock tree stage doubled it, mostly with hold cells on the ingress input paths (490 in one 50 x 25 um bin at a channel mouth), clock gate copies and the tree builder's dummy loads. The next changes clock the ingress input flops so that their inputs need few hold cells and keep the tree's additions out of the channel mouths. Until the top routes it has no whole `signoff` run and the flat timing script (`make check-flat`) has not run, since it reads both levels' sign-off outputs.
 - After the top's clock tree and repair, setup misses by 20.5 ps at SS on the enables of the egress stage's clock gates (fed by `egrJ_ready`), and hold by 49.2 ps at FF on the ingress input flops, where the hold cells that fit the setup slack at SS give too little at FF. Balancing the port registers at both corners and a hold repair that weighs both corners are the next steps.
 - The rebuilt engine misses setup by 30.9 ps at SS on 46 paths from its data inputs to their pin registers, where the routing stage's hold repair put slow delay cells (`signoff/pending`). The first build met setup with +9.1 ps. Its scan outputs still break the slew limit (15 pins at SS), since each chain's end buffer stands beside the chain's last flop.
 - Mutants: the engine catches 25 of 30 drawn over all modules, against 26. None of its survivors changes anything at the ports (`signoff/pending`). The top passes with 28 of 30 and 19 of 20.
