@@ -140,9 +140,11 @@ The same one-iteration trial on databases from before the clock tree separates t
 
 Spreading the placement made it worse, and the clock tree stage doubled it. In the bin of 50 x 25 um at x = 150 to 200 um and y = 175 to 200 um, which holds the largest overflow after the tree (7,422), the tree stage added 490 hold cells, 111 clock gate copies and 78 dummy loads of the tree builder to 636 registers and 345 placement buffers. The hold cells sit on the ingress input paths of ``ing0``, whose flops the tree clocks late at FF (see above). Before the tree, the largest overflow (964) lay at the centre channel's mouth into the spine.
 
+A further trial on the tree of the third row above stopped each group's delay buffers at the FF mean as well as at the SS mean. It changed little: the ingress input flops stayed at -30 to +36 ps of the mean at SS and -7 to +35 ps at FF, since the late ones are late at both corners. Their groups at the south channel mouths find no tap of the tree that is early enough within reach, so they keep part of their lateness after four rounds of moving taps. That change was not kept.
+
 Next
 ----
 
-* Balance the port registers at both corners rather than at SS alone, and clock the ingress input flops a little before the mean, where their setup slack allows it, so that their inputs need few hold cells.
+* Give the ingress input flops at the south channel mouths branches of their own from the clock pin, as the engines have, delayed to the mean or a little before it where their setup slack allows, so that their inputs need few hold cells.
 * Keep the clock gate copies, dummy loads and hold cells out of the channel mouths, or give those mouths more room.
 * Route the top only once global routing converges, then run its whole sign-off and the flat timing.
