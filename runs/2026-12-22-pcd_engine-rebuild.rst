@@ -69,7 +69,7 @@ Setup at SS now misses by 30.9 ps on 46 paths from the engine's data inputs to t
 
     fail setup/func/SS: -0.030859 ns (at least 0), in_data[75] to u_in.pin_data[75]_reg/D; 46 of 25310 endpoints miss, by 0.5392 ns in all
 
-Each of these paths has 262 ps (888.8 - 600 - 27) from the pin, and the hold repair of the routing stage put five hold cells on it, among them an ``HB4xp67`` that takes 117 ps at SS, where BUFx2 cells take about 31 ps at SS for 12 ps at FF. The first build met the same paths with +9.1 ps. Why the rebuild needed more hold delay there was not traced in this session. The next step is to keep the routing stage's hold repair off delay cells whose SS delay exceeds the setup slack of the path, and the miss stands in ``signoff/pending``.
+Each of these paths has 262 ps (888.8 - 600 - 27) from the pin, and the hold repair of the routing stage put five hold cells on it, among them an ``HB4xp67`` that takes 117 ps at SS, where BUFx2 cells take about 31 ps at SS for 12 ps at FF. The first build met the same paths with +9.1 ps. Why the rebuild needed more hold delay there was not traced. The next step is to keep the routing stage's hold repair off delay cells whose SS delay exceeds the setup slack of the path, and the miss stands in ``signoff/pending``.
 
 The scan outputs still break the slew limit (15 pins at SS), because each chain's end buffer stands beside the chain's last flop and drives up to 110 um of wire to its pin. Mutants are unchanged at 25 of 30.
 
@@ -82,4 +82,4 @@ The top was also synthesised, floorplanned and placed on the rebuilt engine's ea
     Startpoint: g_egress[0].u_port.read_select[14]_reg
     Endpoint: g_egress[0].u_port.u_stage.pin_data[18]_reg
 
-That top went no further in this session.
+That top went no further.
