@@ -83,3 +83,12 @@ The top was also synthesised, floorplanned and placed on the rebuilt engine's ea
     Endpoint: g_egress[0].u_port.u_stage.pin_data[18]_reg
 
 That top went no further.
+
+The engine's clock tree stage with the final clock scripts
+----------------------------------------------------------
+
+``flow/cts.tcl`` gained the top's hooks (efc7498) and took its register mean from ``flow/clock_edit.tcl`` (3610c16) after this build's clock tree had run. The stage was run again with the final scripts on this build's placement, and gave the same figures::
+
+    Figure cts_wns_SS_ps: 0.5
+    Figure cts_whs_SS_ps: 12.4
+    Figure cts_whs_FF_ps: 9.9

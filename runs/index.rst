@@ -231,3 +231,27 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 4,938, 6,485, 5,104
      - -
      - -
+   * - top placed on the rebuilt engine's early views (``2026-12-22-pcd_engine-rebuild``)
+     - global placement
+     - -23.3
+     - -63.6
+     - -5.6
+     - -
+     - -
+     - 59,796 cells, 79.08%
+   * - engine clock tree stage again with the final clock scripts (``2026-12-22-pcd_engine-rebuild`` placement)
+     - clock tree
+     - +0.5
+     - 0
+     - +12.4 (SS), +9.9 (FF)
+     - -
+     - -
+     - same figures as the rebuild's own clock tree stage
+   * - top leaf balancing that also stops at the FF mean (``2026-12-22-pcd_top-cts``), not kept
+     - clock tree, before repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ingress input flops -30 to +36 ps at SS, -7 to +35 ps at FF

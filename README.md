@@ -32,12 +32,12 @@ The top's clock tree figures come from the placement of commit 35ceeb3 with the 
 | Engine B0 exposure (own check) | under 4% of instances | 797 of 2,632 allowed (793 nets over 100 ps, 4 endpoints under 5 ps) | `2026-12-22-pcd_engine-rebuild`, 4f2dced |
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS +11.0 ps, TNS 0 | `2026-12-21-pcd_top-stage`, 35ceeb3 |
 | Top clock tree | balanced to the engines' leaves, port registers within 44 ps of the mean | engines within 4 ps of their lead at FF; registers -44 to +51 ps and port registers -22 to +35 ps of the mean at SS | `2026-12-22-pcd_top-cts`, efc7498 |
-| Top timing after the clock tree, placement parasitics | no violation | SS setup -20.5 ps, hold -37.5 ps at SS and -49.2 ps at FF | `2026-12-22-pcd_top-cts`, efc7498 |
+| Top timing after the clock tree, placement parasitics | no violation | SS setup -20.5 ps, hold -37.5 ps at SS and -49.2 ps at FF | `2026-12-22-pcd_top-cts`, efc7498; stands in `signoff/pending` |
 | Channels between engines | at most 12 um | 11.48 to 11.53 um | `make check-targets` on `2026-12-21-pcd_top-stage`, 35ceeb3 |
-| Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 474 | `make check-targets` on the placed databases, 35ceeb3 |
+| Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 474 | engine: floorplan check of the clean-clone CI run, 0be0956; spine: `make check-targets` on `2026-12-21-pcd_top-stage`, 35ceeb3 |
 | Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains on the routed netlist (13,851 bits), spine 37 chains on placement (19,906 bits, longest 474) | `make check-scan` on `2026-12-21-pcd_engine-route` (0445fd0) and `2026-12-21-pcd_top-stage` (35ceeb3); not yet run on the rebuild |
 | Control outputs after reset, four-state (own check) | none unknown | pass at both levels | `make check-fourstate` on the synthesized netlists with the egress output stage, 35ceeb3 |
-| Top routing, timing, IR, DRC, LVS; flat timing | no violation | not run: global routing does not converge | `2026-12-22-pcd_top-cts` |
+| Top routing, timing, IR, DRC, LVS; flat timing | no violation | not run: global routing does not converge (10,113 overflows after one iteration) | `2026-12-22-pcd_top-cts`, efc7498; stands in `signoff/pending` |
 
 ## Open items
 
