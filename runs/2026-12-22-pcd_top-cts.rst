@@ -63,7 +63,7 @@ The clock tree stage
     Clock tree: port registers from -11.4 to 34.1 ps of the mean at FF
     Clock tree: registers from -30.0 to 43.0 ps of the mean at FF
 
-Each engine's pin came within 4 ps of its target of 264.0 ps at FF. Repair then left these misses, with placement parasitics:
+``2026-12-22-pcd_top-cts.png`` shows the database after this stage: the spine's cells, now with the clock gate copies, clock buffers and hold cells, packed between the centre channels and filling the six channels, and the spine's west and east ends still empty. Each engine's pin came within 4 ps of its target of 264.0 ps at FF. Repair then left these misses, with placement parasitics:
 
 .. list-table::
    :header-rows: 1
