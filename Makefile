@@ -44,8 +44,10 @@ FORCE:
 all: engine-gds engine-views engine-final top-gds top-final
 
 # Run-time Liberty
-LIB_NAMES := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(notdir $(basename $(wildcard $(PDK_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))) \
-	$(notdir $(wildcard $(PDK_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))) fakeram7_64x256.lib
+# Synthesis and placement read the slow corner, and the clock tree on reads all three.
+LIB_NAMES := $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
+	$(notdir $(basename $(wildcard $(PDK_LIB)/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_*.lib.gz)))) \
+	$(notdir $(wildcard $(PDK_LIB)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_*.lib)))) fakeram7_64x256.lib
 LIBS := $(addprefix $(LIB_DIR)/,$(LIB_NAMES))
 
 libs: $(LIBS)
@@ -138,12 +140,13 @@ top-floorplan: $(TOP)/2_floorplan.odb
 $(TOP)/floorplan.sum: $(TOP)/1_synth.v $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) FORCE
 	$(call stamp,$< $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) constraints/pcd_top.sdc flow/views.tcl \
 	flow/floorplan_top.tcl flow/egress_stage_place.tcl flow/scan_replace.tcl flow/pdn_top.tcl, \
-	$(TOP_ENGINE_CHANNEL) $(TOP_EDGE) $(TOP_ENGINE_HALO) $(TOP_SPINE_TRACKS) $(TOP_SPINE_TRACK_FILL) $(TOP_MAX_LAYER))
+	$(TOP_ENGINE_CHANNEL) $(TOP_EDGE) $(TOP_ENGINE_HALO) $(TOP_SPINE_TRACKS) $(TOP_SPINE_TRACK_FILL) $(TOP_MAX_LAYER) $(TOP_CHANNEL_BLOCKAGE))
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum
 	OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(TOP_ENGINE_LEF) ENGINE_LIB=$(TOP_ENGINE_LIB) \
 	ENGINE_CHANNEL=$(TOP_ENGINE_CHANNEL) TOP_EDGE=$(TOP_EDGE) ENGINE_HALO=$(TOP_ENGINE_HALO) SPINE_TRACKS=$(TOP_SPINE_TRACKS) \
-	SPINE_TRACK_FILL=$(TOP_SPINE_TRACK_FILL) MAX_LAYER=$(TOP_MAX_LAYER) $(call openroad,2_floorplan,flow/floorplan_top.tcl)
+	SPINE_TRACK_FILL=$(TOP_SPINE_TRACK_FILL) MAX_LAYER=$(TOP_MAX_LAYER) CHANNEL_BLOCKAGE=$(TOP_CHANNEL_BLOCKAGE) \
+	$(call openroad,2_floorplan,flow/floorplan_top.tcl)
 
 # Top placement
 top-place: $(TOP)/3_place.odb
