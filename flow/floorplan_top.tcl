@@ -71,6 +71,26 @@ foreach inst $engines {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
+# Block the channels between engines when asked
+# Soft blockages empty the channels but pack the crossbars into the middle of the spine, so the build sets none
+# and spreads the spine by its placement density instead.
+set channel_blockages 0
+if {$::env(CHANNEL_BLOCKAGE) ne "none"} {
+  foreach row_y [list $edge $top_y] {
+    for {set column 0} {$column < 3} {incr column} {
+      set x_low [expr {$edge + $column * ($engine_width + $channel) + $engine_width}]
+      set blockage [odb::dbBlockage_create $block \
+        [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $row_y] \
+        [ord::microns_to_dbu [expr {$x_low + $channel}]] [ord::microns_to_dbu [expr {$row_y + $engine_height}]]]
+      if {$::env(CHANNEL_BLOCKAGE) eq "soft"} {
+        $blockage setSoft
+      }
+      incr channel_blockages
+    }
+  }
+}
+puts "Top: $channel_blockages $::env(CHANNEL_BLOCKAGE) placement blockages over the channels"
+
 # Insert well taps
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \

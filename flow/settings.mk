@@ -26,9 +26,14 @@ TOP_ENGINE_HALO = 1.0
 TOP_SPINE_TRACKS = 1500
 TOP_SPINE_TRACK_FILL = 0.65
 TOP_MAX_LAYER = M7
+# Placement blockages over the six channels between engines (none, soft or hard). Soft blockages moved the
+# congestion from over the engines to the middle of the spine (run 2026-12-22-pcd_top-density), so none are set.
+TOP_CHANNEL_BLOCKAGE = none
 
 # Top placement
-TOP_PLACE_DENSITY = 0.60
+# The spine is about a quarter full. At 0.60 the placer packed the crossbars into the middle of the spine and into
+# the channels, and one pass of global routing left 10,275 overflows; at 0.40 it left 4,644.
+TOP_PLACE_DENSITY = 0.40
 TOP_PLACE_TIMING = 1
 TOP_PLACE_ROUTABILITY = 0
 TOP_SCAN_CHAINS = 37

@@ -255,3 +255,35 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - ingress input flops -30 to +36 ps at SS, -7 to +35 ps at FF
+   * - top placement, soft channel blockages, density 0.60 (``2026-12-22-pcd_top-density``)
+     - global placement, one routing pass
+     - -76.9
+     - -6,266
+     - -5.0
+     - 11,680
+     - -
+     - 61,465 cells, 79.14%
+   * - top placement, soft channel blockages, density 0.40 (same record)
+     - global placement, one routing pass
+     - -59.8
+     - -248.5
+     - -5.1
+     - 25,468
+     - -
+     - 79.17%
+   * - top placement, no blockages, density 0.40, kept (same record)
+     - global placement, one routing pass
+     - -0.8
+     - -1.3
+     - -5.5
+     - 4,644
+     - -
+     - 79.07%
+   * - engine rebuilt on the replaced machine, whole ``signoff`` (same record)
+     - GDS, views, SIGNOFF OPEN
+     - -28.6
+     - -652.9
+     - +2.4 (FF)
+     - -
+     - 0
+     - 65,796 cells, 9,790.3 um2

@@ -8,7 +8,7 @@ The picture is the top after global placement (run `2026-12-21-pcd_top-stage`, o
 
 ## Status
 
-The design is **not signed off**. The engine (`pcd_engine`) is routed to GDS with its hand-off views and has had two whole `signoff` runs, the latest on the build that the current scripts make (run `2026-12-22-pcd_engine-rebuild`). The top (`pcd_top`) is placed and has a clock tree whose port registers sit within 35 ps of the mean, but its global routing does not converge (10,113 overflows, nearly all along the engines' pin faces in the spine), so it has not been routed and has had no whole `signoff` run. RTL freeze is not declared (see Open items).
+The design is **not signed off**. The engine (`pcd_engine`) is routed to GDS with its hand-off views and has had two whole `signoff` runs, the latest on the build that the current scripts make (run `2026-12-22-pcd_engine-rebuild`). The top (`pcd_top`) is placed and has a clock tree whose port registers sit within 35 ps of the mean, but its global routing does not converge (10,113 overflows, nearly all along the engines' pin faces in the spine), so it has not been routed and has had no whole `signoff` run. Placed at a target density of 0.40 in place of 0.60, the top's spine spreads along its length, and one pass of global routing leaves 4,644 overflows against 10,275, with placement setup at -0.8 ps (run `2026-12-22-pcd_top-density`, trial placement). No clock tree has yet run on that placement. The engine rebuilt from the same scripts on a replaced machine gave SIGNOFF OPEN with the same three open items (setup -28.6 ps at SS, 24 scan output pins over the slew limit), recorded in the same run. RTL freeze is not declared (see Open items).
 
 The top's clock tree figures come from the placement of commit 35ceeb3 with the engine views of commit 0445fd0, both built before synthesis kept the register names of arrays (905ec70) and before the engine's core was sized for its routed area (955afdc). The current scripts build the same top netlist with 204 registers renamed and a top 18 um wider.
 
@@ -37,11 +37,11 @@ The top's clock tree figures come from the placement of commit 35ceeb3 with the 
 | Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 474 | engine: floorplan check of the clean-clone CI run, 0be0956; spine: `make check-targets` on `2026-12-21-pcd_top-stage`, 35ceeb3 |
 | Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains on the routed netlist (13,851 bits), spine 37 chains on placement (19,906 bits, longest 474) | `make check-scan` on `2026-12-21-pcd_engine-route` (0445fd0) and `2026-12-21-pcd_top-stage` (35ceeb3); not yet run on the rebuild |
 | Control outputs after reset, four-state (own check) | none unknown | pass at both levels | `make check-fourstate` on the synthesized netlists with the egress output stage, 35ceeb3 |
-| Top routing, timing, IR, DRC, LVS; flat timing | no violation | not run: global routing does not converge (10,113 overflows after one iteration) | `2026-12-22-pcd_top-cts`, efc7498; stands in `signoff/pending` |
+| Top routing, timing, IR, DRC, LVS; flat timing | no violation | not run: one pass of global routing leaves 4,644 overflows on the density 0.40 placement (10,113 on the earlier clock tree database) | `2026-12-22-pcd_top-density` and `2026-12-22-pcd_top-cts`, efc7498; stands in `signoff/pending` |
 
 ## Open items
 
-- The top is not routed. Global routing of the clock tree database left 10,113 overflows after one iteration, 90% of them in the spine's two rows along the engines' pin faces, and the full run did not finish its congestion iterations in 36 minutes (run `2026-12-22-pcd_top-cts`). The placement alone leaves 4,938, and spreading it made that worse. The clock tree stage doubled it, mostly with hold cells on the ingress input paths (490 in one 50 x 25 um bin at a channel mouth), clock gate copies and the tree builder's dummy loads. The next changes clock the ingress input flops so that their inputs need few hold cells and keep the tree's additions out of the channel mouths. Until the top routes it has no whole `signoff` run and the flat timing script (`make check-flat`) has not run, since it reads both levels' sign-off outputs.
+- The top is not routed. The placement density is now 0.40 (run `2026-12-22-pcd_top-density`), and its clock tree, full global route and detailed routing are the next runs. On the earlier placement, global routing of the clock tree database left 10,113 overflows after one iteration, 90% of them in the spine's two rows along the engines' pin faces, and the full run did not finish its congestion iterations in 36 minutes (run `2026-12-22-pcd_top-cts`). The placement alone leaves 4,938, and spreading it made that worse. The clock tree stage doubled it, mostly with hold cells on the ingress input paths (490 in one 50 x 25 um bin at a channel mouth), clock gate copies and the tree builder's dummy loads. The next changes clock the ingress input flops so that their inputs need few hold cells and keep the tree's additions out of the channel mouths. Until the top routes it has no whole `signoff` run and the flat timing script (`make check-flat`) has not run, since it reads both levels' sign-off outputs.
 - After the top's clock tree and repair, setup misses by 20.5 ps at SS on the enables of the egress stage's clock gates (fed by `egrJ_ready`), and hold by 49.2 ps at FF on the ingress input flops, where the hold cells that fit the setup slack at SS give too little at FF. Balancing the port registers at both corners and a hold repair that weighs both corners are the next steps.
 - The rebuilt engine misses setup by 30.9 ps at SS on 46 paths from its data inputs to their pin registers, where the routing stage's hold repair put slow delay cells (`signoff/pending`). The first build met setup with +9.1 ps. Its scan outputs still break the slew limit (15 pins at SS), since each chain's end buffer stands beside the chain's last flop.
 - Mutants: the engine catches 25 of 30 drawn over all modules, against 26. None of its survivors changes anything at the ports (`signoff/pending`). The top passes with 28 of 30 and 19 of 20.
@@ -58,7 +58,7 @@ The test command, which `.ci/run` calls after installing its packages:
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side; a run from a clean clone with an empty HOME took 23 minutes on this machine (commit 6dd4b2c). Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
 
-`make` builds both levels to GDS: the engine through routing, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. The engine's rebuild took about 3 h at 8 threads, 2 h 23 min of it in routing. The top's clock tree stage takes 22 minutes, and its routing stage does not yet finish (see Open items). `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
+`make` builds both levels to GDS: the engine through routing, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. The engine's rebuild took about 3 h at 8 threads on the first machine, 2 h 23 min of it in routing, and about 1 h on its replacement (routing 50 min). The top's clock tree stage takes 22 minutes, and its routing stage does not yet finish (see Open items). `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
 
 The project's own checks for what `signoff` does not measure are `make checks` (scan shift through every chain, a four-state simulation after reset, SLVT and hold-buffer shares, chain lengths, channel widths, utilization, IR split and B0 exposure) and `make check-flat` (the top timed flat with every engine's netlist and SPEF), described in `doc/checks.rst`. They are not part of CI.
 
