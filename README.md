@@ -56,7 +56,7 @@ The test command, which `.ci/run` calls after installing its packages:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side; a run from a clean clone with an empty HOME took 23 minutes on this machine (commit 6dd4b2c). Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side; a run from a clean clone with an empty HOME took 15 min 24 s on the current machine (commit b6f1543). Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
 
 `make` builds both levels to GDS: the engine through routing, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. The engine's rebuild took about 3 h at 8 threads on the first machine, 2 h 23 min of it in routing, and about 1 h on its replacement (routing 50 min). The top's clock tree stage takes 22 minutes, and its routing stage does not yet finish (see Open items). `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
 
