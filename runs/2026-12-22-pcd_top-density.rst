@@ -57,6 +57,10 @@ Soft blockages at 0.40 gave 25,468 overflows, 13,247 of them in the 50 um band a
      - -1.3
      - 79.07%
 
+.. image:: 2026-12-22-pcd_top-density.png
+
+The picture is the kept trial's placement (``flow/image.py`` on its DEF). The spine's cells fill its middle between x 200 and 550 and leave its two ends nearly empty, and the channels hold the port buffers that the placer put there.
+
 Outcome and what is unchecked
 -----------------------------
 

@@ -8,7 +8,7 @@ The picture is the top after global placement (run `2026-12-21-pcd_top-stage`, o
 
 ## Status
 
-The design is **not signed off**. The engine (`pcd_engine`) is routed to GDS with its hand-off views and has had two whole `signoff` runs, the latest on the build that the current scripts make (run `2026-12-22-pcd_engine-rebuild`). The top (`pcd_top`) is placed and has a clock tree whose port registers sit within 35 ps of the mean, but its global routing does not converge (10,113 overflows, nearly all along the engines' pin faces in the spine), so it has not been routed and has had no whole `signoff` run. Placed at a target density of 0.40 in place of 0.60, the top's spine spreads along its length, and one pass of global routing leaves 4,644 overflows against 10,275, with placement setup at -0.8 ps (run `2026-12-22-pcd_top-density`, trial placement). No clock tree has yet run on that placement. The engine rebuilt from the same scripts on a replaced machine gave SIGNOFF OPEN with the same three open items (setup -28.6 ps at SS, 24 scan output pins over the slew limit), recorded in the same run. RTL freeze is not declared (see Open items).
+The design is **not signed off**. The engine (`pcd_engine`) is routed to GDS with its hand-off views and has had two whole `signoff` runs, the latest on the build that the current scripts make (run `2026-12-22-pcd_engine-rebuild`). The top (`pcd_top`) is placed and has a clock tree whose port registers sit within 35 ps of the mean, but its global routing does not converge (10,113 overflows, nearly all along the engines' pin faces in the spine), so it has not been routed and has had no whole `signoff` run. Placed at a target density of 0.40 in place of 0.60, the top's spine spreads along its length, and one pass of global routing leaves 4,644 overflows against 10,275, with placement setup at -0.8 ps (run `2026-12-22-pcd_top-density`, trial placement with the scripts of b6f1543). No clock tree has yet run on that placement. The engine rebuilt from the same scripts on a replaced machine gave SIGNOFF OPEN with the same three open items (setup -28.6 ps at SS, 24 scan output pins over the slew limit), recorded in the same run and built with the scripts of 06a8477. RTL freeze is not declared (see Open items).
 
 The top's clock tree figures come from the placement of commit 35ceeb3 with the engine views of commit 0445fd0, both built before synthesis kept the register names of arrays (905ec70) and before the engine's core was sized for its routed area (955afdc). The current scripts build the same top netlist with 204 registers renamed and a top 18 um wider.
 
@@ -37,7 +37,7 @@ The top's clock tree figures come from the placement of commit 35ceeb3 with the 
 | Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 474 | engine: floorplan check of the clean-clone CI run, 0be0956; spine: `make check-targets` on `2026-12-21-pcd_top-stage`, 35ceeb3 |
 | Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains on the routed netlist (13,851 bits), spine 37 chains on placement (19,906 bits, longest 474) | `make check-scan` on `2026-12-21-pcd_engine-route` (0445fd0) and `2026-12-21-pcd_top-stage` (35ceeb3); not yet run on the rebuild |
 | Control outputs after reset, four-state (own check) | none unknown | pass at both levels | `make check-fourstate` on the synthesized netlists with the egress output stage, 35ceeb3 |
-| Top routing, timing, IR, DRC, LVS; flat timing | no violation | not run: one pass of global routing leaves 4,644 overflows on the density 0.40 placement (10,113 on the earlier clock tree database) | `2026-12-22-pcd_top-density` and `2026-12-22-pcd_top-cts`, efc7498; stands in `signoff/pending` |
+| Top routing, timing, IR, DRC, LVS; flat timing | no violation | not run: one pass of global routing leaves 4,644 overflows on the density 0.40 placement (10,113 on the earlier clock tree database) | `2026-12-22-pcd_top-density`, b6f1543, and `2026-12-22-pcd_top-cts`, efc7498; stands in `signoff/pending` |
 
 ## Open items
 
