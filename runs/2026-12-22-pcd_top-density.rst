@@ -59,7 +59,7 @@ Soft blockages at 0.40 gave 25,468 overflows, 13,247 of them in the 50 um band a
 
 .. image:: 2026-12-22-pcd_top-density.png
 
-The picture is the kept trial's placement (``flow/image.py`` on its DEF). The spine's cells fill its middle between x 200 and 550 and leave its two ends nearly empty, and the channels hold the port buffers that the placer put there.
+The picture is the kept trial's placement (``flow/image.py`` on its DEF). The spine's cells fill its middle between x 200 and 550 and leave its two ends nearly empty, and the channels still hold 3,656 registers and 6,071 other cells (counted by region on the trial's database), against 6,363 registers and 7,953 other cells at 0.60. The channels are therefore only partly emptied, and that placement is the likely source of the overflow left over the engines.
 
 Outcome and what is unchecked
 -----------------------------
