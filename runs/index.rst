@@ -287,3 +287,35 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - 0
      - 65,796 cells, 9,790.3 um2
+   * - top placement by ``make top-place``, density 0.40, 8 threads (``2026-12-22-pcd_top-crossing``)
+     - global placement, one routing pass
+     - +4.5
+     - 0
+     - -4.8
+     - 4,659 (3,255 at capacity 0, 16 nets)
+     - -
+     - 59,634 cells, 79.08%
+   * - top without a band under the bottom engines (same record)
+     - global placement, one routing pass
+     - -66.0
+     - -151.3
+     - -3.7
+     - 6,994
+     - -
+     - 59,731 cells
+   * - top without the band, one channel a port (same record)
+     - global placement, one routing pass
+     - -
+     - -
+     - -
+     - 10,449
+     - -
+     - -
+   * - top kept placement, 50 congestion iterations (same record)
+     - global route, 17 extra iterations, 27 min
+     - -1,311.6
+     - -18,271.9
+     - -4.7
+     - 0
+     - -
+     - 59,634 cells

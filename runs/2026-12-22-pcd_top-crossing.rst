@@ -1,0 +1,68 @@
+pcd_top nets across the engines, 2026-12-22
+============================================
+
+The top was placed by ``make top-place`` at commit 0254d0d (density 0.40, no channel blockages, 8 threads) with the placed engine's abstract, and judged by global routing outside ``make`` with the routing stage's layers and adjustments. These trials found why the overflow stood in columns over the engines, tried two floorplan changes against it, and ran the congestion iterations to the end on the kept placement.
+
+Cause
+-----
+
+One pass of global routing left 4,659 overflows. 3,255 of them lay in gcells of capacity 0, and only 16 nets made them, each about 300 in a line over an engine::
+
+    violation type: Vertical congestion
+        srcs: net:net66987
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (292.9800, 71.2500) - (293.5500, 71.8200) on Layer -
+
+Global routing gives no capacity over an engine instance on any layer, M7 included, although the engine's abstract obstructs only M1 to M6. The raw M7 capacity was 2,083,361 against about 8.8 million for the whole die, the same share as M6. Removing the M7 straps, the engines' placement halos, or the engine's M6 obstruction in a scratch session changed none of the layers' capacities, so the router takes the whole instance as blocked. A net whose pins stand on two sides of an engine therefore overflows along its whole length, whatever layer it is assigned.
+
+The 16 nets were of three kinds, traced back to their drivers on the placed database:
+
+- QN inverters of ingress pin registers and repair buffers in the 10 um band under the bottom engines, driving buffers in the spine straight above (for example ``_36285_`` at x 262.7, y 1.6, under ``u_engine_5``).
+- Groups of the scan enable tree that mix spine registers with registers of the north band (``scan_en_tree_0_459``, 344 overflows over ``u_engine_1``).
+- Scan chain nets between a spine register and a register in the south band or a channel.
+
+Trials
+------
+
+Both trials changed ``flow/floorplan_top.tcl`` and placed again at 8 threads:
+
+.. list-table:: One pass of global routing
+   :header-rows: 1
+
+   * - Floorplan
+     - Overflow
+     - Of it at capacity 0 (nets)
+     - WNS (ps)
+   * - kept: 10 um band under the bottom engines, ports spread over the three channels in order
+     - 4,659
+     - 3,255 (16)
+     - +4.5
+   * - blockages over the south band except 40 um at each channel mouth
+     - detailed placement failed (DPL-0036, 14 cells)
+     - -
+     - -
+   * - no band under the bottom engines (they stand their keep-out above the core edge)
+     - 6,994
+     - 5,479 (33)
+     - -66.0
+   * - no band, and each ingress and egress port on the tracks of one channel
+     - 10,449
+     - 7,560 (65)
+     - -
+
+Without the south band, the nets of ingress ports 1 and 2, whose pins spread over two channels, ran straight across the engine between those channels (``g_ingress[1].u_port.pin_data_q[7]_reg`` in the west channel and its QN inverter in the centre channel). Giving each port the tracks of one channel removed those, but more scan enable groups and repair buffer chains in the north band crossed the top engines, and the ideal clock net added 614. Neither change was kept.
+
+Global routing to the end
+-------------------------
+
+With 50 congestion iterations on the kept placement, global routing detoured the crossing nets and ended without overflow after 17 extra iterations, in 27 min 12 s::
+
+    Total         12063026       2768530           22.95%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:27:12
+
+Setup at the slow corner on those routes was -1,311.6 ps (TNS -18,271.9 ps), since each detoured net is hundreds of um long and unbuffered. The routing stage repairs slew and setup after its global route, but its buffers are placed along Steiner trees that also ignore the engines.
+
+Outcome and what is unchecked
+-----------------------------
+
+The floorplan stays as it was, and the clock tree and routing stages run next on the kept floorplan. A placement that keeps every net off the engines needs the scan chains, the scan enable tree and the placement's repair buffers to keep to the spine, channels and bands, which the placement scripts do not yet do. The reason the router blocks M7 over an instance was found only by these measurements, not in the router's documentation or source.
