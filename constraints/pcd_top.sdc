@@ -66,6 +66,14 @@ if {$mode eq "func"} {
   set_false_path -to [get_ports scan_out[*]]
 }
 
+# scan_in reaches only the SI pins of chain flops, in the spine and inside the engines, and those capture it only
+# while scan_en is high. The kit conditions the flops' SI checks on SE, but the engines' timing views carry their
+# scan_in checks unconditioned, so an engine chain fed from the far edge failed func setup by 131 ps after the clock
+# tree. Hold stays checked.
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in[*]]
+}
+
 # Reset
 set_input_delay {*}$outside 0 [get_ports rst_n]
 

@@ -104,6 +104,9 @@ Target figures
    * - hold buffer share
      - under 10%
      - area of the cells that hold repair inserted, over the standard cell area. ``repair_timing -hold`` names each of its buffers ``hold`` and a number, and the check takes them by that name.
+   * - scan_in loads other than SI
+     - none
+     - every load reached from a ``scan_in`` port through buffers and inverters that is not the SI pin of a scan flop or an engine's ``scan_in``. The top's func constraints drop setup from ``scan_in``, and the check makes that exception's proof together with the scan shift simulation, which shows that every chain flop's SE follows ``scan_en``, and the kit's Liberty, which lets SI through only while SE is high.
    * - scan chain length
      - at most 500 flops
      - chains traced in the database from ``scan_in[k]`` to ``scan_out[k]``, through buffers and inverters. Top chains that enter an engine are left to the engine.
@@ -155,6 +158,9 @@ Each check was run once on a bad input, made from the databases and netlists of 
    * - scan shift
      - the engine netlist with the SI pin of the 200th flop of chain 5 tied low
      - the trace stopped on chain 5 after 199 flops and left 791 flops on no complete chain, while the other 15 chains shifted cleanly
+   * - scan_in loads
+     - the placed engine with the A pin of one NAND2 moved onto the net of ``scan_in[3]``
+     - ``FAIL  scan_in loads other than SI  1, _49414_/A``
    * - four-state
      - the engine netlist with the D pin of the ``in_credit`` flop tied to its own QN, so that reset no longer reaches it
      - ``in_credit is x`` at all 48 edges after reset, ``FAIL: pcd_engine, 48 errors``

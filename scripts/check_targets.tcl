@@ -176,6 +176,58 @@ proc next_in_chain {net} {
   return $found
 }
 
+# List what a scan_in port reaches besides chain inputs
+# The top's func constraints drop setup from scan_in, which holds only while every load behind the port is an SI pin
+# or an engine's scan_in.
+proc scan_in_strays {net} {
+  set strays {}
+  set frontier [list $net]
+  set visited {}
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier current]
+    if {[dict exists $visited [$current getName]]} {
+      continue
+    }
+    dict set visited [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        continue
+      } elseif {$master eq "pcd_engine" && [string match scan_in* $pin]} {
+        continue
+      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend frontier $output
+        }
+      } else {
+        lappend strays "[$inst getName]/$pin"
+      }
+    }
+  }
+  return $strays
+}
+
+set strays {}
+set scan_inputs 0
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    incr scan_inputs
+    lappend strays {*}[scan_in_strays [$bterm getNet]]
+  }
+}
+if {$scan_inputs == 0} {
+  cannot "scan_in loads other than SI" "no scan_in port"
+} else {
+  set shown [expr {[llength $strays] ? "[llength $strays], [lindex $strays 0]" : 0}]
+  figure "scan_in loads other than SI" $shown "0" [expr {[llength $strays] == 0}]
+}
+
 set chains 0
 set longest 0
 set broken {}
