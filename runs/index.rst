@@ -319,3 +319,35 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 0
      - -
      - 59,634 cells
+   * - engine rebuilt from the scripts of 0254d0d, whole ``signoff`` (``2026-12-22-pcd_top-route``)
+     - GDS, views, SIGNOFF OPEN
+     - -13.3
+     - -112
+     - +3.9 (FF)
+     - -
+     - 0
+     - 65,706 cells, 9,780.5 um2
+   * - top clock tree, first try (same record)
+     - stopped in setup repair after 40 min
+     - -131.3
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top placed again with the func exception on ``scan_in`` (same record)
+     - global placement
+     - +59.6
+     - 0
+     - -5.8
+     - -
+     - -
+     - 59,850 cells, 79.08%
+   * - top clock tree and repair (same record)
+     - clock tree, placement parasitics
+     - -28.6
+     - -184.5
+     - -91.5 (SS), -69.1 (FF)
+     - -
+     - -
+     - -
