@@ -170,47 +170,18 @@ proc next_in_chain {net} {
         if {$output ne "NULL"} {
           lappend frontier $output
         }
+      } else {
+        lappend found [list other "[$inst getName]/$pin"]
       }
     }
   }
   return $found
 }
 
-# List what a scan_in port reaches besides chain inputs
-# The top's func constraints drop setup from scan_in, which holds only while every load behind the port is an SI pin
-# or an engine's scan_in.
-proc scan_in_strays {net} {
-  set strays {}
-  set frontier [list $net]
-  set visited {}
-  while {[llength $frontier]} {
-    set frontier [lassign $frontier current]
-    if {[dict exists $visited [$current getName]]} {
-      continue
-    }
-    dict set visited [$current getName] 1
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* $master] && $pin eq "SI"} {
-        continue
-      } elseif {$master eq "pcd_engine" && [string match scan_in* $pin]} {
-        continue
-      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend frontier $output
-        }
-      } else {
-        lappend strays "[$inst getName]/$pin"
-      }
-    }
-  }
-  return $strays
+# Keep the chain's own ends
+# Other loads matter only behind a scan_in port, where the top's func constraints drop setup.
+proc chain_ends {found} {
+  lmap entry $found {expr {[lindex $entry 0] eq "other" ? [continue] : $entry}}
 }
 
 set strays {}
@@ -218,7 +189,11 @@ set scan_inputs 0
 foreach bterm [$block getBTerms] {
   if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
     incr scan_inputs
-    lappend strays {*}[scan_in_strays [$bterm getNet]]
+    foreach entry [next_in_chain [$bterm getNet]] {
+      if {[lindex $entry 0] eq "other"} {
+        lappend strays [lindex $entry 1]
+      }
+    }
   }
 }
 if {$scan_inputs == 0} {
@@ -240,7 +215,7 @@ foreach bterm [$block getBTerms] {
   set length 0
   set end ""
   while {$net ne "NULL"} {
-    set found [next_in_chain $net]
+    set found [chain_ends [next_in_chain $net]]
     if {[llength $found] != 1} {
       set end "broken after $length flops at [$net getName], reaching [llength $found] ends"
       break
