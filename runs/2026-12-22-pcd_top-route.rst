@@ -43,7 +43,7 @@ The misses are the same kinds as in the two builds before: the input pins to the
 Repair on the routed engine (trial)
 -----------------------------------
 
-A repair stage on the routed database was tried outside ``make``: extraction, ``repair_design``, ``repair_timing`` for setup and then hold, legalization of the changed cells only, and a detailed route of the touched nets. With the routed wires, ``repair_design`` fixed 22 slew misses with 8 buffers and 4 resized cells, and setup repair swapped the threshold voltage of 15 cells. Hold repair with the flow's 10 ps margin then found 634 endpoints under the margin and added 570 hold buffers, which is too many for a repair after routing. The detailed route of the 1,184 touched nets had not finished its first pass after 90 minutes on a shared machine and was stopped, so the trial gave no routed figures.
+A repair stage on the routed database was tried outside ``make``: extraction, ``repair_design``, ``repair_timing`` for setup and then hold, legalization of the changed cells only, and a detailed route of the touched nets. With the routed wires, ``repair_design`` fixed 22 slew misses with 8 buffers and 4 resized cells, and setup repair swapped the threshold voltage of 15 cells. Hold repair with the flow's 10 ps margin then found 634 endpoints under the margin and added 570 hold buffers, which is too many for a repair after routing. The detailed route of the 1,184 touched nets had not finished its first pass after 90 minutes on a shared machine and was stopped. A second trial without the hold margin changed 27 cells (8 buffers, 4 resized, 15 swapped to a faster threshold voltage) and 54 nets, and its detailed route was killed by the kernel for want of memory (27 GB) while the top's routing and a CI run shared the machine. Neither trial gave routed figures, so the stage is not part of the flow.
 
 Top clock tree
 --------------
