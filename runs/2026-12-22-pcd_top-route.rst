@@ -76,4 +76,8 @@ Inside the spine, the kit's Liberty checks SI only while SE is high, but the eng
 
 The setup misses are the enables of the egress stage's clock gates from ``egrJ_ready``, as in run ``2026-12-22-pcd_top-cts``, and ingress pin registers. Hold repair found 9,588 endpoints under its margin, inserted 322 buffers and stopped (``RSZ-0064``). The worst hold paths are scan hops into the ingress buffers' entries, from registers that the port-skew step gave early branches of their own (``clkport_196``, 608 ps at SS) to entries clocked about 90 ps later. The 67 early port groups could not reach their target (for example ``clkport_0`` at 780.8 ps for 694.8 ps at SS with no delay buffer left to remove), so the port registers stand late of the mean.
 
+.. image:: 2026-12-22-pcd_top-route.png
+
+The picture is this placement (``make images``). The spine's logic fills its middle and the six channels, and leaves both ends of the spine nearly empty.
+
 The scan shift simulation on this placement passed through all 37 spine chains (longest 474 flops), and the four-state simulation found no unknown control output after reset.

@@ -2,15 +2,15 @@
 
 Fennimore-PCD is the soft-retry product-code decoder of an enterprise SSD controller. It corrects 128 x 128 product codes of extended BCH(128,120) over GF(2^7), takes page reads and retry-read planes from four 128-bit channel-controller ports, and returns 14,400-bit payloads behind a status header on two 256-bit ports to the buffer manager. Codewords that hard decoding cannot correct stay resident, merge retry planes into per-bit read counts, and are decoded by Chase passes on their failing rows. The block is a spine (`pcd_top`) and eight placements of one hardened engine (`pcd_engine`), each with four `fakeram7_64x256` macros, in the ASAP7 kit at 1.125 GHz.
 
-![Placed top level](runs/2026-12-21-pcd_top-stage.png)
+![Placed top level](runs/2026-12-22-pcd_top-route.png)
 
-The picture is the top after global placement (run `2026-12-21-pcd_top-stage`, on which the top's clock tree of run `2026-12-22-pcd_top-cts` was built): two rows of four engines around the horizontal spine, ingress on the south edge, egress on the north, and the egress output stages fixed in the band along the north edge.
+The picture is the top after global placement (run `2026-12-22-pcd_top-route`, commit 3f4e2a7), on which its clock tree and routing stage ran: two rows of four engines around the horizontal spine, ingress on the south edge, egress on the north, the egress output stages fixed in the band along the north edge, and the spine's logic packed into its middle and into the six channels.
 
 ## Status
 
 The design is **not signed off**. The engine (`pcd_engine`) is routed to GDS with its hand-off views, and its latest whole `signoff` run, on the engine that the scripts of 0254d0d built on the current machine, gave SIGNOFF OPEN with three open items: setup -13.3 ps at SS on 15 input-pin paths, 16 scan output pins over the slew limit, and 25 of 30 mutants caught (run `2026-12-22-pcd_top-route`). The top (`pcd_top`) has been placed and given its clock tree by `make` with the scripts of 3f4e2a7, and its routing stage was running when these figures were written, so it has had no whole `signoff` run. Global routing gives no capacity over an engine instance on any layer, M7 included, and the few nets that the placement leaves across an engine made most of the top's earlier overflow (run `2026-12-22-pcd_top-crossing`). RTL freeze is not declared (see Open items).
 
-The top's figures after its clock tree come from run `2026-12-22-pcd_top-route` (scripts of 3f4e2a7, engine views of the 0254d0d build). The picture is from an earlier placement with the same floorplan.
+The top's figures after its clock tree come from run `2026-12-22-pcd_top-route` (scripts of 3f4e2a7, engine views of the 0254d0d build).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
