@@ -49,8 +49,12 @@ Both trials changed ``flow/floorplan_top.tcl`` and placed again at 8 threads:
      - 10,449
      - 7,560 (65)
      - -
+   * - south band blocked but at the channel mouths, with its taps removed and a wider legalization search, and scan enable groups kept apart by band (scripts of 3f4e2a7)
+     - 6,449
+     - 4,573 (24)
+     - -7.6
 
-Without the south band, the nets of ingress ports 1 and 2, whose pins spread over two channels, ran straight across the engine between those channels (``g_ingress[1].u_port.pin_data_q[7]_reg`` in the west channel and its QN inverter in the centre channel). Giving each port the tracks of one channel removed those, but more scan enable groups and repair buffer chains in the north band crossed the top engines, and the ideal clock net added 614. Neither change was kept.
+Without the south band, the nets of ingress ports 1 and 2, whose pins spread over two channels, ran straight across the engine between those channels (``g_ingress[1].u_port.pin_data_q[7]_reg`` in the west channel and its QN inverter in the centre channel). Giving each port the tracks of one channel removed those, but more scan enable groups and repair buffer chains in the north band crossed the top engines, and the ideal clock net added 614. The last trial kept the band open for routing and closed it to cells, which let the legalizer (``detailed_placement -max_displacement {300 200}``) move the band's cells to the mouths, and it dealt the scan enable groups of the bands apart from the spine's. The crossing nets then ran across the bottom engines between channels, again from ports whose pins spread over two channels. None of these changes was kept.
 
 Global routing to the end
 -------------------------

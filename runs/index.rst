@@ -351,3 +351,11 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - -
+   * - top, south band closed to cells, scan enable groups by band (``2026-12-22-pcd_top-crossing``)
+     - global placement, one routing pass
+     - -7.6
+     - -9.4
+     - -4.6
+     - 6,449 (4,573 at capacity 0, 24 nets)
+     - -
+     - -
