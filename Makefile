@@ -140,12 +140,12 @@ top-floorplan: $(TOP)/2_floorplan.odb
 $(TOP)/floorplan.sum: $(TOP)/1_synth.v $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) FORCE
 	$(call stamp,$< $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) constraints/pcd_top.sdc flow/views.tcl \
 	flow/floorplan_top.tcl flow/egress_stage_place.tcl flow/scan_replace.tcl flow/pdn_top.tcl, \
-	$(TOP_ENGINE_CHANNEL) $(TOP_EDGE) $(TOP_ENGINE_HALO) $(TOP_SPINE_TRACKS) $(TOP_SPINE_TRACK_FILL) $(TOP_MAX_LAYER) $(TOP_CHANNEL_BLOCKAGE))
+	$(TOP_ENGINE_CHANNEL) $(TOP_EDGE) $(TOP_ENGINE_HALO) $(TOP_SPINE_TRACKS) $(TOP_SPINE_TRACK_FILL) $(TOP_MAX_LAYER) $(TOP_CHANNEL_BLOCKAGE) $(TOP_SOUTH_MOUTH))
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum
 	OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(TOP_ENGINE_LEF) ENGINE_LIB=$(TOP_ENGINE_LIB) \
 	ENGINE_CHANNEL=$(TOP_ENGINE_CHANNEL) TOP_EDGE=$(TOP_EDGE) ENGINE_HALO=$(TOP_ENGINE_HALO) SPINE_TRACKS=$(TOP_SPINE_TRACKS) \
-	SPINE_TRACK_FILL=$(TOP_SPINE_TRACK_FILL) MAX_LAYER=$(TOP_MAX_LAYER) CHANNEL_BLOCKAGE=$(TOP_CHANNEL_BLOCKAGE) \
+	SPINE_TRACK_FILL=$(TOP_SPINE_TRACK_FILL) MAX_LAYER=$(TOP_MAX_LAYER) CHANNEL_BLOCKAGE=$(TOP_CHANNEL_BLOCKAGE) SOUTH_MOUTH_WIDTH=$(TOP_SOUTH_MOUTH) \
 	$(call openroad,2_floorplan,flow/floorplan_top.tcl)
 
 # Top placement
@@ -153,12 +153,14 @@ top-place: $(TOP)/3_place.odb
 
 $(TOP)/place.sum: $(TOP)/2_floorplan.odb FORCE
 	$(call stamp,$< $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) constraints/pcd_top.sdc flow/views.tcl \
-	flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl,$(TOP_PLACE_DENSITY) $(TOP_PLACE_TIMING) $(TOP_PLACE_ROUTABILITY) $(TOP_SCAN_CHAINS) $(TOP_SCAN_BASE))
+	flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl,$(TOP_PLACE_DENSITY) $(TOP_PLACE_TIMING) $(TOP_PLACE_ROUTABILITY) $(TOP_SCAN_CHAINS) $(TOP_SCAN_BASE) \
+	$(TOP_PLACE_MAX_DISPLACEMENT) $(TOP_SCAN_ENABLE_BAND) $(TOP_SCAN_PIVOT))
 
 $(TOP)/3_place.odb: $(TOP)/place.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(TOP_ENGINE_LEF) \
 	ENGINE_LIB=$(TOP_ENGINE_LIB) PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_TIMING=$(TOP_PLACE_TIMING) \
 	PLACE_ROUTABILITY=$(TOP_PLACE_ROUTABILITY) SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_BASE=$(TOP_SCAN_BASE) \
+	PLACE_MAX_DISPLACEMENT="$(TOP_PLACE_MAX_DISPLACEMENT)" SCAN_ENABLE_BAND=$(TOP_SCAN_ENABLE_BAND) SCAN_PIVOT=$(TOP_SCAN_PIVOT) \
 	$(call openroad,3_place,flow/place.tcl)
 
 top-check: $(TOP)/3_place.odb

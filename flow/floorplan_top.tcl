@@ -98,6 +98,32 @@ tapcell -distance 25 \
   -halo_width_x $::env(ENGINE_HALO) \
   -halo_width_y $::env(ENGINE_HALO)
 
+# Close the south band under the bottom engines to cells
+# Global routing gives no layer over an engine, M7 included, so a cell in the band under an engine that talks to the
+# spine gets a route straight across one. The band stays open at each channel mouth for the ingress pin registers,
+# and loses its taps elsewhere, since no cell is left there to need them.
+set mouth $::env(SOUTH_MOUTH_WIDTH)
+set open_x {}
+for {set column 1} {$column < 4} {incr column} {
+  set centre [expr {$edge + $column * ($engine_width + $channel) - $channel / 2.0}]
+  lappend open_x [expr {$centre - $mouth / 2.0}] [expr {$centre + $mouth / 2.0}]
+}
+set band_top [ord::microns_to_dbu $edge]
+set removed_taps 0
+foreach {x_low x_high} [list $edge {*}$open_x [expr {$die_width - $edge}]] {
+  set low [ord::microns_to_dbu $x_low]
+  set high [ord::microns_to_dbu $x_high]
+  odb::dbBlockage_create $block $low 0 $high $band_top
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[string match TAPCELL* [[$inst getMaster] getName]] && [$box yMax] <= $band_top && [$box xMin] >= $low && [$box xMax] <= $high} {
+      odb::dbInst_destroy $inst
+      incr removed_taps
+    }
+  }
+}
+puts [format "Top: south band closed to cells but for %.1f um at each channel mouth, %d taps removed" $mouth $removed_taps]
+
 # Collect the pin groups
 set ports [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]]
 proc matching {ports pattern} {
@@ -114,42 +140,61 @@ if {[llength $missing]} {
   error "ports without a pin group: $missing"
 }
 
-# List the M5 tracks in front of each channel
+# List the M3 and M5 tracks in front of each channel
+set track_grid {M3 {0.009 0.036 0.018} M5 {0.012 0.048 0.024}}
 set mouths {}
 for {set column 1} {$column < 4} {incr column} {
   set right [expr {$edge + $column * ($engine_width + $channel)}]
-  set slots {}
-  for {set x [expr {0.012 + ceil(($right - $channel + 0.5 - 0.012) / 0.048) * 0.048}]} {$x < $right - 0.5} {set x [expr {$x + 0.048}]} {
-    lappend slots $x
+  set mouth_slots {}
+  dict for {layer grid} $track_grid {
+    lassign $grid offset pitch
+    set slots {}
+    for {set x [expr {$offset + ceil(($right - $channel + 0.5 - $offset) / $pitch) * $pitch}]} {$x < $right - 0.5} {set x [expr {$x + $pitch}]} {
+      lappend slots [list $x $layer]
+    }
+    dict set mouth_slots $layer $slots
   }
-  lappend mouths $slots
+  lappend mouths $mouth_slots
 }
-
-# Keep the centre tracks of the south centre channel for clk and rst_n
-set centre_slots [lindex $mouths 1]
-set middle [expr {[llength $centre_slots] / 2}]
-set clock_slots [lrange $centre_slots [expr {$middle - 1}] [expr {$middle + [llength $centre] - 2}]]
-set south_slots [concat [lindex $mouths 0] [lreplace $centre_slots [expr {$middle - 1}] [expr {$middle + [llength $centre] - 2}]] [lindex $mouths 2]]
-set north_slots [concat {*}$mouths]
 
 # Spread a pin group evenly over its tracks
 proc place_on_slots {names slots y} {
+  global track_grid
   if {[llength $names] > [llength $slots]} {
     error "[llength $names] pins for [llength $slots] tracks"
   }
+  set slots [lsort -real -index 0 $slots]
   set index 0
   foreach name $names {
-    set x [lindex $slots [expr {int($index * [llength $slots] / [llength $names])}]]
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.4} -force_to_die_boundary
+    lassign [lindex $slots [expr {int($index * [llength $slots] / [llength $names])}]] x layer
+    set width [lindex [dict get $track_grid $layer] 2]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width 0.4] -force_to_die_boundary
     incr index
   }
 }
 
-# Place the ingress, clock and egress pins in front of the channels
-place_on_slots $ingress $south_slots 0.2
-place_on_slots $centre $clock_slots 0.2
-place_on_slots $egress $north_slots [expr {$die_height - 0.2}]
-puts "Pins: [llength $ingress] ingress on [llength $south_slots] tracks, [llength $egress] egress on [llength $north_slots] tracks"
+# Give each port the tracks of one channel
+# A port whose pins spread over two channels has its shared logic pulled between them, over the engine in between.
+# Ingress ports 0 and 3 take the outer channels on M5, and ports 1 and 2 share the centre channel, port 1 on M5
+# around clk and rst_n and port 2 on M3. Each egress port takes one outer channel on both layers.
+set centre_slots [dict get [lindex $mouths 1] M5]
+set middle [expr {[llength $centre_slots] / 2}]
+set clock_first [expr {$middle - [llength $centre] / 2}]
+set clock_last [expr {$clock_first + [llength $centre] - 1}]
+set ingress_slots [list \
+  [dict get [lindex $mouths 0] M5] \
+  [lreplace $centre_slots $clock_first $clock_last] \
+  [dict get [lindex $mouths 1] M3] \
+  [dict get [lindex $mouths 2] M5]]
+for {set port 0} {$port < 4} {incr port} {
+  place_on_slots [matching $ports "^ing${port}_"] [lindex $ingress_slots $port] 0.2
+}
+place_on_slots $centre [lrange $centre_slots $clock_first $clock_last] 0.2
+foreach port {0 1} column {0 2} {
+  set mouth_slots [lindex $mouths $column]
+  place_on_slots [matching $ports "^egr${port}_"] [concat [dict get $mouth_slots M3] [dict get $mouth_slots M5]] [expr {$die_height - 0.2}]
+}
+puts "Pins: [llength $ingress] ingress and [llength $egress] egress, one channel a port"
 
 # Place the scan pins on the west and east edges along the spine
 set spine_low [expr {$edge + $engine_height}]

@@ -30,8 +30,14 @@ estimate_parasitics -placement
 repair_design
 
 # Legalise
+# Global placement leaves a few of the top's cells in the closed part of its south band, too far from a legal site
+# for the legalizer's default search, so the top widens it.
 progress "detailed placement"
-detailed_placement
+set legalize_args {}
+if {[info exists ::env(PLACE_MAX_DISPLACEMENT)] && $::env(PLACE_MAX_DISPLACEMENT) ne ""} {
+  set legalize_args [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
+}
+detailed_placement {*}$legalize_args
 optimize_mirroring
 check_placement -verbose
 
@@ -44,7 +50,7 @@ source $::env(FLOW_DIR)/scan_enable_tree.tcl
 # Chains start and end at ports, so a stitched net can cross the block and needs repair after stitching.
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement {*}$legalize_args
 check_placement -verbose
 
 # Connect the new cells' supplies

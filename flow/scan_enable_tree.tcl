@@ -9,7 +9,7 @@ proc centre {iterm} {
 
 # Deal the loads of one tree level over its buffers
 # The loads are ordered along north-south strips, so each buffer gets a short run of neighbours, and sits at their centre.
-proc regroup {drivers entries} {
+proc regroup_strips {drivers entries} {
   set groups [llength $drivers]
   set strips [expr {max(1, int(round(sqrt($groups))))}]
   set entries [lsort -integer -index 1 $entries]
@@ -42,6 +42,37 @@ proc regroup {drivers entries} {
     }
     $driver setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $driver setPlacementStatus PLACED
+  }
+}
+
+# Keep the loads of the bands along the top's edges apart
+# A group that mixed the north band with the spine had its buffer between them and a net across an engine, where
+# global routing has no layer. With SCAN_ENABLE_BAND, the loads within that many um of the north or south die edge
+# get buffers of their own, in proportion to their count.
+proc regroup {drivers entries} {
+  if {![info exists ::env(SCAN_ENABLE_BAND)] || $::env(SCAN_ENABLE_BAND) eq "" || [llength $drivers] < 4} {
+    regroup_strips $drivers $entries
+    return
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set band [ord::microns_to_dbu $::env(SCAN_ENABLE_BAND)]
+  set parts [dict create north {} south {} rest {}]
+  foreach entry $entries {
+    set y [lindex $entry 2]
+    dict lappend parts [expr {$y > [$die yMax] - $band ? "north" : $y < [$die yMin] + $band ? "south" : "rest"}] $entry
+  }
+  set first 0
+  foreach part {north south rest} {
+    set loads [dict get $parts $part]
+    if {![llength $loads]} {
+      continue
+    }
+    set share [expr {max(1, int(round([llength $drivers] * double([llength $loads]) / [llength $entries])))}]
+    if {$part eq "rest" || $first + $share > [llength $drivers] - 1} {
+      set share [expr {$part eq "rest" ? [llength $drivers] - $first : 1}]
+    }
+    regroup_strips [lrange $drivers $first [expr {$first + $share - 1}]] $loads
+    incr first $share
   }
 }
 

@@ -18,8 +18,27 @@ if {$total == 0} {
   error "no scan flops to stitch"
 }
 
+# Find the middle of the spine between the engine rows
+# At the top, the scan ports stand on the west and east edges along the spine, so each chain starts and ends there.
+set pivot ""
+if {[info exists ::env(SCAN_PIVOT)] && $::env(SCAN_PIVOT) eq "spine"} {
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend rows [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+    }
+  }
+  set rows [lsort -integer -unique $rows]
+  if {[llength $rows] != 4} {
+    error "expected two rows of engines, found edges at $rows"
+  }
+  set pivot [expr {([lindex $rows 1] + [lindex $rows 2]) / 2}]
+}
+
 # Cut the block into one vertical strip a chain
-# Each chain runs north along the west half of its strip and back south along the east half, so it starts and ends at the south edge.
+# Each chain runs north along the west half of its strip and back south along the east half, so it starts and ends at
+# the south edge. Around a pivot, it runs south from the pivot along the west half, north along the whole east half,
+# and back south to the pivot along the west half.
 set flops [lsort -integer -index 1 $flops]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -27,9 +46,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
   set strip [lrange $flops $first $last]
   set half [expr {[llength $strip] / 2}]
-  set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-  lappend chains [concat $north $south]
+  set west [lrange $strip 0 [expr {$half - 1}]]
+  if {$pivot eq ""} {
+    set north [lsort -integer -index 2 $west]
+    set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    lappend chains [concat $north $south]
+  } else {
+    set below [lsort -integer -decreasing -index 2 [lmap flop $west {expr {[lindex $flop 2] < $pivot ? $flop : [continue]}}]]
+    set above [lsort -integer -decreasing -index 2 [lmap flop $west {expr {[lindex $flop 2] >= $pivot ? $flop : [continue]}}]]
+    set east [lsort -integer -index 2 [lrange $strip $half end]]
+    lappend chains [concat $below $east $above]
+  }
 }
 
 # Connect scan_in through the chain to scan_out
