@@ -53,8 +53,16 @@ Both trials changed ``flow/floorplan_top.tcl`` and placed again at 8 threads:
      - 6,449
      - 4,573 (24)
      - -7.6
+   * - as the last, and each ingress port on the tracks of one channel
+     - 4,273
+     - 3,052 (19)
+     - -59.1
+   * - as the last, each egress port on one outer channel, and scan chains turned at the middle of the spine (kept, commit 2926d6a)
+     - 2,513
+     - 1,089 (35, 614 of them the ideal clock net)
+     - +5.6
 
-Without the south band, the nets of ingress ports 1 and 2, whose pins spread over two channels, ran straight across the engine between those channels (``g_ingress[1].u_port.pin_data_q[7]_reg`` in the west channel and its QN inverter in the centre channel). Giving each port the tracks of one channel removed those, but more scan enable groups and repair buffer chains in the north band crossed the top engines, and the ideal clock net added 614. The last trial kept the band open for routing and closed it to cells, which let the legalizer (``detailed_placement -max_displacement {300 200}``) move the band's cells to the mouths, and it dealt the scan enable groups of the bands apart from the spine's. The crossing nets then ran across the bottom engines between channels, again from ports whose pins spread over two channels. None of these changes was kept.
+Without the south band, the nets of ingress ports 1 and 2, whose pins spread over two channels, ran straight across the engine between those channels (``g_ingress[1].u_port.pin_data_q[7]_reg`` in the west channel and its QN inverter in the centre channel). Giving each port the tracks of one channel removed those, but more scan enable groups and repair buffer chains in the north band crossed the top engines, and the ideal clock net added 614. The last trial kept the band open for routing and closed it to cells, which let the legalizer (``detailed_placement -max_displacement {300 200}``) move the band's cells to the mouths, and it dealt the scan enable groups of the bands apart from the spine's. The crossing nets then ran across the bottom engines between channels, again from ports whose pins spread over two channels. With the ingress ports on one channel each, the crossing nets left were the top's own scan chains, which started at the south end of their strips, in the channel mouths, while their ports stand on the west edge along the spine, so ``repair_design`` buffered a line from the port straight across an engine. The last trial also gave each egress port one outer channel and turned every top chain at the middle of the spine (south along the west half of its strip, north along the east half, and back to the spine), so that it starts and ends beside its ports. One routing pass then left 2,513 overflows at +5.6 ps. Of the 1,089 at capacity 0, 614 are the ideal clock net, which the clock tree replaces, and one net makes 307. That set of changes is kept (commit 2926d6a). The trials ran outside ``make`` from copies of the scripts at 8 threads, and the kept set, placed again from the committed scripts in one more trial, gave 2,591 overflows at +6.9 ps.
 
 Global routing to the end
 -------------------------
@@ -69,4 +77,4 @@ Setup at the slow corner on those routes was -1,311.6 ps (TNS -18,271.9 ps), sin
 Outcome and what is unchecked
 -----------------------------
 
-The floorplan stays as it was, and the clock tree and routing stages run next on the kept floorplan. A placement that keeps every net off the engines needs the scan chains, the scan enable tree and the placement's repair buffers to keep to the spine, channels and bands, which the placement scripts do not yet do. The reason the router blocks M7 over an instance was found only by these measurements, not in the router's documentation or source.
+The clock tree and routing stages of run ``2026-12-22-pcd_top-route`` ran on the earlier floorplan, before these changes. Commit 2926d6a carries the kept set into ``make``; its clock tree, routing and the remaining spine overflow of about 1,400 in the middle of the spine are not yet judged. The repair buffers that the placement puts along Steiner lines still ignore the engines. The reason the router blocks M7 over an instance was found only by these measurements, not in the router's documentation or source.

@@ -359,3 +359,19 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 6,449 (4,573 at capacity 0, 24 nets)
      - -
      - -
+   * - top, and each ingress port on one channel (``2026-12-22-pcd_top-crossing``)
+     - global placement, one routing pass
+     - -59.1
+     - -85.1
+     - -4.9
+     - 4,273 (3,052 at capacity 0, 19 nets)
+     - -
+     - -
+   * - top, and each egress port on one channel, chains turned at the spine, kept (same record)
+     - global placement, one routing pass
+     - +5.6
+     - 0
+     - -4.4
+     - 2,513 (1,089 at capacity 0, 614 the ideal clock)
+     - -
+     - 60,092 cells

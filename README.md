@@ -8,7 +8,7 @@ The picture is the top after global placement (run `2026-12-22-pcd_top-route`, c
 
 ## Status
 
-The design is **not signed off**. The engine (`pcd_engine`) is routed to GDS with its hand-off views, and its latest whole `signoff` run, on the engine that the scripts of 0254d0d built on the current machine, gave SIGNOFF OPEN with three open items: setup -13.3 ps at SS on 15 input-pin paths, 16 scan output pins over the slew limit, and 25 of 30 mutants caught (run `2026-12-22-pcd_top-route`). The top (`pcd_top`) has been placed and given its clock tree by `make` with the scripts of 3f4e2a7, and its routing stage was running when these figures were written, so it has had no whole `signoff` run. Global routing gives no capacity over an engine instance on any layer, M7 included, and the few nets that the placement leaves across an engine made most of the top's earlier overflow (run `2026-12-22-pcd_top-crossing`). RTL freeze is not declared (see Open items).
+The design is **not signed off**. The engine (`pcd_engine`) is routed to GDS with its hand-off views, and its latest whole `signoff` run, on the engine that the scripts of 0254d0d built on the current machine, gave SIGNOFF OPEN with three open items: setup -13.3 ps at SS on 15 input-pin paths, 16 scan output pins over the slew limit, and 25 of 30 mutants caught (run `2026-12-22-pcd_top-route`). The top (`pcd_top`) has been placed and given its clock tree by `make` with the scripts of 3f4e2a7, and its routing stage was running when these figures were written, so it has had no whole `signoff` run. Global routing gives no capacity over an engine instance on any layer, M7 included, and the few nets that the placement leaves across an engine made most of the top's overflow (run `2026-12-22-pcd_top-crossing`). Commit 2926d6a gives each port one channel, closes the band under the bottom engines to cells and turns the top's scan chains at the spine, which took one routing pass from 4,659 overflows to 2,513 in a trial. The clock tree and routing figures above and below come from the floorplan before it, and `make` now places both levels again, since the engine's placement scripts changed too (their engine path is unchanged). RTL freeze is not declared (see Open items).
 
 The top's figures after its clock tree come from run `2026-12-22-pcd_top-route` (scripts of 3f4e2a7, engine views of the 0254d0d build).
 
@@ -37,11 +37,11 @@ The top's figures after its clock tree come from run `2026-12-22-pcd_top-route` 
 | Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 474 | engine: floorplan check of the clean-clone CI run, 0be0956; spine: `make check-targets` on `2026-12-21-pcd_top-stage`, 35ceeb3 |
 | Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains on the routed netlist (13,851 bits), spine 37 chains on placement (longest 474) | `make check-scan` on `2026-12-22-pcd_top-route`, 0254d0d, and on the top's placement of `2026-12-22-pcd_top-route`, 3f4e2a7 |
 | Control outputs after reset, four-state (own check) | none unknown | pass at both levels (engine 48 edges, top 56) | `make check-fourstate` on the synthesized netlists of `2026-12-22-pcd_top-route`, 0254d0d and 3f4e2a7 |
-| Top routing, timing, IR, DRC, LVS; flat timing | no violation | not run: one pass of global routing leaves 4,644 overflows on the density 0.40 placement (10,113 on the earlier clock tree database) | `2026-12-22-pcd_top-density`, b6f1543, and `2026-12-22-pcd_top-cts`, efc7498; stands in `signoff/pending` |
+| Top routing, timing, IR, DRC, LVS; flat timing | no violation | not run: the routing stage's global route on the clock tree database of 3f4e2a7 did not finish in over three hours; one routing pass on the placement of 2926d6a leaves 2,513 overflows | `2026-12-22-pcd_top-route`, 3f4e2a7, and `2026-12-22-pcd_top-crossing`, 2926d6a; stands in `signoff/pending` |
 
 ## Open items
 
-- The top is not yet routed to GDS (its routing stage was running when these figures were written). Global routing gives no capacity over an engine instance on any layer, M7 included, so every net must keep to the spine, the channels and the bands. On the kept placement a few nets cross an engine: cells in the band under the bottom engines, scan enable groups that mix spine and north band registers, scan chain hops, and repair buffers placed along Steiner trees. With 50 congestion iterations the router detoured them and ended without overflow, but at -1,311.6 ps of setup (run `2026-12-22-pcd_top-crossing`). A placement that keeps every net off the engines is the next change. Removing the south band, and giving each port one channel, each made the overflow worse.
+- The top is not yet routed to GDS. Its routing stage on the placement of 3f4e2a7 spent over three hours in global routing without finishing. Global routing gives no capacity over an engine instance on any layer, M7 included, so every net must keep to the spine, the channels and the bands. On that placement a few nets crossed an engine: cells in the band under the bottom engines, scan enable groups that mixed spine and north band registers, scan chain hops, and repair buffers placed along Steiner trees. With 50 congestion iterations the router detoured them and ended without overflow, but at -1,311.6 ps of setup. Commit 2926d6a removes most of these causes (one routing pass: 2,513 overflows, 1,089 of them at capacity 0, 614 of those the ideal clock net), and its clock tree and routing are the next runs. The placement's repair buffers still ignore the engines, and about 1,400 overflows remain in the middle of the spine (run `2026-12-22-pcd_top-crossing`).
 - After the top's clock tree and repair, setup misses by 28.6 ps at SS on the enables of the egress stage's clock gates (fed by `egrJ_ready`) and on ingress pin registers, and hold by 91.5 ps at SS and 69.1 ps at FF on scan hops from early port registers into the ingress buffers. The 67 early port groups could not reach their target arrival. The flow times scan hops at the func period with `scan_en` left free, which limits hold repair there.
 - The engine misses setup by 13.3 ps at SS on 15 paths from its data inputs to their pin registers, where the routing stage's hold repair put delay cells (`signoff/pending`). Its scan outputs break the slew limit (16 pins at SS), since each chain's end buffer stands beside the chain's last flop. A repair stage on the routed database fixed the slew misses in a trial, but its hold repair at the flow's margin added 570 buffers, and its detailed route did not finish (run `2026-12-22-pcd_top-route`).
 - Mutants: the engine catches 25 of 30 drawn over all modules. None of its survivors changes anything at the ports (`signoff/pending`). The top passes with 28 of 30 and 19 of 20.
