@@ -64,6 +64,10 @@ Both trials changed ``flow/floorplan_top.tcl`` and placed again at 8 threads:
 
 Without the south band, the nets of ingress ports 1 and 2, whose pins spread over two channels, ran straight across the engine between those channels (``g_ingress[1].u_port.pin_data_q[7]_reg`` in the west channel and its QN inverter in the centre channel). Giving each port the tracks of one channel removed those, but more scan enable groups and repair buffer chains in the north band crossed the top engines, and the ideal clock net added 614. The last trial kept the band open for routing and closed it to cells, which let the legalizer (``detailed_placement -max_displacement {300 200}``) move the band's cells to the mouths, and it dealt the scan enable groups of the bands apart from the spine's. The crossing nets then ran across the bottom engines between channels, again from ports whose pins spread over two channels. With the ingress ports on one channel each, the crossing nets left were the top's own scan chains, which started at the south end of their strips, in the channel mouths, while their ports stand on the west edge along the spine, so ``repair_design`` buffered a line from the port straight across an engine. The last trial also gave each egress port one outer channel and turned every top chain at the middle of the spine (south along the west half of its strip, north along the east half, and back to the spine), so that it starts and ends beside its ports. One routing pass then left 2,513 overflows at +5.6 ps. Of the 1,089 at capacity 0, 614 are the ideal clock net, which the clock tree replaces, and one net makes 307. That set of changes is kept (commit 2926d6a). The trials ran outside ``make`` from copies of the scripts at 8 threads, and the kept set, placed again from the committed scripts in one more trial, gave 2,591 overflows at +6.9 ps.
 
+.. image:: 2026-12-22-pcd_top-crossing.png
+
+The picture is the kept set placed from the committed scripts (``flow/image.py`` on the trial's DEF). The spine's logic now also fills the centre of the spine's east half, where the two ingress ports of the centre channel and egress port 1 meet, and the band under the bottom engines holds cells only at the channel mouths.
+
 Global routing to the end
 -------------------------
 

@@ -81,3 +81,9 @@ The setup misses are the enables of the egress stage's clock gates from ``egrJ_r
 The picture is this placement (``make images``). The spine's logic fills its middle and the six channels, and leaves both ends of the spine nearly empty.
 
 The scan shift simulation on this placement passed through all 37 spine chains (longest 474 flops), and the four-state simulation found no unknown control output after reset.
+
+Top routing
+-----------
+
+The routing stage (``flow/route.tcl``) started on the clock tree database at 21:57 and was still in its global route, with congestion iterations up to 100 and no overflow report written yet, when it was stopped at 01:31, after 3 h 34 min on one thread. It produced no figures. The floorplan and scan changes of commit 2926d6a, judged in run ``2026-12-22-pcd_top-crossing``, were made while it ran, and the next clock tree and routing runs are on them.
+

@@ -375,3 +375,27 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 2,513 (1,089 at capacity 0, 614 the ideal clock)
      - -
      - 60,092 cells
+   * - engine repair on the routed database, hold margin 10 ps (``2026-12-22-pcd_top-route``)
+     - stopped in detailed routing after 90 min
+     - -13.4 before
+     - -113.5 before
+     - +1.1 (FF) before
+     - -
+     - -
+     - 597 cells changed, 570 hold buffers
+   * - engine repair on the routed database, no hold margin (same record)
+     - killed for memory in detailed routing
+     - -13.4 before
+     - -113.5 before
+     - +1.1 (FF) before
+     - -
+     - -
+     - 27 cells changed
+   * - top routing stage on the clock tree database of 3f4e2a7 (same record)
+     - stopped in global routing after 3 h 34 min
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

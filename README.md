@@ -19,7 +19,7 @@ The top's figures after its clock tree come from run `2026-12-22-pcd_top-route` 
 | Line and branch coverage | 90% each | top 100% and 99.8%, engine 100% and 100% | `signoff run --only coverage` at both levels, 1c0f171 |
 | Mutants caught, all and control | 85% and 70% | top 93% and 95%, engine 83% and 90% | `signoff run --only mutants` at both levels, 1c0f171; the engine's miss stands in `signoff/pending` |
 | Engine cells (estimate 26,000; 78,000 allowed in synthesis) | nearest setting of `CHASE_POSITIONS` | 50,385 at 8 positions (12,102 flops), 65,706 placed after routing | `2026-12-22-pcd_top-route`, 0254d0d |
-| Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 39,409 without buffers, 59,414 placed (17,527 flops) | `2026-12-21-pcd_top-stage`, 35ceeb3 |
+| Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 39,406 without buffers, 59,850 placed (17,527 flops) | `2026-12-22-pcd_top-route`, 3f4e2a7 |
 | Engine utilization, shape | 54%, near-square | 53.68% routed; 172.3 x 173.9 um core, aspect 0.991 | `make check-targets` on `2026-12-22-pcd_top-route`, 0254d0d |
 | Engine setup and hold, routed, both modes | no violation | SS setup -13.3 ps (15 endpoints), FF hold +3.9 ps (35 of 36 items) | `2026-12-22-pcd_top-route`, 0254d0d; the miss stands in `signoff/pending` |
 | Engine RTL match of the final netlist | every register paired and equal | pass | `2026-12-22-pcd_top-route`, 0254d0d |
@@ -33,8 +33,8 @@ The top's figures after its clock tree come from run `2026-12-22-pcd_top-route` 
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS +59.6 ps, TNS 0 | `2026-12-22-pcd_top-route`, 3f4e2a7 |
 | Top clock tree | balanced to the engines' leaves, port registers within 44 ps of the mean | engines within 6 ps of their lead at FF; 67 early port groups short of their target (`clkport_0` at 780.8 ps for 694.8 ps at SS) | `2026-12-22-pcd_top-route`, 3f4e2a7 |
 | Top timing after the clock tree, placement parasitics | no violation | SS setup -28.6 ps, hold -91.5 ps at SS and -69.1 ps at FF | `2026-12-22-pcd_top-route`, 3f4e2a7; stands in `signoff/pending` |
-| Channels between engines | at most 12 um | 11.48 to 11.53 um | `make check-targets` on `2026-12-21-pcd_top-stage`, 35ceeb3 |
-| Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 474 | engine: floorplan check of the clean-clone CI run, 0be0956; spine: `make check-targets` on `2026-12-21-pcd_top-stage`, 35ceeb3 |
+| Channels between engines | at most 12 um | widest 11.526 um | `check_targets.tcl` on the top placement of `2026-12-22-pcd_top-route`, 3f4e2a7 |
+| Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 474 | `make check-targets` on `2026-12-22-pcd_top-route`, 0254d0d (engine) and on the top placement of `2026-12-22-pcd_top-route`, 3f4e2a7 |
 | Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains on the routed netlist (13,851 bits), spine 37 chains on placement (longest 474) | `make check-scan` on `2026-12-22-pcd_top-route`, 0254d0d, and on the top's placement of `2026-12-22-pcd_top-route`, 3f4e2a7 |
 | Control outputs after reset, four-state (own check) | none unknown | pass at both levels (engine 48 edges, top 56) | `make check-fourstate` on the synthesized netlists of `2026-12-22-pcd_top-route`, 0254d0d and 3f4e2a7 |
 | Top routing, timing, IR, DRC, LVS; flat timing | no violation | not run: the routing stage's global route on the clock tree database of 3f4e2a7 did not finish in over three hours; one routing pass on the placement of 2926d6a leaves 2,513 overflows | `2026-12-22-pcd_top-route`, 3f4e2a7, and `2026-12-22-pcd_top-crossing`, 2926d6a; stands in `signoff/pending` |
