@@ -8,7 +8,7 @@ The picture is the top after global placement (run `2026-12-22-pcd_top-route`, c
 
 ## Status
 
-The design is **not signed off**. The engine (`pcd_engine`) is routed to GDS with its hand-off views, and its latest whole `signoff` run, on the engine that the scripts of 0254d0d built on the current machine, gave SIGNOFF OPEN with three open items: setup -13.3 ps at SS on 15 input-pin paths, 16 scan output pins over the slew limit, and 25 of 30 mutants caught (run `2026-12-22-pcd_top-route`). The top (`pcd_top`) has been placed and given its clock tree by `make` with the scripts of 3f4e2a7, and its routing stage was running when these figures were written, so it has had no whole `signoff` run. Global routing gives no capacity over an engine instance on any layer, M7 included, and the few nets that the placement leaves across an engine made most of the top's overflow (run `2026-12-22-pcd_top-crossing`). Commit 2926d6a gives each port one channel, closes the band under the bottom engines to cells and turns the top's scan chains at the spine, which took one routing pass from 4,659 overflows to 2,513 in a trial. The clock tree and routing figures above and below come from the floorplan before it, and `make` now places both levels again, since the engine's placement scripts changed too (their engine path is unchanged). RTL freeze is not declared (see Open items).
+The design is **not signed off**. The engine (`pcd_engine`) is routed to GDS with its hand-off views, and its latest whole `signoff` run, on the engine that the scripts of 0254d0d built on the current machine, gave SIGNOFF OPEN with three open items: setup -13.3 ps at SS on 15 input-pin paths, 16 scan output pins over the slew limit, and 25 of 30 mutants caught (run `2026-12-22-pcd_top-route`). The top (`pcd_top`) has been placed and given its clock tree by `make` with the scripts of 3f4e2a7, and its routing stage was stopped in global routing after 3 h 34 min without a result, so it has had no whole `signoff` run. Global routing gives no capacity over an engine instance on any layer, M7 included, and the few nets that the placement leaves across an engine made most of the top's overflow (run `2026-12-22-pcd_top-crossing`). Commit 2926d6a gives each port one channel, closes the band under the bottom engines to cells and turns the top's scan chains at the spine, which took one routing pass from 4,659 overflows to 2,513 in a trial. The clock tree and routing figures above and below come from the floorplan before it, and `make` now places both levels again, since the engine's placement scripts changed too (their engine path is unchanged). RTL freeze is not declared (see Open items).
 
 The top's figures after its clock tree come from run `2026-12-22-pcd_top-route` (scripts of 3f4e2a7, engine views of the 0254d0d build).
 
