@@ -34,11 +34,31 @@ foreach layer [lrange $upper 0 [lsearch -exact $upper $top_layer]] {
   set_global_routing_layer_adjustment $layer 0.2
 }
 
+# Count the overflow in a congestion report
+# The router writes its report only when overflow remains, so stale reports are removed before each route.
+proc overflow_in {report} {
+  set overflow 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+      incr overflow $value
+    }
+    close $channel
+  }
+  return $overflow
+}
+file delete -force {*}[glob -nocomplain $out/5_route_congestion*.rpt]
+
 # Route globally
+# Each extra congestion iteration took minutes at the top, whose first pass left about 2,500 overflows, and 100 of
+# them ran over three hours (run 2026-12-22-pcd_top-route). The stage therefore stops after 30 and goes on with the
+# overflow that remains, which it reports, so that every later stage still gives its figures.
 global_route \
-  -congestion_iterations 100 \
+  -congestion_iterations 30 \
+  -allow_congestion \
   -congestion_report_file $out/5_route_congestion.rpt \
   -verbose
+puts "Figure grt_overflow_first: [overflow_in $out/5_route_congestion.rpt]"
 estimate_parasitics -global_routing
 
 # Repair slew and load on the routed estimates, with margin
@@ -47,7 +67,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_route_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/5_route_congestion_design.rpt
 
 # Repair setup, then hold with margin, at both corners
 estimate_parasitics -global_routing
@@ -58,7 +78,8 @@ if {!$::env(SKIP_SETUP_REPAIR)} {
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_route_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/5_route_congestion_timing.rpt
+puts "Figure grt_overflow: [overflow_in $out/5_route_congestion_timing.rpt]"
 check_placement -verbose
 global_connect
 
