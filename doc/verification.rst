@@ -135,3 +135,37 @@ To build and run it yourself, list the design files of ``designs/pcd_top.json`` 
    build/bench/obj/pcd_tb +test=workload +period_ns=0.8888
 
 Each run takes a few seconds. Use ``+seed=N`` to draw another egress ready pattern. After a change to the reference model or to a run, regenerate the cases with ``python3 tests/gen_cases.py``, which prints the size of every run's files.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant draw for ``pcd_engine`` leaves five of 30 mutants over all modules and two of 20 in control logic alive, so the engine misses the 85% figure by one mutant (25 of 30). Each survivor was worked through against the RTL, and the premise of each argument was checked with probes in a copy of the bench over all 11 runs. None of them changes a port for any legal input, so no test at the ports can catch them, and the miss stays listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why the ports never show it
+   * - 0
+     - the reset of ``tag_valid`` of the last evaluation stage is lost
+     - ``decision_valid`` has a reset of its own, and ``tag_last`` is flushed to 0 within 6 cycles of a reset that lasts at least 8. The ``best_*`` registers may take a stale value, which the first row evaluated after reset overwrites at its first step.
+   * - 16
+     - the clock of queue entry 3, half 0 inverted
+     - The entry captures half a cycle early with the same enable and data. It is read only through the write-data register and the Chase search buffer, and neither loads from an entry in the cycle in which that entry is written.
+   * - 20
+     - the reset and clear of column 70's state sent to column 102
+     - Column 70 keeps a stale state only during the load pass, which applies no fix, runs no Chase search and reads convergence after the freeze. A page read cut short leaves with status 5, and the next codeword starts with a new load pass.
+   * - 21
+     - the position compare of Chase flip 2 inverted at column 69
+     - The Chase unit's row parity is 0, so every valid pattern flips exactly two bits and flip 2 is never valid.
+   * - 29
+     - the queue's offer reloaded while an offer is pending
+     - While an offer is pending, the oldest entry with a row to submit and its half cannot change, so the reload repeats the same entry and half.
+   * - control 94
+     - the fold select of fold-buffer entry 2 inverted
+     - Entry 2 is used only when two Chase results wait to be folded. Results come at least 16 cycles apart and a fold is blocked for about 8 cycles at most, so the buffer never holds more than one.
+   * - control 109
+     - the write enable of the zone table for a single read held on
+     - That table is never selected by a Chase pass, because a Chase round starts only after at least one retry plane has merged.
