@@ -302,6 +302,8 @@ Clocking
 
 The clock enters at the south edge in the centre channel and runs along the spine. The top's tree is balanced to the engines' internal leaves, so each engine's clock pin leads the spine flops by the engine's insertion delay. Inside the engine, each macro's clock pin is driven from an earlier branch of the tree, so that the macros' 50 ps input hold is met without hold buffers.
 
+Clock nets route on M4 and above, where the tree was estimated (M5, about 19 ohm/um, against the kit's default estimate of 51). In the engine the tree's upper levels keep the builder's double-spacing rule. At the top every clock net routes at the default spacing, because the spine is the top's most crowded routing resource and global routing spent hours dropping the rule one net at a time.
+
 Budgets
 -------
 
