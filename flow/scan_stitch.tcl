@@ -114,12 +114,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set out_net [odb::dbNet_create $block "scan_chain_out_$port_index"]
   $scan_out connect $out_net
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_chain_buffer_$port_index"]
+
+  # Buffer the chain's end at the last flop and again at the pin
+  # repair_design leaves a net on a port alone, and the first routed engines had scan outputs at up to 302 ps
+  # behind a buffer 127 um from the pin. The wire across the block is now an internal net that the repairs see.
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_chain_buffer_$port_index"]
+  set cross_net [odb::dbNet_create $block "scan_chain_end_$port_index"]
   [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
+  [$buffer findITerm Y] connect $cross_net
   set last_box [[lindex $members end 0] getBBox]
   $buffer setLocation [$last_box xMin] [$last_box yMin]
   $buffer setPlacementStatus PLACED
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_chain_port_$port_index"]
+  [$port_buffer findITerm A] connect $cross_net
+  [$port_buffer findITerm Y] connect $out_net
+  set pin_box [$scan_out getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth] * 2)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $port_buffer setLocation $x $y
+  $port_buffer setPlacementStatus PLACED
 }
 # Leave an over-long chain to the floorplan check, so the placement can still be timed
 if {$longest > $chain_limit} {
