@@ -399,3 +399,107 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - -
+   * - top placement from 2926d6a, by ``make`` (``2026-12-23-pcd_top-route``)
+     - global placement, one routing pass
+     - +36.6 (placement), -2.9 (routing pass)
+     - 0
+     - -4.7
+     - 2,570 (1,065 at capacity 0, 614 the ideal clock)
+     - -
+     - 60,092 cells, 79.08%
+   * - top, routability-driven placement (same record)
+     - global placement, one routing pass
+     - -13.5
+     - -186.5
+     - -4.4
+     - 10,371 (8,844 at capacity 0)
+     - -
+     - -
+   * - top, density 0.30 (same record)
+     - global placement, one routing pass
+     - -56.2
+     - -832.0
+     - -5.8
+     - 9,889 (8,703 at capacity 0)
+     - -
+     - -
+   * - top, density 0.30 and 1,800 spine tracks (same record)
+     - failed in detailed placement (``DPL-0036``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top clock tree on the engine views of 0254d0d, trial (same record)
+     - clock tree, placement parasitics
+     - -14.5
+     - -54.9
+     - -51.6 (SS), -74.7 (FF)
+     - -
+     - -
+     - 656 hold buffers
+   * - top global route, 15 iterations, tree rule kept, trial (same record)
+     - stopped after 38 iterations in 70 min, rule dropped from 2 nets
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top global route, 15 iterations, default rule on clock nets, trial (same record)
+     - global route, 32 min
+     - -148.8
+     - -30,833
+     - -118.1
+     - 532
+     - -
+     - -
+   * - top global route with CUGR, trial (same record)
+     - global route, 6.5 min
+     - -4,931.1
+     - -
+     - -494.4
+     - 91,656 (49,846 nets)
+     - -
+     - -
+   * - engine from the scripts of 39c7f9b, by ``make`` (``2026-12-23-pcd_top-route``)
+     - whole ``signoff``: OPEN (slack, electrical, mutants)
+     - -21.7
+     - -195.8
+     - +2.5 (FF)
+     - 0
+     - 0
+     - 65,728 cells, 53.69%
+   * - engine repair on the routed database, no hold margin, third trial (same record)
+     - crashed in detailed routing (signal 11)
+     - -21.4 before
+     - -190.5 before
+     - -2.7 (FF) before
+     - -
+     - -
+     - 27 cells changed, 52 nets
+   * - engine placement with the chain ends buffered at the pins, trial of fd7ec52 (same record)
+     - global placement
+     - +23.1
+     - 0
+     - +4.4
+     - -
+     - -
+     - no scan output over the slew limit, 50.61%
+   * - top clock tree from 39c7f9b, by ``make`` (same record)
+     - clock tree, placement parasitics
+     - -14.5
+     - -56.4
+     - -51.6 (SS), -74.7 (FF)
+     - -
+     - -
+     - 656 hold buffers, 7.16% of cell area
+   * - top routing stage from 39c7f9b, by ``make`` (same record)
+     - global route ended after 30 iterations, 1 h 45 min; detailed routing running when recorded
+     - -
+     - -
+     - -
+     - 425 (120 at capacity 0)
+     - -
+     - -
