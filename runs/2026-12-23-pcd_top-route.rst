@@ -171,4 +171,4 @@ With placement parasitics on the engine's routed database, every scan output was
 Not run
 -------
 
-The top's detailed route, final stage, GDS, whole ``signoff`` run, flat timing (``make check-flat``) and its checks on the routed netlist. The engine's input-pin setup misses are not fixed: the clock tree stage's hold view of those paths disagrees with sign-off's by about 60 ps, and its cause is not found.
+The top's detailed route, final stage, GDS, whole ``signoff`` run, flat timing (``make check-flat``) and its checks on the routed netlist. The engine's input-pin setup misses are not fixed. On the engine's tree before repair (``4_1_tree.odb``, placement parasitics), ``in_data[75]`` misses hold at FF by 35.7 ps, because its pin register is clocked 57 ps after the register that the budget counts from, and it has 229 ps of setup slack at SS. The repair then put one ``HB4xp67`` and four ``BUFx2`` on it, about 240 ps at SS where about 90 would have met the 10 ps margin, and sign-off still finds 63 ps of hold slack there. Why the repair overshoots is not found; clocking the pin registers at the mean would remove the need.
