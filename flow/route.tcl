@@ -51,10 +51,11 @@ file delete -force {*}[glob -nocomplain $out/5_route_congestion*.rpt]
 
 # Route globally
 # Each extra congestion iteration took minutes at the top, whose first pass left about 2,500 overflows, and 100 of
-# them ran over three hours (run 2026-12-22-pcd_top-route). The stage therefore stops after 30 and goes on with the
+# them ran over three hours (run 2026-12-22-pcd_top-route). At the top, 15 iterations left 532 overflows in 32 min
+# and 30 left 425 in 105 min (run 2026-12-23-pcd_top-route), so the stage stops after 15 and goes on with the
 # overflow that remains, which it reports, so that every later stage still gives its figures.
 global_route \
-  -congestion_iterations 30 \
+  -congestion_iterations 15 \
   -allow_congestion \
   -congestion_report_file $out/5_route_congestion.rpt \
   -verbose
@@ -67,7 +68,14 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out/5_route_congestion_design.rpt
+
+# Reroute the repaired nets with a few iterations
+# An incremental route counts the overflow left on nets that it does not reroute, and without a limit it runs the
+# router's default of 50 iterations against it. The top's stage was still in these repairs 45 minutes after its
+# first route had ended (run 2026-12-23-pcd_top-route).
+set incremental_iterations 5
+global_route -end_incremental -congestion_iterations $incremental_iterations -allow_congestion \
+  -congestion_report_file $out/5_route_congestion_design.rpt
 
 # Repair setup, then hold with margin, at both corners
 estimate_parasitics -global_routing
@@ -78,7 +86,8 @@ if {!$::env(SKIP_SETUP_REPAIR)} {
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out/5_route_congestion_timing.rpt
+global_route -end_incremental -congestion_iterations $incremental_iterations -allow_congestion \
+  -congestion_report_file $out/5_route_congestion_timing.rpt
 puts "Figure grt_overflow: [overflow_in $out/5_route_congestion_timing.rpt]"
 check_placement -verbose
 global_connect
