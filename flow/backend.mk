@@ -12,8 +12,11 @@ SKIP_SETUP_REPAIR ?= 0
 TOP_MACRO_CLUSTERING = 10 50
 TOP_GATE_SPLIT = 64 50
 
-# Skew in ps at the slow corner beyond which a group of top port registers, or of other registers, gets a driver
-# of its own
+# Skew in ps at the slow corner beyond which a group of port registers, or of the top's other registers, gets a
+# driver of its own
+# The engine's tree clocked its input pin flops 57 ps after the mean at FF, and hold repair then padded those inputs
+# by about 240 ps at SS, more than their setup slack (run 2026-12-23-pcd_top-route).
+ENGINE_PORT_SKEW = 20
 TOP_PORT_SKEW = 20
 TOP_REGISTER_SKEW = 40
 
@@ -31,12 +34,12 @@ ENGINE_VIEWS := $(ENGINE)/pcd_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/pcd
 engine-cts: $(ENGINE)/4_cts.odb
 
 $(ENGINE)/cts.sum: $(ENGINE)/3_place.odb FORCE
-	$(call stamp,$< constraints/pcd_engine.sdc $(BACKEND_TCL) flow/cts.tcl flow/clock_edit.tcl, \
-	$(ENGINE_MACRO_CLOCK_LEAD) $(ENGINE_HOLD_MARGIN) $(SKIP_SETUP_REPAIR))
+	$(call stamp,$< constraints/pcd_engine.sdc $(BACKEND_TCL) flow/cts.tcl flow/clock_edit.tcl flow/cts_skew.tcl, \
+	$(ENGINE_MACRO_CLOCK_LEAD) $(ENGINE_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(ENGINE_PORT_SKEW))
 
 $(ENGINE)/4_cts.odb: $(ENGINE)/cts.sum
 	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc MACRO_CLOCK_LEAD=$(ENGINE_MACRO_CLOCK_LEAD) \
-	HOLD_MARGIN_PS=$(ENGINE_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) $(call openroad,4_cts,flow/cts.tcl)
+	PORT_SKEW_PS=$(ENGINE_PORT_SKEW) HOLD_MARGIN_PS=$(ENGINE_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) $(call openroad,4_cts,flow/cts.tcl)
 
 # Engine routing
 engine-route: $(ENGINE)/5_route.odb

@@ -8,11 +8,15 @@
 # the leaf and delayed when the group is early, through a buffer at an earlier tap of the tree when it is late.
 # The groups are balanced at the slow corner, because their branches carry more wire than the tree's and came out
 # 63 ps early at SS when balanced at FF.
-# Expects block, corners, clock_rise_arrival and the procedures of clock_edit.tcl from cts.tcl, and PORT_SKEW_PS
-# and REGISTER_SKEW_PS as the skew allowed at SS for port registers and for the others.
+# Expects block, block_pins, corners, clock_rise_arrival and the procedures of clock_edit.tcl from cts.tcl, and
+# PORT_SKEW_PS and REGISTER_SKEW_PS as the skew allowed at SS for port registers and for the others. Without
+# REGISTER_SKEW_PS only the port registers are moved.
 
 set port_tolerance [expr {$::env(PORT_SKEW_PS) * 1e-12}]
-set register_tolerance [expr {$::env(REGISTER_SKEW_PS) * 1e-12}]
+set register_tolerance ""
+if {[info exists ::env(REGISTER_SKEW_PS)] && $::env(REGISTER_SKEW_PS) ne ""} {
+  set register_tolerance [expr {$::env(REGISTER_SKEW_PS) * 1e-12}]
+}
 set slow [lindex $corners 0]
 set port_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
@@ -64,6 +68,9 @@ foreach pin [all_registers -clock_pins] {
   }
   lappend registers [$inst getName]
   set limit [expr {[dict exists $port_registers [$inst getName]] ? $port_tolerance : $register_tolerance}]
+  if {$limit eq ""} {
+    continue
+  }
   set offset [expr {$time - $mean}]
   if {$offset < -$limit} {
     dict lappend early_groups [$iterm getNet] $iterm
@@ -190,12 +197,15 @@ foreach corner $corners {
 # Route the spine's clock nets at the default spacing
 # The tree builder gives its upper levels a double-spacing rule, 1,501 nets at the top. With overflow left in the
 # spine, global routing dropped that rule from one net after every 15 congestion iterations and started them again,
-# which kept the first routing stage over three hours; without the rule, 15 iterations took 32 minutes.
-set rule_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr rule_nets
+# which kept the first routing stage over three hours; without the rule, 15 iterations took 32 minutes. The engine,
+# whose global route has no overflow, keeps the rule.
+if {[llength $block_pins]} {
+  set rule_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr rule_nets
+    }
   }
+  puts "Clock tree: $rule_nets clock nets set to the default routing rule"
 }
-puts "Clock tree: $rule_nets clock nets set to the default routing rule"
