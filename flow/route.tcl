@@ -52,39 +52,56 @@ file delete -force {*}[glob -nocomplain $out/5_route_congestion*.rpt]
 # Route globally
 # Each extra congestion iteration took minutes at the top, whose first pass left about 2,500 overflows, and 100 of
 # them ran over three hours (run 2026-12-22-pcd_top-route). At the top, 15 iterations left 532 overflows in 32 min
-# and 30 left 425 in 105 min (run 2026-12-23-pcd_top-route), so the stage stops after 15 and goes on with the
-# overflow that remains, which it reports, so that every later stage still gives its figures.
+# and 30 left 425 in 105 min (run 2026-12-23-pcd_top-route), and 15 left 339 in 29 min on the next placement (run
+# 2026-12-23-pcd_top-signoff). So the stage stops after 15 and goes on with the overflow that remains, which it reports, so that every later stage still gives its figures.
 global_route \
   -congestion_iterations 15 \
   -allow_congestion \
   -congestion_report_file $out/5_route_congestion.rpt \
   -verbose
-puts "Figure grt_overflow_first: [overflow_in $out/5_route_congestion.rpt]"
-estimate_parasitics -global_routing
+set first_overflow [overflow_in $out/5_route_congestion.rpt]
+puts "Figure grt_overflow_first: $first_overflow"
 
-# Repair slew and load on the routed estimates, with margin
+# Repair on placement estimates where overflow remains
+# On global-route estimates the resizer reroutes each net that it changes at once, and each of those routes counts
+# the overflow of the whole grid. With the top's residual overflow the stage was still in repair_design 1 h 48 min
+# after the first route had ended (run 2026-12-23-pcd_top-signoff), so there the repairs read placement estimates
+# and their nets are rerouted together at the end.
+set on_placement [expr {$first_overflow > 0}]
+if {$on_placement} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  global_route -start_incremental
+} else {
+  estimate_parasitics -global_routing
+}
+
+# Repair slew and load, with margin
 # Detailed routes came out longer and lower than the global ones, and the first routed engine had 100 pins over the
 # slew limit at SS, the worst a scan output at 324 ps and the far loads of a 45 fF fan-out net at 228 ps.
 repair_design -slew_margin 20 -cap_margin 20
-global_route -start_incremental
-detailed_placement
 
 # Reroute the repaired nets with a few iterations
 # An incremental route counts the overflow left on nets that it does not reroute, and without a limit it runs the
-# router's default of 50 iterations against it. The top's stage was still in these repairs 45 minutes after its
-# first route had ended (run 2026-12-23-pcd_top-route).
+# router's default of 50 iterations against it.
 set incremental_iterations 5
-global_route -end_incremental -congestion_iterations $incremental_iterations -allow_congestion \
-  -congestion_report_file $out/5_route_congestion_design.rpt
+if {!$on_placement} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_iterations $incremental_iterations -allow_congestion \
+    -congestion_report_file $out/5_route_congestion_design.rpt
+  estimate_parasitics -global_routing
+}
 
 # Repair setup, then hold with margin, at both corners
-estimate_parasitics -global_routing
 set hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1.0}]
 if {!$::env(SKIP_SETUP_REPAIR)} {
   repair_timing -setup -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
-global_route -start_incremental
+if {!$on_placement} {
+  global_route -start_incremental
+}
 detailed_placement
 global_route -end_incremental -congestion_iterations $incremental_iterations -allow_congestion \
   -congestion_report_file $out/5_route_congestion_timing.rpt
