@@ -95,8 +95,14 @@ if {!$on_placement} {
 
 # Repair setup, then hold with margin, at both corners
 set hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1.0}]
+# Buffer removal under an incremental route crashed the top's stage (signal 11 in dbNet::mergeNet from
+# UnbufferMove, run 2026-12-23-pcd_top-signoff), so the repair on placement estimates keeps every buffer.
+set setup_options {}
+if {$on_placement} {
+  lappend setup_options -skip_buffer_removal
+}
 if {!$::env(SKIP_SETUP_REPAIR)} {
-  repair_timing -setup -repair_tns 100 -verbose
+  repair_timing -setup -repair_tns 100 {*}$setup_options -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 if {!$on_placement} {
