@@ -503,3 +503,27 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 425 (120 at capacity 0)
      - -
      - -
+   * - engine from the scripts of 303c4ac, by ``make`` (``2026-12-23-pcd_top-signoff``)
+     - whole ``signoff``: FAIL on the record only; open slack, electrical, mutants
+     - -2.4
+     - -2.4
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 65,669 cells, 53.70%
+   * - top routing stage from 8670361 on the engine of 39c7f9b, by ``make`` (same record)
+     - stopped in repair_design 1 h 48 min after the first global route (29 min)
+     - -
+     - -
+     - -
+     - 339
+     - -
+     - 60,272 cells placed
+   * - top routing stage from b544c73, by ``make`` (same record)
+     - crashed in setup repair (signal 11, ``UnbufferMove``)
+     - -
+     - -
+     - -
+     - 339
+     - -
+     - -
