@@ -110,12 +110,13 @@ top-route: $(TOP)/5_route.odb
 
 $(TOP)/route.sum: $(TOP)/4_cts.odb FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/route.tcl, \
-	$(TOP_MAX_LAYER) $(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(ROUTE_ITERATIONS))
+	$(TOP_MAX_LAYER) $(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(ROUTE_ITERATIONS) $(TOP_PLACE_MAX_DISPLACEMENT))
 
 $(TOP)/5_route.odb: $(TOP)/route.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) \
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(call openroad,5_route,flow/route.tcl)
+	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) PLACE_MAX_DISPLACEMENT="$(TOP_PLACE_MAX_DISPLACEMENT)" \
+	$(call openroad,5_route,flow/route.tcl)
 
 # Top final database, exposure and clock report
 top-final: $(TOP)/6_final.odb $(TOP)/b0_exposure.txt $(TOP)/clock_report.txt

@@ -68,6 +68,14 @@ puts "Figure grt_overflow_first: $first_overflow"
 # after the first route had ended (run 2026-12-23-pcd_top-signoff), so there the repairs read placement estimates
 # and their nets are rerouted together at the end.
 set on_placement [expr {$first_overflow > 0}]
+
+# Widen the legalizer's search where the level asks for it
+# Long-wire buffers that repair_design puts over the top's engines lie beyond the default search (DPL-0036 on nine
+# of them, run 2026-12-23-pcd_top-signoff), as in placement.
+set legalize_args {}
+if {[info exists ::env(PLACE_MAX_DISPLACEMENT)] && $::env(PLACE_MAX_DISPLACEMENT) ne ""} {
+  set legalize_args [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
+}
 if {$on_placement} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -87,7 +95,7 @@ repair_design -slew_margin 20 -cap_margin 20
 set incremental_iterations 5
 if {!$on_placement} {
   global_route -start_incremental
-  detailed_placement
+  detailed_placement {*}$legalize_args
   global_route -end_incremental -congestion_iterations $incremental_iterations -allow_congestion \
     -congestion_report_file $out/5_route_congestion_design.rpt
   estimate_parasitics -global_routing
@@ -108,7 +116,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 if {!$on_placement} {
   global_route -start_incremental
 }
-detailed_placement
+detailed_placement {*}$legalize_args
 global_route -end_incremental -congestion_iterations $incremental_iterations -allow_congestion \
   -congestion_report_file $out/5_route_congestion_timing.rpt
 puts "Figure grt_overflow: [overflow_in $out/5_route_congestion_timing.rpt]"
