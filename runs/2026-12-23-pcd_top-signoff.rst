@@ -67,7 +67,17 @@ Commit b544c73 runs the repairs on placement estimates wherever the first route 
     7# rsz::RepairSetup::repairEndpoint(sta::Pin*, sta::Delay, float)
     make: *** [flow/backend.mk:116: build/pcd_top/5_route.odb] Error 139
 
-Setup repair on placement estimates now keeps every buffer (``-skip_buffer_removal``). That attempt was started at the end of this run and had not reached detailed routing when this record was written.
+Setup repair on placement estimates now keeps every buffer (``-skip_buffer_removal``, 175dec6). With it the repairs took about 4 minutes::
+
+    [INFO RSZ-0038] Inserted 1022 buffers in 745 nets.
+    [INFO RSZ-0094] Found 61 endpoints with setup violations.
+    [INFO RSZ-0046] Found 1081 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO DPL-0034] Detailed placement failed on the following 9 instances:
+    [INFO DPL-0035]  wire83824
+    [ERROR DPL-0036] Detailed placement failed.
+
+The nine cells are long-wire buffers of ``repair_design`` that lie over the engines, beyond the legalizer's default search. The top's placement stage already widens that search (``TOP_PLACE_MAX_DISPLACEMENT``). Commit fcb7426 gives the routing stage's legalization the same setting. A run with it was started at the end of this run and had not reached detailed routing when this record was written.
 
 Not run
 -------

@@ -527,3 +527,11 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 339
      - -
      - -
+   * - top routing stage from 175dec6, by ``make`` (same record)
+     - repairs ended in 4 min; detailed placement failed on 9 long-wire buffers (``DPL-0036``)
+     - -
+     - -
+     - -
+     - 339
+     - -
+     - 1,022 repair buffers

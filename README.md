@@ -12,7 +12,7 @@ The design is **not signed off**. RTL freeze is declared (see below).
 
 The engine (`pcd_engine`) is routed to GDS with its hand-off views. Its whole `signoff` run on the engine that `make` built from the scripts of 303c4ac has three open items: setup -2.4 ps at SS on one input-pin path, 4 scan-chain end pins over the slew limit at SS (worst 172.5 ps), and 25 of 30 mutants caught, where none of the five survivors changes a port (run `2026-12-23-pcd_top-signoff`). The run said FAIL only on its record item, because `runs/signoff.csv` still held the figures of the engine before; the file now holds this run's. Every other check passes, and so do the project's own engine checks.
 
-The top (`pcd_top`) has been placed and given its clock tree by `make` with the scripts of 8670361, on the routed engine of 39c7f9b: setup -14.5 ps and hold -51.6 ps at SS and -74.7 ps at FF after the tree, all on ingress pin registers. Its first global route now ends after 15 congestion iterations (29 min, 339 overflows). Its repairs then ran 1 h 48 min on global-route estimates without an end, and on placement estimates (b544c73) setup repair crashed in buffer removal; the stage now keeps every buffer there, a fix not yet run to the end (run `2026-12-23-pcd_top-signoff`). The top therefore has no detailed route, GDS, whole `signoff` run or flat timing yet. The next `make` builds the top again on the engine of 303c4ac.
+The top (`pcd_top`) has been placed and given its clock tree by `make` with the scripts of 8670361, on the routed engine of 39c7f9b: setup -14.5 ps and hold -51.6 ps at SS and -74.7 ps at FF after the tree, all on ingress pin registers. Its first global route now ends after 15 congestion iterations (29 min, 339 overflows). Its repairs then ran 1 h 48 min on global-route estimates without an end, and on placement estimates (b544c73) setup repair crashed in buffer removal. With every buffer kept (175dec6) the repairs ended in 4 minutes, and detailed placement then failed on nine long-wire buffers over the engines. The routing stage now legalizes with the top's placement search (fcb7426), which has not yet been run to the end (run `2026-12-23-pcd_top-signoff`). The top therefore has no detailed route, GDS, whole `signoff` run or flat timing yet. The next `make` builds the top again on the engine of 303c4ac.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -48,7 +48,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 
 ## Open items
 
-- The top is not yet routed to GDS. Its repairs after global route did not end on global-route estimates, and crashed in setup repair's buffer removal on placement estimates (run `2026-12-23-pcd_top-signoff`). Its global route on the clock tree database of 39c7f9b left 425 overflows after 30 iterations (378 horizontal; 209 in the north band above the two east top-row engines, the rest mostly in the spine between the west and centre channels). The first routing stage had spent over three hours because global routing dropped the clock tree's double-spacing rule from one net after every round of congestion iterations and started again (`GRT-0273`); the top's clock nets now route at the default spacing (39c7f9b) (run `2026-12-23-pcd_top-route`).
+- The top is not yet routed to GDS. Its repairs after global route did not end on global-route estimates, crashed in setup repair's buffer removal on placement estimates, and then stopped in legalization (run `2026-12-23-pcd_top-signoff`). Its global route on the clock tree database of 39c7f9b left 425 overflows after 30 iterations (378 horizontal; 209 in the north band above the two east top-row engines, the rest mostly in the spine between the west and centre channels). The first routing stage had spent over three hours because global routing dropped the clock tree's double-spacing rule from one net after every round of congestion iterations and started again (`GRT-0273`); the top's clock nets now route at the default spacing (39c7f9b) (run `2026-12-23-pcd_top-route`).
 - After the top's clock tree, every worst path ends at an ingress pin register. Port 2's pin registers hang on a 100.8 ps leaf buffer, 120 ps after the register that the port budgets count from, so their hold needs delay that setup on the same paths cannot give (-51.6 ps at SS, -74.7 ps at FF). Port 1's register of bit 107 stands far from its pin, and the path misses setup by 14.5 ps through two repair buffers and three hold buffers. The pin registers must be fixed at their channel mouth and clocked from a leaf of their own (run `2026-12-23-pcd_top-route`).
 - Global routing of the top takes 1.5 to 3 minutes a congestion iteration, against seconds on the engine, and gives no capacity over an engine instance on any layer, M7 included. Spreading the spine's cells (density 0.30, or routability-driven placement) raised one pass from 2,570 overflows to about 10,000, because scan enable groups and long-wire repair buffers then straddled the engines. The placement's repair still places buffers along straight lines over the engines.
 - The engine misses setup by 2.4 ps at SS on one input-pin path (`cfg_data[4]`), down from 21.7 ps on 17 paths once its late port registers were brought to the mean clock arrival (303c4ac). Four scan-chain end pins break the slew limit (worst 172.5 ps at SS): the wire between a chain's buffer at its last flop and the one at its pin is not split by `repair_design`. A repair stage on the routed database crashed in its detailed route in an earlier run (signal 11 after `checkConnectivity break, net cfg_data[12]`) and is not in the flow (runs `2026-12-23-pcd_top-route`, `2026-12-23-pcd_top-signoff`).
