@@ -83,3 +83,7 @@ Not run
 -------
 
 The top's detailed route, final stage, GDS, whole ``signoff`` run, flat timing (``make check-flat``) and the project's checks on the routed top. The engine's whole sign-off and checks above ran on the rebuilt engine, which the top has not yet been built with.
+
+.. image:: 2026-12-23-pcd_top-signoff.png
+
+The picture is the rebuilt engine after global placement (``flow/image.py`` on its placement DEF): the four plane macros in two stacks at the side away from the spine face, the datapath in the channel between them, and the ingress, egress and control logic in the band along the spine face at the bottom.
