@@ -10,6 +10,13 @@ read_db $out/4_cts.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set block [ord::get_db_block]
 
+# Estimate the wires before reading the constraints
+# The port budgets count from the register nearest the mean clock arrival, which is chosen when the constraints are
+# read. Chosen without wires, the top's stood 20 ps after the mean at SS and 11 ps at FF on the estimated tree,
+# where the clock tree stage's choice stands at the mean (run 2026-12-23-pcd_top-first-pass).
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
 # Read the constraints on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
