@@ -535,3 +535,11 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 339
      - -
      - 1,022 repair buffers
+   * - top placement, clock tree and routing stage from 060e776 on the engine of 303c4ac, by ``make`` (``2026-12-23-pcd_top-first-pass``)
+     - stopped in detailed routing when the machine was replaced
+     - -164.7 (global route)
+     - -46,586
+     - -107.7 (SS), -125.4 (FF)
+     - 419 first, 0 after repair
+     - -
+     - 60,219 cells placed, 79.09%
