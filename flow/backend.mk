@@ -20,7 +20,9 @@ ENGINE_PORT_SKEW = 20
 TOP_PORT_SKEW = 20
 TOP_REGISTER_SKEW = 40
 
-# Detailed routing passes
+# Routing
+# Global routing and its repairs write 5_1_grt.odb, and detailed routing starts from it, so that a detailed route
+# that stops can start again without the 20 to 50 minutes of global routing before it.
 # Markers that no pass removes, such as a pin against a neighbouring macro's obstruction, keep the router to its
 # last pass, so the count is capped well under the router's 64.
 ROUTE_ITERATIONS = 30
@@ -46,12 +48,17 @@ engine-route: $(ENGINE)/5_route.odb
 
 $(ENGINE)/route.sum: $(ENGINE)/4_cts.odb FORCE
 	$(call stamp,$< constraints/pcd_engine.sdc $(BACKEND_TCL) flow/route.tcl, \
-	$(ENGINE_MAX_LAYER) $(ENGINE_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(ROUTE_ITERATIONS))
+	$(ENGINE_MAX_LAYER) $(ENGINE_HOLD_MARGIN) $(SKIP_SETUP_REPAIR))
 
-$(ENGINE)/5_route.odb: $(ENGINE)/route.sum
+$(ENGINE)/5_1_grt.odb: $(ENGINE)/route.sum
 	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc ROUTE_TOP_LAYER=$(ENGINE_MAX_LAYER) \
-	HOLD_MARGIN_PS=$(ENGINE_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	$(call openroad,5_route,flow/route.tcl)
+	HOLD_MARGIN_PS=$(ENGINE_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) $(call openroad,5_1_grt,flow/route.tcl)
+
+$(ENGINE)/droute.sum: $(ENGINE)/5_1_grt.odb FORCE
+	$(call stamp,$< flow/droute.tcl,$(ROUTE_ITERATIONS))
+
+$(ENGINE)/5_route.odb: $(ENGINE)/droute.sum
+	OUT_DIR=$(@D) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(call openroad,5_route,flow/droute.tcl)
 
 # Engine final database, exposure and clock report
 engine-final: $(ENGINE)/6_final.odb $(ENGINE)/b0_exposure.txt $(ENGINE)/clock_report.txt
@@ -110,13 +117,18 @@ top-route: $(TOP)/5_route.odb
 
 $(TOP)/route.sum: $(TOP)/4_cts.odb FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/route.tcl, \
-	$(TOP_MAX_LAYER) $(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(ROUTE_ITERATIONS) $(TOP_PLACE_MAX_DISPLACEMENT))
+	$(TOP_MAX_LAYER) $(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(TOP_PLACE_MAX_DISPLACEMENT))
 
-$(TOP)/5_route.odb: $(TOP)/route.sum
+$(TOP)/5_1_grt.odb: $(TOP)/route.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) \
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) PLACE_MAX_DISPLACEMENT="$(TOP_PLACE_MAX_DISPLACEMENT)" \
-	$(call openroad,5_route,flow/route.tcl)
+	PLACE_MAX_DISPLACEMENT="$(TOP_PLACE_MAX_DISPLACEMENT)" $(call openroad,5_1_grt,flow/route.tcl)
+
+$(TOP)/droute.sum: $(TOP)/5_1_grt.odb FORCE
+	$(call stamp,$< flow/droute.tcl,$(ROUTE_ITERATIONS))
+
+$(TOP)/5_route.odb: $(TOP)/droute.sum
+	OUT_DIR=$(@D) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(call openroad,5_route,flow/droute.tcl)
 
 # Top final database, exposure and clock report
 top-final: $(TOP)/6_final.odb $(TOP)/b0_exposure.txt $(TOP)/clock_report.txt

@@ -1,4 +1,4 @@
-# Global and detailed routing
+# Global routing and repair
 
 source $::env(FLOW_DIR)/corners.tcl
 set out $::env(OUT_DIR)
@@ -138,8 +138,6 @@ foreach corner $corners {
   }
   puts [format "Figure grt_tns_%s_ps: %.1f" $corner [sta::total_negative_slack -max -scene $corner]]
 }
-write_db $out/5_1_grt.odb
-write_guides $out/5_1_grt.guide
 
 # Repair antennas on the global routes
 # The ASAP7 technology LEF states no antenna rules, so this normally finds nothing.
@@ -149,30 +147,6 @@ if {$antenna_nets > 0} {
   check_placement -verbose
 }
 
-# Route in detail
-detailed_route \
-  -output_drc $out/5_route_drc.rpt \
-  -output_maze $out/5_route_maze.log \
-  -drc_report_iter_step 10 \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -verbose 1
+puts "Global routing: stage took [expr {[clock seconds] - $started}] s"
 
-# Check antennas again on the real wires
-set antenna_nets [check_antennas -report_file $out/5_route_antenna.rpt]
-puts "Figure antenna_nets: $antenna_nets"
-
-# Count the router's violations
-set violations 0
-if {[file exists $out/5_route_drc.rpt]} {
-  set channel [open $out/5_route_drc.rpt]
-  foreach line [split [read $channel] \n] {
-    if {[string match "*violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $channel
-}
-puts "Figure router_violations: $violations"
-puts "Routing: stage took [expr {[clock seconds] - $started}] s"
-
-write_db $out/5_route.odb
+write_db $out/5_1_grt.odb
