@@ -543,3 +543,19 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 419 first, 0 after repair
      - -
      - 60,219 cells placed, 79.09%
+   * - engine rebuilt from a clean folder at 8 threads, scripts of 060e776, whole ``signoff`` (``2026-12-23-pcd_top-gds``)
+     - GDS, views, SIGNOFF OPEN (mutants)
+     - +24.9
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 65,582 cells, 53.67%
+   * - top routing stage on the same build (same record)
+     - killed for memory 25 min into detailed routing
+     - -203.9 (global route)
+     - -56,487
+     - -79.1 (SS), -102.5 (FF)
+     - 458 first, 0 after repair
+     - -
+     - 60,219 cells placed

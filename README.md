@@ -10,7 +10,7 @@ The picture is the top after global placement (run `2026-12-23-pcd_top-route`, c
 
 The design is **not signed off**. RTL freeze is declared (see below).
 
-The engine (`pcd_engine`) is routed to GDS with its hand-off views. Its whole `signoff` run on the engine that `make` built from the scripts of 303c4ac has three open items: setup -2.4 ps at SS on one input-pin path, 4 scan-chain end pins over the slew limit at SS (worst 172.5 ps), and 25 of 30 mutants caught, where none of the five survivors changes a port (run `2026-12-23-pcd_top-signoff`). The run said FAIL only on its record item, because `runs/signoff.csv` still held the figures of the engine before; the file now holds this run's. Every other check passes, and so do the project's own engine checks.
+The engine (`pcd_engine`) is routed to GDS with its hand-off views. Its whole `signoff` run on the engine that `make` built at 8 threads from the scripts of 060e776 (whose engine path is that of 303c4ac) gives SIGNOFF OPEN: every item passes but the mutant score, 25 of 30 caught, where none of the five survivors changes a port (run `2026-12-23-pcd_top-gds`). The same scripts at 6 threads had left setup -2.4 ps at SS and four scan-chain end pins over the slew limit, so the engine's timing and slew closure rest on the routed result of one thread count and are thin (FF hold +3.7 ps).
 
 The top (`pcd_top`) has been placed and given its clock tree by `make` with the scripts of 8670361, on the routed engine of 39c7f9b: setup -14.5 ps and hold -51.6 ps at SS and -74.7 ps at FF after the tree, all on ingress pin registers. Its first global route now ends after 15 congestion iterations (29 min, 339 overflows). Its repairs then ran 1 h 48 min on global-route estimates without an end, and on placement estimates (b544c73) setup repair crashed in buffer removal. With every buffer kept (175dec6) the repairs ended in 4 minutes, and detailed placement then failed on nine long-wire buffers over the engines. The routing stage now legalizes with the top's placement search (fcb7426), which has not yet been run to the end (run `2026-12-23-pcd_top-signoff`). The top therefore has no detailed route, GDS, whole `signoff` run or flat timing yet. The next `make` builds the top again on the engine of 303c4ac.
 
@@ -20,18 +20,18 @@ The top (`pcd_top`) has been placed and given its clock tree by `make` with the 
 | Bench runs | all pass | 11 of 11 pass (14 items) | `signoff run --only bench` at both levels, 1c0f171 |
 | Line and branch coverage | 90% each | top 100% and 99.8%, engine 100% and 100% | `signoff run --only coverage` at both levels, 1c0f171 |
 | Mutants caught, all and control | 85% and 70% | top 93% and 95%, engine 83% and 90% | `signoff run --only mutants` at both levels, 1c0f171; the engine's miss stands in `signoff/pending` |
-| Engine cells (estimate 26,000; 78,000 allowed in synthesis) | nearest setting of `CHASE_POSITIONS` | 50,385 at 8 positions (12,102 flops), 65,669 placed after routing | `2026-12-23-pcd_top-signoff`, 303c4ac |
+| Engine cells (estimate 26,000; 78,000 allowed in synthesis) | nearest setting of `CHASE_POSITIONS` | 50,385 at 8 positions (12,102 flops), 65,582 placed after routing | `2026-12-23-pcd_top-gds`, 060e776 |
 | Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 39,406 without buffers, 60,092 placed (17,527 flops) | `2026-12-23-pcd_top-route`, 39c7f9b |
-| Engine utilization, shape | 54%, near-square | 53.70% routed; 172.3 x 173.9 um core, aspect 0.991 | `check_targets.tcl` on `2026-12-23-pcd_top-signoff`, 303c4ac |
-| Engine setup and hold, routed, both modes | no violation | SS setup -2.4 ps (1 endpoint), FF hold +3.5 ps (35 of 36 items) | `2026-12-23-pcd_top-signoff`, 303c4ac; the miss stands in `signoff/pending` |
-| Engine RTL match of the final netlist | every register paired and equal | pass | `2026-12-23-pcd_top-signoff`, 303c4ac |
-| Engine max transition | 150 ps | 4 pins over at SS (worst `scan_chain_port_7/A` 172.5 ps) | `2026-12-23-pcd_top-signoff`, 303c4ac; stands in `signoff/pending` |
-| Engine static IR drop | 1.0% | 0.50% | `2026-12-23-pcd_top-signoff`, 303c4ac |
-| Engine DRC, LVS | no class of error beyond a stock block's | DRC 0 violations, LVS 7 of 7 items | `2026-12-23-pcd_top-signoff`, 303c4ac |
-| Engine port skew | within 44 ps of the mean | 21.2 ps at SS | `2026-12-23-pcd_top-signoff`, 303c4ac |
-| Engine hold buffers | under 10% of cell area | 4.16% | `check_targets.tcl` on `2026-12-23-pcd_top-signoff`, 303c4ac |
-| Engine SLVT | at most 35% of cells | 4.3% | `check_targets.tcl` on `2026-12-23-pcd_top-signoff`, 303c4ac |
-| Engine B0 exposure (own check) | under 4% of instances | 785 of 2,626 allowed (783 nets over 100 ps, 2 endpoints under 5 ps) | `check_targets.tcl` on `2026-12-23-pcd_top-signoff`, 303c4ac |
+| Engine utilization, shape | 54%, near-square | 53.67% routed; 172.3 x 173.9 um core, aspect 0.991 | `check_targets.tcl` on `2026-12-23-pcd_top-gds`, 060e776 |
+| Engine setup and hold, routed, both modes | no violation | SS setup +24.9 ps, FF hold +3.7 ps (37 of 37 items) | `2026-12-23-pcd_top-gds`, 060e776 |
+| Engine RTL match of the final netlist | every register paired and equal | pass | `2026-12-23-pcd_top-gds`, 060e776 |
+| Engine max transition | 150 ps | 0 pins over (worst 142.2 ps at SS) | `2026-12-23-pcd_top-gds`, 060e776 |
+| Engine static IR drop | 1.0% | 0.50% | `2026-12-23-pcd_top-gds`, 060e776 |
+| Engine DRC, LVS | no class of error beyond a stock block's | DRC 0 violations, LVS 7 of 7 items | `2026-12-23-pcd_top-gds`, 060e776 |
+| Engine port skew | within 44 ps of the mean | 20.6 ps at SS | `2026-12-23-pcd_top-gds`, 060e776 |
+| Engine hold buffers | under 10% of cell area | 4.06% | `check_targets.tcl` on `2026-12-23-pcd_top-gds`, 060e776 |
+| Engine SLVT | at most 35% of cells | 4.3% | `check_targets.tcl` on `2026-12-23-pcd_top-gds`, 060e776 |
+| Engine B0 exposure (own check) | under 4% of instances | 791 of 2,623 allowed (773 nets over 100 ps, 18 endpoints under 5 ps) | `check_targets.tcl` on `2026-12-23-pcd_top-gds`, 060e776 |
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS +36.6 ps, TNS 0 | `2026-12-23-pcd_top-route`, 39c7f9b |
 | Top clock tree | balanced to the engines' leaves, port registers within 44 ps of the mean | port registers from -31.6 to +29.9 ps of the mean at SS after the skew step; after repair, port 2's pin registers stand 120 ps after the register that the budgets count from | `2026-12-23-pcd_top-route`, 39c7f9b |
 | Top timing after the clock tree, placement parasitics | no violation | SS setup -14.5 ps, hold -51.6 ps at SS and -74.7 ps at FF | `2026-12-23-pcd_top-route`, 39c7f9b; stands in `signoff/pending` |
@@ -51,7 +51,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 - The top is not yet routed to GDS. Its repairs after global route did not end on global-route estimates, crashed in setup repair's buffer removal on placement estimates, and then stopped in legalization (run `2026-12-23-pcd_top-signoff`). Its global route on the clock tree database of 39c7f9b left 425 overflows after 30 iterations (378 horizontal; 209 in the north band above the two east top-row engines, the rest mostly in the spine between the west and centre channels). The first routing stage had spent over three hours because global routing dropped the clock tree's double-spacing rule from one net after every round of congestion iterations and started again (`GRT-0273`); the top's clock nets now route at the default spacing (39c7f9b) (run `2026-12-23-pcd_top-route`).
 - After the top's clock tree, every worst path ends at an ingress pin register. Port 2's pin registers hang on a 100.8 ps leaf buffer, 120 ps after the register that the port budgets count from, so their hold needs delay that setup on the same paths cannot give (-51.6 ps at SS, -74.7 ps at FF). Port 1's register of bit 107 stands far from its pin, and the path misses setup by 14.5 ps through two repair buffers and three hold buffers. The pin registers must be fixed at their channel mouth and clocked from a leaf of their own (run `2026-12-23-pcd_top-route`).
 - Global routing of the top takes 1.5 to 3 minutes a congestion iteration, against seconds on the engine, and gives no capacity over an engine instance on any layer, M7 included. Spreading the spine's cells (density 0.30, or routability-driven placement) raised one pass from 2,570 overflows to about 10,000, because scan enable groups and long-wire repair buffers then straddled the engines. The placement's repair still places buffers along straight lines over the engines.
-- The engine misses setup by 2.4 ps at SS on one input-pin path (`cfg_data[4]`), down from 21.7 ps on 17 paths once its late port registers were brought to the mean clock arrival (303c4ac). Four scan-chain end pins break the slew limit (worst 172.5 ps at SS): the wire between a chain's buffer at its last flop and the one at its pin is not split by `repair_design`. A repair stage on the routed database crashed in its detailed route in an earlier run (signal 11 after `checkConnectivity break, net cfg_data[12]`) and is not in the flow (runs `2026-12-23-pcd_top-route`, `2026-12-23-pcd_top-signoff`).
+- The engine's scan chains end in a buffer at the last flop and one at the `scan_out` pin, and `repair_design` does not split the wire between them, up to about 120 um. At 6 threads four such pins broke the slew limit (worst 172.5 ps at SS, run `2026-12-23-pcd_top-signoff`), at 8 threads none did (run `2026-12-23-pcd_top-gds`). A repair stage on the routed database crashed in its detailed route in an earlier run (signal 11) and is not in the flow.
 - Mutants: the engine catches 25 of 30 drawn over all modules. None of its five survivors changes a port for any legal input, as the verification page's Surviving mutants section argues for each, so no bench test can catch them (`signoff/pending`). The top passes with 28 of 30 and 19 of 20.
 - The engine is about twice its cell estimate at every setting of `CHASE_POSITIONS` (see the plan's Sizing section). At 8 positions a failing row costs about 45 cycles of a Chase pass when failing rows are sparse, against the 16 of the search alone, because words are written back in order behind a 4-word queue.
 - The Chase unit and the column fold carry a third flip slot that a failing row never uses, since its winning pattern flips exactly two bits.
