@@ -559,3 +559,11 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 458 first, 0 after repair
      - -
      - 60,219 cells placed
+   * - top detailed route from the global route database, final, GDS (same record)
+     - GDS
+     - -151.6
+     - -31,193
+     - -78.8 (SS), -92.1 (FF)
+     - 0
+     - 6 router markers
+     - 81,838 cells, 13,594.1 um2
