@@ -10,6 +10,10 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set block [ord::get_db_block]
 
+# Note each register's clock gating before the tree is edited
+source $::env(FLOW_DIR)/clock_gating.tcl
+set gating_before [register_gating $block]
+
 # Estimate clock wires on M5
 # The platform's clock estimate is 51 ohm/um, while the tree is routed on M4 to M6 at about 19.
 set_wire_rc -clock -layer M5
@@ -227,6 +231,13 @@ foreach corner $corners {
     puts [format "Figure cts_%s_%s_ps: %.1f" $key $corner [sta::worst_slack -$side -scene $corner]]
   }
   puts [format "Figure cts_tns_%s_ps: %.1f" $corner [sta::total_negative_slack -max -scene $corner]]
+}
+# Check that every register kept its clock gating
+# The tree's edits move registers between drivers, and a move across a gate changes what the register holds.
+set gating_changed [gating_changes $gating_before $block]
+puts "Figure cts_gating_changed: $gating_changed"
+if {$gating_changed > 0} {
+  error "Clock gating: $gating_changed registers changed their clock gate in the clock tree stage"
 }
 puts "Clock tree: stage took [expr {[clock seconds] - $started}] s"
 

@@ -81,6 +81,30 @@ foreach pin [all_registers -clock_pins] {
 puts "Clock tree: [dict size $port_registers] port registers of [llength $registers], [dict size $early_groups] early\
   and [dict size $late_groups] late groups at $slow"
 
+# Name the gated branch that a clock net belongs to
+# A register moved to a tap behind another clock gate, or upstream of its own, loses its gating. The first routed top
+# put 878 gated egress registers on taps of the free tree, and sign-off's equivalence check found their next states
+# changed (run 2026-12-23-pcd_top-gds). Buffers pass their input's branch on, and any other driver starts one.
+proc clock_branch {net} {
+  while {true} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq {}} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 # List the tree's buffers as taps, leaving out the blocks' branches
 set taps {}
 foreach inst [$block getInsts] {
@@ -94,18 +118,21 @@ foreach inst [$block getInsts] {
   }
   set time [clock_rise_arrival [get_pins [$inst getName]/Y] $slow]
   if {$time ne ""} {
-    lappend taps [list $net $time {*}[$inst getLocation]]
+    lappend taps [list $net $time {*}[$inst getLocation] [clock_branch $net]]
   }
 }
 
 # Give each group a driver at its centre, fed from its own leaf when early and from a tap when late
-# A late group's first tap allows 18 ps for the driver and 0.3 ps a micron of wire. Each round then
-# times the design and moves every group still late to a tap that is earlier by its excess.
-proc nearest_tap {x y latest} {
+# A late group's first tap allows 18 ps for the driver and 0.3 ps a micron of wire, and lies on the group's own
+# branch. Each round then times the design and moves every group still late to a tap that is earlier by its excess.
+proc nearest_tap {x y latest branch} {
   global taps
   set best {}
   foreach tap $taps {
-    lassign $tap net time tap_x tap_y
+    lassign $tap net time tap_x tap_y tap_branch
+    if {$tap_branch ne $branch} {
+      continue
+    }
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     if {$time <= $latest && ($best eq {} || $distance < [lindex $best 2])} {
       set best [list $net $time $distance $tap_x $tap_y]
@@ -124,10 +151,11 @@ foreach {side group_list} [list early $early_groups late $late_groups] {
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set source_net $leaf
+    set branch [clock_branch $leaf]
     if {$side eq "late"} {
       set tap {}
       foreach reach {50 100 200 400} {
-        set tap [nearest_tap $x $y [expr {$mean - 18e-12 - 0.3e-12 * $reach}]]
+        set tap [nearest_tap $x $y [expr {$mean - 18e-12 - 0.3e-12 * $reach}] $branch]
         if {$tap ne {} && [ord::dbu_to_microns [lindex $tap 2]] <= $reach} {
           break
         }
@@ -148,7 +176,7 @@ foreach {side group_list} [list early $early_groups late $late_groups] {
     set pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] /CLK}]
     lappend groups [list $label [$block findInst $label] $pins $mean]
     if {$side eq "late"} {
-      lappend late [list $label [$block findInst ${label}_tap] $pins $x $y [lindex $tap 1]]
+      lappend late [list $label [$block findInst ${label}_tap] $pins $x $y [lindex $tap 1] $branch]
     }
     incr index
   }
@@ -161,19 +189,19 @@ for {set round 0} {$round < 4 && [llength $late]} {incr round} {
   sta::worst_slack_cmd max
   set still_late {}
   foreach entry $late {
-    lassign $entry label tap_buffer pins x y tap_time
+    lassign $entry label tap_buffer pins x y tap_time branch
     set excess [expr {[pins_mean_arrival $pins $slow] - $mean}]
     if {$excess <= 4e-12} {
       continue
     }
-    set tap [nearest_tap $x $y [expr {$tap_time - $excess - 3e-12}]]
+    set tap [nearest_tap $x $y [expr {$tap_time - $excess - 3e-12}] $branch]
     if {$tap eq {}} {
       continue
     }
     [$tap_buffer findITerm A] disconnect
     [$tap_buffer findITerm A] connect [lindex $tap 0]
     $tap_buffer setLocation {*}[lrange $tap 3 4]
-    lappend still_late [list $label $tap_buffer $pins $x $y [lindex $tap 1]]
+    lappend still_late [list $label $tap_buffer $pins $x $y [lindex $tap 1] $branch]
   }
   set late $still_late
   detailed_placement
