@@ -35,6 +35,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the block's asynchronous reset enters the two-flop synchroniser pcd_reset_sync"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_engine_*.scan_in"]
+modes = ["func"]
+reason = "the scan inputs are held by the tester and carry nothing in func, where the engines' chains behind them are held off by scan_en at 0; they shift only in scan_shift, which is timed on its own"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
