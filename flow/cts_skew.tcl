@@ -8,9 +8,9 @@
 # the leaf and delayed when the group is early, through a buffer at an earlier tap of the tree when it is late.
 # The groups are balanced at the slow corner, because their branches carry more wire than the tree's and came out
 # 63 ps early at SS when balanced at FF.
-# Expects block, block_pins, corners, clock_rise_arrival and the procedures of clock_edit.tcl from cts.tcl, and
-# PORT_SKEW_PS and REGISTER_SKEW_PS as the skew allowed at SS for port registers and for the others. Without
-# REGISTER_SKEW_PS only the port registers are moved.
+# Expects block, block_pins, corners, clock_rise_arrival and the procedures of clock_edit.tcl and clock_gating.tcl
+# from cts.tcl, and PORT_SKEW_PS and REGISTER_SKEW_PS as the skew allowed at SS for port registers and for the others.
+# Without REGISTER_SKEW_PS only the port registers are moved.
 
 set port_tolerance [expr {$::env(PORT_SKEW_PS) * 1e-12}]
 set register_tolerance ""
@@ -86,23 +86,7 @@ puts "Clock tree: [dict size $port_registers] port registers of [llength $regist
 # put 878 gated egress registers on taps of the free tree, and sign-off's equivalence check found their next states
 # changed (run 2026-12-23-pcd_top-gds). Buffers pass their input's branch on, and any other driver starts one.
 proc clock_branch {net} {
-  while {true} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-        break
-      }
-    }
-    if {$driver eq {}} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
+  return [[lindex [unbuffered_source $net] 0] getName]
 }
 
 # List the tree's buffers as taps, leaving out the blocks' branches
