@@ -167,3 +167,67 @@ A probe timed ``5_1_grt.odb`` on its global-route estimates (the stage's own fig
      - ``u_reset_sync``
 
 Three causes stand out. The broadcast of ``cfg_data`` to ``u_engine_7`` crosses most of the spine through seven buffers, one of which carries 225 ps of wire, and the engine's own input path asks 170.4 ps of setup, so it misses by 203.9 ps. The egress output stage is clocked about 135 ps before the port buffer that feeds it (650.0 ps against 785.3 ps of clock network delay at SS), and ``read_select[13]`` drives 13 loads through a buffer whose input wire adds about 200 ps, so the read multiplexer misses by up to 174.8 ps. The split clock gates of the egress entries are clocked about 220 ps before the dispatcher register that enables them, so their enable paths miss by up to 183.7 ps. The reset recovery miss (-36.8 ps) is the constraint fault described in the first pass. None of these was changed in this run.
+
+Top sign-off on the routed database
+-----------------------------------
+
+``signoff run signoff/pcd_top.toml -j 10 --record`` was started on the top's final database at 00:26. Its groups as they ended::
+
+    PASS  bench        14 of 14 items passed, 74 s
+    PASS  coverage     6 of 6 items passed, 127 s
+    FAIL  equiv        5 of 6 items passed, 162 s
+            fail registers: 878 of 17527 registers' next states differ from the synthesised netlist: g_egress[0].u_port.g_entry[0].data_q[16]_reg, ...
+    FAIL  gatesim      11 of 22 items passed, 532 s
+            fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 58: egress 0: unexpected packet, header f10050104, ...
+    PASS  mutants      3 of 3 items passed, 620 s
+    FAIL  crossings    2 of 3 items passed, 718 s
+            fail unlisted/func: 216 crossings with no [[crossing]] entry: scan_in[215] (asynchronous) to u_engine_7.scan_in[26] (core_clk).
+    FAIL  rtl          5 of 6 items passed, 763 s
+    FAIL  lvs          6 of 7 items passed, 1351 s
+            fail shorts: 1 shorts: VDD to _15043_ to net81603
+    PASS  grid         7 of 7 items passed, 1511 s
+    PASS  placement    4 of 4 items passed, 1530 s
+    FAIL  macros       6 of 7 items passed, 1620 s
+            fail lef/pcd_engine: 2 differences from the LEF that the layout was made with: the obstructions on SLVTN, the obstructions on SLVTP
+    ERROR power        0 of 1 items passed, 2335 s
+            error run: the workload test=workload fails on the final netlist: BENCH FAIL cycle 58: egress 0: unexpected packet, ...
+    ERROR ir           0 of 1 items passed, 2335 s
+
+Every test of the bench fails on the final netlist, and power and IR drop cannot run without the workload. The 878 registers that equivalence rejects are data registers of the egress buffer entries, in runs of neighbouring bits, which pointed to the clock tree. In the final netlist ``g_egress[0].u_port.g_entry[0].data_q[16]_reg`` is clocked by ``clkport_307_net``, a driver of the skew step, while its neighbour ``data_q[17]_reg`` is still clocked under its entry's gate (``entry_clk_split_6``). The skew step fed each late group of registers from the nearest tap that was early enough anywhere in the tree, so gated registers landed on the free tree, and 11 free registers behind gates.
+
+Commit 1513286 limits a late group's taps to its own branch, from its leaf up through buffers to its clock gate or the clock port, and makes the clock tree stage compare every register's clock gating (the inputs of the gate above it, through buffers) with the gating before the tree, and stop on any change. Run on this build's databases, the comparison gives::
+
+    Clock gating: g_egress\[0\].u_port.g_entry\[0\].data_q\[16\]_reg was {gate clk {g_egress\[0\].u_port.g_entry\[0\].u_gate.enable} scan_en}, now {port clk}
+    Figure cts_gating_changed: 878
+
+The 216 crossings from ``scan_in`` into the engines' chains are functional-mode paths from ports that carry nothing in that mode, now listed as static in ``signoff/pcd_top.toml`` (8f9443d). The LVS short is the router's M6 marker at ``u_engine_2``. The macro check compares the engine's routed LEF with the placement abstract that the top's database was made from, which lacks the implant obstructions of the SLVT cells added after placement.
+
+The top's clock tree stage was then run again by hand from this build's placement with the scripts of 1513286, in a separate folder so as not to disturb the sign-off run (18 min 33 s)::
+
+    Clock tree: 1062 port registers of 17527, 307 early and 172 late groups at SS
+    Clock tree: port registers from -22.2 to 27.6 ps of the mean at SS
+    Clock tree: port registers from -14.6 to 39.0 ps of the mean at FF
+    Figure cts_gating_changed: 0
+
+For 112 of the 172 late groups no tap on their own branch is early enough, so they stay late. The stage's figures against the run before the fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Taps anywhere (060e776)
+     - Taps on the own branch (1513286)
+   * - setup WNS, TNS at SS
+     - -24.6, -175.3 ps
+     - -35.7, -322.0 ps
+   * - hold WNS at SS, FF
+     - -28.9, -55.1 ps
+     - -46.7, -67.9 ps
+   * - hold buffers
+     - 254
+     - 1,367
+   * - registers with changed gating
+     - 878
+     - 0
+
+That database was not routed in this run.
