@@ -32,7 +32,7 @@ foreach path $inputs {
 # Read the kit's cells and the SRAM at one corner
 # The engine is read as its netlist, never as its timing model.
 progress "reading $corner Liberty"
-suppress_message STA 1212
+suppress_msg 1212
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     set files [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib]]
@@ -62,23 +62,60 @@ set_propagated_clock [all_clocks]
 
 # Require every loaded net to be annotated
 # A net without parasitics would be timed as an ideal wire, which hides the very boundary delays this check is for.
+# A driver whose net has no load has no wire to extract, so it is counted apart. The skew step left clock buffers
+# with no sinks in run 2026-12-23-pcd_top-gds.
 sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || \
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+report_parasitic_annotation -report_unannotated
+set listing [split [sta::redirect_string_end] \n]
+set header [lsearch -all -inline -regexp $listing {^Found}]
+if {![regexp {Found (\d+) unannotated drivers} [lindex $header 0] -> unannotated] || \
+    ![regexp {Found (\d+) partially unannotated drivers} [join $header] -> partial]} {
   fail "annotation report not understood"
-} elseif {$unannotated > 0 || $partial > 0} {
-  fail "$unannotated drivers without parasitics, $partial partly annotated"
+} else {
+  set loaded {}
+  set unloaded 0
+  foreach line $listing {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      fail "unannotated driver $name not found"
+      continue
+    }
+    set loads {}
+    if {$net ne "" && $net ne "NULL"} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {[llength $loads]} {
+      lappend loaded $name
+    } else {
+      incr unloaded
+    }
+  }
+  puts "Annotation: $unannotated drivers without parasitics, $unloaded of them with no load; $partial partly annotated"
+  if {[llength $loaded] || $partial > 0} {
+    fail "[llength $loaded] loaded drivers without parasitics, $partial partly annotated"
+    puts [join [lrange $loaded 0 20] \n]
+  }
+}
+
+# Convert the slacks that sta reports in the Liberty's time unit to ps
+proc in_ps {value} {
+  return [expr {$value * [sta::time_ui_sta 1.0] * 1e12}]
 }
 
 # Time the whole design
 progress "timing $mode at $corner"
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "Figure flat_setup_%s_%s_ps: %.1f" $mode $corner [expr {$setup * 1e12}]]
-puts [format "Figure flat_hold_%s_%s_ps: %.1f" $mode $corner [expr {$hold * 1e12}]]
+puts [format "Figure flat_setup_%s_%s_ps: %.1f" $mode $corner [in_ps $setup]]
+puts [format "Figure flat_hold_%s_%s_ps: %.1f" $mode $corner [in_ps $hold]]
 
 # Time the paths that cross an engine boundary
 set boundary {}
@@ -103,16 +140,16 @@ foreach {side key} {max setup min hold} {
     continue
   }
   set slack [get_property [lindex $paths 0] slack]
-  puts [format "Figure flat_boundary_%s_%s_%s_ps: %.1f" $key $mode $corner [expr {$slack * 1e12}]]
+  puts [format "Figure flat_boundary_%s_%s_%s_ps: %.1f" $key $mode $corner [in_ps $slack]]
   if {$slack < 0} {
-    fail [format "boundary %s slack %.1f ps in %s at %s" $key [expr {$slack * 1e12}] $mode $corner]
+    fail [format "boundary %s slack %.1f ps in %s at %s" $key [in_ps $slack] $mode $corner]
   }
 }
 if {$setup < 0} {
-  fail [format "setup slack %.1f ps in %s at %s" [expr {$setup * 1e12}] $mode $corner]
+  fail [format "setup slack %.1f ps in %s at %s" [in_ps $setup] $mode $corner]
 }
 if {$hold < 0} {
-  fail [format "hold slack %.1f ps in %s at %s" [expr {$hold * 1e12}] $mode $corner]
+  fail [format "hold slack %.1f ps in %s at %s" [in_ps $hold] $mode $corner]
 }
 puts "Paths: $report_file"
 
