@@ -34,14 +34,17 @@ The top (`pcd_top`) is routed to GDS by `make` from a clean build folder on that
 | Engine B0 exposure (own check) | under 4% of instances | 791 of 2,623 allowed (773 nets over 100 ps, 18 endpoints under 5 ps) | `check_targets.tcl` on `2026-12-23-pcd_top-gds`, 060e776 |
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS +39.6 ps, TNS 0 | `2026-12-23-pcd_top-gds`, 060e776 and dec7353 |
 | Top clock tree | balanced to the engines' leaves, port registers within 44 ps of the mean | engines' leaves from -6.9 to +30.7 ps of the spine's mean at SS; spine registers over 255.5 ps at SS and 185.1 ps at FF once routed (`flow/clock_report.tcl`); the skew step broke the clock gating of 878 registers, fixed since | `2026-12-23-pcd_top-gds`, 060e776 and dec7353; stands in `signoff/pending` |
-| Top timing, routed and extracted | no violation | SS setup -151.6 ps (TNS -31.2 ns), hold -78.8 ps at SS and -92.1 ps at FF (flow's final stage) | `2026-12-23-pcd_top-gds`, 060e776 and dec7353; stands in `signoff/pending` |
+| Top timing, routed and extracted, both modes | no violation | SS setup -151.6 ps on 882 endpoints (TNS -31.1 ns), hold -79.7 ps at SS and -91.8 ps at FF on 1,185 endpoints, `rst_n` recovery -51.7 ps | `signoff run` on `2026-12-23-pcd_top-gds`, 060e776 and dec7353; stands in `signoff/pending` |
+| Top max transition, port buffers | 150 ps | 1,683 pins over at SS (worst `scan_en_tree_2_1/A` 525.6 ps); 83 ports meet logic with no buffer | same; stands in `signoff/pending` |
+| Top port skew | within 44 ps of the mean | 79.2 ps at SS, 92 of 1,062 port registers over | same; stands in `signoff/pending` |
 | Top B0 exposure (own check) | under 4% of instances | 6,871 of 3,273 allowed (5,222 nets over 100 ps, 1,649 endpoints under 5 ps) | `make checks` on the routed top of `2026-12-23-pcd_top-gds`, 060e776 and dec7353; stands in `signoff/pending` |
 | Top hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 7.23% of cell area, SLVT 7.9% | `make checks` on the routed top of `2026-12-23-pcd_top-gds`, 060e776 and dec7353 |
 | Channels between engines | at most 12 um | widest 11.526 um | `make checks` on the routed top of `2026-12-23-pcd_top-gds`, 060e776 and dec7353 |
 | Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 474 | `make checks` on the routed engine and the routed top of `2026-12-23-pcd_top-gds` |
 | Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains (13,851 bits) and spine 37 chains (19,906 bits) on the routed netlists | `make checks` on `2026-12-23-pcd_top-gds`, 060e776 and dec7353 |
 | Control outputs after reset, four-state (own check) | none unknown | pass at both levels (engine 48 edges, top 56) | `make checks` on the synthesized netlists of `2026-12-23-pcd_top-gds`, 060e776 |
-| Top routing, equivalence, IR, DRC, LVS; flat timing | no violation | detailed route: 6 router markers (M6 shorts at `u_engine_2`); equivalence and gate-level bench fail on the netlist of the broken clock gating; whole `signoff` run not ended; flat timing not run | `2026-12-23-pcd_top-gds`, 060e776 and dec7353; stands in `signoff/pending` |
+| Top routing, equivalence, IR, DRC, LVS | no violation | 6 router markers (M6 shorts at `u_engine_2`); DRC only M6.AUX.3, 4 bends at those markers (669 windows); LVS 1 short there; equivalence, RTL match and gate-level bench fail on the netlist of the broken clock gating, so power and IR drop could not run | `signoff run` on `2026-12-23-pcd_top-gds`, 060e776 and dec7353; stands in `signoff/pending` |
+| Top flat timing with every engine (own check) | no violation | func: setup -151.6 ps at SS, hold -102.7 ps at SS and -95.9 ps at FF; across the engine boundary setup -143.6 ps at SS and hold -24.9 ps at FF; scan_shift: setup -20.2 ps, hold -99.2 ps at SS | `make check-flat` on `2026-12-23-pcd_top-gds`, dfbc2b6; stands in `signoff/pending` |
 
 ## RTL freeze
 
