@@ -193,6 +193,64 @@ Top sign-off on the routed database
             error run: the workload test=workload fails on the final netlist: BENCH FAIL cycle 58: egress 0: unexpected packet, ...
     ERROR ir           0 of 1 items passed, 2335 s
 
+The later groups::
+
+    FAIL  electrical   6 of 13 items passed, 3810 s
+            fail slew/func/SS: 1683 pins over; worst scan_en_tree_2_1/A 0.5256 ns (at most 0.15), wire82403/A 0.5194 ns (at most 0.15)
+            fail port_buffers: 83 ports meet logic with no buffer or pad between: egr0_ready, egr1_ready, scan_in[0], ...
+    PASS  parasitics   3 of 3 items passed, 3813 s
+    FAIL  slack        27 of 36 items passed, 3817 s
+            fail recovery/func/SS: -0.051662 ns (at least 0), rst_n to u_reset_sync.rst_sync_n_reg/RESETN
+            fail setup/func/SS: -0.15162 ns (at least 0), u_dispatch.status_valid_reg/QN to g_egress[0].u_port.g_entry[15].u_gate.u_icg_split_5/ENA; 882 of 37319 endpoints miss, by 31.11 ns in all
+            fail hold/func/FF: -0.091789 ns (at least 0), ing1_data[79] to g_ingress[1].u_port.pin_data_q[79]_reg/D; 1185 of 37572 endpoints miss, by 31.17 ns in all
+    PASS  corners      11 of 11 items passed, 3817 s
+    FAIL  drc          3 of 4 items passed, 4236 s
+            fail rule/M6.AUX.3: 4 of 'M6 may not bend' at (555.38, 418.94) in pcd_top, (555.38, 418.98) in pcd_top, (555.38, 375.74) in pcd_top and 1 more; stock blocks have none
+    FAIL  clocks       7 of 10 items passed, 6135 s
+            fail port_skew/func/SS/core_clk: 0.079197 ns (at most 0.04444), g_ingress[2].u_port.pin_data_q[119]_reg/CLK at 0.6599, mean 0.7391; 92 of 1062 port registers over
+    PASS  constrained  19 of 19 items passed, 6135 s
+    PASS  sdc          22 of 22 items passed, 6136 s
+
+The DRC deck ran on 669 of the die's 3,344 windows and found only the bends of the M6 shorts beyond what stock blocks break. The slew misses sit on the scan enable tree and on long repair wires. Once the clock gating is fixed, the clock tree's spread after routing is the main timing fault: it breaks the port skew, and the worst setup and hold paths above run between registers whose clocks the route moved apart.
+
+Flat timing
+-----------
+
+``make check-flat`` timed the top's final netlist and parasitics from this sign-off run with the engine's from its own run, in one sta session for each mode and corner. Its first run stopped at once, because ``suppress_message`` is an OpenROAD command and sta's own is ``suppress_msg``. The next run read sta's slacks, which come in the Liberty's unit (ps), as seconds, and reported 11,371 drivers without parasitics. Each of them drives no load: 11,308 are unconnected outputs, and 63 drive nets without sinks, among them clock buffers whose registers the skew step had moved away. None has a wire to extract. Commit dfbc2b6 converts the slacks by the Liberty's unit and asks parasitics only of drivers with loads. With seven of the eight engines left without parasitics (``ENGINE_INSTANCES=u_engine_0``) the check fails as it should::
+
+    FAIL  461513 loaded drivers without parasitics, 3566 partly annotated
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Boundary setup (ps)
+     - Boundary hold (ps)
+   * - func, SS
+     - -151.6
+     - -102.7
+     - -143.6
+     - -24.0
+   * - func, FF
+     - +84.7
+     - -95.9
+     - +236.3
+     - -24.9
+   * - scan_shift, SS
+     - -20.2
+     - -99.2
+     - +1,342.0
+     - +10.0
+   * - scan_shift, FF
+     - +268.7
+     - -91.6
+     - +1,803.7
+     - -16.9
+
+The worst boundary setup path is the configuration broadcast from ``u_dispatch.cfg_data[15]`` into ``u_engine_7``'s ``u_cfg.write_data[15]``, as on the global route. The worst boundary hold path in func runs from ``scan_in[110]`` into the first scan flop of one of ``u_engine_4``'s chains, whose hold the func constraints still time. Sign-off times the engines by their Liberty views and gives -151.6 ps of setup at SS as well, so the flat and the abstract views agree on the worst setup path of this database. The flat hold at SS (-102.7 ps) is worse than sign-off's (-79.7 ps), and its path was not read.
+
 Every test of the bench fails on the final netlist, and power and IR drop cannot run without the workload. The 878 registers that equivalence rejects are data registers of the egress buffer entries, in runs of neighbouring bits, which pointed to the clock tree. In the final netlist ``g_egress[0].u_port.g_entry[0].data_q[16]_reg`` is clocked by ``clkport_307_net``, a driver of the skew step, while its neighbour ``data_q[17]_reg`` is still clocked under its entry's gate (``entry_clk_split_6``). The skew step fed each late group of registers from the nearest tap that was early enough anywhere in the tree, so gated registers landed on the free tree, and 11 free registers behind gates.
 
 Commit 1513286 limits a late group's taps to its own branch, from its leaf up through buffers to its clock gate or the clock port, and makes the clock tree stage compare every register's clock gating (the inputs of the gate above it, through buffers) with the gating before the tree, and stop on any change. Run on this build's databases, the comparison gives::

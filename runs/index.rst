@@ -567,3 +567,19 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 0
      - 6 router markers
      - 81,838 cells, 13,594.1 um2
+   * - top whole ``signoff`` on the first routed database, and ``make check-flat`` (same record)
+     - sign-off groups as recorded; flat timing at both corners in both modes
+     - -151.6
+     - -31,110
+     - -79.7 (SS), -91.8 (FF); flat -102.7 (SS), -95.9 (FF)
+     - -
+     - 4 (M6.AUX.3), 1 LVS short
+     - equivalence fails on 878 registers
+   * - top clock tree stage again with taps on the own branch, by hand (same record)
+     - clock tree, placement parasitics
+     - -35.7
+     - -322.0
+     - -46.7 (SS), -67.9 (FF)
+     - -
+     - -
+     - 1,367 hold buffers, no changed gating
