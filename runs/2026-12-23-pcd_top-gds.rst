@@ -211,6 +211,16 @@ The later groups::
     PASS  constrained  19 of 19 items passed, 6135 s
     PASS  sdc          22 of 22 items passed, 6136 s
 
+The run ended after 2 h 3 min::
+
+    FAIL  routing      3 of 5 items passed, 7364 s
+            fail rules/Short/M6: 6 in .../routing/violations.txt: VDD and _15043_ at 553.712 418.960 um, ...
+            fail shorts: 2 shorts: VDD to _15043_ on V6 at 553.168 418.960 um, VDD to net81603 on V6 at 555.280 375.760 um
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL pcd_top (not signed off): 15 passed; failed: gatesim, equiv, rtl, crossings, macros, routing, power, ir, drc, lvs, slack, clocks, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+With ``--record`` it wrote the top's figures to ``runs/signoff.csv``. Every failed item now stands in ``signoff/pending``, except the crossings, which the static entry covers from 8f9443d on.
+
 The DRC deck ran on 669 of the die's 3,344 windows and found only the bends of the M6 shorts beyond what stock blocks break. The slew misses sit on the scan enable tree and on long repair wires. Once the clock gating is fixed, the clock tree's spread after routing is the main timing fault: it breaks the port skew, and the worst setup and hold paths above run between registers whose clocks the route moved apart.
 
 Flat timing

@@ -12,7 +12,7 @@ The design is **not signed off**. RTL freeze is declared (see below).
 
 The engine (`pcd_engine`) is routed to GDS with its hand-off views. Its whole `signoff` run on the engine that `make` built at 8 threads from the scripts of 060e776 (whose engine path is that of 303c4ac) gives SIGNOFF OPEN: every item passes but the mutant score, 25 of 30 caught, where none of the five survivors changes a port (run `2026-12-23-pcd_top-gds`). The same scripts at 6 threads had left setup -2.4 ps at SS and four scan-chain end pins over the slew limit, so the engine's timing and slew closure rest on the routed result of one thread count and are thin (FF hold +3.7 ps).
 
-The top (`pcd_top`) is routed to GDS by `make` from a clean build folder on that engine (run `2026-12-23-pcd_top-gds`): 6 router markers, all shorts on M6 at one engine's edge, and after extraction setup -151.6 ps at SS (TNS -31.2 ns) and hold -78.8 ps at SS and -92.1 ps at FF. The routed clock tree spreads the spine's registers over 255.5 ps at SS, where the clock tree stage had estimated about 76 ps. Its whole `signoff` run was started on that database and had not ended when this page was written. It found that the clock tree stage's skew step had moved 878 gated registers of the egress buffers onto taps of the free tree, which changes what they hold, so equivalence and the gate-level bench fail on this netlist. The skew step now takes taps only on a register's own gated branch, and the clock tree stage stops when any register's clock gating changes (1513286). The top has not yet been routed again with that fix, so it has no valid routed netlist, no completed whole `signoff` run and no flat timing yet.
+The top (`pcd_top`) is routed to GDS by `make` from a clean build folder on that engine (run `2026-12-23-pcd_top-gds`): 6 router markers, all shorts on M6 at one engine's edge, and after extraction setup -151.6 ps at SS (TNS -31.2 ns) and hold -78.8 ps at SS and -92.1 ps at FF. The routed clock tree spreads the spine's registers over 255.5 ps at SS, where the clock tree stage had estimated about 76 ps. Its whole `signoff` run on that database gave SIGNOFF FAIL, with 15 groups passed and every failed item listed in `signoff/pending`. It found that the clock tree stage's skew step had moved 878 gated registers of the egress buffers onto taps of the free tree, which changes what they hold, so equivalence and the gate-level bench fail on this netlist. The skew step now takes taps only on a register's own gated branch, and the clock tree stage stops when any register's clock gating changes (1513286). The top has not yet been routed again with that fix, so it has no valid routed netlist. The flat timing (`make check-flat`) ran on the routed database at both corners in both modes and misses setup by 151.6 ps at SS and hold by 102.7 ps.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
