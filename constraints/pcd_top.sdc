@@ -75,8 +75,10 @@ if {$mode eq "func"} {
 }
 
 # Reset
-set_input_delay {*}$outside 0 [get_ports rst_n]
-
-# rst_n is asynchronous and only reaches pcd_reset_sync, so it gets a bound of one period instead of a budget, and no hold check.
+# rst_n is asynchronous and only reaches pcd_reset_sync, so it gets a bound of one period from the pin instead of a
+# budget, and no hold check. Its input delay has no reference pin, because -ignore_clock_latency leaves out the clock
+# network but not a reference pin's arrival, which added the mean register latency (787 ps at SS) to the path
+# (run 2026-12-23-pcd_top-gds).
+set_input_delay -clock core_clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
