@@ -11,6 +11,12 @@ set block [ord::get_db_block]
 # Swap flops for scan flops
 source $::env(FLOW_DIR)/scan_replace.tcl
 
+# Buffer the ports
+# Sign-off wants a buffer between each port and its logic. The first routed top had 83 inputs without one, the
+# egress ready pins and scan inputs that run straight into an engine (run 2026-12-23-pcd_top-gds). scan_en is held
+# by case analysis here and keeps the root of its own tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
 # Find the engines
 set engines {}
 foreach inst [$block getInsts] {
