@@ -27,6 +27,10 @@ TOP_REGISTER_SKEW = 40
 # last pass, so the count is capped well under the router's 64.
 ROUTE_ITERATIONS = 30
 
+# Double spacing on the top's clock trunk nets, where long tap wires ran side by side (run 2026-12-23-pcd_top-gds).
+# The engine's trunks are short and keep the default rule.
+TOP_CLOCK_TRUNK_SPACING = 1
+
 BACKEND_TCL := flow/corners.tcl
 ENGINE_VIEWS := $(ENGINE)/pcd_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/pcd_engine_$(corner).lib)
 
@@ -117,12 +121,13 @@ top-route: $(TOP)/5_route.odb
 
 $(TOP)/route.sum: $(TOP)/4_cts.odb FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/route.tcl, \
-	$(TOP_MAX_LAYER) $(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(TOP_PLACE_MAX_DISPLACEMENT))
+	$(TOP_MAX_LAYER) $(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(TOP_PLACE_MAX_DISPLACEMENT) $(TOP_CLOCK_TRUNK_SPACING))
 
 $(TOP)/5_1_grt.odb: $(TOP)/route.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) \
-	PLACE_MAX_DISPLACEMENT="$(TOP_PLACE_MAX_DISPLACEMENT)" $(call openroad,5_1_grt,flow/route.tcl)
+	PLACE_MAX_DISPLACEMENT="$(TOP_PLACE_MAX_DISPLACEMENT)" CLOCK_TRUNK_SPACING=$(TOP_CLOCK_TRUNK_SPACING) \
+	$(call openroad,5_1_grt,flow/route.tcl)
 
 $(TOP)/droute.sum: $(TOP)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/droute.tcl,$(ROUTE_ITERATIONS))

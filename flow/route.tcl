@@ -31,6 +31,35 @@ set_false_path -setup -from [get_ports scan_en]
 # Clock nets stay on M4 and above, where the tree was estimated.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
+# Space the clock trunks
+# At the top, long tap wires of the tree ran side by side at minimum spacing. Coupling to each other gave them 1.5
+# times the estimated capacitance and up to 2.6 times the estimated wire delay, and the routed tree spread 255 ps
+# over the spine's registers, where the clock tree stage estimated 76 ps (run 2026-12-23-pcd_top-gds). Nets that
+# drive only buffers, clock gates and blocks get double spacing, and the leaf nets keep the default rule.
+if {[info exists ::env(CLOCK_TRUNK_SPACING)] && $::env(CLOCK_TRUNK_SPACING)} {
+  create_ndr -name clock_trunk -spacing "M2:$top_layer *2"
+  set rule [$block findNonDefaultRule clock_trunk]
+  set trunks 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![$master isBlock] && ![regexp {^(BUF|INV|ICG)} [$master getName]]} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} {
+      $net setNonDefaultRule $rule
+      incr trunks
+    }
+  }
+  puts "Figure clock_trunk_nets: $trunks"
+}
+
 # Reserve routing capacity per layer
 # M2 carries the rail vias and nearly every pin escape of the 7.5-track cells, so half of it is left to the detailed
 # router. M3 takes the vertical escapes and keeps a third. The upper layers run long and free, and keep the platform's 0.2.
