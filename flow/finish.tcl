@@ -8,6 +8,35 @@ set started [clock seconds]
 read_db $out/5_route.odb
 set block [ord::get_db_block]
 
+# Carry the routed engine's implant obstructions into the database
+# The top is placed on the placed engine's abstract, which lacks the SLVT implant shapes of the cells added later,
+# and sign-off compares the engine master in this database with the routed engine's LEF (run 2026-12-23-pcd_top-gds).
+# Routing reads no implant layer, so the shapes are added here, where the layout is written.
+if {[info exists ::env(ENGINE_LEF)]} {
+  set routed_db [odb::dbDatabase_create]
+  odb::read_lef $routed_db $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+  odb::read_lef $routed_db $::env(ENGINE_LEF)
+  set tech [[ord::get_db] getTech]
+  foreach routed_master [[lindex [$routed_db getLibs] end] getMasters] {
+    set master [[ord::get_db] findMaster [$routed_master getName]]
+    set present {}
+    foreach box [$master getObstructions] {
+      dict set present [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+    }
+    set added 0
+    foreach box [$routed_master getObstructions] {
+      set layer [[$box getTechLayer] getName]
+      set key [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[regexp {VT[NP]$} $layer] && ![dict exists $present $key]} {
+        odb::dbBox_create $master [$tech findLayer $layer] {*}[lrange $key 1 end]
+        incr added
+      }
+    }
+    puts "Finish: $added implant obstructions of [$master getName] taken from its routed LEF"
+  }
+  odb::dbDatabase_destroy $routed_db
+}
+
 # Rename nets that share a cell's name
 # The scan enable tree gives each buffer and its output net one name, which a Verilog netlist cannot hold.
 set renamed 0
