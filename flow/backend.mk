@@ -27,9 +27,11 @@ TOP_REGISTER_SKEW = 40
 # last pass, so the count is capped well under the router's 64.
 ROUTE_ITERATIONS = 30
 
-# Double spacing on the top's clock trunk nets, where long tap wires ran side by side (run 2026-12-23-pcd_top-gds).
-# The engine's trunks are short and keep the default rule.
-TOP_CLOCK_TRUNK_SPACING = 1
+# Double spacing on the top's clock trunk nets, where long tap wires ran side by side (run 2026-12-23-pcd_top-gds)
+# Off: with the rule set before global routing, the first route of the top dropped it from a few nets after each
+# 15 congestion iterations and started again. It was stopped still in its first route after 56 minutes and 38
+# iterations, having dropped the rule from 24 nets (run 2026-12-24-pcd_top-rebuild). The engine's trunks are short and keep the default rule.
+TOP_CLOCK_TRUNK_SPACING = 0
 
 BACKEND_TCL := flow/corners.tcl
 ENGINE_VIEWS := $(ENGINE)/pcd_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/pcd_engine_$(corner).lib)
