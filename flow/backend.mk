@@ -20,6 +20,9 @@ ENGINE_PORT_SKEW = 20
 TOP_PORT_SKEW = 20
 TOP_REGISTER_SKEW = 40
 
+# Width in um of the columns within which late register groups on one tap net share a tap buffer, at the top only
+TOP_SHARE_TAPS = 100
+
 # Routing
 # Global routing and its repairs write 5_1_grt.odb, and detailed routing starts from it, so that a detailed route
 # that stops can start again without the 20 to 50 minutes of global routing before it.
@@ -109,13 +112,13 @@ $(TOP)/cts.sum: $(TOP)/3_place.odb $(ENGINE_VIEWS) $(ENGINE)/clock_report.txt FO
 	  { echo "FAIL: the routed engine's LEF differs from the early one that the top was placed with"; exit 1; }
 	$(call stamp,$< $(ENGINE_VIEWS) $(ENGINE)/clock_report.txt constraints/pcd_top.sdc $(BACKEND_TCL) flow/cts.tcl \
 	flow/cts_blocks.tcl flow/clock_gate_split.tcl flow/clock_edit.tcl flow/cts_skew.tcl,$(TOP_HOLD_MARGIN) \
-	$(SKIP_SETUP_REPAIR) $(TOP_MACRO_CLUSTERING) $(TOP_GATE_SPLIT) $(TOP_PORT_SKEW) $(TOP_REGISTER_SKEW))
+	$(SKIP_SETUP_REPAIR) $(TOP_MACRO_CLUSTERING) $(TOP_GATE_SPLIT) $(TOP_PORT_SKEW) $(TOP_REGISTER_SKEW) $(TOP_SHARE_TAPS))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	MACRO_CLOCK_LEAD=$$(awk '$$1 == "registers" && $$2 == "FF" {print $$8}' $(ENGINE)/clock_report.txt) \
 	MACRO_CLUSTERING="$(TOP_MACRO_CLUSTERING)" GATE_SPLIT="$(TOP_GATE_SPLIT)" PORT_SKEW_PS=$(TOP_PORT_SKEW) \
-	REGISTER_SKEW_PS=$(TOP_REGISTER_SKEW) \
+	REGISTER_SKEW_PS=$(TOP_REGISTER_SKEW) SHARE_TAPS=$(TOP_SHARE_TAPS) \
 	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) $(call openroad,4_cts,flow/cts.tcl)
 
 # Top routing

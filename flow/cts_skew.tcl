@@ -125,6 +125,34 @@ proc nearest_tap {x y latest branch} {
   return $best
 }
 
+# Share tap buffers between the late groups on a tap net when SHARE_TAPS is set
+# At the top, 63 groups of ingress registers in the south band each took a buffer on one trunk net beside the clock
+# pin, whose 64 loads slowed the whole tree by about 120 ps after the mean had been taken. Hold repair then ran out
+# of buffers (RSZ-0060, run 2026-12-24-pcd_top-rebuild). With sharing, the groups on one tap net within each
+# SHARE_TAPS um wide column share one buffer, so that a tap net carries a few more loads and no shared wire runs
+# across the die.
+set share_taps 0
+if {[info exists ::env(SHARE_TAPS)] && $::env(SHARE_TAPS) ne ""} {
+  set share_taps [ord::microns_to_dbu $::env(SHARE_TAPS)]
+}
+set shared_taps [dict create]
+proc tap_source {tap name x} {
+  global share_taps shared_taps tap_master
+  set tap_net [lindex $tap 0]
+  set key {}
+  if {$share_taps} {
+    set key [list [$tap_net getName] [expr {$x / $share_taps}]]
+    if {[dict exists $shared_taps $key]} {
+      return [dict get $shared_taps $key]
+    }
+  }
+  set source_net [clock_buffer $tap_master $name {*}[lrange $tap 3 4] $tap_net]
+  if {$share_taps} {
+    dict set shared_taps $key $source_net
+  }
+  return $source_net
+}
+
 set groups {}
 set late {}
 set index 0
@@ -149,7 +177,7 @@ foreach {side group_list} [list early $early_groups late $late_groups] {
         continue
       }
       # Take the tap through a buffer beside it, so that the long wire to the group does not load the tree
-      set source_net [clock_buffer $tap_master clkport_${index}_tap {*}[lrange $tap 3 4] [lindex $tap 0]]
+      set source_net [tap_source $tap clkport_${index}_tap $x]
     }
     set label clkport_$index
     set group_net [clock_buffer $port_master $label $x $y $source_net]
@@ -182,13 +210,30 @@ for {set round 0} {$round < 4 && [llength $late]} {incr round} {
     if {$tap eq {}} {
       continue
     }
-    [$tap_buffer findITerm A] disconnect
-    [$tap_buffer findITerm A] connect [lindex $tap 0]
-    $tap_buffer setLocation {*}[lrange $tap 3 4]
+    if {$share_taps} {
+      set driver [$block findInst $label]
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect [tap_source $tap ${label}_tap_$round $x]
+    } else {
+      [$tap_buffer findITerm A] disconnect
+      [$tap_buffer findITerm A] connect [lindex $tap 0]
+      $tap_buffer setLocation {*}[lrange $tap 3 4]
+    }
     lappend still_late [list $label $tap_buffer $pins $x $y [lindex $tap 1] $branch]
   }
   set late $still_late
   detailed_placement
+}
+
+# Remove shared tap buffers that every group has left
+if {$share_taps} {
+  dict for {key net} $shared_taps {
+    if {[llength [$net getITerms]] == 1} {
+      set buffer [[lindex [$net getITerms] 0] getInst]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
 }
 
 # Delay each group to the mean
