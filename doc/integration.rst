@@ -35,7 +35,7 @@ Port timing
      - 2.5 ns in scan shift
      - as above
 
-Every budget counts from the mean clock arrival at the block's registers. ``egrJ_ready`` acts in the cycle in which it arrives, so the buffer manager must drive it from a flop close to the north edge.
+Every budget counts from the mean clock arrival at the block's registers. ``egrJ_ready`` acts in the cycle in which it arrives, so the buffer manager must drive it from a flop close to the north edge. Every port except ``clk``, ``scan_en`` and the scan inputs of the spine's own chains (``scan_in[216]`` to ``scan_in[252]``) meets a buffer inside the block (``BUFx4_ASAP7_75t_R``, or ``BUFx4_ASAP7_75t_L`` at the spine's ``scan_out`` pins), so the pin capacitance that you see is that buffer's input. ``rst_n`` has no budget. It is bounded to one clock period from the pin to the reset synchroniser, without hold check.
 
 Pins and floorplan
 ------------------
