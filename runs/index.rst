@@ -583,3 +583,43 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - 1,367 hold buffers, no changed gating
+   * - engine rebuilt from its clock tree with taps on the own branch, 8 threads (``2026-12-24-pcd_top-rebuild``)
+     - GDS, views, whole ``signoff``
+     - -0.9 (sign-off -1.1)
+     - -0.9
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 65,516 cells, 9,772.1 um2
+   * - top global route with double spacing on 2,778 clock trunk nets, by hand (same record)
+     - stopped in the first global route after 56 min
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top placement with port buffers (same record)
+     - global placement
+     - -4.9
+     - -4.9
+     - -
+     - -
+     - -
+     - 60,544 cells
+   * - top clock tree stage, one tap buffer a late group (same record)
+     - stopped in hold repair (RSZ-0060, 8,550 hold buffers)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - port registers from -132.0 ps of the mean
+   * - top clock tree with shared taps, routing, final, GDS (same record)
+     - GDS
+     - -156.7
+     - -54,648
+     - -97.1 (SS), -89.4 (FF)
+     - 861 first, 0 after repair
+     - 2 router markers
+     - 80,735 cells, 13,443.2 um2
