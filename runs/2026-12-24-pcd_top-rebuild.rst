@@ -159,3 +159,41 @@ The detailed route used 37.7 GB at its peak, against 22.0 GB in the run before, 
 On the global route 987 endpoints fail. 506 of them are the ingress pin registers (``ingK_data`` to ``pin_data_q``), 208 are the dispatcher's retry timers fed from the egress stages' ``retry_source``, and 69 are egress buffer entries fed from the crossbar's ``valid_q``. The worst path (-159.5 ps) runs from ``retry_source[0]`` under the north pins to the clock gate of a retry timer in the spine, through twelve buffers, one of which drives a detoured wire of 215.8 ps, into a gate whose clock arrives 133 ps before the launching register's. The repairs of the routing stage read placement estimates because the first route left overflow, and a probe of the first routed top's global route (run ``2026-12-23-pcd_top-gds``) found 1,345 pins over the slew limit on the global-route estimates (worst 667.6 ps), which those repairs had not seen.
 
 ``flow/clock_report.tcl`` on the final database gives the spine's registers from 554.8 to 858.5 ps at SS (303.7 ps of skew) and from 368.3 to 563.1 ps at FF (194.8 ps), and the engines' internal leaves from -32.2 to -2.2 ps of the spine's mean at SS. The clock tree stage had estimated -40.2 to +55.4 ps at SS. The routed tree's spread is therefore still the top's main timing fault, and the trunk spacing that should narrow it is not yet in the flow. The B0 exposure is 4,991 nets over 100 ps at SS and 3,703 endpoints under 5 ps of hold at FF, against 3,229 allowed.
+
+Top sign-off
+------------
+
+``signoff run signoff/pcd_top.toml -j 10 --record`` on the final database took 1 h 35 min::
+
+    SIGNOFF FAIL pcd_top (not signed off): 16 passed; failed: gatesim, equiv, macros, levels; open: rtl, routing, power, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Equivalence with the synthesized netlist, the gate-level bench (22 items), the macro views and the port buffers now pass. gatesim, equiv and macros failed only because their pending rows from the first routed top had nothing left to cover, and the rows were removed. levels fails because the engine's own run fails on its 1.1 ps setup miss. The open items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - First routed top (``2026-12-23-pcd_top-gds``)
+     - This run
+   * - slack
+     - setup -151.6 ps, 882 endpoints; hold -91.8 ps at FF; ``rst_n`` recovery -51.7 ps
+     - setup -156.7 ps, 1,125 endpoints (TNS -55.1 ns); hold -97.1 ps at SS on 541 endpoints; recovery passes
+   * - clocks
+     - port skew 79.2 ps at SS
+     - port skew 111.0 ps at SS (534 of 1,062 over); clock slew 159.1 ps at TT on 2 pins
+   * - electrical
+     - 1,683 pins over 150 ps at SS; 83 ports without buffer
+     - 1,414 pins over at SS (worst 484.6 ps); every port buffered
+   * - routing, lvs, drc
+     - 6 markers, 1 short, 4 M6 bends
+     - 2 markers, 1 short (``net68193``), 2 M6 bends
+   * - rtl
+     - 956 registers
+     - 86 registers
+   * - power, ir
+     - workload failed
+     - refused setting of the locked limits
+
+The RTL match reports the 16 bits of ``u_dispatch.tag[1]`` as differing, while the final netlist holds ``tag[0][16]`` to ``tag[0][31]``, which the RTL reading lacks, so the dispatcher's tag array appears to be named differently by the two readings. Bits 16 and 18 of ``data_q`` in the 64 egress buffer entries and 6 dispatcher registers have no partner. This was not diagnosed further. The power and IR groups stop because the locked top limits give ``fakeram7_64x256`` a macro power of 3 mW, and at the top the SRAMs are inside the engines, so the command refuses the setting. That limit cannot serve a top whose SRAMs sit in a hardened block, and it stands in ``signoff/pending``.
+
+Own checks on the routed top (``make checks CHECK_LEVELS=pcd_top``): scan shift through 37 chains (19,906 bits) and four-state after reset (56 edges) pass, SLVT 7.9%, hold buffers 6.51%, longest chain 474, widest channel 11.526 um, and the B0 exposure fails (4,991 nets and 3,703 endpoints against 3,229). ``make check-flat`` was started on this database at the end of the session and its result is not recorded here.

@@ -623,3 +623,11 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 861 first, 0 after repair
      - 2 router markers
      - 80,735 cells, 13,443.2 um2
+   * - top whole ``signoff`` on the rebuilt routed database (same record)
+     - sign-off groups as recorded
+     - -156.7
+     - -55,120
+     - -97.1 (SS)
+     - -
+     - 2 (M6.AUX.3), 1 LVS short
+     - equivalence and gate-level bench pass

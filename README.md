@@ -12,7 +12,7 @@ The design is **not signed off**. RTL freeze is declared (see below).
 
 The engine (`pcd_engine`) is routed to GDS with its hand-off views by `make` at 8 threads from the scripts of 8be356c (run `2026-12-24-pcd_top-rebuild`). Its whole `signoff` run gives SIGNOFF FAIL on one item: setup misses by 1.1 ps at SS on one input path (`cfg_data[4]`), which hold repair padded for the fast corner. Every other item passes but the mutant score (25 of 30), where none of the five survivors changes a port. The build before, from the same scripts but for the clock tree stage's skew step, met setup by 24.9 ps, so the engine's setup closure is thin, and a repair stage on the routed database is not yet in the flow.
 
-The top (`pcd_top`) is routed to GDS by `make` on that engine with the fixed skew step, port buffers, the corrected reset constraint and shared tap buffers (run `2026-12-24-pcd_top-rebuild`): no register's clock gating changed in the clock tree stage, 2 router markers (one M6 short over `u_engine_2`), and after extraction setup -156.7 ps at SS (TNS -54.6 ns) and hold -97.1 ps at SS and -89.4 ps at FF. The routed clock tree spreads the spine's registers over 303.7 ps at SS, where the clock tree stage estimated -40.2 to +55.4 ps. The top's whole `signoff` run on this database had not ended at the commit that recorded the build, and the figures below marked `2026-12-23-pcd_top-gds` come from the first routed top, whose clock gating the skew step had broken.
+The top (`pcd_top`) is routed to GDS by `make` on that engine with the fixed skew step, port buffers, the corrected reset constraint and shared tap buffers (run `2026-12-24-pcd_top-rebuild`): no register's clock gating changed in the clock tree stage, 2 router markers (one M6 short over `u_engine_2`), and after extraction setup -156.7 ps at SS (TNS -54.6 ns) and hold -97.1 ps at SS and -89.4 ps at FF. The routed clock tree spreads the spine's registers over 303.7 ps at SS, where the clock tree stage estimated -40.2 to +55.4 ps. Its whole `signoff` run gives SIGNOFF FAIL with 16 groups passed: equivalence, the gate-level bench, the macro views and the port buffers now pass, and every open item stands in `signoff/pending`. Power and IR drop cannot run because the locked top limits give the SRAMs a macro power although at the top they sit inside the engines. The flat timing figures below come from the first routed top (`2026-12-23-pcd_top-gds`), and `make check-flat` has not been recorded on this database.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -34,16 +34,16 @@ The top (`pcd_top`) is routed to GDS by `make` on that engine with the fixed ske
 | Engine B0 exposure (own check) | under 4% of instances | 772 of 2,620 allowed (767 nets over 100 ps, 5 endpoints under 5 ps) | `check_targets.tcl` on `2026-12-24-pcd_top-rebuild`, 8be356c |
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS -4.9 ps, TNS -4.9 ps (credit output of ingress port 0) | `2026-12-24-pcd_top-rebuild`, 8be356c |
 | Top clock tree | balanced to the engines' leaves, port registers within 44 ps of the mean | clock tree stage: port registers from -16.3 to +21.8 ps of the mean at SS, no register's gating changed; routed: engines' leaves from -32.2 to -2.2 ps of the spine's mean at SS, spine registers over 303.7 ps at SS and 194.8 ps at FF (`flow/clock_report.tcl`) | `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
-| Top timing, routed and extracted, both modes | no violation | SS setup -151.6 ps on 882 endpoints (TNS -31.1 ns), hold -79.7 ps at SS and -91.8 ps at FF on 1,185 endpoints, `rst_n` recovery -51.7 ps | `signoff run` on `2026-12-23-pcd_top-gds`, 060e776 and dec7353; stands in `signoff/pending` |
-| Top max transition, port buffers | 150 ps | 1,683 pins over at SS (worst `scan_en_tree_2_1/A` 525.6 ps); 83 ports meet logic with no buffer | same; stands in `signoff/pending` |
-| Top port skew | within 44 ps of the mean | 79.2 ps at SS, 92 of 1,062 port registers over | same; stands in `signoff/pending` |
-| Top B0 exposure (own check) | under 4% of instances | 6,871 of 3,273 allowed (5,222 nets over 100 ps, 1,649 endpoints under 5 ps) | `make checks` on the routed top of `2026-12-23-pcd_top-gds`, 060e776 and dec7353; stands in `signoff/pending` |
-| Top hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 7.23% of cell area, SLVT 7.9% | `make checks` on the routed top of `2026-12-23-pcd_top-gds`, 060e776 and dec7353 |
-| Channels between engines | at most 12 um | widest 11.526 um | `make checks` on the routed top of `2026-12-23-pcd_top-gds`, 060e776 and dec7353 |
-| Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 474 | `make checks` on the routed engine and the routed top of `2026-12-23-pcd_top-gds` |
-| Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains (13,851 bits) and spine 37 chains (19,906 bits) on the routed netlists | `make checks` on `2026-12-23-pcd_top-gds`, 060e776 and dec7353 |
-| Control outputs after reset, four-state (own check) | none unknown | pass at both levels (engine 48 edges, top 56) | `make checks` on the synthesized netlists of `2026-12-23-pcd_top-gds`, 060e776 |
-| Top routing, equivalence, IR, DRC, LVS | no violation | 6 router markers (M6 shorts at `u_engine_2`); DRC only M6.AUX.3, 4 bends at those markers (669 windows); LVS 1 short there; equivalence, RTL match and gate-level bench fail on the netlist of the broken clock gating, so power and IR drop could not run | `signoff run` on `2026-12-23-pcd_top-gds`, 060e776 and dec7353; stands in `signoff/pending` |
+| Top timing, routed and extracted, both modes | no violation | SS setup -156.7 ps on 1,125 endpoints (TNS -55.1 ns), hold -97.1 ps at SS on 541 endpoints; `rst_n` recovery passes | `signoff run` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
+| Top max transition, port buffers | 150 ps | 1,414 pins over at SS (worst 484.6 ps); every port buffered | same; stands in `signoff/pending` |
+| Top port skew | within 44 ps of the mean | 111.0 ps at SS, 534 of 1,062 port registers over | same; stands in `signoff/pending` |
+| Top B0 exposure (own check) | under 4% of instances | 8,694 of 3,229 allowed (4,991 nets over 100 ps, 3,703 endpoints under 5 ps) | `make checks` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
+| Top hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 6.51% of cell area, SLVT 7.9% | `make checks` on `2026-12-24-pcd_top-rebuild`, 8be356c |
+| Channels between engines | at most 12 um | widest 11.526 um | `make checks` on `2026-12-24-pcd_top-rebuild`, 8be356c |
+| Scan chains | at most 500 flops | engine 27 chains, longest 449; spine 37, longest 474 | `make checks` on `2026-12-24-pcd_top-rebuild`, 8be356c |
+| Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains (13,851 bits) and spine 37 chains (19,906 bits) on the routed netlists | `make checks` on `2026-12-24-pcd_top-rebuild`, 8be356c |
+| Control outputs after reset, four-state (own check) | none unknown | pass at both levels (engine 48 edges, top 56) | `make checks` on `2026-12-24-pcd_top-rebuild`, 8be356c |
+| Top routing, equivalence, IR, DRC, LVS | no violation | 2 router markers (one M6 short over `u_engine_2`); DRC only M6.AUX.3, 2 bends there (669 windows); LVS 1 short; equivalence and gate-level bench pass; RTL match leaves 86 registers unpaired; power and IR not run (macro power setting refused) | `signoff run` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
 | Top flat timing with every engine (own check) | no violation | func: setup -151.6 ps at SS, hold -102.7 ps at SS and -95.9 ps at FF; across the engine boundary setup -143.6 ps at SS and hold -24.9 ps at FF; scan_shift: setup -20.2 ps, hold -99.2 ps at SS | `make check-flat` on `2026-12-23-pcd_top-gds`, dfbc2b6; stands in `signoff/pending` |
 
 ## RTL freeze
