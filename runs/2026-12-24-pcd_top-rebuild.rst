@@ -38,7 +38,7 @@ The whole ``signoff`` run (``-j 6 --record``, 30 min) gave::
             fail setup/func/SS: -0.001102 ns (at least 0), cfg_data[4] to u_cfg.write_data[4]_reg/D; 1 of 25310 endpoints miss, by 0.001102 ns in all
     SIGNOFF FAIL pcd_engine (not signed off): 25 passed; failed: slack; open: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Every other group passes, the mutant score (25 of 30) stays open, and the figures are recorded in ``runs/signoff.csv``. The one failing path is an input whose hold repair put two buffers on it (``HB4xp67`` at 137.4 ps and ``BUFx2`` at 65.4 ps at SS) for the fast corner. The build before passed with +24.9 ps from the same scripts but for the skew step, so the engine's setup closure is thin, as noted before. A repair stage on the routed database would mend it, but any change to the engine's views makes the top start again from its clock tree, so the miss stands in ``signoff/pending`` for now. ``make checks CHECK_LEVELS=pcd_engine`` passed: scan shift through 27 chains (13,851 bits), four-state after reset (48 edges), SLVT 4.3%, hold buffers 4.00%, longest chain 449, utilization 53.65%, aspect 0.991, IR drop 0.50%, B0 exposure 767 nets over 100 ps and 5 endpoints under 5 ps against 2,620 allowed.
+Every other group passes, the mutant score (25 of 30) stays open, and the figures are recorded in ``runs/signoff.csv``. The one failing path is an input whose hold repair put two buffers on it (``HB4xp67`` at 137.4 ps and ``BUFx2`` at 65.4 ps at SS) for the fast corner. The build before passed with +24.9 ps from the same scripts but for the skew step, so the engine's setup closure is thin, as noted before. A trial repair on the routed database, by hand and without its detailed route (extraction, then ``repair_timing``), mended it with one cell swapped to a faster Vt (setup +21.0 ps on the repair's estimates), while its 10 ps hold margin also added 147 hold buffers, so such a stage needs a smaller hold margin. The stage is not in the flow, and any change to the engine's views makes the top start again from its clock tree, so the miss stands in ``signoff/pending`` for now. ``make checks CHECK_LEVELS=pcd_engine`` passed: scan shift through 27 chains (13,851 bits), four-state after reset (48 edges), SLVT 4.3%, hold buffers 4.00%, longest chain 449, utilization 53.65%, aspect 0.991, IR drop 0.50%, B0 exposure 767 nets over 100 ps and 5 endpoints under 5 ps against 2,620 allowed.
 
 Top changes
 -----------

@@ -631,3 +631,11 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - 2 (M6.AUX.3), 1 LVS short
      - equivalence and gate-level bench pass
+   * - engine repair on the routed database, by hand, without detailed route (same record)
+     - timing repair on extracted wires
+     - +21.0 (estimate)
+     - 0
+     - +10.0 (FF)
+     - -
+     - -
+     - 1 Vt swap, 147 hold buffers
