@@ -196,4 +196,4 @@ Equivalence with the synthesized netlist, the gate-level bench (22 items), the m
 
 The RTL match reports the 16 bits of ``u_dispatch.tag[1]`` as differing, while the final netlist holds ``tag[0][16]`` to ``tag[0][31]``, which the RTL reading lacks, so the dispatcher's tag array appears to be named differently by the two readings. Bits 16 and 18 of ``data_q`` in the 64 egress buffer entries and 6 dispatcher registers have no partner. This was not diagnosed further. The power and IR groups stop because the locked top limits give ``fakeram7_64x256`` a macro power of 3 mW, and at the top the SRAMs are inside the engines, so the command refuses the setting. That limit cannot serve a top whose SRAMs sit in a hardened block, and it stands in ``signoff/pending``.
 
-Own checks on the routed top (``make checks CHECK_LEVELS=pcd_top``): scan shift through 37 chains (19,906 bits) and four-state after reset (56 edges) pass, SLVT 7.9%, hold buffers 6.51%, longest chain 474, widest channel 11.526 um, and the B0 exposure fails (4,991 nets and 3,703 endpoints against 3,229). ``make check-flat`` on this database gave, in func mode, setup -156.7 ps at SS, hold -97.1 ps at SS and -89.4 ps at FF, and across the engine boundary setup -103.7 ps at SS and hold -85.0 ps at SS and -73.8 ps at FF. Its scan_shift mode had not finished when this record was written, so no figure of that mode is given.
+Own checks on the routed top (``make checks CHECK_LEVELS=pcd_top``): scan shift through 37 chains (19,906 bits) and four-state after reset (56 edges) pass, SLVT 7.9%, hold buffers 6.51%, longest chain 474, widest channel 11.526 um, and the B0 exposure fails (4,991 nets and 3,703 endpoints against 3,229). ``make check-flat`` on this database gave, in func mode, setup -156.7 ps at SS, hold -97.1 ps at SS and -89.4 ps at FF, and across the engine boundary setup -103.7 ps at SS and hold -85.0 ps at SS and -73.8 ps at FF. In scan_shift mode (run on the same databases in the next session) it gave setup +704.9 ps at SS and +789.7 ps at FF, hold -57.4 ps at SS and -75.3 ps at FF, and across the engine boundary hold -40.5 ps at SS and -44.9 ps at FF. The shift mode's hold misses follow the same tree spread as those of func mode.

@@ -12,7 +12,7 @@ The design is **not signed off**. RTL freeze is declared (see below).
 
 The engine (`pcd_engine`) is routed to GDS with its hand-off views by `make` at 8 threads from the scripts of 8be356c (run `2026-12-24-pcd_top-rebuild`). Its whole `signoff` run gives SIGNOFF FAIL on one item: setup misses by 1.1 ps at SS on one input path (`cfg_data[4]`), which hold repair padded for the fast corner. Every other item passes but the mutant score (25 of 30), where none of the five survivors changes a port. The build before, from the same scripts but for the clock tree stage's skew step, met setup by 24.9 ps, so the engine's setup closure is thin, and a repair stage on the routed database is not yet in the flow.
 
-The top (`pcd_top`) is routed to GDS by `make` on that engine with the fixed skew step, port buffers, the corrected reset constraint and shared tap buffers (run `2026-12-24-pcd_top-rebuild`): no register's clock gating changed in the clock tree stage, 2 router markers (one M6 short over `u_engine_2`), and after extraction setup -156.7 ps at SS (TNS -54.6 ns) and hold -97.1 ps at SS and -89.4 ps at FF. The routed clock tree spreads the spine's registers over 303.7 ps at SS, where the clock tree stage estimated -40.2 to +55.4 ps. Its whole `signoff` run gives SIGNOFF FAIL with 16 groups passed: equivalence, the gate-level bench, the macro views and the port buffers now pass, and every open item stands in `signoff/pending`. Power and IR drop cannot run because the locked top limits give the SRAMs a macro power although at the top they sit inside the engines. `make check-flat` on this database gives its func-mode figures below; its scan_shift mode had not finished when they were recorded.
+The top (`pcd_top`) is routed to GDS by `make` on that engine with the fixed skew step, port buffers, the corrected reset constraint and shared tap buffers (run `2026-12-24-pcd_top-rebuild`): no register's clock gating changed in the clock tree stage, 2 router markers (one M6 short over `u_engine_2`), and after extraction setup -156.7 ps at SS (TNS -54.6 ns) and hold -97.1 ps at SS and -89.4 ps at FF. The routed clock tree spreads the spine's registers over 303.7 ps at SS, where the clock tree stage estimated -40.2 to +55.4 ps. Its whole `signoff` run gives SIGNOFF FAIL with 16 groups passed: equivalence, the gate-level bench, the macro views and the port buffers now pass, and every open item stands in `signoff/pending`. Power and IR drop cannot run because the locked top limits give the SRAMs a macro power although at the top they sit inside the engines. `make check-flat` on this database gives the figures below in both modes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -44,7 +44,7 @@ The top (`pcd_top`) is routed to GDS by `make` on that engine with the fixed ske
 | Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains (13,851 bits) and spine 37 chains (19,906 bits) on the routed netlists | `make checks` on `2026-12-24-pcd_top-rebuild`, 8be356c |
 | Control outputs after reset, four-state (own check) | none unknown | pass at both levels (engine 48 edges, top 56) | `make checks` on `2026-12-24-pcd_top-rebuild`, 8be356c |
 | Top routing, equivalence, IR, DRC, LVS | no violation | 2 router markers (one M6 short over `u_engine_2`); DRC only M6.AUX.3, 2 bends there (669 windows); LVS 1 short; equivalence and gate-level bench pass; RTL match leaves 86 registers unpaired; power and IR not run (macro power setting refused) | `signoff run` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
-| Top flat timing with every engine (own check) | no violation | func: setup -156.7 ps at SS, hold -97.1 ps at SS and -89.4 ps at FF; across the engine boundary setup -103.7 ps at SS and hold -85.0 ps at SS; scan_shift not recorded | `make check-flat` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
+| Top flat timing with every engine (own check) | no violation | func: setup -156.7 ps at SS, hold -97.1 ps at SS and -89.4 ps at FF; across the engine boundary setup -103.7 ps at SS and hold -85.0 ps at SS; scan_shift: setup met, hold -57.4 ps at SS and -75.3 ps at FF | `make check-flat` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
 
 ## RTL freeze
 
