@@ -121,7 +121,7 @@ Target figures
      - gaps between neighbouring engines in each row (top only)
    * - IR drop
      - 1.0% engine, 2.0% top
-     - ``ir_drop_pct`` in the sign-off report ``build/signoff/LEVEL/report.json``, ``N/A`` when there is none
+     - ``ir_drop_pct`` in the sign-off report ``build/signoff/LEVEL/report.json``; without a report it is ``N/A`` before the final stage and fails on ``6_final``
    * - B0 nets over 100 ps slew at SS
      - 4% of instances
      - slowest edge of each net at the slow corner, with the SPEF of the routed stage

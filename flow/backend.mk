@@ -36,10 +36,17 @@ ROUTE_ITERATIONS = 30
 # iterations, having dropped the rule from 24 nets (run 2026-12-24-pcd_top-rebuild). The engine's trunks are short and keep the default rule.
 TOP_CLOCK_TRUNK_SPACING = 0
 
+# Setup and hold margins in ps of the repair on the extracted routes, at the engine only
+# The engine's routed database missed setup by 0.9 ps on one input, which a repair on the placement or global-route
+# estimates cannot see (run 2026-12-24-pcd_top-rebuild). Only real hold misses are repaired here, because a hold
+# buffer needs the detailed router on the routed database, which stopped there on an untouched pin (DRT-1231).
+REPAIR_SETUP_MARGIN = 5
+REPAIR_HOLD_MARGIN = 0
+
 BACKEND_TCL := flow/corners.tcl
 ENGINE_VIEWS := $(ENGINE)/pcd_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/pcd_engine_$(corner).lib)
 
-.PHONY: engine-cts engine-route engine-final engine-gds engine-views top-cts top-route top-final top-gds
+.PHONY: engine-cts engine-route engine-repair engine-final engine-gds engine-views top-cts top-route top-final top-gds
 
 # Engine clock tree
 engine-cts: $(ENGINE)/4_cts.odb
@@ -69,14 +76,28 @@ $(ENGINE)/droute.sum: $(ENGINE)/5_1_grt.odb FORCE
 $(ENGINE)/5_route.odb: $(ENGINE)/droute.sum
 	OUT_DIR=$(@D) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(call openroad,5_route,flow/droute.tcl)
 
+# Engine timing repair on the extracted routes
+engine-repair: $(ENGINE)/5_2_repair.odb
+
+$(ENGINE)/repair.sum: $(ENGINE)/5_route.odb FORCE
+	$(call stamp,$< constraints/pcd_engine.sdc $(BACKEND_TCL) flow/extract.tcl flow/routed_repair.tcl, \
+	$(REPAIR_SETUP_MARGIN) $(REPAIR_HOLD_MARGIN) $(ROUTE_ITERATIONS))
+
+$(ENGINE)/5_2_repair.odb: $(ENGINE)/repair.sum
+	OUT_DIR=$(@D) EXTRACT_STAGE=5_route $(call openroad,5_2_extract,flow/extract.tcl)
+	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc REPAIR_SETUP_MARGIN_PS=$(REPAIR_SETUP_MARGIN) \
+	REPAIR_HOLD_MARGIN_PS=$(REPAIR_HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	$(call openroad,5_2_repair,flow/routed_repair.tcl)
+
 # Engine final database, exposure and clock report
 engine-final: $(ENGINE)/6_final.odb $(ENGINE)/b0_exposure.txt $(ENGINE)/clock_report.txt
 
-$(ENGINE)/final.sum: $(ENGINE)/5_route.odb FORCE
+$(ENGINE)/final.sum: $(ENGINE)/5_2_repair.odb FORCE
 	$(call stamp,$< constraints/pcd_engine.sdc $(BACKEND_TCL) flow/finish.tcl,)
 
 $(ENGINE)/6_final.odb: $(ENGINE)/final.sum
-	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc $(call openroad,6_final,flow/finish.tcl)
+	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc FINISH_SOURCE=5_2_repair \
+	$(call openroad,6_final,flow/finish.tcl)
 
 $(ENGINE)/6_final.def $(ENGINE)/6_final.v $(ENGINE)/6_final.spef: $(ENGINE)/6_final.odb
 

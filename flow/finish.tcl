@@ -5,7 +5,8 @@ set out $::env(OUT_DIR)
 set design $::env(DESIGN)
 set started [clock seconds]
 
-read_db $out/5_route.odb
+set source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "5_route"}]
+read_db $out/$source.odb
 set block [ord::get_db_block]
 
 # Carry the routed engine's implant obstructions into the database

@@ -300,8 +300,10 @@ if {$level eq "pcd_engine"} {
 # IR drop from the sign-off report, if there is one
 set ir_limit [expr {$level eq "pcd_engine" ? 1.0 : 2.0}]
 set report [file join [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff"}] $level report.json]
-if {![file exists $report]} {
-  not_applicable "IR drop" "no sign-off report at $report"
+if {![file exists $report] && $stage ne "6_final"} {
+  not_applicable "IR drop" "no sign-off report at $report, and stage $stage is not final"
+} elseif {![file exists $report]} {
+  cannot "IR drop" "no sign-off report at $report"
 } else {
   set handle [open $report]
   set text [read $handle]

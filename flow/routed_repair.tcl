@@ -1,0 +1,196 @@
+# Timing repair on the routed database
+
+source $::env(FLOW_DIR)/corners.tcl
+set out $::env(OUT_DIR)
+set started [clock seconds]
+
+read_db $out/5_route.odb
+set block [ord::get_db_block]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Read the extracted wires and the constraints
+foreach corner $corners {
+  read_spef -corner $corner $out/5_route.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+foreach corner $corners {
+  puts [format "Figure repair_before_wns_%s_ps: %.1f" $corner [sta::worst_slack -max -scene $corner]]
+  puts [format "Figure repair_before_whs_%s_ps: %.1f" $corner [sta::worst_slack -min -scene $corner]]
+}
+
+# Note every cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair setup, then hold, on the extracted wires
+# The margins are small because these parasitics are the ones that sign-off extracts, within a few tenths of a ps on
+# the engine. A larger hold margin padded every thin endpoint: 10 ps added 147 hold buffers on the engine and
+# changed 463 cells, where the one setup miss needed one Vt swap (run 2026-12-24-pcd_top-rebuild).
+set setup_margin [expr {$::env(REPAIR_SETUP_MARGIN_PS) * 1.0}]
+set hold_margin [expr {$::env(REPAIR_HOLD_MARGIN_PS) * 1.0}]
+
+# Swap cells of the worst setup path to a faster Vt, one at a time
+# A swap keeps the cell's layout and its wires. The resizer's own Vt move also picks other cells of the same size
+# (it swapped a HB4xp67 for a BUFx4), whose pins need new routes, so the swaps are made here and kept only when the
+# path gains and the fast corner's worst hold stays met. They are made before the incremental global route starts,
+# which removes the wires of every net on a swapped cell (both nets of the first swap lost them, and LVS found them open).
+proc faster_vt {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
+    return ""
+  }
+  set next [lindex {R L SL} [expr {[lsearch {R L SL} $vt] + 1}]]
+  return [expr {$next eq "" ? "" : "$base$next"}]
+}
+set rejected [dict create]
+for {set round 0} {$round < 40} {incr round} {
+  set setup [sta::worst_slack -max -scene SS]
+  if {$setup >= $setup_margin} {
+    break
+  }
+  set hold [sta::worst_slack -min -scene FF]
+  sta::with_output_to_variable report {
+    report_checks -path_delay max -scenes SS -group_path_count 1 -digits 1
+  }
+  set swapped 0
+  foreach {match name master} [regexp -all -inline {\s(\S+)/\S+ \((\S+_ASAP7_75t_(?:R|L|SL))\)} $report] {
+    set faster [faster_vt $master]
+    if {$faster eq "" || [dict exists $rejected $name]} {
+      continue
+    }
+    replace_cell $name $faster
+    if {[sta::worst_slack -max -scene SS] > $setup && [sta::worst_slack -min -scene FF] >= min(0.0, $hold)} {
+      puts [format "Routed repair: %s %s to %s, setup %.1f to %.1f ps" $name $master $faster $setup \
+        [sta::worst_slack -max -scene SS]]
+      set swapped 1
+      break
+    }
+    replace_cell $name $master
+    dict set rejected $name 1
+  }
+  if {!$swapped} {
+    break
+  }
+}
+
+# Repair what the swaps left with the resizer
+global_route -start_incremental
+if {[sta::worst_slack -max -scene SS] < 0.0} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose
+
+# Find the new, resized and moved cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed $inst
+  }
+}
+
+# Report each changed cell
+foreach inst $changed {
+  set name [$inst getName]
+  set was [expr {[dict exists $before $name] ? [dict get $before $name] : "new"}]
+  puts "Routed repair: $name, $was to [[$inst getMaster] getName] [$inst getLocation]"
+}
+puts "Figure repair_cells_changed: [llength $changed]"
+
+# Keep the wires when every change is a Vt swap in place
+# The Vt flavours of a cell share its layout apart from the implant, so a swap needs no new routing. Detailed
+# routing on this database, even for the two nets of one swapped cell, stopped 13 minutes in on the SE pin of an
+# untouched scan flop (DRT-1231, no access point), so the router runs only when a cell was added or moved.
+set in_place 1
+set vt_suffix {_ASAP7_75t_(L|R|SL)$}
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    set in_place 0
+    continue
+  }
+  lassign [dict get $before $name] old_master old_x old_y
+  if {[list $old_x $old_y] ne [$inst getLocation] ||
+      [regsub $vt_suffix $old_master {}] ne [regsub $vt_suffix [[$inst getMaster] getName] {}]} {
+    set in_place 0
+  }
+}
+if {$in_place} {
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+        error "routed repair: net [$net getName] on [$inst getName] lost its wires"
+      }
+    }
+  }
+  puts "Routed repair: Vt swaps in place, wires kept, stage took [expr {[clock seconds] - $started}] s"
+  write_db $out/5_2_repair.odb
+  exit
+}
+
+# Legalize the changed cells only
+# Every other placed cell is locked, so the detailed placer moves only new and resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Remove the wires of every net on a changed cell
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
+puts "Figure repair_nets_rerouted: [dict size $nets]"
+check_placement -verbose
+global_connect
+
+# Route the changed nets in detail
+# On this database the router stopped the session on the SE pin of an untouched scan flop (DRT-1231, no access
+# point) 13 minutes in, twice, so a repair that adds or moves cells is not yet reliable here.
+detailed_route \
+  -output_drc $out/5_2_repair_drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -verbose 1
+
+# Count the router's violations
+set violations 0
+if {[file exists $out/5_2_repair_drc.rpt]} {
+  set channel [open $out/5_2_repair_drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[string match "*violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $channel
+}
+puts "Figure repair_router_violations: $violations"
+puts "Routed repair: stage took [expr {[clock seconds] - $started}] s"
+
+write_db $out/5_2_repair.odb
