@@ -639,3 +639,43 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - 1 Vt swap, 147 hold buffers
+   * - engine repair stage on the routed database, resizer and detailed route (``2026-12-24-pcd_engine-repair``)
+     - stopped in detailed route (DRT-1231), twice
+     - -0.9
+     - -0.9
+     - +2.0 (FF, shift paths included)
+     - -
+     - -
+     - 1 cell resized (``HB4xp67`` to ``BUFx4``)
+   * - engine repair stage by Vt swap with the incremental global route open, final, views, ``signoff`` (same record)
+     - ``signoff`` stopped after lvs and parasitics failed on 2 unrouted nets
+     - +21.0 (flow)
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 1 Vt swap, its 2 nets' wires lost
+   * - engine repair stage by Vt swap in place, final, GDS, views, whole ``signoff`` (same record)
+     - GDS, views, whole ``signoff``
+     - +21.0
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 65,516 cells, 9,772.1 um2, 1 Vt swap
+   * - top global route, second repair on global-route estimates (``2026-12-24-pcd_top-grt-trials``)
+     - stopped in the second ``repair_design`` after about 43 min
+     - -159.5 (first round)
+     - -
+     - -
+     - 861 first, 0 after repair
+     - -
+     - 778 buffers in 482 nets
+   * - top global route, slew margin 35% (same record)
+     - stopped in the second ``repair_design`` after about 43 min
+     - -220.5 (first round)
+     - -
+     - -
+     - 861 first, 0 after repair
+     - -
+     - 3,519 buffers in 1,947 nets

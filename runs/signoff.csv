@@ -9,7 +9,7 @@ pcd_engine,exceptions,2
 pcd_engine,hold_slack_ns,0.004033
 pcd_engine,period_ns,0.8888
 pcd_engine,power_mw,43.7161
-pcd_engine,setup_slack_ns,-0.001102
+pcd_engine,setup_slack_ns,0.02097
 pcd_engine,synth_cells,50385
 pcd_engine,timed_endpoints,51175
 pcd_engine,wire_length_um,516025

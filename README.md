@@ -10,9 +10,9 @@ The picture is the top after detailed routing and fill (run `2026-12-24-pcd_top-
 
 The design is **not signed off**. RTL freeze is declared (see below).
 
-The engine (`pcd_engine`) is routed to GDS with its hand-off views by `make` at 8 threads from the scripts of 8be356c (run `2026-12-24-pcd_top-rebuild`). Its whole `signoff` run gives SIGNOFF FAIL on one item: setup misses by 1.1 ps at SS on one input path (`cfg_data[4]`), which hold repair padded for the fast corner. Every other item passes but the mutant score (25 of 30), where none of the five survivors changes a port. The build before, from the same scripts but for the clock tree stage's skew step, met setup by 24.9 ps, so the engine's setup closure is thin, and a repair stage on the routed database is not yet in the flow.
+The engine (`pcd_engine`) is routed to GDS with its hand-off views by `make` at 8 threads (run `2026-12-24-pcd_top-rebuild`, scripts of 8be356c), and a repair stage on its extracted routes now follows detailed routing (run `2026-12-24-pcd_engine-repair`, scripts of eeb06b3). The stage swaps one hold buffer on the input `cfg_data[4]` to a faster Vt in place, which turns the setup miss of 0.9 ps at SS into +21.0 ps with hold at FF unchanged at +4.0 ps. Its whole `signoff` run on the repaired engine gives SIGNOFF OPEN with 26 groups passed. The only open item is the mutant score (25 of 30), where none of the five survivors changes a port.
 
-The top (`pcd_top`) is routed to GDS by `make` on that engine with the fixed skew step, port buffers, the corrected reset constraint and shared tap buffers (run `2026-12-24-pcd_top-rebuild`): no register's clock gating changed in the clock tree stage, 2 router markers (one M6 short over `u_engine_2`), and after extraction setup -156.7 ps at SS (TNS -54.6 ns) and hold -97.1 ps at SS and -89.4 ps at FF. The routed clock tree spreads the spine's registers over 303.7 ps at SS, where the clock tree stage estimated -40.2 to +55.4 ps. Its whole `signoff` run gives SIGNOFF FAIL with 16 groups passed: equivalence, the gate-level bench, the macro views and the port buffers now pass, and every open item stands in `signoff/pending`. Power and IR drop cannot run because the locked top limits give the SRAMs a macro power although at the top they sit inside the engines. `make check-flat` on this database gives the figures below in both modes.
+The top (`pcd_top`) is routed to GDS by `make` on the engine before its repair stage, with the fixed skew step, port buffers, the corrected reset constraint and shared tap buffers (run `2026-12-24-pcd_top-rebuild`): no register's clock gating changed in the clock tree stage, 2 router markers (one M6 short over `u_engine_2`), and after extraction setup -156.7 ps at SS (TNS -54.6 ns) and hold -97.1 ps at SS and -89.4 ps at FF. The routed clock tree spreads the spine's registers over 303.7 ps at SS, where the clock tree stage estimated -40.2 to +55.4 ps. Its whole `signoff` run gives SIGNOFF FAIL with 16 groups passed: equivalence, the gate-level bench, the macro views and the port buffers now pass, and every open item stands in `signoff/pending`. Power and IR drop cannot run because the locked top limits give the SRAMs a macro power although at the top they sit inside the engines. `make check-flat` on this database gives the figures below in both modes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -23,7 +23,7 @@ The top (`pcd_top`) is routed to GDS by `make` on that engine with the fixed ske
 | Engine cells (estimate 26,000; 78,000 allowed in synthesis) | nearest setting of `CHASE_POSITIONS` | 50,385 at 8 positions (12,102 flops), 65,516 placed after routing | `2026-12-24-pcd_top-rebuild`, 8be356c |
 | Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 39,406 without buffers, 60,092 placed (17,527 flops) | `2026-12-23-pcd_top-route`, 39c7f9b |
 | Engine utilization, shape | 54%, near-square | 53.65% routed; 172.3 x 173.9 um core, aspect 0.991 | `check_targets.tcl` on `2026-12-24-pcd_top-rebuild`, 8be356c |
-| Engine setup and hold, routed, both modes | no violation | SS setup -1.1 ps on 1 of 25,310 endpoints (`cfg_data[4]`), FF hold +4.0 ps (35 of 36 items) | `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
+| Engine setup and hold, routed, both modes | no violation | SS setup +21.0 ps, FF hold +4.0 ps (36 of 36 items) | `2026-12-24-pcd_engine-repair`, eeb06b3 |
 | Engine RTL match of the final netlist | every register paired and equal | pass | `2026-12-24-pcd_top-rebuild`, 8be356c |
 | Engine max transition | 150 ps | 0 pins over (worst 144.5 ps at SS) | `2026-12-24-pcd_top-rebuild`, 8be356c |
 | Engine static IR drop | 1.0% | 0.50% | `2026-12-24-pcd_top-rebuild`, 8be356c |
@@ -52,7 +52,9 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 
 ## Open items
 
-- The engine misses setup by 1.1 ps at SS on `cfg_data[4]` (run `2026-12-24-pcd_top-rebuild`). A repair stage on the routed database mends it in a trial (one cell swapped to a faster Vt), but is not yet in the flow, and any change to the engine's views makes the top start again from its clock tree.
+- The engine's repair stage on the routed database mends setup only by Vt swaps in place. A repair that adds or moves cells needs the detailed router on the routed database, which stopped twice on the SE pin of an untouched scan flop (DRT-1231, run `2026-12-24-pcd_engine-repair`), so that path of the stage has never completed. The top does not use the stage yet.
+- The top's database in the build folder was built on the engine's views before its repair stage. The swap changes those views, so `make` starts the top again from its clock tree stage, and every top figure here is from run `2026-12-24-pcd_top-rebuild`.
+- A second repair on the top's global-route estimates, and a slew margin of 35% for B0, were tried at global route (run `2026-12-24-pcd_top-grt-trials`). The higher margin cost 61 ps of setup at SS, and the second `repair_design` showed no progress in about 43 minutes inside the incremental route, so neither is in the flow.
 - The routed top's clock tree is far wider than its estimate: the spine's registers span 303.7 ps at SS once routed, against -40.2 to +55.4 ps after the clock tree stage. Long tap wires of the skew step run side by side at minimum spacing and couple (up to 2.6 times their estimated delay). A double-spacing rule set before global routing kept the router in its relaxation loop for over 56 minutes, so it is off; it must be set after global routing.
 - The routing stage's repairs read placement estimates whenever the first global route leaves overflow (861 in run `2026-12-24-pcd_top-rebuild`), so nets that the router takes around the engines are not repaired: the worst setup path carries a 215.8 ps wire, and the first routed top had 1,345 pins over the slew limit on its global route.
 - After extraction the top misses setup by 156.7 ps at SS (TNS -54.6 ns) and hold by 97.1 ps at SS and 89.4 ps at FF. On the global route, 506 of the 987 failing endpoints are the ingress pin registers, 208 the dispatcher's retry timers fed from the egress stages, and 69 the egress buffer entries.
@@ -75,7 +77,7 @@ The test command, which `.ci/run` calls after installing its packages:
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side; a run from a clean clone with an empty HOME took 15 min 24 s on an idle machine (commit b6f1543) and 27 min 41 s, 23 min 5 s, 24 min 41 s and 25 min 30 s with routing runs and trials beside it (commits 5ed9a1f, 2926d6a, fd7ec52 and ff9f7fc). On the replaced machine it took 20 min 11 s beside the engine's build (060e776) and 14 min 56 s beside the end of the top's sign-off run (8b35eee), and 18 min 5 s beside the engine's sign-off run and the top's clock tree stage (4608519). Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
 
-`make` builds both levels to GDS: the engine through routing, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. From a clean folder on this machine (run `2026-12-23-pcd_top-gds`, 8 threads) the engine took 2 h 10 min to its views (routing 1 h 35 min, 28.1 GB). In run `2026-12-24-pcd_top-rebuild` the engine took 1 h 31 min from its clock tree to its views (detailed routing 1 h 8 min, 24.8 GB), and the top its floorplan and placement 7 min, its clock tree 14 min, its global routing and repairs 27 min, and its detailed routing 1 h 43 min at a peak of 37.7 GB, so nothing large should run beside it. The engine's whole `signoff` run takes about 28 to 38 minutes at `-j 6`, the top's about 2 hours at `-j 10`. `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
+`make` builds both levels to GDS: the engine through routing, a timing repair on its extracted routes, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. From a clean folder on this machine (run `2026-12-23-pcd_top-gds`, 8 threads) the engine took 2 h 10 min to its views (routing 1 h 35 min, 28.1 GB). In run `2026-12-24-pcd_top-rebuild` the engine took 1 h 31 min from its clock tree to its views (detailed routing 1 h 8 min, 24.8 GB), and the top its floorplan and placement 7 min, its clock tree 14 min, its global routing and repairs 27 min, and its detailed routing 1 h 43 min at a peak of 37.7 GB, so nothing large should run beside it. The engine's whole `signoff` run takes about 28 to 38 minutes at `-j 6`, the top's about 2 hours at `-j 10`. `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
 
 The project's own checks for what `signoff` does not measure are `make checks` (scan shift through every chain, a four-state simulation after reset, SLVT and hold-buffer shares, chain lengths, channel widths, utilization, IR split and B0 exposure) and `make check-flat` (the top timed flat with every engine's netlist and SPEF), described in `doc/checks.rst`. They are not part of CI.
 
