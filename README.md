@@ -63,7 +63,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 - The top's B0 exposure is 4,991 nets over 100 ps of slew at SS and 3,703 endpoints under 5 ps of hold at FF, against 3,229 allowed (4% of 80,743 instances), so A0's slew margin must be raised at the top.
 - The top's functional crossings from `scan_in` into the engines' chains are listed as static in `signoff/pcd_top.toml`, which sign-off takes on the reason alone.
 - Global routing of the top gives no capacity over an engine instance on any layer, M7 included. Its first route left 458 overflows after 15 congestion iterations in run `2026-12-23-pcd_top-gds`, and the repairs on placement estimates then leave none. Spreading the spine's cells (density 0.30, or routability-driven placement) raised one pass from 2,570 overflows to about 10,000, because scan enable groups and long-wire repair buffers then straddled the engines.
-- The engine's scan chains end in a buffer at the last flop and one at the `scan_out` pin, and `repair_design` does not split the wire between them, up to about 120 um. At 6 threads four such pins broke the slew limit (worst 172.5 ps at SS, run `2026-12-23-pcd_top-signoff`), at 8 threads none did (run `2026-12-23-pcd_top-gds`). A repair stage on the routed database crashed in its detailed route in an earlier run (signal 11) and is not in the flow.
+- The engine's scan chains end in a buffer at the last flop and one at the `scan_out` pin, and `repair_design` does not split the wire between them, up to about 120 um. At 6 threads four such pins broke the slew limit (worst 172.5 ps at SS, run `2026-12-23-pcd_top-signoff`), at 8 threads none did (run `2026-12-23-pcd_top-gds`). A repair on the routed database crashed in its detailed route in an earlier run (signal 11), and the engine's repair stage now in the flow mends setup by Vt swaps only, so it cannot split these wires.
 - Mutants: the engine catches 25 of 30 drawn over all modules. None of its five survivors changes a port for any legal input, as the verification page's Surviving mutants section argues for each, so no bench test can catch them (`signoff/pending`). The top passes with 28 of 30 and 19 of 20.
 - The engine is about twice its cell estimate at every setting of `CHASE_POSITIONS` (see the plan's Sizing section). At 8 positions a failing row costs about 45 cycles of a Chase pass when failing rows are sparse, against the 16 of the search alone, because words are written back in order behind a 4-word queue.
 - The Chase unit and the column fold carry a third flip slot that a failing row never uses, since its winning pattern flips exactly two bits.
