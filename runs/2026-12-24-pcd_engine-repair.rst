@@ -67,4 +67,6 @@ Setup is +21.0 ps and hold +4.0 ps in sign-off, IR drop 0.50% and port skew 21.0
 
 The top's database in ``build/`` was built on the engine's views before this stage. The swap changes the engine's views, so ``make`` now starts the top again from its clock tree stage, and the top's figures in the README stay those of run ``2026-12-24-pcd_top-rebuild`` until it is rebuilt.
 
+``make top-final top-gds`` was then started on the repaired engine's views (scripts of 2e31b5d, 8 threads). The top's clock tree stage gave the same figures as before (setup -31.8 ps at SS, hold -33.5 ps at FF, no register's gating changed), and its global route left 863 overflows after the first route and none after repair, with setup -156.0 ps at SS (TNS -19.8 ns) and hold -43.2 ps at SS and -57.3 ps at FF on the global-route estimates. Its detailed route had not finished when this record was written.
+
 Not done: the stage's detailed-route path, which a repair that adds or moves cells needs, has not completed on this database, and the DRT-1231 stop on an untouched pin is not understood. The top does not use the stage yet.

@@ -679,3 +679,11 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 861 first, 0 after repair
      - -
      - 3,519 buffers in 1,947 nets
+   * - top clock tree and global route on the repaired engine's views (``2026-12-24-pcd_engine-repair``)
+     - global route; detailed route not finished
+     - -156.0
+     - -19,825
+     - -43.2 (SS), -57.3 (FF)
+     - 863 first, 0 after repair
+     - -
+     - -
