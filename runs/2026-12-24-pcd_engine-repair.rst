@@ -51,6 +51,11 @@ The first build with the swap lost the wires of both nets on the swapped buffer.
 
 In a scratch session a swap with ``replace_cell`` or ``swapMaster`` kept the net's wire when no incremental global route was open. The swaps are now made before it starts, and the stage stops with an error if a net on a swapped cell has no wire.
 
+.. image:: 2026-12-24-pcd_engine-repair.png
+   :width: 400
+
+The repaired engine after fill (``flow/image.py`` on its final DEF): the four macros in two stacks at the side away from the spine face, which is at the bottom here, and the cells of the central channel and the band along the spine face. The one swapped buffer does not show at this scale.
+
 Engine sign-off
 ---------------
 

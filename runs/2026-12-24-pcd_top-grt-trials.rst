@@ -30,3 +30,5 @@ Both repeated the first route exactly (861 overflows after 15 iterations). The f
 A equals the routing stage of the rebuilt top, as expected. The higher margin of B costs 61 ps of setup at SS, because the repair on placement estimates buffers long nets that the router then detours around the engines, so B0's slew exposure cannot be bought at the top by the margin alone before the routes are known.
 
 Neither trial finished its second round. ``repair_design`` on global-route estimates inside the incremental route printed no progress row beyond its first in about 43 minutes (83,841 and 86,596 nets to check), with one thread busy, and both runs were stopped. This agrees with the routing stage's note from run ``2026-12-23-pcd_top-signoff``, where a repair on global-route estimates ran 1 h 48 min. A second round of this form is therefore not usable at the top. What was not tried: the same repair outside an incremental route (each net's estimate then comes from the first route, and the changed nets are rerouted once at the end), and repairing only the nets that the global route detoured.
+
+No layout picture is kept for these trials: neither wrote a database, and the placement is that of run ``2026-12-24-pcd_top-rebuild``, whose picture stands in its record.
