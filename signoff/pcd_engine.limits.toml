@@ -27,3 +27,7 @@ period_ns = 5.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.005, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+max = 31000

@@ -8,9 +8,6 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "M7"
 
-[power]
-macro_mw.fakeram7_64x256 = 3.0
-
 [timing]
 max_slew_ns = 0.150
 
@@ -62,3 +59,7 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 307.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 335000
