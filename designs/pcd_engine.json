@@ -38,6 +38,7 @@
     "top": "pcd_tb",
     "files": [
       "rtl/pcd_reset_sync.sv",
+      "rtl/pcd_reset_copy.sv",
       "rtl/pcd_ingress_port.sv",
       "rtl/pcd_dispatch.sv",
       "rtl/pcd_ingress_xbar.sv",

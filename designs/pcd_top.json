@@ -21,6 +21,7 @@
     "rtl/pcd_eng_ctrl.sv",
     "rtl/pcd_engine.sv",
     "rtl/pcd_reset_sync.sv",
+    "rtl/pcd_reset_copy.sv",
     "rtl/pcd_ingress_port.sv",
     "rtl/pcd_dispatch.sv",
     "rtl/pcd_ingress_xbar.sv",

@@ -45,7 +45,7 @@ The ingress pins are on the south edge in front of the three channels between th
 Scan
 ----
 
-The block has 253 scan chains of at most 500 flops. Chains 0 to 215 run inside the engines (engine E owns chains 27E to 27E+26), and chains 216 to 252 in the spine. Hold ``scan_en`` low in functional mode. The two flops of the reset synchroniser are the only flops outside the chains.
+The block has 253 scan chains of at most 500 flops. Chains 0 to 215 run inside the engines (engine E owns chains 27E to 27E+26), and chains 216 to 252 in the spine. Hold ``scan_en`` low in functional mode. The two flops of the reset synchroniser and the 19 copies of its distribution tree are the only flops outside the chains.
 
 Power
 -----

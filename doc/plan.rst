@@ -22,9 +22,29 @@ Clocks, modes and reset
    * - Reset
      - ``rst_n``, active low, asynchronous at the top pin
 
-``rst_n`` passes the two-flop synchroniser ``pcd_reset_sync`` in the spine. Its output is registered once more in the spine for each engine, and the engine uses that copy as a synchronous reset. All other logic has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The synchroniser's two flops are the only flops outside the scan chains.
+``rst_n`` passes the two-flop synchroniser ``pcd_reset_sync`` in the spine. One flop cannot carry its output across the spine within a cycle, so it feeds a tree of registered copies (``pcd_reset_copy``), one for each engine and each spine region below, and placement puts each copy beside its region. A copy is cleared at once by the synchroniser's output, never by ``rst_n`` itself, and set on the next edge. Every region therefore enters reset with the synchroniser and leaves it one edge after it. Each engine registers its copy again at its pin and uses it as a synchronous reset. All other logic has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The synchroniser's two flops and the 19 copies are the only flops outside the scan chains.
 
-There is one clock domain, so a reset always covers the whole block, and the link partners follow it (see :doc:`interface`, *Reset*). The spine holds every credit back until 16 cycles after ``rst_n`` rises, by which the engines have left reset.
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Copy
+   * - engine E
+     - ``g_engine_reset[E].u_copy``
+   * - ingress port K, from its channel mouth to the spine
+     - ``g_ingress[K].u_reset``
+   * - dispatcher
+     - ``u_dispatch_reset``
+   * - ingress crossbar slices, mid-spine
+     - ``u_ingress_xbar_reset``
+   * - egress allocator and collection stages
+     - ``u_egress_xbar_reset``
+   * - egress port J's buffer in the spine
+     - ``g_egress[J].u_buffer_reset``
+   * - egress port J's output stage at the north pins
+     - ``g_egress[J].u_stage_reset``
+
+There is one clock domain, so a reset always covers the whole block, and the link partners follow it (see :doc:`interface`, *Reset*). Counting edges from the first one at which ``rst_n`` is high, the spine's regions run from edge 3 and the engines from edge 4. The ingress ports count their startup edges from their own copy and hold every credit back until edge 16, so no transfer reaches a unit that is still in reset.
 
 The code
 --------

@@ -3,6 +3,7 @@
 module pcd_egress_port (
   input  logic         clk,
   input  logic         reset,
+  input  logic         stage_reset,
   input  logic         scan_en,
   input  logic         grant_valid,
   input  logic         grant_new,
@@ -169,7 +170,7 @@ module pcd_egress_port (
 
   pcd_egress_stage u_stage (
     .clk(clk),
-    .reset(reset),
+    .reset(stage_reset),
     .scan_en(scan_en),
     .beat_valid(read),
     .beat_last(head_last),

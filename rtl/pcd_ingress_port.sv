@@ -37,9 +37,9 @@ module pcd_ingress_port (
   localparam logic [3:0] REASON_TYPE = 4'd1;
   localparam logic [3:0] REASON_LENGTH = 4'd4;
 
-  // The startup count before edge E is E - 2, behind the synchroniser
-  localparam logic [4:0] CREDIT_LOAD_COUNT = 5'd13;
-  localparam logic [4:0] ACCEPT_COUNT = 5'd17;
+  // The startup count before edge E is E - 3, behind the synchroniser and the port's reset copy
+  localparam logic [4:0] CREDIT_LOAD_COUNT = 5'd12;
+  localparam logic [4:0] ACCEPT_COUNT = 5'd16;
 
   typedef enum logic [1:0] {
     STATE_HEAD,

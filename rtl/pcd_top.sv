@@ -33,8 +33,10 @@ module pcd_top (
 );
 
   logic              rst_sync_n;
-  logic              reset;
   logic [7:0]        engine_rst_n;
+  logic              dispatch_rst_n;
+  logic              ingress_xbar_rst_n;
+  logic              egress_xbar_rst_n;
 
   logic [3:0]        pin_valid;
   logic [3:0]        pin_last;
@@ -104,18 +106,41 @@ module pcd_top (
   logic [1:0][255:0] egress_data;
   logic [1:0]        egress_ready;
 
-  // Synchronise the reset, and register a copy for each engine
+  // Synchronise the reset
   pcd_reset_sync u_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
     .rst_sync_n(rst_sync_n)
   );
 
-  assign reset = !rst_sync_n;
-
-  always_ff @(posedge clk) begin
-    engine_rst_n <= {8{rst_sync_n}};
+  // Copy the reset for each engine and each spine region
+  // One flop cannot reset the whole spine within a cycle, so each region takes its own copy, placed beside it. The
+  // copies enter reset with the synchroniser and leave it one edge later, and the ingress ports count that edge.
+  for (genvar engine = 0; engine < 8; engine++) begin : g_engine_reset
+    pcd_reset_copy u_copy (
+      .clk(clk),
+      .rst_sync_n(rst_sync_n),
+      .rst_copy_n(engine_rst_n[engine])
+    );
   end
+
+  pcd_reset_copy u_dispatch_reset (
+    .clk(clk),
+    .rst_sync_n(rst_sync_n),
+    .rst_copy_n(dispatch_rst_n)
+  );
+
+  pcd_reset_copy u_ingress_xbar_reset (
+    .clk(clk),
+    .rst_sync_n(rst_sync_n),
+    .rst_copy_n(ingress_xbar_rst_n)
+  );
+
+  pcd_reset_copy u_egress_xbar_reset (
+    .clk(clk),
+    .rst_sync_n(rst_sync_n),
+    .rst_copy_n(egress_xbar_rst_n)
+  );
 
   // Gather the ingress pins
   assign pin_valid = {ing3_valid, ing2_valid, ing1_valid, ing0_valid};
@@ -128,9 +153,17 @@ module pcd_top (
   assign ing3_credit = pin_credit[3];
 
   for (genvar port = 0; port < 4; port++) begin : g_ingress
+    logic port_rst_n;
+
+    pcd_reset_copy u_reset (
+      .clk(clk),
+      .rst_sync_n(rst_sync_n),
+      .rst_copy_n(port_rst_n)
+    );
+
     pcd_ingress_port u_port (
       .clk(clk),
-      .reset(reset),
+      .reset(!port_rst_n),
       .scan_en(scan_en),
       .pin_valid(pin_valid[port]),
       .pin_last(pin_last[port]),
@@ -157,7 +190,7 @@ module pcd_top (
 
   pcd_dispatch u_dispatch (
     .clk(clk),
-    .reset(reset),
+    .reset(!dispatch_rst_n),
     .scan_en(scan_en),
     .request_valid(request_valid),
     .request_kind(request_kind),
@@ -191,7 +224,7 @@ module pcd_top (
 
   pcd_ingress_xbar u_ingress_xbar (
     .clk(clk),
-    .reset(reset),
+    .reset(!ingress_xbar_rst_n),
     .port_valid(beat_valid),
     .port_last(beat_last),
     .port_error(beat_error),
@@ -456,7 +489,7 @@ module pcd_top (
 
   pcd_egress_xbar u_egress_xbar (
     .clk(clk),
-    .reset(reset),
+    .reset(!egress_xbar_rst_n),
     .scan_en(scan_en),
     .egr_req(egr_req),
     .egr_long(egr_long),
@@ -493,10 +526,27 @@ module pcd_top (
 
   assign egress_ready = {egr1_ready, egr0_ready};
 
+  // Reset each port's buffer in the spine and its output stage at the north pins apart
   for (genvar port = 0; port < 2; port++) begin : g_egress
+    logic buffer_rst_n;
+    logic stage_rst_n;
+
+    pcd_reset_copy u_buffer_reset (
+      .clk(clk),
+      .rst_sync_n(rst_sync_n),
+      .rst_copy_n(buffer_rst_n)
+    );
+
+    pcd_reset_copy u_stage_reset (
+      .clk(clk),
+      .rst_sync_n(rst_sync_n),
+      .rst_copy_n(stage_rst_n)
+    );
+
     pcd_egress_port u_port (
       .clk(clk),
-      .reset(reset),
+      .reset(!buffer_rst_n),
+      .stage_reset(!stage_rst_n),
       .scan_en(scan_en),
       .grant_valid(grant_valid[port]),
       .grant_new(grant_new[port]),
