@@ -58,7 +58,9 @@ module pcd_dispatch (
   logic [7:0]        plane_tail_one;
   logic [7:0]        plane_tail_two;
   logic [7:0]        tag_valid;
-  logic [15:0]       tag [8];
+  // The tags are packed registers, since each one is written and compared in its own place. An unpacked array is
+  // read as a memory, whose eight ports synthesis widened into two 64-bit words (tag 1 became tag[0][31:16]).
+  logic [7:0][15:0]  tag;
   logic [7:0]        held;
   logic [7:0]        fail_answered;
   logic [7:0]        close_answered;
@@ -75,6 +77,8 @@ module pcd_dispatch (
   logic [3:0]        push_reason;
   logic [15:0]       status_tag [STATUS_DEPTH];
   logic [3:0]        status_reason [STATUS_DEPTH];
+  logic [15:0]       status_tag_out;
+  logic [3:0]        status_reason_out;
 
   // Request evaluation
   logic [3:0]        request_seen;
@@ -100,7 +104,6 @@ module pcd_dispatch (
   logic [3:0]        port_page;
   logic [3:0]        port_plane;
   logic [3:0][3:0]   port_reason;
-  logic [3:0]        port_status;
   logic              winner_found;
   logic [1:0]        winner;
   logic              evaluate;
@@ -110,7 +113,6 @@ module pcd_dispatch (
   logic [3:0][7:0]   target_seen;
   logic [3:0]        page_seen;
   logic [3:0]        plane_seen;
-  logic [3:0]        status_seen;
   logic [3:0][3:0]   drop_reason_seen;
   logic [3:0]        winner_select;
   logic [2:0]        winner_engine;
@@ -207,13 +209,11 @@ module pcd_dispatch (
       port_page[port] = 1'b0;
       port_plane[port] = 1'b0;
       port_reason[port] = reason_seen[port];
-      port_status[port] = 1'b0;
       case (kind_seen[port])
         KIND_PAGE: begin
           if (tag_hit[port] || duplicate[port]) begin
             port_ready[port] = !status_full;
             port_reason[port] = REASON_DUPLICATE;
-            port_status[port] = 1'b1;
           end else begin
             port_ready[port] = idle_found;
             port_action[port] = ACTION_STREAM;
@@ -229,7 +229,6 @@ module pcd_dispatch (
           end else begin
             port_ready[port] = !status_full;
             port_reason[port] = REASON_TAG;
-            port_status[port] = 1'b1;
           end
         end
         KIND_CONFIG: begin
@@ -238,7 +237,6 @@ module pcd_dispatch (
         end
         default: begin
           port_ready[port] = !status_full;
-          port_status[port] = 1'b1;
         end
       endcase
       port_ready[port] = port_ready[port] && request_open[port];
@@ -263,7 +261,6 @@ module pcd_dispatch (
     target_seen <= port_target;
     page_seen <= port_page;
     plane_seen <= port_plane;
-    status_seen <= port_status;
     drop_reason_seen <= port_reason;
   end
 
@@ -489,7 +486,8 @@ module pcd_dispatch (
 
   // Queue the status of dropped packets until the egress takes them, so that a
   // drop is decided at once even while the egress ports are busy. The push is
-  // registered first, and the room counts it.
+  // registered first, and the room counts it. Every drained packet raises one,
+  // so the drain action marks the push.
   assign status_full = status_count == 3'(STATUS_DEPTH) || (status_count == 3'(STATUS_DEPTH - 1) && status_push);
   assign status_req = status_count != 3'd0;
 
@@ -501,7 +499,7 @@ module pcd_dispatch (
       status_read <= '0;
       status_valid <= 1'b0;
     end else begin
-      status_push <= winner_found && status_seen[winner];
+      status_push <= winner_found && action_seen[winner] == ACTION_DRAIN;
       status_count <= status_count + {2'd0, status_push} - {2'd0, status_credit};
       if (status_push) begin
         status_write <= status_write + 2'd1;
@@ -520,9 +518,13 @@ module pcd_dispatch (
       status_tag[status_write] <= push_tag;
       status_reason[status_write] <= push_reason;
     end
+    // Register only the fields that vary
     if (status_credit) begin
-      status_data <= {status_reason[status_read], 8'd0, STATUS_DROPPED, status_tag[status_read]};
+      status_tag_out <= status_tag[status_read];
+      status_reason_out <= status_reason[status_read];
     end
   end
+
+  assign status_data = {status_reason_out, 8'd0, STATUS_DROPPED, status_tag_out};
 
 endmodule
