@@ -22,7 +22,7 @@ Clocks, modes and reset
    * - Reset
      - ``rst_n``, active low, asynchronous at the top pin
 
-``rst_n`` passes the two-flop synchroniser ``pcd_reset_sync`` in the spine. One flop cannot carry its output across the spine within a cycle, so it feeds a tree of registered copies (``pcd_reset_copy``), one for each engine and each spine region below, and placement puts each copy beside its region. A copy is cleared at once by the synchroniser's output, never by ``rst_n`` itself, and set on the next edge. Every region therefore enters reset with the synchroniser and leaves it one edge after it. Each engine registers its copy again at its pin and uses it as a synchronous reset. All other logic has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The synchroniser's two flops and the 19 copies are the only flops outside the scan chains.
+``rst_n`` passes the two-flop synchroniser ``pcd_reset_sync`` in the spine. One flop cannot carry its output across the spine within a cycle. It therefore feeds a tree of registered copies (``pcd_reset_copy``), one for each engine and each spine region below, and each copy can be placed beside its region. A copy is cleared at once by the synchroniser's output, never by ``rst_n`` itself, and set on the next edge. Every region therefore enters reset with the synchroniser and leaves it one edge after it. Each engine registers its copy again at its pin and uses it as a synchronous reset. All other logic has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The synchroniser's two flops and the 19 copies are the only flops outside the scan chains.
 
 .. list-table::
    :header-rows: 1

@@ -114,8 +114,9 @@ module pcd_top (
   );
 
   // Copy the reset for each engine and each spine region
-  // One flop cannot reset the whole spine within a cycle, so each region takes its own copy, placed beside it. The
-  // copies enter reset with the synchroniser and leave it one edge later, and the ingress ports count that edge.
+  // One flop cannot reset the whole spine within a cycle, so each region takes its own copy, which can be placed
+  // beside it. The copies enter reset with the synchroniser and leave it one edge later, and the ingress ports count
+  // that edge.
   for (genvar engine = 0; engine < 8; engine++) begin : g_engine_reset
     pcd_reset_copy u_copy (
       .clk(clk),
