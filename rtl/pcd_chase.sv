@@ -16,14 +16,13 @@ module pcd_chase #(
   input  logic [6:0]     row_index,
   input  logic [127:0]   row_bits,
   input  logic [383:0]   row_zone,              // zone of bit c at [3c+2:3c]
-  input  logic [6:0]     row_syndrome,
-  input  logic           row_parity,
+  input  logic [6:0]     row_syndrome,          // of a failing row, whose parity is 0
   output logic           result_valid,
   output logic [6:0]     result_index,
   output logic           result_corrected,
   output logic [127:0]   result_bits,
   output logic [1:0]     result_flip_count,
-  output logic [20:0]    result_flip_positions, // lowest first, unused slots 0
+  output logic [13:0]    result_flip_positions, // lowest first, unused slots 0
   output logic           busy
 );
 
@@ -59,7 +58,6 @@ module pcd_chase #(
   end
 
   typedef struct packed {
-    logic         parity;
     logic [6:0]   syndrome;
     logic [6:0]   index;
     logic [383:0] zone;
@@ -126,7 +124,6 @@ module pcd_chase #(
   );
 
   always_ff @(posedge search_clk) begin
-    search_row.parity <= row_parity;
     search_row.syndrome <= row_syndrome;
     search_row.index <= row_index;
     search_row.zone <= row_zone;
@@ -323,8 +320,8 @@ module pcd_chase #(
   // Evaluate the 16 test patterns
   logic        decision_valid;
   logic        decision_corrected;
-  logic [20:0] decision_positions;
-  logic [2:0]  decision_flipped;
+  logic [13:0] decision_positions;
+  logic [1:0]  decision_flipped;
 
   pcd_chase_eval #(
     .POSITIONS(POSITIONS)
@@ -336,7 +333,6 @@ module pcd_chase #(
     .q_costs           (running_costs),
     .q_positions       (running_positions),
     .syndrome          (hold_row[SYNDROME_HOLD].syndrome),
-    .parity            (hold_row[SYNDROME_HOLD].parity),
     .row_bits          (eval_bits),
     .row_zone          (eval_zone),
     .column_clean      (column_clean),
@@ -370,45 +366,26 @@ module pcd_chase #(
   end
 
   // Sort the winning flips, lowest position first
-  logic [7:0]   flip_key [3];
-  logic [1:0]   flip_rank [3];
+  logic         flip_swap;
+  logic [6:0]   flip_position [2];
   logic [127:0] flip_mask;
   logic [1:0]   flip_count;
-  logic [20:0]  flip_positions;
+  logic [13:0]  flip_positions;
 
-  // Put unused flips behind every position
-  always_comb begin
-    for (int f = 0; f < 3; f++) begin
-      flip_key[f] = {!decision_flipped[f], decision_positions[7*f +: 7]};
-    end
-  end
-
-  // Rank each flip against the other two
-  always_comb begin
-    for (int f = 0; f < 3; f++) begin
-      flip_rank[f] = '0;
-      for (int g = 0; g < 3; g++) begin
-        if (g != f && (flip_key[g] < flip_key[f] || (flip_key[g] == flip_key[f] && g < f))) begin
-          flip_rank[f] += 2'd1;
-        end
-      end
-    end
-  end
+  // Put an unused flip behind every position
+  assign flip_swap = {!decision_flipped[1], decision_positions[13:7]}
+                     < {!decision_flipped[0], decision_positions[6:0]};
 
   always_comb begin
-    flip_positions = '0;
     flip_mask = '0;
-    for (int f = 0; f < 3; f++) begin
-      for (int slot = 0; slot < 3; slot++) begin
-        if (decision_flipped[f] && flip_rank[f] == 2'(slot)) begin
-          flip_positions[7*slot +: 7] = decision_positions[7*f +: 7];
-        end
-      end
+    for (int f = 0; f < 2; f++) begin
+      flip_position[f] = decision_flipped[f] ? decision_positions[7*f +: 7] : 7'd0;
       if (decision_flipped[f]) begin
         flip_mask[decision_positions[7*f +: 7]] = 1'b1;
       end
     end
-    flip_count = 2'(decision_flipped[0]) + 2'(decision_flipped[1]) + 2'(decision_flipped[2]);
+    flip_positions = flip_swap ? {flip_position[0], flip_position[1]} : {flip_position[1], flip_position[0]};
+    flip_count = 2'(decision_flipped[0]) + 2'(decision_flipped[1]);
   end
 
   // Register the result

@@ -10,7 +10,6 @@ module pcd_chase_eval #(
   input  logic [44:0]  q_costs,
   input  logic [34:0]  q_positions,
   input  logic [6:0]   syndrome,
-  input  logic         parity,
   input  logic [127:0] row_bits,
   input  logic [383:0] row_zone,
   input  logic [127:0] column_clean,
@@ -18,8 +17,8 @@ module pcd_chase_eval #(
   input  logic [5:0]   fallback,
   output logic         decision_valid,
   output logic         decision_corrected,
-  output logic [20:0]  decision_positions,
-  output logic [2:0]   decision_flipped
+  output logic [13:0]  decision_positions,
+  output logic [1:0]   decision_flipped
 );
 
   import pcd_gf_pkg::*;
@@ -90,7 +89,6 @@ module pcd_chase_eval #(
   logic [6:0]  q_position [5];
   logic [6:0]  q_locator  [5];
   logic [6:0]  base_syndrome;
-  logic        base_parity;
 
   pcd_clock_gate u_start_gate (
     .clk        (clk),
@@ -106,7 +104,6 @@ module pcd_chase_eval #(
       q_locator[m] <= decode_table(LOCATORS, q_positions[7*m +: 7]);
     end
     base_syndrome <= syndrome;
-    base_parity <= parity;
   end
 
   // Step through the patterns, LANES of them a cycle
@@ -190,7 +187,7 @@ module pcd_chase_eval #(
       first_cost = has_first ? {q_cost[members[5:3]][8], q_cost[members[5:3]]} : 10'd0;
       second_cost = has_second ? {q_cost[members[2:0]][8], q_cost[members[2:0]]} : 10'd0;
 
-      syndrome_odd[lane] <= base_parity ^ members[6];
+      syndrome_odd[lane] <= members[6];
       syndrome_value[lane] <= new_syndrome;
       syndrome_has_first[lane] <= has_first;
       syndrome_has_second[lane] <= has_second;
@@ -231,32 +228,31 @@ module pcd_chase_eval #(
   logic        lookup_add       [LANES];
   logic        lookup_subtract  [LANES];
   logic [9:0]  lookup_metric    [LANES];
-  logic [20:0] lookup_positions [LANES];
-  logic [2:0]  lookup_flipped   [LANES];
+  logic [13:0] lookup_positions [LANES];
+  logic [1:0]  lookup_flipped   [LANES];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [6:0] error;
-      logic       drop_first;
-      logic       drop_second;
+      logic       drop;
 
       error = pattern_error[lane];
       lookup_bit[lane] <= row_bits[error];
       lookup_zone[3*lane +: 3] <= row_zone[3*error +: 3];
       lookup_clean[lane] <= column_clean[error];
 
-      // Cancel a flip that the error position repeats
-      drop_first = pattern_odd[lane] && pattern_has_first[lane] && error == pattern_first[lane];
-      drop_second = pattern_odd[lane] && pattern_has_second[lane] && error == pattern_second[lane];
+      // Cancel a single flip that the error position repeats
+      drop = pattern_odd[lane] && error == pattern_first[lane];
 
+      // Put a single flip's error position in the second slot. The row parity
+      // is 0, so a pair leaves even parity and adds no error position.
       lookup_valid[lane] <= pattern_valid[lane];
-      lookup_add[lane] <= pattern_odd[lane] && !drop_first && !drop_second;
-      lookup_subtract[lane] <= drop_first || drop_second;
+      lookup_add[lane] <= pattern_odd[lane] && !drop;
+      lookup_subtract[lane] <= drop;
       lookup_metric[lane] <= pattern_metric[lane];
-      lookup_positions[lane] <= {error, pattern_second[lane], pattern_first[lane]};
-      lookup_flipped[lane] <= {pattern_odd[lane] && !drop_first && !drop_second,
-                               pattern_has_second[lane] && !drop_second,
-                               pattern_has_first[lane] && !drop_first};
+      lookup_positions[lane] <= {pattern_odd[lane] ? error : pattern_second[lane], pattern_first[lane]};
+      lookup_flipped[lane] <= {pattern_odd[lane] ? !drop : pattern_has_second[lane],
+                               pattern_has_first[lane] && !drop};
     end
   end
 
@@ -267,8 +263,8 @@ module pcd_chase_eval #(
   logic        cost_add       [LANES];
   logic        cost_subtract  [LANES];
   logic [9:0]  cost_metric    [LANES];
-  logic [20:0] cost_positions [LANES];
-  logic [2:0]  cost_flipped   [LANES];
+  logic [13:0] cost_positions [LANES];
+  logic [1:0]  cost_flipped   [LANES];
 
   pcd_chase_cost #(
     .COUNT(LANES)
@@ -296,8 +292,8 @@ module pcd_chase_eval #(
   // Add or remove the error's cost
   logic        node_valid     [LANE_LEVELS+1][LANES];
   logic [10:0] node_metric    [LANE_LEVELS+1][LANES];
-  logic [20:0] node_positions [LANE_LEVELS+1][LANES];
-  logic [2:0]  node_flipped   [LANE_LEVELS+1][LANES];
+  logic [13:0] node_positions [LANE_LEVELS+1][LANES];
+  logic [1:0]  node_flipped   [LANE_LEVELS+1][LANES];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -340,8 +336,8 @@ module pcd_chase_eval #(
 
   logic        lane_valid;
   logic [10:0] lane_metric;
-  logic [20:0] lane_positions;
-  logic [2:0]  lane_flipped;
+  logic [13:0] lane_positions;
+  logic [1:0]  lane_flipped;
 
   assign lane_valid = node_valid[LANE_LEVELS][0];
   assign lane_metric = node_metric[LANE_LEVELS][0];
@@ -352,8 +348,8 @@ module pcd_chase_eval #(
   // lower metric, so the lowest pattern number wins a tie.
   logic        best_valid;
   logic [10:0] best_metric;
-  logic [20:0] best_positions;
-  logic [2:0]  best_flipped;
+  logic [13:0] best_positions;
+  logic [1:0]  best_flipped;
 
   always_ff @(posedge clk) begin
     if (tag_valid[STAGES]
@@ -375,6 +371,6 @@ module pcd_chase_eval #(
 
   assign decision_corrected = best_valid;
   assign decision_positions = best_positions;
-  assign decision_flipped = best_valid ? best_flipped : 3'b000;
+  assign decision_flipped = best_valid ? best_flipped : 2'b00;
 
 endmodule

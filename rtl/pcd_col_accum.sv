@@ -18,8 +18,8 @@ module pcd_col_accum (
   input  logic [13:0]  row_flip_position,
   input  logic [13:0]  row_flip_loc,
   input  logic         chase_fold,
-  input  logic [2:0]   chase_flip_valid,
-  input  logic [20:0]  chase_flip_position,
+  input  logic [1:0]   chase_flip_valid,
+  input  logic [13:0]  chase_flip_position,
   input  logic [6:0]   chase_flip_loc,
   output logic [127:0] column_clean,
   output logic         all_clean
@@ -41,7 +41,7 @@ module pcd_col_accum (
       row_hit[0][column] = row_flip_position[6:0] == 7'(column);
       row_hit[1][column] = row_flip_position[13:7] == 7'(column);
       chase_hit[column] = 1'b0;
-      for (int flip = 0; flip < 3; flip++) begin
+      for (int flip = 0; flip < 2; flip++) begin
         chase_hit[column] |= chase_flip_valid[flip] && chase_flip_position[7*flip +: 7] == 7'(column);
       end
     end

@@ -50,8 +50,8 @@ module pcd_eng_pass
   output logic [13:0]  row_flip_position,
   output logic [13:0]  row_flip_loc,
   output logic         chase_fold,
-  output logic [2:0]   chase_flip_valid,
-  output logic [20:0]  chase_flip_position,
+  output logic [1:0]   chase_flip_valid,
+  output logic [13:0]  chase_flip_position,
   output logic [6:0]   chase_flip_loc,
   input  logic         all_clean,
   input  logic         decoded_valid,
@@ -71,7 +71,7 @@ module pcd_eng_pass
   input  logic         chase_result_corrected,
   input  logic [127:0] chase_result_bits,
   input  logic [1:0]   chase_result_flip_count,
-  input  logic [20:0]  chase_result_flip_positions,
+  input  logic [13:0]  chase_result_flip_positions,
   input  logic         chase_busy,
   input  logic         payload_go,
   input  logic         payload_credit,
@@ -94,7 +94,7 @@ module pcd_eng_pass
   logic [6:0]   read_word;
   logic         phase;
   logic [1:0]   fold_count;
-  logic [30:0]  fold_entry [3];
+  logic [22:0]  fold_entry [3];
   logic         fold;
   logic         issue;
   logic         free_word;
@@ -235,9 +235,9 @@ module pcd_eng_pass
   assign row_flip_position = decoded_position;
   assign row_flip_loc = {delay_loc_1[2], delay_loc_0[2]};
   assign chase_fold = fold;
-  assign chase_flip_valid = fold_entry[0][30:28];
-  assign chase_flip_loc = fold_entry[0][27:21];
-  assign chase_flip_position = fold_entry[0][20:0];
+  assign chase_flip_valid = fold_entry[0][22:21];
+  assign chase_flip_loc = fold_entry[0][20:14];
+  assign chase_flip_position = fold_entry[0][13:0];
   assign load_zone_write = push && pass_mode == LOAD;
   assign load_zone_addr = delay_word[2];
   assign load_zone_bits = decode_word;
@@ -287,9 +287,9 @@ module pcd_eng_pass
   end
 
   always_ff @(posedge clk) begin
-    logic [30:0] incoming;
-    logic [2:0]  valid;
-    for (int flip = 0; flip < 3; flip++) begin
+    logic [22:0] incoming;
+    logic [1:0]  valid;
+    for (int flip = 0; flip < 2; flip++) begin
       valid[flip] = 2'(flip) < chase_result_flip_count;
     end
     incoming = {valid, gf_loc(chase_result_index), chase_result_flip_positions};

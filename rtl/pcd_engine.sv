@@ -117,8 +117,8 @@ module pcd_engine #(
   logic [13:0]  row_flip_position;
   logic [13:0]  row_flip_loc;
   logic         chase_fold;
-  logic [2:0]   chase_flip_valid;
-  logic [20:0]  chase_flip_position;
+  logic [1:0]   chase_flip_valid;
+  logic [13:0]  chase_flip_position;
   logic [6:0]   chase_flip_loc;
   logic [127:0] column_clean;
   logic         all_clean;
@@ -141,7 +141,7 @@ module pcd_engine #(
   logic         chase_result_corrected;
   logic [127:0] chase_result_bits;
   logic [1:0]   chase_result_flip_count;
-  logic [20:0]  chase_result_flip_positions;
+  logic [13:0]  chase_result_flip_positions;
   logic         chase_busy;
 
   // Egress
@@ -428,7 +428,6 @@ module pcd_engine #(
     .row_bits(chase_row_bits),
     .row_zone(chase_row_zone),
     .row_syndrome(chase_row_syndrome),
-    .row_parity(1'b0),
     .result_valid(chase_result_valid),
     .result_index(chase_result_index),
     .result_corrected(chase_result_corrected),

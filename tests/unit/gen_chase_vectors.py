@@ -13,6 +13,10 @@ from decoder import chase_row, reset_zone_table  # noqa: E402
 from gf import loc, position_of  # noqa: E402
 
 SIZE = 128
+
+# A pair never wins at parity 0: the single flip of its first member finds the
+# second as its error position, at the same metric and a lower pattern number.
+WINNERS = range(6)
 OUTPUT = ROOT / "tests" / "cases" / "chase" / "rows.txt"
 
 PAIRS = ((0, 1), (0, 2), (0, 3), (0, 4), (1, 2), (1, 3), (1, 4), (2, 3), (2, 4), (3, 4))
@@ -102,16 +106,16 @@ class Writer:
 
     A test line names the test. A pass line holds the zone table, scale,
     fallback and column_clean of a pass, and drain waits for its last result.
-    A row line holds the idle cycles before the row, its index, syndrome,
-    parity, bits and zones, then the expected corrected flag, bits, flip count
-    and flip positions. Fields after the gap are in hex, field 0 lowest.
+    A row line holds the idle cycles before the row, its index, syndrome, bits
+    and zones, then the expected corrected flag, bits, flip count and flip
+    positions. Fields after the gap are in hex, field 0 lowest. The unit takes
+    rows of parity 0 only, since the engine sends it failing rows alone.
     """
 
     def __init__(self):
         self.lines = []
         self.wins = [0] * 16
         self.rows = 0
-        self.removals = 0
 
     def test(self, name, passes):
         self.lines.append("test {} {}".format(name, len(passes)))
@@ -122,6 +126,8 @@ class Writer:
             self.lines.append("drain")
 
     def row(self, settings, gap, index, bits, zones, syndrome, parity):
+        if parity:
+            raise SystemExit("gen_chase_vectors: row {} has odd parity".format(self.rows))
         arguments = (bits, zones, syndrome, parity, settings.table, settings.scale,
                      settings.fallback, settings.clean)
         corrected, new_bits, flips = chase_row(*arguments)
@@ -130,9 +136,11 @@ class Writer:
             raise SystemExit("gen_chase_vectors: model and plan disagree on row {}".format(self.rows))
         if check[3] is not None:
             self.wins[check[3]] += 1
-        positions = list(flips) + [0] * (3 - len(flips))
-        self.lines.append("row {} {:02x} {:02x} {:x} {} {} {:x} {} {:x} {}".format(
-            gap, index, syndrome, parity, to_hex(bits, 1), to_hex(zones, 3),
+        if len(flips) > 2:
+            raise SystemExit("gen_chase_vectors: row {} flips {} positions".format(self.rows, len(flips)))
+        positions = list(flips) + [0] * (2 - len(flips))
+        self.lines.append("row {} {:02x} {:02x} {} {} {:x} {} {:x} {}".format(
+            gap, index, syndrome, to_hex(bits, 1), to_hex(zones, 3),
             int(corrected), to_hex(new_bits, 1), len(flips), to_hex(positions, 7)))
         self.rows += 1
 
@@ -244,11 +252,10 @@ def pattern_row(rng, settings, number):
             costs.append((settings.scale * value) // 4 + (settings.fallback if settings.clean[position] else 0))
         least = sorted(range(SIZE), key=lambda position: (costs[position], position))[:5]
 
-        # Place the row's syndrome and parity where the pattern resolves them
+        # Place the row's syndrome where the pattern resolves it, at parity 0
         flips = {least[index] for index in PATTERNS[number]}
-        extra = rng.choice([None, None] + [position for position in range(SIZE) if position not in least])
-        if extra is not None:
-            flips ^= {extra}
+        if len(flips) == 1:
+            flips.add(rng.choice([position for position in range(SIZE) if position not in least]))
         syndrome = 0
         for position in flips:
             syndrome ^= loc(position)
@@ -264,7 +271,7 @@ def test_patterns(rng, writer):
     for round_index in range(3):
         settings = random_pass(rng, scale=rng.randint(4, 15))
         rows = []
-        for number in range(16):
+        for number in 2 * list(WINNERS):
             bits, zones, syndrome, parity = pattern_row(rng, settings, number)
             rows.append(row_entry(rng.randint(0, 3), rng.randrange(128), bits, zones, syndrome, parity))
         rng.shuffle(rows)
@@ -272,44 +279,17 @@ def test_patterns(rng, writer):
     writer.test("patterns", passes)
 
 
-def test_error_in_pattern(rng, writer):
-    """Rows of odd parity whose error position repeats a flip of a pair."""
-    passes = []
-    for _ in range(2):
-        settings = random_pass(rng, table=[rng.randint(-32, -8) for _ in range(8)], scale=15,
-                               fallback=rng.randint(0, 20))
-        rows = []
-        while len(rows) < 12:
-            bits, zones = noisy_row(rng, 2)
-            costs = []
-            for position in range(SIZE):
-                value = settings.table[zones[position]] if bits[position] else -settings.table[zones[position]]
-                costs.append((settings.scale * value) // 4 + (settings.fallback if settings.clean[position] else 0))
-            least = sorted(range(SIZE), key=lambda position: (costs[position], position))[:5]
-            # With S = loc(q_b) the pair {q_a, q_b} leaves e = q_a, which cancels
-            target = least[rng.randint(1, 4)]
-            syndrome, parity = loc(target), 1
-            rows.append(row_entry(rng.randint(0, 3), rng.randrange(128), bits, zones, syndrome, parity))
-            writer.removals += 1
-        passes.append((settings, rows))
-    writer.test("error_in_pattern", passes)
-
-
 def test_position_127(rng, writer):
     passes = []
     settings = random_pass(rng, table=[-30, -20, -10, 0, 10, 20, 30, 31], scale=8, fallback=10)
     rows = []
     for _ in range(16):
-        spots = [127] + rng.sample(range(127), rng.randint(1, 2))
+        spots = [127, rng.randrange(127)]
         bits, zones = noisy_row(rng, 0, spots=spots)
         # Make position 127 a cheap flip
         zones[127] = 0 if bits[127] else 7
         settings.clean[127] = 0
         rows.append(row_entry(rng.randint(0, 3), 127, bits, zones))
-    # A zero syndrome of odd parity resolves to position 127
-    for _ in range(8):
-        bits, zones = noisy_row(rng, 1)
-        rows.append(row_entry(rng.randint(0, 3), rng.randrange(128), bits, zones, 0, 1))
     for _ in range(8):
         bits, zones = noisy_row(rng, 2)
         pair = rng.sample(range(127), 2)
@@ -320,11 +300,11 @@ def test_position_127(rng, writer):
 
 
 def test_other_rows(rng, writer):
-    """Clean and singly failing rows, outside what the engine sends but handled alike."""
+    """Clean rows, outside what the engine sends but handled alike."""
     settings = random_pass(rng)
     rows = []
-    for errors in (0, 0, 0, 1, 1, 1, 1, 1):
-        bits, zones = noisy_row(rng, errors)
+    for _ in range(8):
+        bits, zones = noisy_row(rng, 0)
         rows.append(row_entry(rng.randint(0, 5), rng.randrange(128), bits, zones))
     writer.test("other_rows", [(settings, rows)])
 
@@ -344,12 +324,12 @@ def main():
 
     rng = random.Random(arguments.seed)
     writer = Writer()
-    for test in (test_random, test_ties, test_negative, test_patterns, test_error_in_pattern,
-                 test_position_127, test_other_rows, test_full_rate):
+    for test in (test_random, test_ties, test_negative, test_patterns, test_position_127, test_other_rows,
+                 test_full_rate):
         test(rng, writer)
         print("gen_chase_vectors: {} done, {} rows so far".format(test.__name__[5:], writer.rows))
 
-    missing = [number for number, wins in enumerate(writer.wins) if wins == 0]
+    missing = [number for number in WINNERS if writer.wins[number] == 0]
     if missing:
         raise SystemExit("gen_chase_vectors: patterns {} never win".format(missing))
     writer.write(arguments.output)

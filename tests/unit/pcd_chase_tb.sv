@@ -19,13 +19,12 @@ module pcd_chase_tb;
   logic [127:0] row_bits = '0;
   logic [383:0] row_zone = '0;
   logic [6:0]   row_syndrome = '0;
-  logic         row_parity = 1'b0;
   logic         result_valid;
   logic [6:0]   result_index;
   logic         result_corrected;
   logic [127:0] result_bits;
   logic [1:0]   result_flip_count;
-  logic [20:0]  result_flip_positions;
+  logic [13:0]  result_flip_positions;
   logic         busy;
 
   pcd_chase #(
@@ -45,7 +44,6 @@ module pcd_chase_tb;
     .row_bits             (row_bits),
     .row_zone             (row_zone),
     .row_syndrome         (row_syndrome),
-    .row_parity           (row_parity),
     .result_valid         (result_valid),
     .result_index         (result_index),
     .result_corrected     (result_corrected),
@@ -64,7 +62,7 @@ module pcd_chase_tb;
     logic         corrected;
     logic [127:0] bits;
     logic [1:0]   count;
-    logic [20:0]  positions;
+    logic [13:0]  positions;
   } expect_t;
 
   expect_t expected [$];
@@ -138,13 +136,12 @@ module pcd_chase_tb;
     int      fallback_value;
     int      index_value;
     int      syndrome_value;
-    int      parity_value;
     logic [127:0] bits_value;
     logic [383:0] zone_value;
     int      corrected_value;
     logic [127:0] result_value;
     int      count_value;
-    logic [20:0] positions_value;
+    logic [13:0] positions_value;
     int      last_accept;
     int      first_of_pass;
     int      rate_checked;
@@ -205,8 +202,8 @@ module pcd_chase_tb;
         first_of_pass = 1;
 
       end else if (keyword == "row") begin
-        void'($sscanf(line, "row %d %h %h %h %h %h %h %h %h %h", gap, index_value, syndrome_value, parity_value,
-                      bits_value, zone_value, corrected_value, result_value, count_value, positions_value));
+        void'($sscanf(line, "row %d %h %h %h %h %h %h %h %h", gap, index_value, syndrome_value, bits_value,
+                      zone_value, corrected_value, result_value, count_value, positions_value));
 
         // Offer the row after its gap and wait for the unit to take it
         if (gap > 0) begin
@@ -216,7 +213,6 @@ module pcd_chase_tb;
         row_valid = 1'b1;
         row_index = 7'(index_value);
         row_syndrome = 7'(syndrome_value);
-        row_parity = parity_value[0];
         row_bits = bits_value;
         row_zone = zone_value;
         while (!row_ready) begin
