@@ -58,6 +58,37 @@ puts "Views: wrote $lib_file from $stage at $corner"
 
 # Write the LEF from the typical session, or with the early view
 if {$corner eq "TT" || $stage ne "6_final"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  puts "Views: wrote $view_dir/$design.lef from $stage"
+  set lef_file $view_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # Obstruct M1 to M6 over the whole outline
+  # The writer obstructs the core only, and the top's detailed router once ran a clock net on M6 along the strip
+  # between the core and the outline into an engine's VDD strap. The supply straps lie under the new obstruction, and
+  # the signal pins on the south edge were already under the old one.
+  set channel [open $lef_file]
+  set lef [read $channel]
+  close $channel
+  if {![regexp -indices {\n  OBS\n(.*?)\n  END\n} $lef -> body]} {
+    error "no OBS section in $lef_file"
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set outline [format "RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+    {ord::dbu_to_microns $dbu}]]
+  set kept {}
+  set routing 0
+  foreach line [split [string range $lef {*}$body] \n] {
+    if {[regexp {LAYER\s+(\S+)} $line -> layer]} {
+      set routing [regexp {^M[1-6]$} $layer]
+    }
+    if {!$routing} {
+      lappend kept $line
+    }
+  }
+  foreach level {1 2 3 4 5 6} {
+    lappend kept "    LAYER M$level ;" "     $outline"
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel [string replace $lef {*}$body [join $kept \n]]
+  close $channel
+  puts "Views: wrote $lef_file from $stage, M1 to M6 obstructed over the outline"
 }
