@@ -27,13 +27,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Drop onto the engine straps
+# The grid's halo is half the engines' 1 um keep-out. With the whole keep-out as halo, the core grid's stripes
+# stopped within 0.1 um of the first rail beyond it, where pdngen dropped the via stacks for want of enclosure, so
+# the first rail above the bottom engines and the last below the top engines were fed along M1 and M2 only.
 set engine_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend engine_masters [[$inst getMaster] getName]
   }
 }
-define_pdn_grid -name engines -voltage_domains CORE -macro -cells [lsort -unique $engine_masters] -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name engines -voltage_domains CORE -macro -cells [lsort -unique $engine_masters] -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
