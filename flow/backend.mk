@@ -30,6 +30,12 @@ TOP_SHARE_TAPS = 100
 # last pass, so the count is capped well under the router's 64.
 ROUTE_ITERATIONS = 30
 
+# Top layer of the top's global routing, held at zero capacity
+# The global router extends an engine's obstructions onto its top layer wherever they reach the layer below, so with
+# M7 on top it saw no capacity over any engine. With M8 on top at zero capacity, M7 opens over the engines, and the
+# detailed router is held to TOP_MAX_LAYER.
+TOP_GRT_TOP_LAYER = M8
+
 # Double spacing on the top's clock trunk nets, where long tap wires ran side by side (run 2026-12-23-pcd_top-gds)
 # Off: with the rule set before global routing, the first route of the top dropped it from a few nets after each
 # 15 congestion iterations and started again. It was stopped still in its first route after 56 minutes and 38
@@ -147,19 +153,19 @@ top-route: $(TOP)/5_route.odb
 
 $(TOP)/route.sum: $(TOP)/4_cts.odb FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/route.tcl, \
-	$(TOP_MAX_LAYER) $(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(TOP_PLACE_MAX_DISPLACEMENT) $(TOP_CLOCK_TRUNK_SPACING))
+	$(TOP_MAX_LAYER) $(TOP_GRT_TOP_LAYER) $(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(TOP_PLACE_MAX_DISPLACEMENT) $(TOP_CLOCK_TRUNK_SPACING))
 
 $(TOP)/5_1_grt.odb: $(TOP)/route.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
-	ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) \
+	ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) GRT_TOP_LAYER=$(TOP_GRT_TOP_LAYER) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) \
 	PLACE_MAX_DISPLACEMENT="$(TOP_PLACE_MAX_DISPLACEMENT)" CLOCK_TRUNK_SPACING=$(TOP_CLOCK_TRUNK_SPACING) \
 	$(call openroad,5_1_grt,flow/route.tcl)
 
 $(TOP)/droute.sum: $(TOP)/5_1_grt.odb FORCE
-	$(call stamp,$< flow/droute.tcl,$(ROUTE_ITERATIONS))
+	$(call stamp,$< flow/droute.tcl,$(ROUTE_ITERATIONS) $(TOP_MAX_LAYER))
 
 $(TOP)/5_route.odb: $(TOP)/droute.sum
-	OUT_DIR=$(@D) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(call openroad,5_route,flow/droute.tcl)
+	OUT_DIR=$(@D) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) $(call openroad,5_route,flow/droute.tcl)
 
 # Top final database, exposure and clock report
 top-final: $(TOP)/6_final.odb $(TOP)/b0_exposure.txt $(TOP)/clock_report.txt

@@ -5,8 +5,14 @@ set started [clock seconds]
 
 read_db $out/5_1_grt.odb
 
+# Hold the wires to the top layer where global routing went above it
+set layer_args {}
+if {[info exists ::env(ROUTE_TOP_LAYER)] && $::env(ROUTE_TOP_LAYER) ne ""} {
+  set layer_args [list -top_routing_layer $::env(ROUTE_TOP_LAYER)]
+}
+
 # Route in detail
-detailed_route \
+detailed_route {*}$layer_args \
   -output_drc $out/5_route_drc.rpt \
   -output_maze $out/5_route_maze.log \
   -drc_report_iter_step 10 \

@@ -28,8 +28,15 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 # Set the routing layers
-# Clock nets stay on M4 and above, where the tree was estimated.
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# Clock nets stay on M4 and above, where the tree was estimated. The global router extends a block's obstructions
+# onto its top layer wherever they reach the layer below, so at the top, whose engines obstruct up to M6, it saw no
+# M7 over any engine. There it routes up to GRT_TOP_LAYER, whose capacity is set to zero below, and the detailed
+# router is held to the top layer.
+set grt_top_layer $top_layer
+if {[info exists ::env(GRT_TOP_LAYER)] && $::env(GRT_TOP_LAYER) ne ""} {
+  set grt_top_layer $::env(GRT_TOP_LAYER)
+}
+set_routing_layers -signal M2-$grt_top_layer -clock M4-$grt_top_layer
 
 # Space the clock trunks
 # At the top, long tap wires of the tree ran side by side at minimum spacing. Coupling to each other gave them 1.5
@@ -68,6 +75,10 @@ set_global_routing_layer_adjustment M3 0.3
 set upper {M4 M5 M6 M7}
 foreach layer [lrange $upper 0 [lsearch -exact $upper $top_layer]] {
   set_global_routing_layer_adjustment $layer 0.2
+}
+set tech [ord::get_db_tech]
+for {set level [expr {[[$tech findLayer $top_layer] getRoutingLevel] + 1}]} {$level <= [[$tech findLayer $grt_top_layer] getRoutingLevel]} {incr level} {
+  set_global_routing_layer_adjustment [[$tech findRoutingLayer $level] getName] 1.0
 }
 
 # Count the overflow in a congestion report
