@@ -123,6 +123,19 @@ foreach {key value} [list \
 }
 close $figures
 
+# Open the band under the bottom macros to the later stages' buffers
+# The band's blockages keep global placement from drawing the top's logic down to its ingress pin registers. With
+# them left in, the clock tree stage could not legalize 281 clock buffers of those registers beside them.
+set lowest [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMin] : [continue]}}]]
+set opened 0
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMax] <= $lowest} {
+    odb::dbBlockage_destroy $blockage
+    incr opened
+  }
+}
+puts "Placement: $opened blockages under the bottom macros removed"
+
 write_db $out/3_place.odb
 write_def $out/3_place.def
 write_verilog $out/3_place.v
