@@ -89,3 +89,28 @@ A test named ``bench:NAME`` is the run ``+test=NAME`` of the top-level testbench
      - high
      - An engine counts against the cap from its hard failure until its codeword leaves.
      - ``bench:cap``
+
+Later changes
+-------------
+
+A change that alters the architecture after the design work began gets the same review. Its rows use the columns above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - None was found for the reset distribution tree (``pcd_reset_copy``). The cases worked through were ``rst_n`` falling in mid-traffic on ingress and egress, rising close to an edge, and low for less than a cycle, the first ingress beat sent in the cycle after the first credit, engines leaving reset one edge after the spine, and scan shift and capture with the copies outside the chains.
+     - none
+     - None needed. Counting from edge 0, the copies rise after edge 2, the spine runs from edge 3 and the engines from edge 4. Credits leave on edges 16 to 23, and a beat sampled at edge 18 is written at edge 19, the first edge at which the accept count of 16 is reached. A reset shorter than a cycle still holds every copy low for three edges. The copies' recovery and removal have not been timed on a placed design yet. In the routed top of run 2026-12-24-pcd_top-rebuild the synchronised reset reached the north egress stage 608 ps after the synchroniser's clock, which would leave a copy there, clocked like the stage, about 65 ps of recovery slack by estimate.
+     - ``bench:reset``; a top-level simulation of a 0.3 ns reset pulse, a release 10 ps after an edge and a packet cut by reset, with credits on edges 16 to 23 each time; recovery and removal in sign-off's ``slack`` on the next routed top
+   * - L2
+     - None was found for the dispatcher's register changes (packed tag array, constant status fields wired, status push taken from the drain action). The cases worked through were duplicate page reads, planes with unknown tags, unknown types and a full status queue.
+     - none
+     - None needed. The drain action is chosen in exactly the cases that set the removed status flag, and the wired fields equal the registered ones whenever ``status_valid`` is high.
+     - ``bench:errors``; the dispatcher before and after the change, driven alike for 400,000 random cycles, gave equal outputs over 83,992 status packets and 13,887 cycles with the queue full, and a planted fault differed at once
