@@ -136,33 +136,48 @@ To build and run it yourself, list the design files of ``designs/pcd_top.json`` 
 
 Each run takes a few seconds. Use ``+seed=N`` to draw another egress ready pattern. After a change to the reference model or to a run, regenerate the cases with ``python3 tests/gen_cases.py``, which prints the size of every run's files.
 
+Engine sign-off
+---------------
+
+The engine has no testbench of its own in sign-off. Its configuration runs ``pcd_tb`` with the spine's RTL around the engine, so every one of the eight engines is tested where it stands, and draws its mutants from the engine's modules alone. The top's configuration keeps the engine free of mutants, so each level draws only its own. The unit benches in ``tests/unit`` were written with the RTL, look inside the engine and are not run by sign-off.
+
+To run the engine's functional checks:
+
+.. code-block:: sh
+
+   signoff run signoff/pcd_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/s-eng
+
+The mutants take about 15 minutes. In a worktree without ``../shared/lock`` the lock check reports N/A.
+
 Surviving mutants
 -----------------
 
-Sign-off's mutant draw for ``pcd_engine`` leaves four of 30 mutants over all modules and two of 20 in control logic alive, so the engine catches 26 of 30 and 18 of 20. Each survivor was worked through against the RTL, and the premise of each argument was checked with probes in a copy of the bench over all 11 runs. None of them changes a port for any legal input, so no test at the ports can catch them.
+Sign-off's mutant draw for ``pcd_engine`` leaves four of 30 mutants over all modules and two of 20 in control logic alive, so the engine catches 26 of 30 and 18 of 20. Each survivor was worked through against the RTL and against every input that the engine's own ports allow (*Engine boundary* in :doc:`plan`), not only the traffic that the spine sends: ingress beats and egress credits with any gaps, answers of the control handshakes at any delay, retry planes at any time that the handshakes allow, and configuration writes to any register before any codeword. The premises were checked with probes in a copy of the bench over all 11 runs. They were checked again in a copy of the engine's unit bench, with and without random gaps on the ingress beats and egress credits. There the Chase results came at least 16 cycles apart, the fold buffer never held more than one correction, none of 42 Chase passes selected the table for one read, no offer reload changed its entry or half, and no write of queue entry 3, half 0, met a read of it at the same edge.
+
+None of the six changes a port for an input that the engine's specification allows, so no test at the engine's ports can catch them. Mutant 0 shows only under a reset of one cycle at the engine, on which the plan is silent.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 40 52
+   :widths: 8 30 62
 
    * - Mutant
      - Change
-     - Why the ports never show it
+     - Why no legal input at the engine's ports shows it
    * - 0
      - the reset of ``tag_valid`` of the last evaluation stage is lost
-     - ``decision_valid`` has a reset of its own, and ``tag_last`` is flushed to 0 within 6 cycles of a reset that lasts at least 8. The ``best_*`` registers may take a stale value, which the first row evaluated after reset overwrites at its first step.
+     - The stage before it is reset, so the last stage holds 0 from the second edge of a reset, and ``decision_valid``, which has its own reset, ignores it until then. A reset of two or more cycles therefore flushes it. The ``best_*`` registers may take a stale value, which the first row evaluated after reset overwrites at its first step. Only a reset of one cycle, at the edge at which the last step of a row is one stage from the end, lets a stray decision through. In a copy of the RTL with this mutant, such a reset made the Chase unit's row count wrap and the next codeword's pass never drained, while the real RTL decoded every following codeword. The engine's ``rst_n`` comes from the spine's reset copy, which holds it low for at least 8 cycles, and the plan gives the engine's ``rst_n`` no shortest length of its own. If the plan allows a reset of one cycle at the engine, a bench of the engine that applies one at each of the 16 evaluation steps of a Chase row will catch it.
    * - 16
      - the clock of queue entry 3, half 0 inverted
-     - The entry captures half a cycle early with the same enable and data. It is read only through the write-data register and the Chase search buffer, and neither loads from an entry in the cycle in which that entry is written.
+     - The entry captures at the falling edge, with the enable and data of the next rising edge, so it changes half a cycle early. It is read only through the write-data register of the hard-decision macro, while its word has no row waiting, and through the Chase search buffer, when its row is accepted. A push writes the entry only while it is free, and a Chase result only while its row waits, so neither read can fall on the edge of a write. Pushes and results come from the pass and the Chase unit, and the timing of the engine's inputs only delays them.
    * - 20
      - the reset and clear of column 70's state sent to column 102
-     - Column 70 keeps a stale state only during the load pass, which applies no fix, runs no Chase search and reads convergence after the freeze. A page read cut short leaves with status 5, and the next codeword starts with a new load pass.
+     - Column 70 keeps the last codeword's frozen state from the start of a load pass until that pass freezes. The load pass issues no reads, so no fix mask is computed, the Chase unit is idle and convergence is read after the freeze. A page read cut short (``in_error``, or ``in_last`` before row 127) ends its load pass without another pass and leaves with status 5, and a page read header that ends its packet starts no pass at all. Every codeword therefore starts with a load pass that freezes before column 70 is read.
    * - 28
      - the queue's offer reloaded while an offer is pending
-     - While an offer is pending, the oldest entry with a row to submit and its half cannot change, so the reload repeats the same entry and half.
+     - While an offer is pending, the offered row is the oldest with a row to submit. New words enter behind it, and a word leaves the queue only when no row of it waits, while an offered row waits until its Chase result. Its half stays the same, because the offered bit clears only at acceptance. The reload repeats the same entry and half, whatever the inputs do.
    * - control 94
      - the fold select of fold-buffer entry 2 inverted
-     - Entry 2 is used only when two Chase results wait to be folded. Results come at least 16 cycles apart and a fold is blocked for about 8 cycles at most, so the buffer never holds more than one.
+     - Entry 2 is used only when two Chase corrections wait to be folded. The search accepts one row every 16 cycles (128 positions at 8 a cycle) whatever the inputs do, so results come at least 16 cycles apart, and while a correction waits the Chase pass issues no reads, so its fold waits only for the reads in flight. The buffer never holds more than one.
    * - control 109
      - the write enable of the zone table for a single read held on
-     - That table is never selected by a Chase pass, because a Chase round starts only after at least one retry plane has merged.
+     - A Chase pass starts only from the merge state, which needs a merged plane, and the plane count saturates at 7, so it never selects the table for one read. A plane of the wrong length closes the codeword with status 3 before any Chase pass. This is the rule of *Configuration registers* in :doc:`interface`, so a write of address 0x00 followed by any codeword changes no port.
