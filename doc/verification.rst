@@ -139,7 +139,7 @@ Each run takes a few seconds. Use ``+seed=N`` to draw another egress ready patte
 Engine sign-off
 ---------------
 
-The engine has no testbench of its own in sign-off. Its configuration runs ``pcd_tb`` with the spine's RTL around the engine, so every one of the eight engines is tested where it stands, and draws its mutants from the engine's modules alone. The top's configuration keeps the engine free of mutants, so each level draws only its own. The unit benches in ``tests/unit`` were written with the RTL, look inside the engine and are not run by sign-off.
+The engine has no testbench of its own in sign-off. Its configuration runs ``pcd_tb`` with the spine's RTL around the engine, so each of the eight engines is tested where it stands. It draws its mutants from the engine's modules alone, and the top's configuration keeps the engine free of mutants, so each level draws only its own. The unit benches in ``tests/unit`` were written with the RTL, look inside the engine and are not run by sign-off.
 
 To run the engine's functional checks:
 
@@ -147,14 +147,40 @@ To run the engine's functional checks:
 
    signoff run signoff/pcd_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/s-eng
 
-The mutants take about 15 minutes. In a worktree without ``../shared/lock`` the lock check reports N/A.
+The mutants take about 15 minutes with 4 threads. In a worktree without ``../shared/lock`` the lock check reports N/A.
 
 Surviving mutants
 -----------------
 
-Sign-off's mutant draw for ``pcd_engine`` leaves four of 30 mutants over all modules and two of 20 in control logic alive, so the engine catches 26 of 30 and 18 of 20. Each survivor was worked through against the RTL and against every input that the engine's own ports allow (*Engine boundary* in :doc:`plan`), not only the traffic that the spine sends: ingress beats and egress credits with any gaps, answers of the control handshakes at any delay, retry planes at any time that the handshakes allow, and configuration writes to any register before any codeword. The premises were checked with probes in a copy of the bench over all 11 runs. They were checked again in a copy of the engine's unit bench, with and without random gaps on the ingress beats and egress credits. There the Chase results came at least 16 cycles apart, the fold buffer never held more than one correction, none of 42 Chase passes selected the table for one read, no offer reload changed its entry or half, and no write of queue entry 3, half 0, met a read of it at the same edge.
+Sign-off's mutant draw for ``pcd_engine`` leaves four of 30 mutants over all modules and two of 20 in control logic alive, so the engine catches 26 of 30 and 18 of 20. Each survivor was worked through against the RTL and against every input that the engine's own ports allow (*Engine boundary* in :doc:`plan`), not only the traffic that the spine sends: ingress beats and egress credits with any gaps, answers of the control handshakes at any delay, retry planes at any time that the handshakes allow, and configuration writes to any register before any codeword. The premises were checked with probes in a copy of the RTL, on all eight engines over the 11 runs of ``pcd_tb``, and in a copy of the engine's unit bench with and without random gaps on the ingress beats and egress credits:
 
-None of the six changes a port for an input that the engine's specification allows, so no test at the engine's ports can catch them. Mutant 0 shows only under a reset of one cycle at the engine, on which the plan is silent.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Probe
+     - ``pcd_tb``, 11 runs
+     - unit bench
+   * - Chase passes, of which with the table for one read
+     - 228, 0
+     - 42, 0
+   * - least cycles between two Chase results
+     - 16
+     - 16
+   * - most corrections in the fold buffer, most cycles a fold waited
+     - 1, 0
+     - 1, 0
+   * - offer reloads while an offer is pending, of which to another entry or half
+     - 4,459, 0
+     - 144, 0
+   * - writes of queue entry 3, half 0, of which read at the same edge
+     - 17,747, 0
+     - 1,625, 0
+   * - column states used between a clear or reset and the next freeze
+     - 0
+     - 0
+
+None of the six changes a port for an input that the engine's specification allows, so no test at the engine's ports can catch them. Mutant 0 shows only under a reset of at most 5 cycles at the engine, and the plan does not say whether the engine may see one.
 
 .. list-table::
    :header-rows: 1
@@ -164,8 +190,8 @@ None of the six changes a port for an input that the engine's specification allo
      - Change
      - Why no legal input at the engine's ports shows it
    * - 0
-     - the reset of ``tag_valid`` of the last evaluation stage is lost
-     - The stage before it is reset, so the last stage holds 0 from the second edge of a reset, and ``decision_valid``, which has its own reset, ignores it until then. A reset of two or more cycles therefore flushes it. The ``best_*`` registers may take a stale value, which the first row evaluated after reset overwrites at its first step. Only a reset of one cycle, at the edge at which the last step of a row is one stage from the end, lets a stray decision through. In a copy of the RTL with this mutant, such a reset made the Chase unit's row count wrap and the next codeword's pass never drained, while the real RTL decoded every following codeword. The engine's ``rst_n`` comes from the spine's reset copy, which holds it low for at least 8 cycles, and the plan gives the engine's ``rst_n`` no shortest length of its own. If the plan allows a reset of one cycle at the engine, a bench of the engine that applies one at each of the 16 evaluation steps of a Chase row will catch it.
+     - the reset of ``tag_valid`` of the last evaluation stage is lost, so the stage keeps its value through a reset
+     - ``decision_valid`` has its own reset, and in the first cycle after a reset it takes the last stage's ``tag_valid`` with its ``tag_last``. ``tag_last`` has no reset but follows ``eval_step``, which has one, so every stage of it holds 0 after 6 cycles of reset, and a reset of 6 or more cycles hides the stale ``tag_valid``. The ``best_*`` registers may take a stale value, which the first row evaluated after reset overwrites at its first step. A reset of at most 5 cycles that falls on the last steps of a row's evaluation lets a stray decision through. In a copy of the RTL with this mutant, resets of 1, 2 and 3 cycles at that point made the Chase unit's row count wrap, and the next codeword's pass never drained, while the real RTL decoded every following codeword. The engine's ``rst_n`` comes from the spine's reset copy, which holds it low for at least 8 cycles, and the plan gives the engine's ``rst_n`` no shortest length of its own. If the plan allows shorter resets at the engine, a bench of the engine that applies them during a Chase row's last evaluation steps will catch it.
    * - 16
      - the clock of queue entry 3, half 0 inverted
      - The entry captures at the falling edge, with the enable and data of the next rising edge, so it changes half a cycle early. It is read only through the write-data register of the hard-decision macro, while its word has no row waiting, and through the Chase search buffer, when its row is accepted. A push writes the entry only while it is free, and a Chase result only while its row waits, so neither read can fall on the edge of a write. Pushes and results come from the pass and the Chase unit, and the timing of the engine's inputs only delays them.
