@@ -162,6 +162,8 @@ Spine
      - 16-beat port buffer, credits to the granted engine, and a three-beat output stage (``pcd_egress_stage``) beside the north pins with same-cycle ``ready``
    * - ``pcd_reset_sync``
      - reset synchroniser
+   * - ``pcd_reset_copy`` x19
+     - registered copy of the synchronised reset for each engine and spine region
 
 Dispatch rules
 ~~~~~~~~~~~~~~
@@ -243,7 +245,7 @@ Every engine port is registered inside the engine, at its pin, and the spine has
      - Function
    * - ``clk``, ``rst_n``
      - in
-     - clock, synchronous reset from the spine
+     - clock, synchronous reset from the spine, held low for at least 8 cycles like the block's own ``rst_n``
    * - ``scan_en``, ``scan_in[26:0]``, ``scan_out[26:0]``
      - in, in, out
      - scan

@@ -180,7 +180,7 @@ Sign-off's mutant draw for ``pcd_engine`` leaves four of 30 mutants over all mod
      - 0
      - 0
 
-None of the six changes a port for an input that the engine's specification allows, so no test at the engine's ports can catch them. Mutant 0 shows only under a reset of at most 5 cycles at the engine, and the plan does not say whether the engine may see one.
+None of the six changes a port for an input that the engine's specification allows, so no test at the engine's ports can catch them. Mutant 0 shows only under a reset of at most 5 cycles at the engine, which the plan's engine boundary rules out: the engine's ``rst_n`` is held low for at least 8 cycles, as the spine's reset copy does.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +191,7 @@ None of the six changes a port for an input that the engine's specification allo
      - Why no legal input at the engine's ports shows it
    * - 0
      - the reset of ``tag_valid`` of the last evaluation stage is lost, so the stage keeps its value through a reset
-     - ``decision_valid`` has its own reset, and in the first cycle after a reset it takes the last stage's ``tag_valid`` with its ``tag_last``. ``tag_last`` has no reset but follows ``eval_step``, which has one, so every stage of it holds 0 after 6 cycles of reset, and a reset of 6 or more cycles hides the stale ``tag_valid``. The ``best_*`` registers may take a stale value, which the first row evaluated after reset overwrites at its first step. A reset of at most 5 cycles that falls on the last steps of a row's evaluation lets a stray decision through. In a copy of the RTL with this mutant, resets of 1, 2 and 3 cycles at that point made the Chase unit's row count wrap, and the next codeword's pass never drained, while the real RTL decoded every following codeword. The engine's ``rst_n`` comes from the spine's reset copy, which holds it low for at least 8 cycles, and the plan gives the engine's ``rst_n`` no shortest length of its own. If the plan allows shorter resets at the engine, a bench of the engine that applies them during a Chase row's last evaluation steps will catch it.
+     - ``decision_valid`` has its own reset, and in the first cycle after a reset it takes the last stage's ``tag_valid`` with its ``tag_last``. ``tag_last`` has no reset but follows ``eval_step``, which has one, so every stage of it holds 0 after 6 cycles of reset, and a reset of 6 or more cycles hides the stale ``tag_valid``. The ``best_*`` registers may take a stale value, which the first row evaluated after reset overwrites at its first step. A reset of at most 5 cycles that falls on the last steps of a row's evaluation lets a stray decision through. In a copy of the RTL with this mutant, resets of 1, 2 and 3 cycles at that point made the Chase unit's row count wrap, and the next codeword's pass never drained, while the real RTL decoded every following codeword. The engine's ``rst_n`` comes from the spine's reset copy, which holds it low for at least 8 cycles, and the plan's engine boundary now states that length as the engine's shortest reset, so no legal input reaches the mutant.
    * - 16
      - the clock of queue entry 3, half 0 inverted
      - The entry captures at the falling edge, with the enable and data of the next rising edge, so it changes half a cycle early. It is read only through the write-data register of the hard-decision macro, while its word has no row waiting, and through the Chase search buffer, when its row is accepted. A push writes the entry only while it is free, and a Chase result only while its row waits, so neither read can fall on the edge of a write. Pushes and results come from the pass and the Chase unit, and the timing of the engine's inputs only delays them.
