@@ -12,16 +12,19 @@ SKIP_SETUP_REPAIR ?= 0
 TOP_MACRO_CLUSTERING = 10 50
 TOP_GATE_SPLIT = 64 50
 
-# Skew in ps at the slow corner beyond which a group of port registers, or of the top's other registers, gets a
-# driver of its own
+# Skew in ps at the slow corner beyond which a group of the engine's port registers gets a driver of its own
 # The engine's tree clocked its input pin flops 57 ps after the mean at FF, and hold repair then padded those inputs
 # by about 240 ps at SS, more than their setup slack (run 2026-12-23-pcd_top-route).
 ENGINE_PORT_SKEW = 20
-TOP_PORT_SKEW = 20
-TOP_REGISTER_SKEW = 40
 
-# Width in um of the columns within which late register groups on one tap net share a tap buffer, at the top only
-TOP_SHARE_TAPS = 100
+# The top's clock structure: a trunk up the centre channel and a balanced repeater tree along each region
+# Depths are the levels of each region's tree, so the spine has 16 leaves about 47 um apart and each band 4 leaves
+# about 188 um apart, and the repeaters stand at most CLOCK_REPEAT_UM apart.
+TOP_CLOCK_STRUCTURE = spine
+TOP_CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+TOP_CLOCK_REPEAT_UM = 100
+TOP_CLOCK_SPINE_DEPTH = 4
+TOP_CLOCK_BAND_DEPTH = 2
 
 # Routing
 # Global routing and its repairs write 5_1_grt.odb, and detailed routing starts from it, so that a detailed route
@@ -138,14 +141,16 @@ $(TOP)/cts.sum: $(TOP)/3_place.odb $(ENGINE_VIEWS) $(ENGINE)/clock_report.txt FO
 	@cmp -s <($(lef_routing) $(ENGINE)/pcd_engine.lef) <($(lef_routing) $(ENGINE)/early/pcd_engine.lef) || \
 	  { echo "FAIL: the routed engine's LEF differs from the early one that the top was placed with"; exit 1; }
 	$(call stamp,$< $(ENGINE_VIEWS) $(ENGINE)/clock_report.txt constraints/pcd_top.sdc $(BACKEND_TCL) flow/cts.tcl \
-	flow/cts_blocks.tcl flow/clock_gate_split.tcl flow/clock_edit.tcl flow/cts_skew.tcl,$(TOP_HOLD_MARGIN) \
-	$(SKIP_SETUP_REPAIR) $(TOP_MACRO_CLUSTERING) $(TOP_GATE_SPLIT) $(TOP_PORT_SKEW) $(TOP_REGISTER_SKEW) $(TOP_SHARE_TAPS))
+	flow/cts_blocks.tcl flow/clock_gate_split.tcl flow/clock_edit.tcl flow/cts_spine.tcl,$(TOP_HOLD_MARGIN) \
+	$(SKIP_SETUP_REPAIR) $(TOP_MACRO_CLUSTERING) $(TOP_GATE_SPLIT) $(TOP_CLOCK_STRUCTURE) $(TOP_CLOCK_TRUNK_CELL) \
+	$(TOP_CLOCK_REPEAT_UM) $(TOP_CLOCK_SPINE_DEPTH) $(TOP_CLOCK_BAND_DEPTH))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	MACRO_CLOCK_LEAD=$$(awk '$$1 == "registers" && $$2 == "FF" {print $$8}' $(ENGINE)/clock_report.txt) \
-	MACRO_CLUSTERING="$(TOP_MACRO_CLUSTERING)" GATE_SPLIT="$(TOP_GATE_SPLIT)" PORT_SKEW_PS=$(TOP_PORT_SKEW) \
-	REGISTER_SKEW_PS=$(TOP_REGISTER_SKEW) SHARE_TAPS=$(TOP_SHARE_TAPS) \
+	MACRO_CLUSTERING="$(TOP_MACRO_CLUSTERING)" GATE_SPLIT="$(TOP_GATE_SPLIT)" CLOCK_STRUCTURE=$(TOP_CLOCK_STRUCTURE) \
+	CLOCK_TRUNK_CELL=$(TOP_CLOCK_TRUNK_CELL) CLOCK_REPEAT_UM=$(TOP_CLOCK_REPEAT_UM) \
+	CLOCK_SPINE_DEPTH=$(TOP_CLOCK_SPINE_DEPTH) CLOCK_BAND_DEPTH=$(TOP_CLOCK_BAND_DEPTH) \
 	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) $(call openroad,4_cts,flow/cts.tcl)
 
 # Top routing

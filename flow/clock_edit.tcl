@@ -40,13 +40,13 @@ proc pins_mean_arrival {names corner} {
 # Delay groups of clock pins until each group meets its target
 # A group is {label driver pins target}. Delay buffers go in front of the driver's input, several at a time from the
 # delay that the group's last buffers gave, and the whole design is timed once a round.
-proc pad_clock_groups {groups corner master} {
+proc pad_clock_groups {groups corner master {first_unit 15e-12}} {
   set unit [dict create]
   set added [dict create]
   set last [dict create]
   foreach group $groups {
     lassign $group label
-    dict set unit $label 15e-12
+    dict set unit $label $first_unit
     dict set added $label 0
   }
   for {set round 0} {$round < 6} {incr round} {

@@ -50,12 +50,22 @@ if {[info exists ::env(GATE_SPLIT)] && $::env(GATE_SPLIT) ne ""} {
 # MACRO_CLUSTERING set clusters them like registers.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*}
 repair_clock_inverters
+source $::env(FLOW_DIR)/clock_edit.tcl
+set clock_structure [expr {[info exists ::env(CLOCK_STRUCTURE)] ? $::env(CLOCK_STRUCTURE) : ""}]
+if {$clock_structure eq "spine"} {
+  source $::env(FLOW_DIR)/cts_spine.tcl
+}
 set macro_clustering {}
 if {[info exists ::env(MACRO_CLUSTERING)] && $::env(MACRO_CLUSTERING) ne ""} {
   lassign $::env(MACRO_CLUSTERING) size diameter
   set macro_clustering [list -macro_clustering_size $size -macro_clustering_max_diameter $diameter]
 }
+set obstructions {}
+if {$clock_structure eq "spine"} {
+  set obstructions -obstruction_aware
+}
 clock_tree_synthesis \
+  {*}$obstructions \
   -sink_clustering_enable \
   -repair_clock_nets \
   {*}$macro_clustering \
@@ -80,6 +90,11 @@ proc clock_rise_arrival {pin corner} {
   return $time
 }
 
+# Finish the top's clock structure
+if {$clock_structure eq "spine"} {
+  finish_spine_tree
+}
+
 # Hang each macro on an earlier branch
 # The SRAM inputs need 50 ps of hold at every corner, and their input flops sit beside the pins, so the SRAM clock
 # must lead the flops by that hold less the flops' clock-to-output. A hardened block's pin must lead by the block's
@@ -87,7 +102,6 @@ proc clock_rise_arrival {pin corner} {
 # its own so that its pin does not slow the branch it taps.
 set fast [lindex $corners end]
 set lead [expr {$::env(MACRO_CLOCK_LEAD) * 1e-12}]
-source $::env(FLOW_DIR)/clock_edit.tcl
 set register_mean [register_mean_arrival $fast]
 
 set taps {}

@@ -38,30 +38,27 @@ if {[info exists ::env(GRT_TOP_LAYER)] && $::env(GRT_TOP_LAYER) ne ""} {
 }
 set_routing_layers -signal M2-$grt_top_layer -clock M4-$grt_top_layer
 
-# Space the clock trunks
+# Widen and space the clock trunks
 # At the top, long tap wires of the tree ran side by side at minimum spacing. Coupling to each other gave them 1.5
 # times the estimated capacitance and up to 2.6 times the estimated wire delay, and the routed tree spread 255 ps
-# over the spine's registers, where the clock tree stage estimated 76 ps (run 2026-12-23-pcd_top-gds). Nets that
-# drive only buffers, clock gates and blocks get double spacing, and the leaf nets keep the default rule.
+# over the spine's registers, where the clock tree stage estimated 76 ps (run 2026-12-23-pcd_top-gds). The nets of
+# the top's clock structure (the trunk, the region trees and the engines' branches) get double width and spacing on
+# the clock layers. The rule was dropped from a few nets in each pass, and the route never settled, when it was set
+# on every clock net that drives only buffers and gates (run 2026-12-24-pcd_top-rebuild).
 if {[info exists ::env(CLOCK_TRUNK_SPACING)] && $::env(CLOCK_TRUNK_SPACING)} {
-  create_ndr -name clock_trunk -spacing "M2:$top_layer *2"
+  create_ndr -name clock_trunk -spacing "M4:$top_layer *2" -width "M4:$top_layer *2"
   set rule [$block findNonDefaultRule clock_trunk]
   set trunks 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    set leaf 0
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && ![$master isBlock] && ![regexp {^(BUF|INV|ICG)} [$master getName]]} {
-        set leaf 1
+      if {[$iterm isOutputSignal] && [regexp {^clk(spine|block)_} [[$iterm getInst] getName]]} {
+        $net setNonDefaultRule $rule
+        incr trunks
         break
       }
-    }
-    if {!$leaf} {
-      $net setNonDefaultRule $rule
-      incr trunks
     }
   }
   puts "Figure clock_trunk_nets: $trunks"
