@@ -6,13 +6,13 @@ set started [clock seconds]
 read_db $out/5_1_grt.odb
 
 # Hold the wires to the top layer where global routing went above it
-set layer_args {}
+# The router takes its layers from set_routing_layers, and refuses -top_routing_layer (DRT-0510).
 if {[info exists ::env(ROUTE_TOP_LAYER)] && $::env(ROUTE_TOP_LAYER) ne ""} {
-  set layer_args [list -top_routing_layer $::env(ROUTE_TOP_LAYER)]
+  set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-$::env(ROUTE_TOP_LAYER)
 }
 
 # Route in detail
-detailed_route {*}$layer_args \
+detailed_route \
   -output_drc $out/5_route_drc.rpt \
   -output_maze $out/5_route_maze.log \
   -drc_report_iter_step 10 \
