@@ -315,11 +315,7 @@ The rest of the engine is about 37,800 cells, so every setting lies above the es
 Floorplan
 ---------
 
-The top is a rectangle with two rows of four engines around a horizontal spine. The top row is placed R0 and faces the spine with its south edge; the bottom row is placed MX. Channels between engines are at most 12 um wide. The spine's height follows from its horizontal wiring, about 1,500 tracks on M4 and M6. The top routes signals on M2 to M7, and M8 and M9 carry power only. The engines obstruct M1 to M6 over their whole outline, so the top's signals cross them on M7. Global routing is given M8 as its top layer at zero capacity, because the router extends a block's obstructions onto its top layer, and with M7 on top it would see no capacity over any engine. Detailed routing is held to M7.
-
-The ingress pins are on the south edge on M5, each port spread along the bottom engine of its column with its control pins between the two halves of its data bus, and ``clk`` and ``rst_n`` stand at the mouth of the centre channel. The egress pins are on the north edge on M5, port 0 along the two western top engines and port 1 along the two eastern ones. The scan pins are on the west and east edges along the spine. Before placement, each ingress port's first registers on ``ingK_valid``, ``ingK_last`` and ``ingK_data`` and its ``ingK_credit`` register are fixed in the band under the bottom engines over their own pins, and the registers and clock gates of the two egress output stages in the band over the top engines, each data register over the pin of its bit and the control registers over ``egrJ_ready``. The rest of the band under the bottom engines is closed to cells, because an open band drew each ingress port's buffer entries down to its pin registers, away from the logic that reads them. A path from a pin to the spine then crosses an engine once, between a register and the spine. The flops of the two bands are stitched into scan chains of their own, which run the length of their band and reach their ports past the west and east ends of the engine rows, and they get scan enable buffers of their own.
-
-The engines' keep-out is 1 um wide, and the top's power grid stops 0.5 um from the engines, so that the core grid's stripes pass the first rail beyond the keep-out with room for their via stacks.
+The top is a rectangle with two rows of four engines around a horizontal spine. The top row is placed R0 and faces the spine with its south edge; the bottom row is placed MX. Channels between engines are at most 12 um wide. The ingress pins, ``clk`` and ``rst_n`` are on the south edge, the egress pins on the north edge, and the scan pins on the west and east edges. Each port's pins face one channel, because a port spread over two channels has its shared logic pulled over the engine between them, where global routing has no layer at all. Ingress ports 0 and 3 use the outer channels between the bottom-row engines on M5, and ports 1 and 2 share the centre channel, port 1 on M5 around ``clk`` and ``rst_n`` and port 2 on M3. Egress port 0 uses the west channel between the top-row engines and port 1 the east one, each on M3 and M5. The band under the bottom-row engines is closed to cells except at the channel mouths, where the ingress pin registers stand. The spine's height follows from its horizontal wiring, about 1,500 tracks on M4 and M6. The top routes M1 to M7, and M8 and M9 carry power only. The registers and clock gates of the two egress output stages are fixed before placement in the 8 um band between the top-row engines and the north edge, each data register nearest the pin of its bit and the control registers nearest ``egrJ_ready``, so that no ``ready`` or pin path crosses the engines' height.
 
 Each engine is near-square at 54% utilization (cells, taps and macros over the core), about 142 um on a side. Its pins are all on its south edge, the spine face. The four macros stand in two stacks of two along the west and east edges at the north, flush with the core edge, their pin edges (M4) facing a central datapath channel. The hard-decision macro is the lower of the west stack, nearest the spine face. The read registers and column accumulators sit in the channel, and the ingress, egress and control logic in the band of about 45 um along the spine face. The engine routes M1 to M6.
 

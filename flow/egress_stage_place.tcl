@@ -1,29 +1,28 @@
-# Pin stage placement
+# Egress output stage placement
 
-# The registers and clock gates next to a group of pins are fixed in a band along the die edge before global
-# placement, each over the pin it serves, so that the paths between the pins and the spine cross an engine once.
-# The caller sets band_low and band_high in um, and stage_pin to a command that returns the pin a cell serves, or
-# nothing. Cells fill short columns two sites wide per cell, which leaves room for the stage's other cells.
-# Expects block and margin from the floorplan, and leaves each cell's reserved span in stage_spans.
+# Each port's stage registers and clock gates are fixed in the band between the top engines and the north edge,
+# before global placement, so that egrJ_ready and the pin register paths stay local. Data registers go nearest the
+# pin of their bit and the control registers and clock gates nearest egrJ_ready. The cells fill the band's rows
+# column by column at half density, which leaves room for the stage's multiplexers and buffers around them.
+# Expects block, band_low and margin from the floorplan.
 
 set band_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= [ord::microns_to_dbu $band_low] && [$box yMax] <= [ord::microns_to_dbu $band_high] &&
-      [$box xMax] - [$box xMin] > [ord::microns_to_dbu 100]} {
+  if {[$box yMin] >= [ord::microns_to_dbu $band_low] && [$box xMax] - [$box xMin] > [ord::microns_to_dbu 100]} {
     lappend band_rows $row
   }
 }
 set band_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $band_rows]
 if {[llength $band_rows] < 8} {
-  error "only [llength $band_rows] rows in the band from y = $band_low to $band_high um"
+  error "only [llength $band_rows] rows in the north band"
 }
 
 # Collect the taps and end caps already in the band
 set blocked {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[$inst isPlaced] && [$box yMin] >= [ord::microns_to_dbu $band_low] && [$box yMax] <= [ord::microns_to_dbu $band_high]} {
+  if {[$inst isPlaced] && [$box yMin] >= [ord::microns_to_dbu $band_low]} {
     lappend blocked [list [$box xMin] [$box yMin] [$box xMax]]
   }
 }
@@ -35,13 +34,19 @@ foreach bterm [$block getBTerms] {
 }
 set targets {}
 foreach inst [$block getInsts] {
-  set pin [$stage_pin [$inst getName]]
-  if {$pin ne ""} {
-    lappend targets [list $inst [dict get $pin_x $pin]]
+  set name [$inst getName]
+  if {![regexp {^g_egress\\?\[([0-9]+)\\?\]\.u_port\.u_stage\.(.*)$} $name -> port local]} {
+    continue
   }
+  if {[regexp {^(pin_data|skid_data)\\?\[([0-9]+)\\?\]_reg$} $local -> kind index]} {
+    set x [dict get $pin_x "egr${port}_data\[[expr {$index % 256}]\]"]
+  } else {
+    set x [dict get $pin_x "egr${port}_ready"]
+  }
+  lappend targets [list $inst $x]
 }
 if {![llength $targets]} {
-  error "no cells found for $stage_pin"
+  error "no egress stage cells found"
 }
 
 # Group the cells whose pins lie close together
@@ -77,61 +82,50 @@ foreach entry $targets {
 }
 set widest_reserve [tcl::mathfunc::max {*}[dict values $reserves]]
 
-# Spread each group's columns over its pins
-# A group takes as many columns as fit over its pins, and fills its columns from the lowest row up. Each column
-# stands at the mean x of its own cells' pins, or just past the column before.
+# Fill columns at half density, each group centred on its pins
 set column_width [expr {max(2 * 1350, $widest_reserve)}]
-set row_count [llength $band_rows]
-set row_end [lrepeat $row_count 0]
+set rows_per_column [llength $band_rows]
+set row_end [lrepeat $rows_per_column 0]
 set next_x [ord::microns_to_dbu [expr {$margin + 2.0}]]
 set placed 0
-set deepest 0
-set stage_spans {}
 foreach group $groups {
-  set span [expr {[lindex $group end 1] - [lindex $group 0 1]}]
-  set columns [expr {max(($span / $column_width) + 1, ([llength $group] + $row_count - 1) / $row_count)}]
-  set depth [expr {([llength $group] + $columns - 1) / $columns}]
-  set deepest [expr {max($deepest, $depth)}]
-  for {set first 0} {$first < [llength $group]} {incr first $depth} {
-    set column [lrange $group $first [expr {$first + $depth - 1}]]
-    set mean [expr {[tcl::mathop::+ {*}[lmap entry $column {lindex $entry 1}]] / [llength $column]}]
-    set column_x [expr {max($next_x, $mean - $column_width / 2)}]
-    set filled 0
-    foreach entry $column {
-      lassign $entry inst x
-      set row [lindex $band_rows $filled]
-      set row_box [$row getBBox]
-      set site [$row getSpacing]
-      set width [dict get $reserves [regsub {x[0-9p]+(DC)?_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]]
+  set columns [expr {([llength $group] + $rows_per_column - 1) / $rows_per_column}]
+  set centre [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
+  set column_x [expr {max($next_x, $centre - $columns * $column_width / 2)}]
+  set filled 0
+  foreach entry $group {
+    lassign $entry inst x
+    if {$filled == $rows_per_column} {
+      set column_x [expr {$column_x + $column_width}]
+      set filled 0
+    }
+    set row [lindex $band_rows $filled]
+    set row_box [$row getBBox]
+    set site [$row getSpacing]
+    set width [dict get $reserves [regsub {x[0-9p]+(DC)?_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]]
 
-      # Step past any tap or end cap in the row, and past the reserve of the cell before
-      set start [expr {max($column_x, [lindex $row_end $filled])}]
-      set left [expr {[$row_box xMin] + (($start - [$row_box xMin] + $site - 1) / $site) * $site}]
-      set moved 1
-      while {$moved} {
-        set moved 0
-        foreach cell $blocked {
-          lassign $cell xmin ymin xmax
-          if {$ymin == [$row_box yMin] && $left < $xmax && $left + $width > $xmin} {
-            set left [expr {[$row_box xMin] + (($xmax - [$row_box xMin] + $site - 1) / $site) * $site}]
-            set moved 1
-          }
+    # Step past any tap or end cap in the row, and past the reserve of the cell before
+    set start [expr {max($column_x, [lindex $row_end $filled])}]
+    set left [expr {[$row_box xMin] + (($start - [$row_box xMin] + $site - 1) / $site) * $site}]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach cell $blocked {
+        lassign $cell xmin ymin xmax
+        if {$ymin == [$row_box yMin] && $left < $xmax && $left + $width > $xmin} {
+          set left [expr {[$row_box xMin] + (($xmax - [$row_box xMin] + $site - 1) / $site) * $site}]
+          set moved 1
         }
       }
-      if {$left + $width > [$row_box xMax]} {
-        error "no room left in the band for [$inst getName]"
-      }
-      lset row_end $filled [expr {$left + $width}]
-      lappend stage_spans [list [$row_box yMin] $left [expr {$left + $width}]]
-      set left [expr {$left + $site}]
-      $inst setOrient [$row getOrient]
-      $inst setLocation $left [$row_box yMin]
-      $inst setPlacementStatus FIRM
-      incr filled
-      incr placed
     }
-    set next_x [expr {$column_x + $column_width}]
+    lset row_end $filled [expr {$left + $width}]
+    set left [expr {$left + $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    incr filled
+    incr placed
   }
+  set next_x [expr {$column_x + $column_width}]
 }
-puts [format "Pin stages: %d cells of %s fixed between y = %.2f and %.2f um, up to %d rows deep" \
-  $placed $stage_pin $band_low $band_high $deepest]
+puts [format "Egress stages: %d cells fixed in %d rows above y = %.2f um" $placed $rows_per_column $band_low]

@@ -104,6 +104,32 @@ tapcell -distance 25 \
   -halo_width_x $::env(ENGINE_HALO) \
   -halo_width_y $::env(ENGINE_HALO)
 
+# Close the south band under the bottom engines to cells
+# Global routing gives no layer over an engine, M7 included, so a cell in the band under an engine that talks to the
+# spine gets a route straight across one. The band stays open at each channel mouth for the ingress pin registers,
+# and loses its taps elsewhere, since no cell is left there to need them.
+set mouth $::env(SOUTH_MOUTH_WIDTH)
+set open_x {}
+for {set column 1} {$column < 4} {incr column} {
+  set centre [expr {$edge + $column * ($engine_width + $channel) - $channel / 2.0}]
+  lappend open_x [expr {$centre - $mouth / 2.0}] [expr {$centre + $mouth / 2.0}]
+}
+set band_top [ord::microns_to_dbu $edge]
+set removed_taps 0
+foreach {x_low x_high} [list $edge {*}$open_x [expr {$die_width - $edge}]] {
+  set low [ord::microns_to_dbu $x_low]
+  set high [ord::microns_to_dbu $x_high]
+  odb::dbBlockage_create $block $low 0 $high $band_top
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[string match TAPCELL* [[$inst getMaster] getName]] && [$box yMax] <= $band_top && [$box xMin] >= $low && [$box xMax] <= $high} {
+      odb::dbInst_destroy $inst
+      incr removed_taps
+    }
+  }
+}
+puts [format "Top: south band closed to cells but for %.1f um at each channel mouth, %d taps removed" $mouth $removed_taps]
+
 # Collect the pin groups
 set ports [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]]
 proc matching {ports pattern} {
@@ -120,53 +146,61 @@ if {[llength $missing]} {
   error "ports without a pin group: $missing"
 }
 
-# List the M5 tracks between two x positions
-proc m5_tracks {x_low x_high} {
-  set tracks {}
-  for {set x [expr {0.012 + ceil(($x_low - 0.012) / 0.048) * 0.048}]} {$x < $x_high} {set x [expr {$x + 0.048}]} {
-    lappend tracks $x
+# List the M3 and M5 tracks in front of each channel
+set track_grid {M3 {0.009 0.036 0.018} M5 {0.012 0.048 0.024}}
+set mouths {}
+for {set column 1} {$column < 4} {incr column} {
+  set right [expr {$edge + $column * ($engine_width + $channel)}]
+  set mouth_slots {}
+  dict for {layer grid} $track_grid {
+    lassign $grid offset pitch
+    set slots {}
+    for {set x [expr {$offset + ceil(($right - $channel + 0.5 - $offset) / $pitch) * $pitch}]} {$x < $right - 0.5} {set x [expr {$x + $pitch}]} {
+      lappend slots [list $x $layer]
+    }
+    dict set mouth_slots $layer $slots
   }
-  return $tracks
+  lappend mouths $mouth_slots
 }
 
 # Spread a pin group evenly over its tracks
-proc place_on_tracks {names tracks y} {
-  if {[llength $names] > [llength $tracks]} {
-    error "[llength $names] pins for [llength $tracks] tracks"
+proc place_on_slots {names slots y} {
+  global track_grid
+  if {[llength $names] > [llength $slots]} {
+    error "[llength $names] pins for [llength $slots] tracks"
   }
+  set slots [lsort -real -index 0 $slots]
   set index 0
   foreach name $names {
-    set x [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / [llength $names])}]]
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.4} -force_to_die_boundary
+    lassign [lindex $slots [expr {int($index * [llength $slots] / [llength $names])}]] x layer
+    set width [lindex [dict get $track_grid $layer] 2]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width 0.4] -force_to_die_boundary
     incr index
   }
 }
 
-# Order a port's pins with its control pins between the two halves of its data bus
-# The stage cells that serve no data pin sit over the control pins, and at the end of a port they ran out of row.
-proc port_pins {ports prefix} {
-  set data [matching $ports "^${prefix}_data"]
-  set half [expr {[llength $data] / 2}]
-  return [concat [lrange $data 0 [expr {$half - 1}]] [matching $ports "^${prefix}_\[a-z\]+\$"] [lrange $data $half end]]
-}
-
-# Spread the ingress ports along the south edge and the egress ports along the north edge
-# Global routing sees M7 over the engines, so a port's pins need not face a channel. Each ingress port spans the
-# bottom engine of its column, egress port 0 the west two top engines and port 1 the east two, and clk and rst_n
-# stand at the centre channel's mouth.
-set column_pitch [expr {$engine_width + $channel}]
+# Give each port the tracks of one channel
+# A port whose pins spread over two channels has its shared logic pulled between them, over the engine in between.
+# Ingress ports 0 and 3 take the outer channels on M5, and ports 1 and 2 share the centre channel, port 1 on M5
+# around clk and rst_n and port 2 on M3. Each egress port takes one outer channel on both layers.
+set centre_slots [dict get [lindex $mouths 1] M5]
+set middle [expr {[llength $centre_slots] / 2}]
+set clock_first [expr {$middle - [llength $centre] / 2}]
+set clock_last [expr {$clock_first + [llength $centre] - 1}]
+set ingress_slots [list \
+  [dict get [lindex $mouths 0] M5] \
+  [lreplace $centre_slots $clock_first $clock_last] \
+  [dict get [lindex $mouths 1] M3] \
+  [dict get [lindex $mouths 2] M5]]
 for {set port 0} {$port < 4} {incr port} {
-  set x_low [expr {$edge + $port * $column_pitch}]
-  place_on_tracks [port_pins $ports ing$port] [m5_tracks $x_low [expr {$x_low + $engine_width}]] 0.2
+  place_on_slots [matching $ports "^ing${port}_"] [lindex $ingress_slots $port] 0.2
 }
-set centre_x [expr {$edge + 2 * $column_pitch - $channel / 2.0}]
-place_on_tracks $centre [m5_tracks [expr {$centre_x - 1.0}] [expr {$centre_x + 1.0}]] 0.2
-foreach port {0 1} {
-  set x_low [expr {$edge + 2 * $port * $column_pitch}]
-  place_on_tracks [port_pins $ports egr$port] [m5_tracks $x_low [expr {$x_low + 2 * $engine_width + $channel}]] \
-    [expr {$die_height - 0.2}]
+place_on_slots $centre [lrange $centre_slots $clock_first $clock_last] 0.2
+foreach port {0 1} column {0 2} {
+  set mouth_slots [lindex $mouths $column]
+  place_on_slots [matching $ports "^egr${port}_"] [concat [dict get $mouth_slots M3] [dict get $mouth_slots M5]] [expr {$die_height - 0.2}]
 }
-puts "Pins: [llength $ingress] ingress along the south edge and [llength $egress] egress along the north edge on M5"
+puts "Pins: [llength $ingress] ingress and [llength $egress] egress, one channel a port"
 
 # Place the scan pins on the west and east edges along the spine
 set spine_low [expr {$edge + $engine_height}]
@@ -182,117 +216,9 @@ foreach side {west east} {
   }
 }
 
-# Fix the egress output stages in the north band
-# The data registers go over the pins of their bits, and the control registers and clock gates over egrJ_ready.
-proc egress_stage_pin {name} {
-  if {![regexp {^g_egress\\?\[([0-9]+)\\?\]\.u_port\.u_stage\.(.*)$} $name -> port local]} {
-    return ""
-  }
-  if {[regexp {^(pin_data|skid_data)\\?\[([0-9]+)\\?\]_reg$} $local -> kind index]} {
-    return "egr${port}_data\[[expr {$index % 256}]\]"
-  }
-  return "egr${port}_ready"
-}
+# Fix the egress output stages under the north pins
 set band_low [expr {$top_y + $engine_height + $::env(ENGINE_HALO)}]
-set band_high [expr {$die_height - $margin}]
-set stage_pin egress_stage_pin
 source $::env(FLOW_DIR)/egress_stage_place.tcl
-
-# Fix the ingress pin registers in the south band
-# Each port's first registers on ingK_valid, ingK_last and ingK_data, and its ingK_credit register, go over their
-# pins, with the port buffers and gates between them and the pins. Those are found by walking from each pin to the
-# first flop, through the loads of an input and the drivers of an output.
-set ingress_cells {}
-foreach bterm [$block getBTerms] {
-  if {![regexp {^ing[0-9]+_} [$bterm getName]]} {
-    continue
-  }
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set nets [list [$bterm getNet]]
-  for {set hop 0} {$hop < 4 && [llength $nets]} {incr hop} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        dict set ingress_cells [$inst getName] [$bterm getName]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-            lappend next [$other getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-}
-proc ingress_stage_pin {name} {
-  global ingress_cells
-  return [expr {[dict exists $ingress_cells $name] ? [dict get $ingress_cells $name] : ""}]
-}
-set band_low $margin
-set band_high [expr {$edge - $::env(ENGINE_HALO)}]
-set stage_pin ingress_stage_pin
-source $::env(FLOW_DIR)/egress_stage_place.tcl
-
-# Close the rest of the south band to cells
-# Open, the band drew each ingress port's buffer entries and read multiplexer down to the pin registers, and the
-# multiplexer's outputs crossed the engine back to the spine (-106.8 ps at placement). Each row of the band is
-# blocked but for the spans reserved for its fixed cells and its taps, and loses its taps where it holds no fixed cell.
-set x_low [ord::microns_to_dbu $edge]
-set x_high [ord::microns_to_dbu [expr {$die_width - $edge}]]
-set spans {}
-foreach span $stage_spans {
-  lassign $span y left right
-  dict lappend spans $y [list $left $right]
-}
-set taps {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[string match TAPCELL* [[$inst getMaster] getName]] && [$box yMax] <= [ord::microns_to_dbu $band_high] &&
-      [$box xMin] >= $x_low && [$box xMax] <= $x_high} {
-    dict lappend taps [$box yMin] $inst
-  }
-}
-set removed_taps 0
-set band_blockages 0
-foreach row $band_rows {
-  set box [$row getBBox]
-  set y [$box yMin]
-  set open {}
-  if {[dict exists $spans $y]} {
-    set open [dict get $spans $y]
-    if {[dict exists $taps $y]} {
-      foreach tap [dict get $taps $y] {
-        lappend open [list [[$tap getBBox] xMin] [[$tap getBBox] xMax]]
-      }
-    }
-  } elseif {[dict exists $taps $y]} {
-    foreach tap [dict get $taps $y] {
-      odb::dbInst_destroy $tap
-      incr removed_taps
-    }
-  }
-  set from $x_low
-  foreach span [lsort -integer -index 0 $open] {
-    lassign $span left right
-    if {$left > $from} {
-      odb::dbBlockage_create $block $from [$box yMin] $left [$box yMax]
-      incr band_blockages
-    }
-    set from [expr {max($from, $right)}]
-  }
-  if {$from < $x_high} {
-    odb::dbBlockage_create $block $from [$box yMin] $x_high [$box yMax]
-    incr band_blockages
-  }
-}
-puts "Top: south band closed but for its fixed cells, $band_blockages blockages, $removed_taps taps removed"
 
 # Build the power grid
 source $::env(FLOW_DIR)/pdn_top.tcl

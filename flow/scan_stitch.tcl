@@ -35,47 +35,15 @@ if {[info exists ::env(SCAN_PIVOT)] && $::env(SCAN_PIVOT) eq "spine"} {
   set pivot [expr {([lindex $rows 1] + [lindex $rows 2]) / 2}]
 }
 
-# Give the flops of the north and south bands chains of their own
-# A band flop in a strip's chain takes that chain across an engine and back. With a pivot and SCAN_ENABLE_BAND,
-# the flops within that many um of the north or south die edge are dealt in turn along x over as few chains as
-# keep them no longer than the others, so that each band chain runs the whole band from west to east and reaches
-# its ports along the die's west and east edges. The south band's chains take the first ports, the north band's the last.
-set south_chains {}
-set north_chains {}
-if {$pivot ne "" && [info exists ::env(SCAN_ENABLE_BAND)] && $::env(SCAN_ENABLE_BAND) ne ""} {
-  set die [$block getDieArea]
-  set band [ord::microns_to_dbu $::env(SCAN_ENABLE_BAND)]
-  set size [expr {($total + $chain_count - 1) / $chain_count}]
-  set parts [dict create south {} north {} spine {}]
-  foreach flop $flops {
-    set y [lindex $flop 2]
-    dict lappend parts [expr {$y < [$die yMin] + $band ? "south" : $y > [$die yMax] - $band ? "north" : "spine"}] $flop
-  }
-  foreach part {south north} {
-    set members [lsort -integer -index 1 [dict get $parts $part]]
-    set count [expr {([llength $members] + $size - 1) / $size}]
-    for {set chain 0} {$chain < $count} {incr chain} {
-      set dealt {}
-      for {set index $chain} {$index < [llength $members]} {incr index $count} {
-        lappend dealt [lindex $members $index]
-      }
-      lappend ${part}_chains $dealt
-    }
-  }
-  set flops [dict get $parts spine]
-  puts "Scan stitching: [llength $south_chains] chains in the south band and [llength $north_chains] in the north band"
-}
-
 # Cut the block into one vertical strip a chain
 # Each chain runs north along the west half of its strip and back south along the east half, so it starts and ends at
 # the south edge. Around a pivot, it runs south from the pivot along the west half, north along the whole east half,
 # and back south to the pivot along the west half.
 set flops [lsort -integer -index 1 $flops]
-set strip_count [expr {$chain_count - [llength $south_chains] - [llength $north_chains]}]
-set chains $south_chains
-for {set chain 0} {$chain < $strip_count} {incr chain} {
-  set first [expr {$chain * [llength $flops] / $strip_count}]
-  set last [expr {($chain + 1) * [llength $flops] / $strip_count - 1}]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
   set strip [lrange $flops $first $last]
   set half [expr {[llength $strip] / 2}]
   set west [lrange $strip 0 [expr {$half - 1}]]
@@ -90,7 +58,6 @@ for {set chain 0} {$chain < $strip_count} {incr chain} {
     lappend chains [concat $below $east $above]
   }
 }
-lappend chains {*}$north_chains
 
 # Connect scan_in through the chain to scan_out
 set longest 0

@@ -29,6 +29,9 @@ TOP_MAX_LAYER = M7
 # Placement blockages over the six channels between engines (none, soft or hard). Soft blockages moved the
 # congestion from over the engines to the middle of the spine (run 2026-12-22-pcd_top-density), so none are set.
 TOP_CHANNEL_BLOCKAGE = none
+# Width in um of the south band left open to cells at each channel mouth; the rest of the band under the engines is
+# closed, since a cell there talks to the spine across an engine (run 2026-12-22-pcd_top-crossing)
+TOP_SOUTH_MOUTH = 40.0
 
 # Top placement
 # The spine is about a quarter full. At 0.60 the placer packed the crossbars into the middle of the spine and into
@@ -38,8 +41,7 @@ TOP_PLACE_TIMING = 1
 TOP_PLACE_ROUTABILITY = 0
 TOP_SCAN_CHAINS = 37
 TOP_SCAN_BASE = 216
-# Legalization search in um (x, y), width in um of the north and south bands whose flops get scan chains and scan
-# enable buffers of their own, and the chains' turning point
+# Legalization search in um (x, y), scan enable band width in um, and the chains' turning point
 TOP_PLACE_MAX_DISPLACEMENT = 300 200
 TOP_SCAN_ENABLE_BAND = 12.0
 TOP_SCAN_PIVOT = spine

@@ -333,42 +333,6 @@ if {$level eq "pcd_engine"} {
   dict for {edge count} $edges {
     puts "      $count pins checked for the $edge edge"
   }
-
-  # Check the pin registers in the bands
-  # The ingress pin registers stand in the band under the bottom engines and the egress output stage's registers
-  # in the band over the top engines, each within 20 um in x of its own pin.
-  set rows [lsort -integer -unique [concat {*}[lmap inst $engines {list [[$inst getBBox] yMin] [[$inst getBBox] yMax]}]]]
-  set bands [dict create south [list [$die yMin] [lindex $rows 0]] north [list [lindex $rows end] [$die yMax]]]
-  set pin_x {}
-  foreach bterm [$block getBTerms] {
-    set box [$bterm getBBox]
-    dict set pin_x [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}]
-  }
-  set counts [dict create south 0 north 0]
-  set astray 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^g_ingress\\?\[([0-9]+)\\?\]\.u_port\.pin_(valid|last|data|credit)(_q)?(\\?\[([0-9]+)\\?\])?_reg$} $name -> port kind - - index]} {
-      set band south
-      set pin [expr {$index eq "" ? "ing${port}_$kind" : "ing${port}_$kind\[$index\]"}]
-    } elseif {[regexp {^g_egress\\?\[([0-9]+)\\?\]\.u_port\.u_stage\.(pin_data|skid_data)\\?\[([0-9]+)\\?\]_reg$} $name -> port - index]} {
-      set band north
-      set pin "egr${port}_data\[[expr {$index % 256}]\]"
-    } else {
-      continue
-    }
-    dict incr counts $band
-    set box [$inst getBBox]
-    lassign [dict get $bands $band] low high
-    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {[$box yMin] < $low || [$box yMax] > $high || abs($centre - [dict get $pin_x $pin]) > [ord::microns_to_dbu 20]} {
-      if {[incr astray] <= 5} {
-        puts "      $name at ([um [$box xMin]], [um [$box yMin]]) is not in the $band band within 20 um of $pin"
-      }
-    }
-  }
-  verdict [expr {[dict get $counts south] > 0 && [dict get $counts north] > 0 && $astray == 0}] \
-    "pin registers in their bands near their pins: [dict get $counts south] ingress and [dict get $counts north] egress, $astray astray"
 }
 
 if {$failures} {
