@@ -55,6 +55,22 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "Clock report: $design at $stage, [llength $registers] registers, [llength $srams] SRAMs, [llength $engines] engines"
 
+# Find the registers behind the functional ports
+# Sign-off counts the port budgets from the mean arrival and holds these registers to its port skew bound.
+set inputs [lmap port [all_inputs] {expr {[regexp {^(clk|rst_n|scan_.*)$} [get_full_name $port]] ? [continue] : $port}}]
+set outputs [lmap port [all_outputs] {expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}}]
+set port_clock_pins [dict create]
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  dict set port_clock_pins [$inst getName] [get_pins "[$inst getName]/CLK"]
+}
+
 # Read the engine insertion delay from its own report
 # The engine views time each arc from the clock pin, so its leaves sit this much after the pin.
 set engine_delay {}
@@ -92,6 +108,20 @@ foreach corner $corners {
   set high [tcl::mathfunc::max {*}$late]
   set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $late])}]
   lappend lines "registers $corner min [ps $low] max [ps $high] mean [ps $mean] skew [ps [expr {$high - $low}]]"
+
+  # Measure the port registers against the mean
+  if {[dict size $port_clock_pins]} {
+    set worst 0.0
+    set worst_name ""
+    dict for {name pin} $port_clock_pins {
+      set offset [expr {[clock_rise_arrival $pin $corner max] - $mean}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_name $name
+      }
+    }
+    lappend lines "ports $corner count [dict size $port_clock_pins] worst [ps $worst] at $worst_name"
+  }
 
   foreach pin $srams {
     set time [clock_rise_arrival $pin $corner max]

@@ -104,10 +104,11 @@ tapcell -distance 25 \
   -halo_width_x $::env(ENGINE_HALO) \
   -halo_width_y $::env(ENGINE_HALO)
 
-# Close the south band under the bottom engines to cells
-# Global routing gives no layer over an engine, M7 included, so a cell in the band under an engine that talks to the
-# spine gets a route straight across one. The band stays open at each channel mouth for the ingress pin registers,
-# and loses its taps elsewhere, since no cell is left there to need them.
+# Close the south band under the bottom engines to global placement
+# Global routing uses M7 over the engines only for a few nets and sends the rest through the channels, so a cell in
+# the band under an engine that talks to the spine gets a long route around it. The band stays open at each channel
+# mouth for the ingress pin registers. It keeps its taps, because placement removes these blockages once it has
+# placed, so that the clock tree's band repeaters and later buffers can stand there.
 set mouth $::env(SOUTH_MOUTH_WIDTH)
 set open_x {}
 for {set column 1} {$column < 4} {incr column} {
@@ -115,20 +116,10 @@ for {set column 1} {$column < 4} {incr column} {
   lappend open_x [expr {$centre - $mouth / 2.0}] [expr {$centre + $mouth / 2.0}]
 }
 set band_top [ord::microns_to_dbu $edge]
-set removed_taps 0
 foreach {x_low x_high} [list $edge {*}$open_x [expr {$die_width - $edge}]] {
-  set low [ord::microns_to_dbu $x_low]
-  set high [ord::microns_to_dbu $x_high]
-  odb::dbBlockage_create $block $low 0 $high $band_top
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[string match TAPCELL* [[$inst getMaster] getName]] && [$box yMax] <= $band_top && [$box xMin] >= $low && [$box xMax] <= $high} {
-      odb::dbInst_destroy $inst
-      incr removed_taps
-    }
-  }
+  odb::dbBlockage_create $block [ord::microns_to_dbu $x_low] 0 [ord::microns_to_dbu $x_high] $band_top
 }
-puts [format "Top: south band closed to cells but for %.1f um at each channel mouth, %d taps removed" $mouth $removed_taps]
+puts [format "Top: south band closed to global placement but for %.1f um at each channel mouth" $mouth]
 
 # Collect the pin groups
 set ports [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]]
