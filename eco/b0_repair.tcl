@@ -1,0 +1,410 @@
+# B0 repair on the routed A0 database
+
+source $::env(FLOW_DIR)/corners.tcl
+set_thread_count $::env(THREADS)
+set out $::env(OUT_DIR)
+set a0 $::env(A0_DIR)
+set started [clock seconds]
+
+read_db $a0/6_final.odb
+set block [ord::get_db_block]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Read the A0 wires and the B0 constraints
+foreach corner $corners {
+  read_spef -corner $corner $a0/6_final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Time the shift paths too
+# Leaving scan_en free lets the hold checks see the scan-in paths of the shift mode.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# Targets of the repair in ps
+# The slew target sits under the limit because a rerouted net is only estimated here.
+set slew_target [expr {$::env(SLEW_TARGET_PS) * 1.0}]
+set hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1.0}]
+set setup_margin [expr {$::env(SETUP_MARGIN_PS) * 1.0}]
+set slow [sta::find_scene SS]
+
+# Worst slew of a pin or a net at the slow corner
+proc pin_slew {pin} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set value [$vertex slew_scenes_string $edge [list $::slow] max 0 3]
+      if {[string is double -strict $value]} {
+        set worst [expr {max($worst, $value)}]
+      }
+    }
+  }
+  return $worst
+}
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set worst [expr {max($worst, [pin_slew $pin])}]
+  }
+  return $worst
+}
+
+# Worst slack of the paths through a pin or to an endpoint, at every corner
+proc pin_slack {pin min_max {where -through}} {
+  set worst 1e6
+  foreach end [find_timing_paths $where $pin -path_delay $min_max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$end slack] * 1e12)}]
+  }
+  return $worst
+}
+
+# Next master in Vt order, R to L to SL with a step of 1
+proc vt_step {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
+    return ""
+  }
+  set index [expr {[lsearch {R L SL} $vt] + $step}]
+  return [expr {$index < 0 || $index > 2 ? "" : "$base[lindex {R L SL} $index]"}]
+}
+
+# Masters of the same function and Vt with more drive, smallest first
+set masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    lappend masters [$master getName]
+  }
+}
+proc drive_of {text} {
+  return [expr {[string map {p .} [regsub {^p} $text 0p]] * 1.0}]
+}
+proc stronger {master} {
+  if {![regexp {^(.+?)x(\d*p?\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> base drive suffix vt]} {
+    return {}
+  }
+  set found {}
+  foreach name $::masters {
+    if {[regexp {^(.+?)x(\d*p?\d+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> other_base other_drive other_suffix other_vt] &&
+        $other_base eq $base && $other_vt eq $vt && [drive_of $other_drive] > [drive_of $drive]} {
+      lappend found [list $name [drive_of $other_drive]]
+    }
+  }
+  return [lmap item [lsort -real -index 1 $found] {lindex $item 0}]
+}
+
+# Count what B0 must repair
+proc over_slew_nets {limit} {
+  set over {}
+  foreach net [get_nets -quiet *] {
+    set slew [net_slew $net]
+    if {$slew > $limit} {
+      lappend over [list [get_full_name $net] $slew]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $over]
+}
+proc report_state {label} {
+  foreach corner $::corners {
+    puts [format "Figure b0_%s_wns_%s_ps: %.1f" $label $corner [sta::worst_slack -max -scene $corner]]
+    puts [format "Figure b0_%s_whs_%s_ps: %.1f" $label $corner [sta::worst_slack -min -scene $corner]]
+  }
+  puts "Figure b0_${label}_nets_over_slew_target: [llength [over_slew_nets $::slew_target]]"
+  puts "Figure b0_${label}_hold_endpoints_under_margin: [llength [find_timing_paths -path_delay min \
+    -slack_max $::hold_margin -group_path_count 100000 -endpoint_path_count 1]]"
+}
+report_state before
+
+# Note every cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Try masters on a driver until its nets meet the slew target
+# A candidate is kept when the driven net improves, the driver's input nets stay under the target or get no worse,
+# and the paths through the driver keep their hold and setup slack or the margin. The first that meets the target
+# wins, otherwise the best improvement.
+proc try_masters {name net candidates} {
+  set inst [get_cells $name]
+  set original [get_property $inst ref_name]
+  set output [get_pins -of_objects $net -filter "direction == output"]
+  set inputs [get_pins -of_objects $inst -filter "direction == input"]
+  set input_nets [get_nets -quiet -of_objects $inputs]
+  set slew_before [net_slew $net]
+  set input_before [dict create]
+  foreach input_net $input_nets {
+    dict set input_before [get_full_name $input_net] [net_slew $input_net]
+  }
+  set hold_before [pin_slack $output min]
+  set setup_before [pin_slack $output max]
+  set best $original
+  set best_slew $slew_before
+  foreach candidate $candidates {
+    replace_cell $name $candidate
+    set slew [net_slew $net]
+    set fits [expr {$slew < $best_slew}]
+    foreach input_net $input_nets {
+      set limit [expr {max($::slew_target, [dict get $input_before [get_full_name $input_net]])}]
+      if {[net_slew $input_net] > $limit} {
+        set fits 0
+      }
+    }
+    if {$fits && [pin_slack $output min] < min($::hold_margin, $hold_before)} {
+      set fits 0
+    }
+    if {$fits && [pin_slack $output max] < min($::setup_margin, $setup_before)} {
+      set fits 0
+    }
+    if {$fits} {
+      set best $candidate
+      set best_slew $slew
+      if {$slew <= $::slew_target} {
+        break
+      }
+    }
+  }
+  replace_cell $name $best
+  return [list $original $best $slew_before $best_slew]
+}
+
+# Swap drivers of slow nets to a faster Vt
+# A swap keeps the cell's layout and its wires, so these are made before the incremental global route starts, which
+# would remove the wires of every net on a swapped cell.
+set swapped {}
+set unfixed {}
+foreach item [over_slew_nets $slew_target] {
+  set net [get_nets [lindex $item 0]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [get_cells -quiet -of_objects $driver] eq ""} {
+    lappend unfixed $item
+    continue
+  }
+  set name [get_full_name [get_cells -of_objects $driver]]
+  set master [get_property [get_cells $name] ref_name]
+  set candidates {}
+  for {set next [vt_step $master 1]} {$next ne ""} {set next [vt_step $next 1]} {
+    lappend candidates $next
+  }
+  lassign [try_masters $name $net $candidates] original chosen slew_before slew_after
+  if {$chosen ne $original} {
+    lappend swapped $name
+    puts [format "B0 repair: %s %s to %s, slew %.1f to %.1f ps" $name $original $chosen $slew_before $slew_after]
+  }
+  if {$slew_after > $slew_target} {
+    lappend unfixed [list [lindex $item 0] $slew_after]
+  }
+}
+puts "Figure b0_slew_vt_swaps: [llength $swapped]"
+puts "Figure b0_slew_left_after_swaps: [llength $unfixed]"
+
+# Slow the cells of thin hold paths by a Vt step
+# Cells are tried from the endpoint back, and a step is kept only when the endpoint gains, setup through the cell keeps
+# its margin and the cell's output net stays under the slew target.
+proc thin_hold_ends {} {
+  return [find_timing_paths -path_delay min -slack_max $::hold_margin -group_path_count 100000 -endpoint_path_count 1]
+}
+set slowed {}
+foreach end [thin_hold_ends] {
+  set endpoint [$end pin]
+  set slack [expr {[$end slack] * 1e12}]
+  set tried [dict create]
+  foreach pin [lreverse [[$end path] pins]] {
+    if {$slack >= $hold_margin} {
+      break
+    }
+    if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set name [get_full_name $inst]
+    if {[dict exists $tried $name]} {
+      continue
+    }
+    dict set tried $name 1
+    set master [get_property $inst ref_name]
+    set slower [vt_step $master -1]
+    if {$slower eq ""} {
+      continue
+    }
+    replace_cell $name $slower
+    set gained [pin_slack $endpoint min -to]
+    set net [get_nets -of_objects $pin]
+    if {$gained > $slack && [pin_slack $pin max] >= $setup_margin && [net_slew $net] <= $slew_target} {
+      puts [format "B0 repair: %s %s to %s, hold at %s %.1f to %.1f ps" $name $master $slower \
+        [get_full_name $endpoint] $slack $gained]
+      lappend slowed $name
+      set slack $gained
+    } else {
+      replace_cell $name $master
+    }
+  }
+}
+puts "Figure b0_hold_vt_swaps: [llength $slowed]"
+
+# Check the wires of the swapped cells
+foreach name [concat $swapped $slowed] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+      error "B0 repair: net [$net getName] on $name has no wires after its swap"
+    }
+  }
+}
+
+# Remove the fill, so that resized and new cells find free sites
+remove_fillers
+global_route -start_incremental
+
+# Give the drivers that swaps left over the target more drive
+set resized {}
+set still {}
+foreach item $unfixed {
+  set net [get_nets [lindex $item 0]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [get_cells -quiet -of_objects $driver] eq ""} {
+    lappend still $item
+    continue
+  }
+  set name [get_full_name [get_cells -of_objects $driver]]
+  set master [get_property [get_cells $name] ref_name]
+  set candidates {}
+  foreach bigger [stronger $master] {
+    lappend candidates $bigger
+    for {set next [vt_step $bigger 1]} {$next ne ""} {set next [vt_step $next 1]} {
+      lappend candidates $next
+    }
+  }
+  lassign [try_masters $name $net $candidates] original chosen slew_before slew_after
+  if {$chosen ne $original} {
+    lappend resized $name
+    puts [format "B0 repair: %s %s to %s, slew %.1f to %.1f ps" $name $original $chosen $slew_before $slew_after]
+  }
+  if {$slew_after > $slew_target} {
+    lappend still [list [lindex $item 0] $slew_after]
+  }
+}
+puts "Figure b0_slew_resized: [llength $resized]"
+
+# Split what is left with a buffer beside the driver
+# The buffer takes the loads farther from the driver than the median, so the driver keeps a short net and the
+# buffer drives the long one. Its net has no parasitics until it is routed, so the target stays under the limit.
+set buffer_cell $::env(SLEW_BUFFER)
+set added 0
+foreach item $still {
+  set net [get_nets [lindex $item 0]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $driver] != 1 || [llength $loads] < 1} {
+    puts "B0 repair: [lindex $item 0] left at [lindex $item 1] ps, no single driver"
+    continue
+  }
+  lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found x y
+  set far {}
+  foreach load $loads {
+    lassign [[$block findITerm [get_full_name $load]] getAvgXY] found load_x load_y
+    lappend far [list $load [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+  }
+  set far [lsort -real -index 1 $far]
+  set moved [lmap entry [lrange $far [expr {[llength $far] / 2}] end] {lindex $entry 0}]
+  incr added
+  insert_buffer -net [get_full_name $net] -load_pins $moved -buffer_cell $buffer_cell \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name b0_slew_$added -net_name b0_slew_net_$added
+  puts [format "B0 repair: b0_slew_%d on %s, %d of %d loads" $added [get_full_name $net] [llength $moved] [llength $loads]]
+}
+puts "Figure b0_slew_buffers: $added"
+
+# Pad the hold endpoints that swaps left
+set padded 0
+foreach end [thin_hold_ends] {
+  set endpoint [$end pin]
+  lassign [[$block findITerm [get_full_name $endpoint]] getAvgXY] found x y
+  incr padded
+  insert_buffer -net [get_full_name [get_nets -of_objects $endpoint]] -load_pins [list $endpoint] \
+    -buffer_cell $::env(HOLD_BUFFER) -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name hold_b0_$padded -net_name hold_b0_net_$padded
+  puts [format "B0 repair: hold_b0_%d at %s, hold %.1f to %.1f ps" $padded [get_full_name $endpoint] \
+    [expr {[$end slack] * 1e12}] [pin_slack $endpoint min -to]]
+}
+puts "Figure b0_hold_buffers: $padded"
+
+# Find the new, resized and moved cells
+proc changed_cells {} {
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name] ||
+        [dict get $::before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Legalize the resized and new cells only
+set in_place [concat $swapped $slowed]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ([dict exists $before [$inst getName]] &&
+      [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName] ||
+      [lsearch -exact $in_place [$inst getName]] >= 0)} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Remove the wires of every net on a resized, moved or new cell
+set rerouted [dict create]
+foreach inst [changed_cells] {
+  if {[lsearch -exact $in_place [$inst getName]] >= 0 && [lrange [dict get $before [$inst getName]] 1 2] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
+global_connect
+puts "Figure b0_nets_rerouted: [dict size $rerouted]"
+
+# Check the wires of the swapped cells again
+foreach name $in_place {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]] && [$net getWire] eq "NULL"} {
+      error "B0 repair: net [$net getName] on $name lost its wires in the incremental global route"
+    }
+  }
+}
+
+# Report the changes on estimated wires
+set changed [changed_cells]
+foreach inst $changed {
+  set name [$inst getName]
+  set was [expr {[dict exists $before $name] ? [dict get $before $name] : "new"}]
+  puts "B0 repair: $name, $was to [[$inst getMaster] getName] [$inst getLocation]"
+}
+puts "Figure b0_cells_changed: [llength $changed]"
+report_state swapped
+
+# Write the nets to route
+set channel [open $out/5_3_rerouted.txt w]
+puts $channel [join [dict keys $rerouted] \n]
+close $channel
+puts "B0 repair: stage took [expr {[clock seconds] - $started}] s"
+write_db $out/5_3_grt.odb
