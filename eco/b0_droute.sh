@@ -25,7 +25,7 @@ for try in $(seq 1 "$tries"); do
     exit 1
   fi
   echo "B0 route: try $try stopped on $pin"
-  echo "$pin" | sed 's/\\//g' >> "$out/5_3_blocked.txt"
+  echo "$pin" >> "$out/5_3_blocked.txt"
 done
 echo "B0 route: no route after $tries tries"
 exit 1

@@ -46,6 +46,17 @@ if {[file exists $out/5_3_drc.rpt]} {
   close $channel
 }
 puts "Figure b0_router_violations: $violations"
+
+# Check that every signal net has wires
+set open_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets]} {
+  error "B0 route: [llength $open_nets] nets without wires, first [lrange $open_nets 0 9]"
+}
 puts "B0 route: stage took [expr {[clock seconds] - $started}] s"
 
 write_db $out/5_3_eco.odb

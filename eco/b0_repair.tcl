@@ -60,6 +60,18 @@ proc pin_slack {pin min_max {where -through}} {
   return $worst
 }
 
+# Database terminal of a timer pin
+# The database keeps the brackets of flattened names escaped, and the timer prints them plain.
+proc db_name {name} {
+  return [regsub -all {([][])} $name {\\\1}]
+}
+proc db_iterm {pin} {
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  set inst [$::block findInst [db_name [string range $name 0 [expr {$slash - 1}]]]]
+  return [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+}
+
 # Next master in Vt order, R to L to SL with a step of 1
 proc vt_step {master step} {
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
@@ -123,9 +135,9 @@ foreach inst [$block getInsts] {
 
 # Try masters on a driver until its nets meet the slew target
 # A candidate is kept when the driven net improves, the driver's input nets stay under the target or get no worse,
-# and the paths through the driver keep their hold and setup slack or the margin. The first that meets the target
-# wins, otherwise the best improvement.
-proc try_masters {name net candidates} {
+# and the paths through the driver keep their hold slack or the margin, and with a larger input load their setup
+# slack too. The first that meets the target wins, otherwise the best improvement.
+proc try_masters {name net candidates {check_setup 0}} {
   set inst [get_cells $name]
   set original [get_property $inst ref_name]
   set output [get_pins -of_objects $net -filter "direction == output"]
@@ -137,7 +149,7 @@ proc try_masters {name net candidates} {
     dict set input_before [get_full_name $input_net] [net_slew $input_net]
   }
   set hold_before [pin_slack $output min]
-  set setup_before [pin_slack $output max]
+  set setup_before [expr {$check_setup ? [pin_slack $output max] : 0.0}]
   set best $original
   set best_slew $slew_before
   foreach candidate $candidates {
@@ -153,7 +165,7 @@ proc try_masters {name net candidates} {
     if {$fits && [pin_slack $output min] < min($::hold_margin, $hold_before)} {
       set fits 0
     }
-    if {$fits && [pin_slack $output max] < min($::setup_margin, $setup_before)} {
+    if {$fits && $check_setup && [pin_slack $output max] < min($::setup_margin, $setup_before)} {
       set fits 0
     }
     if {$fits} {
@@ -204,16 +216,28 @@ puts "Figure b0_slew_left_after_swaps: [llength $unfixed]"
 proc thin_hold_ends {} {
   return [find_timing_paths -path_delay min -slack_max $::hold_margin -group_path_count 100000 -endpoint_path_count 1]
 }
+# Clock tree cells are left alone, because a slower clock buffer moves every register below it. A swap makes the
+# timer's paths stale, so each endpoint's path is found afresh.
 set slowed {}
-foreach end [thin_hold_ends] {
-  set endpoint [$end pin]
+set endpoints [lmap end [thin_hold_ends] {get_full_name [$end pin]}]
+foreach endpoint_name $endpoints {
+  set endpoint [get_pins -quiet $endpoint_name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports $endpoint_name]
+  }
+  set end [lindex [find_timing_paths -to $endpoint -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
   set slack [expr {[$end slack] * 1e12}]
+  set pins [lreverse [[$end path] pins]]
   set tried [dict create]
-  foreach pin [lreverse [[$end path] pins]] {
+  foreach pin $pins {
     if {$slack >= $hold_margin} {
       break
     }
     if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+      continue
+    }
+    set iterm [db_iterm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
       continue
     }
     set inst [get_cells -of_objects $pin]
@@ -243,7 +267,8 @@ foreach end [thin_hold_ends] {
 puts "Figure b0_hold_vt_swaps: [llength $slowed]"
 
 # Check the wires of the swapped cells
-foreach name [concat $swapped $slowed] {
+set in_place [lmap name [concat $swapped $slowed] {db_name $name}]
+foreach name $in_place {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
@@ -275,7 +300,7 @@ foreach item $unfixed {
       lappend candidates $next
     }
   }
-  lassign [try_masters $name $net $candidates] original chosen slew_before slew_after
+  lassign [try_masters $name $net $candidates 1] original chosen slew_before slew_after
   if {$chosen ne $original} {
     lappend resized $name
     puts [format "B0 repair: %s %s to %s, slew %.1f to %.1f ps" $name $original $chosen $slew_before $slew_after]
@@ -286,9 +311,9 @@ foreach item $unfixed {
 }
 puts "Figure b0_slew_resized: [llength $resized]"
 
-# Split what is left with a buffer beside the driver
-# The buffer takes the loads farther from the driver than the median, so the driver keeps a short net and the
-# buffer drives the long one. Its net has no parasitics until it is routed, so the target stays under the limit.
+# Split what is left with a buffer
+# The buffer takes the loads farther from the driver than the median and stands halfway between the driver and
+# their centre, so each of the two nets is about half as long. Its net has no parasitics until it is routed, so the target stays under the limit.
 set buffer_cell $::env(SLEW_BUFFER)
 set added 0
 foreach item $still {
@@ -299,14 +324,23 @@ foreach item $still {
     puts "B0 repair: [lindex $item 0] left at [lindex $item 1] ps, no single driver"
     continue
   }
-  lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found x y
+  lassign [[db_iterm $driver] getAvgXY] found x y
   set far {}
   foreach load $loads {
-    lassign [[$block findITerm [get_full_name $load]] getAvgXY] found load_x load_y
+    lassign [[db_iterm $load] getAvgXY] found load_x load_y
     lappend far [list $load [expr {abs($load_x - $x) + abs($load_y - $y)}]]
   }
   set far [lsort -real -index 1 $far]
   set moved [lmap entry [lrange $far [expr {[llength $far] / 2}] end] {lindex $entry 0}]
+  set sum_x 0
+  set sum_y 0
+  foreach load $moved {
+    lassign [[db_iterm $load] getAvgXY] found load_x load_y
+    incr sum_x $load_x
+    incr sum_y $load_y
+  }
+  set x [expr {($x + $sum_x / [llength $moved]) / 2}]
+  set y [expr {($y + $sum_y / [llength $moved]) / 2}]
   incr added
   insert_buffer -net [get_full_name $net] -load_pins $moved -buffer_cell $buffer_cell \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -317,15 +351,20 @@ puts "Figure b0_slew_buffers: $added"
 
 # Pad the hold endpoints that swaps left
 set padded 0
-foreach end [thin_hold_ends] {
-  set endpoint [$end pin]
-  lassign [[$block findITerm [get_full_name $endpoint]] getAvgXY] found x y
+foreach endpoint_name [lmap end [thin_hold_ends] {get_full_name [$end pin]}] {
+  set endpoint [get_pins -quiet $endpoint_name]
+  if {$endpoint eq ""} {
+    puts "B0 repair: output $endpoint_name left at [pin_slack [get_ports $endpoint_name] min -to] ps of hold"
+    continue
+  }
+  set slack [pin_slack $endpoint min -to]
+  lassign [[db_iterm $endpoint] getAvgXY] found x y
   incr padded
   insert_buffer -net [get_full_name [get_nets -of_objects $endpoint]] -load_pins [list $endpoint] \
     -buffer_cell $::env(HOLD_BUFFER) -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name hold_b0_$padded -net_name hold_b0_net_$padded
-  puts [format "B0 repair: hold_b0_%d at %s, hold %.1f to %.1f ps" $padded [get_full_name $endpoint] \
-    [expr {[$end slack] * 1e12}] [pin_slack $endpoint min -to]]
+  puts [format "B0 repair: hold_b0_%d at %s, hold %.1f to %.1f ps" $padded $endpoint_name $slack \
+    [pin_slack $endpoint min -to]]
 }
 puts "Figure b0_hold_buffers: $padded"
 
@@ -342,13 +381,16 @@ proc changed_cells {} {
   return $changed
 }
 
-# Legalize the resized and new cells only
-set in_place [concat $swapped $slowed]
+# Keep every cell in place but the resized and new ones
+# A Vt swap keeps the footprint, so such cells stay locked with the unchanged ones.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ([dict exists $before [$inst getName]] &&
-      [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName] ||
-      [lsearch -exact $in_place [$inst getName]] >= 0)} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -361,8 +403,12 @@ check_placement -verbose
 
 # Remove the wires of every net on a resized, moved or new cell
 set rerouted [dict create]
+set in_place {}
 foreach inst [changed_cells] {
-  if {[lsearch -exact $in_place [$inst getName]] >= 0 && [lrange [dict get $before [$inst getName]] 1 2] eq [$inst getLocation]} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq [$inst getLocation] &&
+      [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+    lappend in_place $name
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -378,19 +424,30 @@ dict for {name net} $rerouted {
     odb::dbWire_destroy $wire
   }
 }
+
+# Add the nets that lost their wires with a rejected master
+# A trial master is swapped back when it does not help, and the incremental global route removes the wires of
+# that cell's nets all the same.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set rerouted [$net getName] $net
+  }
+}
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 global_connect
 puts "Figure b0_nets_rerouted: [dict size $rerouted]"
 
-# Check the wires of the swapped cells again
-foreach name $in_place {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]] && [$net getWire] eq "NULL"} {
-      error "B0 repair: net [$net getName] on $name lost its wires in the incremental global route"
-    }
+# Count the nets that the global route left without wires
+# The incremental global route also reroutes nets around the changes to relieve congestion, and removes their
+# wires, so the detailed route takes every net without wires, and its stage checks that none is left.
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set rerouted [$net getName] $net
+    incr unwired
   }
 }
+puts "Figure b0_nets_without_wires: $unwired"
 
 # Report the changes on estimated wires
 set changed [changed_cells]
