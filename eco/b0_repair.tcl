@@ -277,6 +277,16 @@ foreach name $in_place {
   }
 }
 
+# Stop after the swaps where the router cannot run
+# The detailed route of the routed engine needs more than 16 GB, so IN_PLACE_ONLY=1 writes the swapped database
+# with its wires as the routed database of the ECO, and what the swaps left stays open.
+if {[info exists ::env(IN_PLACE_ONLY)] && $::env(IN_PLACE_ONLY)} {
+  report_state in_place
+  puts "B0 repair: Vt swaps in place only, stage took [expr {[clock seconds] - $started}] s"
+  write_db $out/5_3_eco.odb
+  exit
+}
+
 # Remove the fill, so that resized and new cells find free sites
 remove_fillers
 global_route -start_incremental
