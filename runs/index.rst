@@ -687,3 +687,43 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 863 first, 0 after repair
      - -
      - -
+   * - top power and IR drop with the corrected limits, final database of the rebuild (``2026-12-24-pcd_top-power-ir``)
+     - ``signoff --only power,ir``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power 401.23 mW; IR 27.89% VDD, 26.65% VSS
+   * - top global route with M8 at zero capacity, no constraints read (``2026-12-24-pcd_top-m7``)
+     - first global route
+     - -
+     - -
+     - -
+     - 1,212 (997 with M7 on top)
+     - -
+     - M7 resources 4,570,061 (2,083,361)
+   * - top band replan, pins spread along both edges (same record)
+     - global route
+     - -228.7
+     - -120,500
+     - -155.9 (FF)
+     - 1,087 first, 0 after repair
+     - -
+     - placement WNS -99.9, reverted
+   * - top clock structure trials A to E on the rebuild's placement (``2026-12-24-pcd_top-spine-tree``)
+     - clock tree stage, placement estimates
+     - -
+     - -
+     - -
+     - -
+     - -
+     - register spread at SS 620 to 719 ps (E)
+   * - engine B0 ECO on the repaired engine (``2026-12-24-pcd_engine-b0``)
+     - repair to global route; detailed route stopped at 16 GB; ``signoff`` of the Vt swaps
+     - +21.1 (swaps), +19.1 (estimate)
+     - 0
+     - +1.3 (FF, 10 ps)
+     - -
+     - -
+     - 1,005 of 2,620 cells changed (swaps), 1,399 (full)
