@@ -29,9 +29,22 @@ progress "repair_design"
 estimate_parasitics -placement
 repair_design
 
+# Open the band under the bottom macros once the cells are spread
+# The band's blockages keep global placement from drawing the top's logic down to its ingress pin registers. The
+# band keeps its taps, which the legalizer's checks refuse under a blockage, and later stages put the clock tree's
+# band repeaters and repair buffers there, so the blockages go before legalization.
+set lowest [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMin] : [continue]}}]]
+set opened 0
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMax] <= $lowest} {
+    odb::dbBlockage_destroy $blockage
+    incr opened
+  }
+}
+puts "Placement: $opened blockages under the bottom macros removed"
+
 # Legalise
-# Global placement leaves a few of the top's cells in the closed part of its south band, too far from a legal site
-# for the legalizer's default search, so the top widens it.
+# Long-wire buffers over the top's engines lie far from a legal site, so the top widens the legalizer's search.
 progress "detailed placement"
 set legalize_args {}
 if {[info exists ::env(PLACE_MAX_DISPLACEMENT)] && $::env(PLACE_MAX_DISPLACEMENT) ne ""} {
@@ -122,19 +135,6 @@ foreach {key value} [list \
   puts "Figure $key: $value"
 }
 close $figures
-
-# Open the band under the bottom macros to the later stages' buffers
-# The band's blockages keep global placement from drawing the top's logic down to its ingress pin registers. With
-# them left in, the clock tree stage could not legalize 281 clock buffers of those registers beside them.
-set lowest [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMin] : [continue]}}]]
-set opened 0
-foreach blockage [$block getBlockages] {
-  if {[[$blockage getBBox] yMax] <= $lowest} {
-    odb::dbBlockage_destroy $blockage
-    incr opened
-  }
-}
-puts "Placement: $opened blockages under the bottom macros removed"
 
 write_db $out/3_place.odb
 write_def $out/3_place.def
