@@ -78,6 +78,48 @@ for {set round 0} {$round < 40} {incr round} {
   }
 }
 
+# Swap cells of the worst hold path at FF to a slower Vt, one at a time
+# A hold buffer needs the detailed router on this database, which stopped the session on an untouched flop's SI pin
+# (DRT-1231) for the one buffer of a 4.8 ps miss at FF (run 2026-12-25-pcd_engine-rebuild). A slower Vt on the path
+# mends a miss of that size in place, and is kept only when hold gains and setup at SS stays above its margin.
+proc slower_vt {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
+    return ""
+  }
+  set index [lsearch {R L SL} $vt]
+  return [expr {$index == 0 ? "" : "$base[lindex {R L SL} [expr {$index - 1}]]"}]
+}
+set rejected [dict create]
+for {set round 0} {$round < 40} {incr round} {
+  set hold [sta::worst_slack -min -scene FF]
+  if {$hold >= $hold_margin} {
+    break
+  }
+  set setup [sta::worst_slack -max -scene SS]
+  sta::with_output_to_variable report {
+    report_checks -path_delay min -scenes FF -group_path_count 1 -digits 1
+  }
+  set swapped 0
+  foreach {match name master} [regexp -all -inline {\s(\S+)/\S+ \((\S+_ASAP7_75t_(?:R|L|SL))\)} $report] {
+    set slower [slower_vt $master]
+    if {$slower eq "" || [dict exists $rejected $name]} {
+      continue
+    }
+    replace_cell $name $slower
+    if {[sta::worst_slack -min -scene FF] > $hold && [sta::worst_slack -max -scene SS] >= min($setup_margin, $setup)} {
+      puts [format "Routed repair: %s %s to %s, hold %.1f to %.1f ps" $name $master $slower $hold \
+        [sta::worst_slack -min -scene FF]]
+      set swapped 1
+      break
+    }
+    replace_cell $name $master
+    dict set rejected $name 1
+  }
+  if {!$swapped} {
+    break
+  }
+}
+
 # Repair what the swaps left with the resizer
 global_route -start_incremental
 if {[sta::worst_slack -max -scene SS] < 0.0} {
