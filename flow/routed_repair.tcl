@@ -35,90 +35,58 @@ foreach inst [$block getInsts] {
 set setup_margin [expr {$::env(REPAIR_SETUP_MARGIN_PS) * 1.0}]
 set hold_margin [expr {$::env(REPAIR_HOLD_MARGIN_PS) * 1.0}]
 
-# Swap cells of the worst setup path to a faster Vt, one at a time
+# Swap cells of the worst path to another Vt, one at a time
 # A swap keeps the cell's layout and its wires. The resizer's own Vt move also picks other cells of the same size
-# (it swapped a HB4xp67 for a BUFx4), whose pins need new routes, so the swaps are made here and kept only when the
-# path gains and the fast corner's worst hold stays met. They are made before the incremental global route starts,
-# which removes the wires of every net on a swapped cell (both nets of the first swap lost them, and LVS found them open).
-proc faster_vt {master} {
+# (it swapped a HB4xp67 for a BUFx4), whose pins need new routes, so the swaps are made here. They are made before the
+# incremental global route starts, which removes the wires of every net on a swapped cell (both nets of the first
+# swap lost them, and LVS found them open). A swap is kept only when the path's own check gains and the other check
+# stays at or above the lower of its margin and its value before the swap.
+proc other_vt {master step} {
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
     return ""
   }
-  set next [lindex {R L SL} [expr {[lsearch {R L SL} $vt] + 1}]]
-  return [expr {$next eq "" ? "" : "$base$next"}]
+  set index [expr {[lsearch {R L SL} $vt] + $step}]
+  return [expr {$index < 0 || $index > 2 ? "" : "$base[lindex {R L SL} $index]"}]
 }
-set rejected [dict create]
-for {set round 0} {$round < 40} {incr round} {
-  set setup [sta::worst_slack -max -scene SS]
-  if {$setup >= $setup_margin} {
-    break
-  }
-  set hold [sta::worst_slack -min -scene FF]
-  sta::with_output_to_variable report {
-    report_checks -path_delay max -scenes SS -group_path_count 1 -digits 1
-  }
-  set swapped 0
-  foreach {match name master} [regexp -all -inline {\s(\S+)/\S+ \((\S+_ASAP7_75t_(?:R|L|SL))\)} $report] {
-    set faster [faster_vt $master]
-    if {$faster eq "" || [dict exists $rejected $name]} {
-      continue
-    }
-    replace_cell $name $faster
-    if {[sta::worst_slack -max -scene SS] > $setup && [sta::worst_slack -min -scene FF] >= min(0.0, $hold)} {
-      puts [format "Routed repair: %s %s to %s, setup %.1f to %.1f ps" $name $master $faster $setup \
-        [sta::worst_slack -max -scene SS]]
-      set swapped 1
+proc swap_worst_path {side scene margin step other_side other_scene other_margin} {
+  set rejected [dict create]
+  for {set round 0} {$round < 40} {incr round} {
+    set slack [sta::worst_slack -$side -scene $scene]
+    if {$slack >= $margin} {
       break
     }
-    replace_cell $name $master
-    dict set rejected $name 1
-  }
-  if {!$swapped} {
-    break
+    set other [sta::worst_slack -$other_side -scene $other_scene]
+    # The report's body runs in the capture's own scope, so it is passed with its values in place
+    sta::with_output_to_variable report [list report_checks -path_delay $side -scenes $scene -group_path_count 1 -digits 1]
+    set swapped 0
+    foreach {match name master} [regexp -all -inline {\s(\S+)/\S+ \((\S+_ASAP7_75t_(?:R|L|SL))\)} $report] {
+      set swap [other_vt $master $step]
+      if {$swap eq "" || [dict exists $rejected $name]} {
+        continue
+      }
+      replace_cell $name $swap
+      if {[sta::worst_slack -$side -scene $scene] > $slack &&
+          [sta::worst_slack -$other_side -scene $other_scene] >= min($other_margin, $other)} {
+        puts [format "Routed repair: %s %s to %s, %s slack at %s %.1f to %.1f ps" $name $master $swap $side $scene \
+          $slack [sta::worst_slack -$side -scene $scene]]
+        set swapped 1
+        break
+      }
+      replace_cell $name $master
+      dict set rejected $name 1
+    }
+    if {!$swapped} {
+      break
+    }
   }
 }
 
-# Swap cells of the worst hold path at FF to a slower Vt, one at a time
+# Mend setup at SS by faster cells, then hold at FF by slower ones
 # A hold buffer needs the detailed router on this database, which stopped the session on an untouched flop's SI pin
-# (DRT-1231) for the one buffer of a 4.8 ps miss at FF (run 2026-12-25-pcd_engine-rebuild). A slower Vt on the path
-# mends a miss of that size in place, and is kept only when hold gains and setup at SS stays above its margin.
-proc slower_vt {master} {
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
-    return ""
-  }
-  set index [lsearch {R L SL} $vt]
-  return [expr {$index == 0 ? "" : "$base[lindex {R L SL} [expr {$index - 1}]]"}]
-}
-set rejected [dict create]
-for {set round 0} {$round < 40} {incr round} {
-  set hold [sta::worst_slack -min -scene FF]
-  if {$hold >= $hold_margin} {
-    break
-  }
-  set setup [sta::worst_slack -max -scene SS]
-  sta::with_output_to_variable report {
-    report_checks -path_delay min -scenes FF -group_path_count 1 -digits 1
-  }
-  set swapped 0
-  foreach {match name master} [regexp -all -inline {\s(\S+)/\S+ \((\S+_ASAP7_75t_(?:R|L|SL))\)} $report] {
-    set slower [slower_vt $master]
-    if {$slower eq "" || [dict exists $rejected $name]} {
-      continue
-    }
-    replace_cell $name $slower
-    if {[sta::worst_slack -min -scene FF] > $hold && [sta::worst_slack -max -scene SS] >= min($setup_margin, $setup)} {
-      puts [format "Routed repair: %s %s to %s, hold %.1f to %.1f ps" $name $master $slower $hold \
-        [sta::worst_slack -min -scene FF]]
-      set swapped 1
-      break
-    }
-    replace_cell $name $master
-    dict set rejected $name 1
-  }
-  if {!$swapped} {
-    break
-  }
-}
+# (DRT-1231) for the one buffer of a 4.8 ps miss at FF (run 2026-12-25-pcd_engine-rebuild), while a slower Vt on the
+# path mends a miss of that size in place.
+swap_worst_path max SS $setup_margin 1 min FF 0.0
+swap_worst_path min FF $hold_margin -1 max SS $setup_margin
 
 # Repair what the swaps left with the resizer
 global_route -start_incremental
