@@ -39,10 +39,11 @@ ROUTE_ITERATIONS = 30
 # detailed router is held to TOP_MAX_LAYER.
 TOP_GRT_TOP_LAYER = M8
 
-# Double spacing on the top's clock trunk nets, where long tap wires ran side by side (run 2026-12-23-pcd_top-gds)
-# Off: with the rule set before global routing, the first route of the top dropped it from a few nets after each
-# 15 congestion iterations and started again. It was stopped still in its first route after 56 minutes and 38
-# iterations, having dropped the rule from 24 nets (run 2026-12-24-pcd_top-rebuild). The engine's trunks are short and keep the default rule.
+# Double width and spacing on the nets of the top's clock structure (run 2026-12-23-pcd_top-gds)
+# Off: with the rule set before global routing, the router dropped it from a net after each 15 congestion
+# iterations and started again, on every trunk-like clock net (stopped after 56 minutes, run
+# 2026-12-24-pcd_top-rebuild) and on the structure's 214 nets alone (stopped after 46 minutes, run
+# 2026-12-25-pcd_top-spine). The engine's trunks are short and keep the default rule.
 TOP_CLOCK_TRUNK_SPACING = 0
 
 # Setup and hold margins in ps of the repair on the extracted routes, at the engine only

@@ -8,7 +8,7 @@ The routed top of run ``2026-12-24-pcd_top-rebuild`` spread the spine's register
 - each clock gate hung on the nearest leaf of its region, and each leaf's free registers on a driver of their own beside it, moved to the middle of their sinks;
 - the builder's leaf clusters and gated trees below, with the builder's buffers on the trunk's own nets taken off again;
 - delay buffers at the region roots, then at the leaves and free drivers, up to the latest mean arrival at SS;
-- double width and spacing on the structure's own nets from M4 to M7 (the nets of ``clkspine_*`` and ``clkblock_*`` drivers), set at global routing.
+- double width and spacing on the structure's own nets from M4 to M7 (the nets of ``clkspine_*`` and ``clkblock_*`` drivers), set at global routing when ``TOP_CLOCK_TRUNK_SPACING`` is 1. It is 0, because the rule still sent the router into a loop (run ``2026-12-25-pcd_top-spine``).
 
 The engines keep their own branches from the root (``flow/cts_blocks.tcl``), whose pins lead the registers by the engine's insertion delay.
 

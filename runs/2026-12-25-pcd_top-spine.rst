@@ -67,4 +67,10 @@ The engines' branches are balanced at FF, where their leaves lie within 30 ps of
 Global route
 ------------
 
-``flow/route.tcl`` with M8 at zero capacity and the double width and spacing rule on the structure's 214 nets. The rule did not send the router into its relaxation loop, which it did when it covered every trunk-like clock net. Figures follow below where the run reached them.
+``flow/route.tcl`` with M8 at zero capacity and the double width and spacing rule on the structure's 214 nets (``CLOCK_TRUNK_SPACING=1``) went the same way as the rule on every trunk-like clock net in run ``2026-12-24-pcd_top-rebuild``: after its 15 congestion iterations the router dropped the rule from one net and started its iterations again, 46 minutes in::
+
+    [INFO GRT-0102] Start extra iteration 14/15
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_g_egress\[0\].u_port.g_entry\[7\].entry_clk
+    [INFO GRT-0102] Start extra iteration 1/15
+
+That run was stopped, and the rule stays off (``TOP_CLOCK_TRUNK_SPACING = 0``). The net it dropped is one of the builder's, below a gate, so the selection of the structure's nets also caught a net that it should not have. The global route without the rule was started again at 8 threads; its figures follow below if it ended within this session.

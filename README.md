@@ -62,6 +62,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 ## Open items
 
 - Top timing. The routed top of run `2026-12-24-pcd_top-rebuild` misses setup by 156.7 ps at SS and hold by 97.1 ps at SS and 89.4 ps at FF. Its worst path, from the reset synchroniser across the spine, is gone with the reset copies: the rebuilt top places at WNS +42.0 ps. The rebuilt top's clock tree and global route are in run `2026-12-25-pcd_top-spine`; it has not been detailed-routed or extracted.
+- The double width and spacing rule on the clock structure's nets still sends the global router into its loop of dropping the rule from one net and starting again (run `2026-12-25-pcd_top-spine`), so it is off, and the structure's long nets run at default width and spacing.
 - Clock tree. The new structure spreads the registers over 577 to 693 ps at SS on placement estimates at the clock tree stage, against the target of 60 ps once routed. The spread inside one clock gate's tree, which the builder makes, reaches 50 ps. A route of the clock nets alone, to judge the tree on extracted wires before any signal routing, was started twice and stopped both times for memory beside the engine's routing, so the routed spread is not known.
 - IR drop at the top (27.89%) stays open until a final database with the fixed grid is signed off. The rails' via stacks are counted in the new floorplan (139 on every rail), not yet measured by sign-off.
 - M7 over the engines opens for the global router but carries only about 160 nets, and spreading the pins along the edges made timing worse (run `2026-12-24-pcd_top-m7`). The nets between the south band and the spine still go through the channels.
