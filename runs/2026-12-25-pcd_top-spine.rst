@@ -73,4 +73,4 @@ Global route
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_g_egress\[0\].u_port.g_entry\[7\].entry_clk
     [INFO GRT-0102] Start extra iteration 1/15
 
-That run was stopped, and the rule stays off (``TOP_CLOCK_TRUNK_SPACING = 0``). The net it dropped is one of the builder's, below a gate, so the selection of the structure's nets also caught a net that it should not have. The global route without the rule was started again at 8 threads; its figures follow below if it ended within this session.
+That run was stopped, and the rule stays off (``TOP_CLOCK_TRUNK_SPACING = 0``). The net it dropped is one of the builder's, below a gate, so the selection of the structure's nets also caught a net that it should not have. The global route without the rule was started again at 8 threads. It was still in its first route's congestion iterations after 45 minutes, beside a CI run, and did not end within this session, so the rebuilt top has no global-route figures yet.
