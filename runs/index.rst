@@ -727,3 +727,19 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - 1,005 of 2,620 cells changed (swaps), 1,399 (full)
+   * - engine rebuild with the two-slot Chase unit (``2026-12-25-pcd_engine-rebuild``)
+     - detailed route; repair stage stopped on DRT-1231, then its hold swap run by hand; final stage not run
+     - +15.1
+     - 0
+     - -4.8 (FF), +1.2 after one Vt swap
+     - 0
+     - 0
+     - 50,081 cells after synthesis, die 30,638 um2
+   * - top rebuild with the reset copies and the spine clock structure, on the earlier engine views (``2026-12-25-pcd_top-spine``)
+     - clock tree stage; global route with the trunk rule stopped in its restart loop, without it not finished
+     - -8.7
+     - -58
+     - +11.4 (SS), -49.5 (FF)
+     - -
+     - -
+     - placement WNS +42.0 ps, die 327,143 um2
