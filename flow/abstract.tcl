@@ -1,9 +1,10 @@
-# Engine hand-off views
+# Hand-off views of a level
 
 # Pick the corner and the source database
-# Hand-off views come from the routed engine, one session a corner, because with several corners loaded every view
-# gets the slow clock-to-output and hides hold at the top. Without CORNER, one early view of the placed engine is written
-# at the slow corner into early/, so that a top placement can be judged before the engine is routed.
+# Hand-off views come from the routed database, one session a corner, because with several corners loaded every view
+# gets the slow clock-to-output and hides hold at the next level up. The top's views read the engine's of the same
+# corner (ENGINE_LEF). Without CORNER, one early view of the placed engine is written at the slow corner into early/,
+# so that a top placement can be judged before the engine is routed.
 set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "pcd_engine"}]
 set out $::env(OUT_DIR)
 if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
@@ -37,10 +38,20 @@ if {$stage eq "6_final"} {
 }
 
 # Read the constraints without port drivers
-# write_timing_model would count the clock port's driving cell into every arc, about 25 ps.
+# write_timing_model would count the clock port's driving cell into every arc, about 25 ps. The engine's SDC leaves
+# its drivers out under ::pcd_block_views, and the top's sets them for sign-off in any case, so set_driving_cell is
+# skipped while the SDC is read.
 set ::pcd_block_views 1
 set ::clock_tree_built [expr {$stage eq "6_final"}]
+set skipped_drivers 0
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  incr ::skipped_drivers
+}
 read_sdc $::env(SDC_FILE)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+puts "Views: $skipped_drivers set_driving_cell commands of the SDC skipped"
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -61,10 +72,11 @@ if {$corner eq "TT" || $stage ne "6_final"} {
   set lef_file $view_dir/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
 
-  # Obstruct M1 to M6 over the whole outline
+  # Obstruct the routing layers over the whole outline
   # The writer obstructs the core only, and the top's detailed router once ran a clock net on M6 along the strip
   # between the core and the outline into an engine's VDD strap. The supply straps lie under the new obstruction, and
-  # the signal pins on the south edge were already under the old one.
+  # the signal pins on the edges were already under the old one. The engine routes M1 to M6 and the top M1 to M7.
+  set top_level [string range [expr {[info exists ::env(MAX_LAYER)] ? $::env(MAX_LAYER) : "M6"}] 1 end]
   set channel [open $lef_file]
   set lef [read $channel]
   close $channel
@@ -78,17 +90,17 @@ if {$corner eq "TT" || $stage ne "6_final"} {
   set routing 0
   foreach line [split [string range $lef {*}$body] \n] {
     if {[regexp {LAYER\s+(\S+)} $line -> layer]} {
-      set routing [regexp {^M[1-6]$} $layer]
+      set routing [expr {[regexp {^M([0-9])$} $layer -> level] && $level <= $top_level}]
     }
     if {!$routing} {
       lappend kept $line
     }
   }
-  foreach level {1 2 3 4 5 6} {
+  for {set level 1} {$level <= $top_level} {incr level} {
     lappend kept "    LAYER M$level ;" "     $outline"
   }
   set channel [open $lef_file w]
   puts -nonewline $channel [string replace $lef {*}$body [join $kept \n]]
   close $channel
-  puts "Views: wrote $lef_file from $stage, M1 to M6 obstructed over the outline"
+  puts "Views: wrote $lef_file from $stage, M1 to M$top_level obstructed over the outline"
 }
