@@ -197,6 +197,7 @@ ci-layout: ci-place $(TOP)/1_synth.v
 -include flow/backend.mk
 -include scripts/checks.mk
 -include eco/b0.mk
+-include flow/handoff.mk
 
 # Whole sign-off of both levels, then the project checks
 # The engine runs first, because the top's check of its levels reads the engine's report.
