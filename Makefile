@@ -199,12 +199,16 @@ ci-layout: ci-place $(TOP)/1_synth.v
 -include eco/b0.mk
 -include flow/handoff.mk
 
-# Whole sign-off of both levels, then the project checks
-# The engine runs first, because the top's check of its levels reads the engine's report.
-signoff: all
+# Whole sign-off of both revisions at both levels, then the project checks and the hand-off
+# The engine runs first, because the top's check of its levels reads the engine's report. The B0 runs write to
+# folders of their own beside the A0 reports.
+signoff: signoff/pcd_engine_b0.toml signoff/pcd_top_b0.toml handoff-rules all engine-b0 top-b0
 	signoff run signoff/pcd_engine.toml -D build=$(BUILD) -j $(SIGNOFF_CORES)
 	signoff run signoff/pcd_top.toml -D build=$(BUILD) -j $(SIGNOFF_CORES)
+	signoff run signoff/pcd_engine_b0.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pcd_engine_b0
+	signoff run signoff/pcd_top_b0.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pcd_top_b0
 	$(MAKE) --no-print-directory checks check-flat
+	$(MAKE) --no-print-directory handoff
 
 clean:
 	rm -rf $(ENGINE) $(TOP)
