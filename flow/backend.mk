@@ -26,6 +26,12 @@ TOP_CLOCK_REPEAT_UM = 100
 TOP_CLOCK_SPINE_DEPTH = 4
 TOP_CLOCK_BAND_DEPTH = 2
 
+# Slew margin in percent of the top's repair at global route
+# B0 lowers the maximum transition from 150 to 100 ps within 4% of the instances. The top's first routed run left
+# 4,991 nets over 100 ps at the stock 20% margin, against 3,229 changes allowed (run 2026-12-24-pcd_top-rebuild), so
+# its nets are repaired to 150 x 0.65 = 97.5 ps. The engine keeps 20%, which left it 767 such nets (1.2%).
+TOP_SLEW_MARGIN = 35
+
 # Routing
 # Global routing and its repairs write 5_1_grt.odb, and detailed routing starts from it, so that a detailed route
 # that stops can start again without the 20 to 50 minutes of global routing before it.
@@ -48,9 +54,11 @@ TOP_CLOCK_TRUNK_SPACING = 0
 
 # Setup and hold margins in ps of the repair on the extracted routes, at the engine only
 # The engine's routed database missed setup by 0.9 ps on one input, which a repair on the placement or global-route
-# estimates cannot see (run 2026-12-24-pcd_top-rebuild). Only real hold misses are repaired here, because a hold
-# buffer needs the detailed router on the routed database, which stopped there on an untouched pin (DRT-1231).
-REPAIR_SETUP_MARGIN = 5
+# estimates cannot see (run 2026-12-24-pcd_top-rebuild). The engine keeps at least 21 ps at SS, which it had when
+# the top was first timed flat against it, because flat timing reads a block's paths a few ps worse than the block
+# alone. Only real hold misses are repaired here, because a hold buffer needs the detailed router on the routed
+# database, which stopped there on an untouched pin (DRT-1231).
+REPAIR_SETUP_MARGIN = 22
 REPAIR_HOLD_MARGIN = 0
 
 BACKEND_TCL := flow/corners.tcl
@@ -115,7 +123,8 @@ $(ENGINE)/b0_exposure.txt: $(ENGINE)/6_final.odb flow/b0_exposure.tcl flow/b0_co
 	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc $(call openroad,b0_exposure,flow/b0_exposure.tcl)
 
 $(ENGINE)/clock_report.txt: $(ENGINE)/6_final.odb flow/clock_report.tcl
-	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc $(call openroad,clock_report,flow/clock_report.tcl)
+	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc CORNERS="SS TT FF" \
+	$(call openroad,clock_report,flow/clock_report.tcl)
 
 # Engine GDS
 engine-gds: $(ENGINE)/6_final.gds
@@ -148,7 +157,8 @@ $(TOP)/cts.sum: $(TOP)/3_place.odb $(ENGINE_VIEWS) $(ENGINE)/clock_report.txt FO
 
 $(TOP)/4_cts.odb: $(TOP)/cts.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
-	MACRO_CLOCK_LEAD=$$(awk '$$1 == "registers" && $$2 == "FF" {print $$8}' $(ENGINE)/clock_report.txt) \
+	MACRO_CLOCK_LEAD=$$(awk '$$1 == "registers" && ($$2 == "SS" || $$2 == "FF") {sum += $$8; count++} \
+	  END {if (count == 2) print sum / 2}' $(ENGINE)/clock_report.txt) \
 	MACRO_CLUSTERING="$(TOP_MACRO_CLUSTERING)" GATE_SPLIT="$(TOP_GATE_SPLIT)" CLOCK_STRUCTURE=$(TOP_CLOCK_STRUCTURE) \
 	CLOCK_TRUNK_CELL=$(TOP_CLOCK_TRUNK_CELL) CLOCK_REPEAT_UM=$(TOP_CLOCK_REPEAT_UM) \
 	CLOCK_SPINE_DEPTH=$(TOP_CLOCK_SPINE_DEPTH) CLOCK_BAND_DEPTH=$(TOP_CLOCK_BAND_DEPTH) \
@@ -159,12 +169,13 @@ top-route: $(TOP)/5_route.odb
 
 $(TOP)/route.sum: $(TOP)/4_cts.odb FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/route.tcl, \
-	$(TOP_MAX_LAYER) $(TOP_GRT_TOP_LAYER) $(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(TOP_PLACE_MAX_DISPLACEMENT) $(TOP_CLOCK_TRUNK_SPACING))
+	$(TOP_MAX_LAYER) $(TOP_GRT_TOP_LAYER) $(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(TOP_PLACE_MAX_DISPLACEMENT) $(TOP_CLOCK_TRUNK_SPACING) \
+	$(TOP_SLEW_MARGIN))
 
 $(TOP)/5_1_grt.odb: $(TOP)/route.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) GRT_TOP_LAYER=$(TOP_GRT_TOP_LAYER) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) \
-	PLACE_MAX_DISPLACEMENT="$(TOP_PLACE_MAX_DISPLACEMENT)" CLOCK_TRUNK_SPACING=$(TOP_CLOCK_TRUNK_SPACING) \
+	PLACE_MAX_DISPLACEMENT="$(TOP_PLACE_MAX_DISPLACEMENT)" CLOCK_TRUNK_SPACING=$(TOP_CLOCK_TRUNK_SPACING) SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
 	$(call openroad,5_1_grt,flow/route.tcl)
 
 $(TOP)/droute.sum: $(TOP)/5_1_grt.odb FORCE
@@ -190,7 +201,7 @@ $(TOP)/b0_exposure.txt: $(TOP)/6_final.odb flow/b0_exposure.tcl flow/b0_counts.t
 	$(call openroad,b0_exposure,flow/b0_exposure.tcl)
 
 $(TOP)/clock_report.txt: $(TOP)/6_final.odb $(ENGINE)/clock_report.txt flow/clock_report.tcl
-	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
+	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef CORNERS="SS TT FF" \
 	$(call openroad,clock_report,flow/clock_report.tcl)
 
 # Top GDS with the engine's layout

@@ -13,32 +13,36 @@ proc clock_buffer {master name x y input_net} {
   return $net
 }
 
-# Mean rise arrival of the register clock pins
-proc register_mean_arrival {corner} {
+# Mean rise arrival of the register clock pins, over one corner or the mean of several
+proc register_mean_arrival {corners} {
   set times {}
   foreach pin [all_registers -clock_pins] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
       continue
     }
-    set time [clock_rise_arrival $pin $corner]
-    if {$time ne ""} {
-      lappend times $time
+    foreach corner $corners {
+      set time [clock_rise_arrival $pin $corner]
+      if {$time ne ""} {
+        lappend times $time
+      }
     }
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Mean rise arrival of a list of pin names
-proc pins_mean_arrival {names corner} {
+# Mean rise arrival of a list of pin names, over one corner or the mean of several
+proc pins_mean_arrival {names corners} {
   set times {}
   foreach name $names {
-    lappend times [clock_rise_arrival [get_pins $name] $corner]
+    foreach corner $corners {
+      lappend times [clock_rise_arrival [get_pins $name] $corner]
+    }
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
 # Delay groups of clock pins until each group meets its target
-# A group is {label driver pins target}. Delay buffers go in front of the driver's input, several at a time from the
+# A group is {label driver pins target}. Delay buffers go in front of the driver's input (a clock gate's CLK), several at a time from the
 # delay that the group's last buffers gave, and the whole design is timed once a round.
 proc pad_clock_groups {groups corner master {first_unit 15e-12}} {
   set unit [dict create]
@@ -70,12 +74,16 @@ proc pad_clock_groups {groups corner master {first_unit 15e-12}} {
       }
       incr pending
       set location [$driver getLocation]
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+      }
       for {set index 0} {$index < $count} {incr index} {
         set number [dict get $added $label]
-        set upstream [[$driver findITerm A] getNet]
+        set upstream [$input getNet]
         set delayed [clock_buffer $master ${label}_delay_$number {*}$location $upstream]
-        [$driver findITerm A] disconnect
-        [$driver findITerm A] connect $delayed
+        $input disconnect
+        $input connect $delayed
         dict incr added $label
       }
     }

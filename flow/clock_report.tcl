@@ -35,6 +35,11 @@ proc clock_rise_arrival {pin corner side} {
   return $time
 }
 
+# Mean of the early and late arrival, as sign-off takes it for its register mean and port skew
+proc clock_mid_arrival {pin corner} {
+  return [expr {([clock_rise_arrival $pin $corner min] + [clock_rise_arrival $pin $corner max]) / 2.0}]
+}
+
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
@@ -93,12 +98,14 @@ set lines {}
 foreach corner $corners {
   set early {}
   set late {}
+  set middle {}
   foreach pin $registers {
     set low [clock_rise_arrival $pin $corner min]
     set high [clock_rise_arrival $pin $corner max]
     if {$low ne "" && $high ne ""} {
       lappend early $low
       lappend late $high
+      lappend middle [expr {($low + $high) / 2.0}]
     }
   }
   if {![llength $late]} {
@@ -107,14 +114,35 @@ foreach corner $corners {
   set low [tcl::mathfunc::min {*}$early]
   set high [tcl::mathfunc::max {*}$late]
   set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $late])}]
-  lappend lines "registers $corner min [ps $low] max [ps $high] mean [ps $mean] skew [ps [expr {$high - $low}]]"
+  set spread [expr {[tcl::mathfunc::max {*}$middle] - [tcl::mathfunc::min {*}$middle]}]
+  lappend lines "registers $corner min [ps $low] max [ps $high] mean [ps $mean] skew [ps [expr {$high - $low}]] spread [ps $spread]"
+
+  # Find the slowest clock pin transition
+  # Sign-off holds clock pins to 60 ps at the typical corner, so the report runs with TT loaded too.
+  set scene [sta::find_scene $corner]
+  set worst_slew 0.0
+  set worst_slew_pin ""
+  foreach pin [concat $registers $srams $engines] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set slew [sta::Vertex_slew_scenes_string $vertex $edge [list $scene] max 0 3]
+      if {![string is double -strict $slew]} {
+        error "no clock slew at [get_full_name $pin] for $corner"
+      }
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin [get_full_name $pin]
+      }
+    }
+  }
+  lappend lines [format "clock_slew %s worst %.1f at %s" $corner $worst_slew $worst_slew_pin]
 
   # Measure the port registers against the mean
   if {[dict size $port_clock_pins]} {
     set worst 0.0
     set worst_name ""
     dict for {name pin} $port_clock_pins {
-      set offset [expr {[clock_rise_arrival $pin $corner max] - $mean}]
+      set offset [expr {[clock_mid_arrival $pin $corner] - $mean}]
       if {abs($offset) > abs($worst)} {
         set worst $offset
         set worst_name $name
@@ -146,10 +174,10 @@ foreach corner $corners {
       error "the engine clock report has no line for $corner"
     }
     lassign [dict get $engine_delay $corner] inner_low inner_high inner_mean
-    set time [clock_rise_arrival $pin $corner max]
+    set time [clock_mid_arrival $pin $corner]
     set leaf_mean [expr {$time + $inner_mean}]
-    set all_low [expr {min($all_low, $time + $inner_low)}]
-    set all_high [expr {max($all_high, $time + $inner_high)}]
+    set all_low [expr {min($all_low, [clock_rise_arrival $pin $corner min] + $inner_low)}]
+    set all_high [expr {max($all_high, [clock_rise_arrival $pin $corner max] + $inner_high)}]
     lappend lines "engine $corner [get_full_name [$pin instance]] pin [ps $time] leaves [ps $leaf_mean] against_spine [ps [expr {$leaf_mean - $mean}]]"
   }
   if {[llength $engines]} {

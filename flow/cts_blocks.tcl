@@ -1,12 +1,14 @@
 # Hardened block clock branches
 
-# Each block's registers sit MACRO_CLOCK_LEAD (its own mean insertion delay at the fast corner) after its clock pin,
-# so the pin must be clocked that much before the spine's registers. Hung on taps of the register tree, blocks far
+# Each block's registers sit MACRO_CLOCK_LEAD (its own mean insertion delay over the slow and fast corners) after its
+# clock pin, so the pin must be clocked that much before the spine's registers. Hung on taps of the register tree, blocks far
 # from any branch came out up to 126 ps late, and their long wires loaded the root with 81 fF. Each block is therefore
 # driven by a branch of its own from the root: a trunk up the centre channel to the middle of the spine, a chain along
-# the spine to the block's column, and delay buffers in front of its driver until its pin meets the lead. The balance
-# is set at the fast corner, and since both paths are mostly cell delay it holds at the slow corner too.
-# Expects block, drivers, block_pins, lead, fast, clock_rise_arrival and the procedures of clock_edit.tcl from cts.tcl.
+# the spine to the block's column, and delay buffers in front of its driver until its pin meets the lead.
+# The balance is set on the mean of the slow and fast corners. The block's own tree grows more from FF to SS than the
+# spine's repeater trees, so leaves balanced at FF alone came out 80 ps late at SS (run 2026-12-25-pcd_top-spine),
+# while a balanced mean leaves them about as late at one corner as early at the other.
+# Expects block, corners, drivers, block_pins, lead, clock_rise_arrival and the procedures of clock_edit.tcl from cts.tcl.
 
 set source [lindex [get_property [all_clocks] sources] 0]
 set source_bterm [$block findBTerm [get_full_name $source]]
@@ -35,6 +37,12 @@ proc clock_chain {name from_x from_y to_x to_y input_net} {
   }
   return $net
 }
+
+# Balance on delays without the derates
+# Sign-off takes a register's arrival as the mean of its early and late times. Balanced on the late times, the
+# blocks' leaves came out about 11 ps late with the 5% derates (run 2026-12-25-pcd_top-spine). The constraints, derates
+# included, are read again once the tree is built.
+unset_timing_derate
 
 # Find the middle of the spine between the two rows of blocks
 set die [$block getDieArea]
@@ -82,9 +90,9 @@ sta::worst_slack_cmd max
 set latest 0.0
 foreach iterm $block_pins {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set latest [expr {max($latest, [clock_rise_arrival [get_pins $name] $fast])}]
+  set latest [expr {max($latest, [pins_mean_arrival [list $name] $corners])}]
 }
-set registers [register_mean_arrival $fast]
+set registers [register_mean_arrival $corners]
 set needed [expr {$latest + $lead}]
 set register_roots {}
 foreach iterm [$source_net getITerms] {
@@ -103,10 +111,10 @@ while {$registers < $needed && $root_delays < 20} {
   incr root_delays
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set registers [register_mean_arrival $fast]
+  set registers [register_mean_arrival $corners]
 }
-puts [format "Clock tree: registers at %.1f ps at %s after %d delay buffers at the root, the latest block pin at %.1f ps" \
-  [expr {$registers * 1e12}] $fast $root_delays [expr {$latest * 1e12}]]
+puts [format "Clock tree: registers at %.1f ps over %s after %d delay buffers at the root, the latest block pin at %.1f ps" \
+  [expr {$registers * 1e12}] $corners $root_delays [expr {$latest * 1e12}]]
 
 # Delay each block's driver until its pin leads the registers by the block's own insertion delay
 set target [expr {$registers - $lead}]
@@ -118,4 +126,6 @@ foreach entry $drivers {
       [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $target]
   }
 }
-pad_clock_groups $groups $fast $delay_master
+# Guess 30 ps a delay buffer in the first round, since a buffer once added stays. At 15 ps four of the eight blocks
+# came out 17 to 24 ps past their target.
+pad_clock_groups $groups $corners $delay_master 30e-12

@@ -67,6 +67,16 @@ proc clock_line {name master step from_x from_y to_x to_y input_net} {
   return $net
 }
 
+# Instance that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 # Run the trunk from the clock pin to the spine and on to the north band
 # The pin sits in the south band at the mouth of the centre channel, so the south tree starts beside it.
 set port_box [$source_bterm getBBox]
@@ -146,16 +156,36 @@ foreach iterm $sinks {
   dict incr hung $region
 }
 
-# Move each leaf driver to the middle of its sinks
+# Bring each leaf to the middle of its sinks
 # The tree's leaves are evenly spaced, but the band registers sit in groups at their pins, and a leaf left far from
 # its group had its long wire split by the builder's repair, which hung a copy of the driver ahead of its delays.
+# A leaf driver moved onto its group instead left one unbuffered wire of up to 190 um ahead of it, 132 ps at FF,
+# and since wire delay hardly changes between the corners, the ingress pin registers balanced at SS came out 40 ps
+# late at FF (run 2026-12-25-pcd_top-spine). So a driver near its group moves there, and a farther one keeps its
+# place and reaches the group through repeaters at the trunk's spacing, ending in a buffer that takes the sinks.
+# The free registers' driver stays on the leaf and reaches its own group the same way.
 dict for {net points} $leaf_sinks {
   set xs [lsort -integer [lmap point $points {lindex $point 0}]]
   set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
+  set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
+  set driver [net_driver $net]
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($middle_x - $driver_x) + abs($middle_y - $driver_y) <= $repeat_step / 2} {
+    $driver setLocation $middle_x $middle_y
+    continue
+  }
+  set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "[$driver getName]_free"} {
+      lappend loads $iterm
     }
+  }
+  set reach_net [clock_line [$driver getName]_reach $trunk_master $repeat_step $driver_x $driver_y $middle_x $middle_y $net]
+  set local_net [clock_buffer $trunk_master [$driver getName]_local $middle_x $middle_y $reach_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $local_net
   }
 }
 puts "Clock tree: [dict get $hung south] sinks in the south band, [dict get $hung spine] in the spine and\
@@ -267,6 +297,43 @@ proc finish_spine_tree {} {
     lappend region_groups [list clkspine_pad_$region $driver $pins]
   }
   pad_clock_groups [lmap group $region_groups {list {*}$group $region_latest}] $slow $delay_master 30e-12
+
+  # Bring the early clock gates of each leaf up to the leaf's mean
+  # The builder hangs some gates of a leaf one level higher than the rest, and those registers came out up to 100 ps
+  # before the rest of their leaf (run 2026-12-25-pcd_top-spine). Late gates stay as they are.
+  set gate_groups {}
+  dict for {region region_leaves} $leaves {
+    foreach leaf $region_leaves {
+      set gates [leaf_clock_gates [lindex $leaf 0]]
+      if {![llength $gates]} {
+        continue
+      }
+      set means {}
+      set all_pins {}
+      foreach gate $gates {
+        set pins [clock_net_registers [[$gate findITerm GCLK] getNet]]
+        if {[llength $pins]} {
+          lappend means [list $gate $pins [pins_mean_arrival $pins $slow]]
+          lappend all_pins {*}$pins
+        }
+      }
+      if {![llength $all_pins]} {
+        continue
+      }
+      set leaf_mean [pins_mean_arrival $all_pins $slow]
+      foreach entry $means {
+        lassign $entry gate pins mean
+        if {$mean < $leaf_mean - 10e-12} {
+          lappend gate_groups [list [$gate getName]_pad $gate $pins $leaf_mean]
+        }
+      }
+    }
+  }
+  puts "Clock tree: [llength $gate_groups] clock gates more than 10 ps before their leaf's mean"
+  if {[llength $gate_groups]} {
+    pad_clock_groups $gate_groups $slow $delay_master
+  }
+
   set leaf_groups {}
   set free_groups {}
   set leaf_latest 0.0
@@ -293,12 +360,23 @@ proc finish_spine_tree {} {
     $slow $delay_master 30e-12
 }
 
-# Instance that drives a net
-proc net_driver {net} {
+# Clock gates below a clock net, through buffers and inverters
+proc leaf_clock_gates {net} {
+  set gates {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name]} {
+      lappend gates $inst
+    } elseif {[$inst findITerm CLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend gates {*}[leaf_clock_gates [$output getNet]]
+      }
     }
   }
-  return {}
+  return $gates
 }

@@ -130,8 +130,13 @@ if {$on_placement} {
 
 # Repair slew and load, with margin
 # Detailed routes came out longer and lower than the global ones, and the first routed engine had 100 pins over the
-# slew limit at SS, the worst a scan output at 324 ps and the far loads of a 45 fF fan-out net at 228 ps.
-repair_design -slew_margin 20 -cap_margin 20
+# slew limit at SS, the worst a scan output at 324 ps and the far loads of a 45 fF fan-out net at 228 ps. A level
+# may ask for a larger slew margin to leave B0's tighter limit less to repair.
+set slew_margin 20
+if {[info exists ::env(SLEW_MARGIN)] && $::env(SLEW_MARGIN) ne ""} {
+  set slew_margin $::env(SLEW_MARGIN)
+}
+repair_design -slew_margin $slew_margin -cap_margin 20
 
 # Reroute the repaired nets with a few iterations
 # An incremental route counts the overflow left on nets that it does not reroute, and without a limit it runs the

@@ -50,7 +50,7 @@ proc other_vt {master step} {
 }
 proc swap_worst_path {side scene margin step other_side other_scene other_margin} {
   set rejected [dict create]
-  for {set round 0} {$round < 40} {incr round} {
+  for {set round 0} {$round < 300} {incr round} {
     set slack [sta::worst_slack -$side -scene $scene]
     if {$slack >= $margin} {
       break
