@@ -302,6 +302,7 @@ proc finish_spine_tree {} {
   # The builder hangs some gates of a leaf one level higher than the rest, and those registers came out up to 100 ps
   # before the rest of their leaf (run 2026-12-25-pcd_top-spine). Late gates stay as they are.
   set gate_groups {}
+  set late_gates {}
   dict for {region region_leaves} $leaves {
     foreach leaf $region_leaves {
       set gates [leaf_clock_gates [lindex $leaf 0]]
@@ -325,11 +326,44 @@ proc finish_spine_tree {} {
         lassign $entry gate pins mean
         if {$mean < $leaf_mean - 10e-12} {
           lappend gate_groups [list [$gate getName]_pad $gate $pins $leaf_mean]
+        } elseif {$mean > $leaf_mean + 15e-12} {
+          lappend late_gates [list $gate $pins $mean $leaf_mean]
         }
       }
     }
   }
   puts "Clock tree: [llength $gate_groups] clock gates more than 10 ps before their leaf's mean"
+
+  # Lift each late clock gate above the builder's buffer that drives it
+  # A few gates of a leaf came out 25 to 55 ps after its mean (run 2026-12-25-pcd_top-spine), deeper in the leaf's
+  # cluster tree than the rest. A move is kept only when it brings the gate nearer its leaf's mean.
+  set lifted 0
+  foreach entry $late_gates {
+    lassign $entry gate pins mean leaf_mean
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set buffer [net_driver $net]
+    if {$buffer eq {} || ![string match clkbuf* [$buffer getName]]} {
+      continue
+    }
+    set upper [[$buffer findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set moved [pins_mean_arrival $pins $slow]
+    if {abs($moved - $leaf_mean) < abs($mean - $leaf_mean)} {
+      incr lifted
+      if {![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  puts "Clock tree: $lifted of [llength $late_gates] clock gates more than 15 ps after their leaf's mean lifted one level"
   if {[llength $gate_groups]} {
     pad_clock_groups $gate_groups $slow $delay_master
   }
