@@ -28,6 +28,11 @@ if {[file exists $blocked]} {
   close $channel
 }
 
+# Hold the wires to the top layer where global routing went above it
+if {[info exists ::env(ROUTE_TOP_LAYER)] && $::env(ROUTE_TOP_LAYER) ne ""} {
+  set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-$::env(ROUTE_TOP_LAYER)
+}
+
 # Route in detail
 detailed_route \
   -output_drc $out/5_3_drc.rpt \

@@ -10,6 +10,38 @@ read_db $a0/6_final.odb
 set block [ord::get_db_block]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
+# Check the engine master against the B0 engine's abstract
+# The top's database keeps the abstract of the A0 engine, which every placement goes on using, so the B0 engine must
+# have the same outline, pins and obstructions. Its Liberty is the one that corners.tcl reads beside ENGINE_LEF.
+proc master_shapes {master} {
+  set shapes [list [list size [$master getWidth] [$master getHeight]]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list pin [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend shapes [list obstruction [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $shapes]
+}
+if {[info exists ::env(ENGINE_LEF)]} {
+  set engine_db [odb::dbDatabase_create]
+  odb::read_lef $engine_db $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+  odb::read_lef $engine_db $::env(ENGINE_LEF)
+  foreach engine_master [[lindex [$engine_db getLibs] end] getMasters] {
+    set master [[ord::get_db] findMaster [$engine_master getName]]
+    if {$master eq "NULL" || [master_shapes $master] ne [master_shapes $engine_master]} {
+      error "B0 repair: [$engine_master getName] of $::env(ENGINE_LEF) differs from the master in the A0 database"
+    }
+    puts "B0 repair: [$engine_master getName] of $::env(ENGINE_LEF) equals the master in the A0 database"
+  }
+  odb::dbDatabase_destroy $engine_db
+}
+
 # Read the A0 wires and the B0 constraints
 foreach corner $corners {
   read_spef -corner $corner $a0/6_final.spef
@@ -127,6 +159,98 @@ proc report_state {label} {
 }
 report_state before
 
+# Count the changes against the level's allowance
+# The repair makes no change beyond 4% of the A0 instances, which the change count would fail all the same, and
+# lists what it leaves.
+source $::env(FLOW_DIR)/b0_counts.tcl
+set allowance [expr {int(0.04 * [countable_instances $block])}]
+set touched [dict create]
+proc note_change {name} {
+  dict set ::touched $name 1
+}
+proc within_allowance {} {
+  return [expr {[dict size $::touched] < $::allowance}]
+}
+puts "B0 repair: at most $allowance cells may change"
+
+# Find the clock tree's cells
+# Their topology and places are frozen, so they may only be resized where the new master fits at the same origin,
+# and their nets get no buffer.
+set clock_cells [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set clock_cells [regsub -all {\\} [[$iterm getInst] getName] {}] 1
+      }
+    }
+  }
+}
+puts "B0 repair: [dict size $clock_cells] clock tree cells"
+
+# Registers, macros and engines below a clock tree cell
+proc clock_sinks {cell} {
+  set sinks {}
+  set pending [list $cell]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach output [get_pins -quiet -of_objects $current -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $output]
+      if {$net eq ""} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set load_cell [get_cells -of_objects $load]
+        if {[dict exists $::clock_cells [get_full_name $load_cell]]} {
+          lappend pending $load_cell
+        } else {
+          lappend sinks $load_cell
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Worst slack of the paths that start or end at a set of cells, at every corner
+# A clock tree cell is on no data path, so a change to it is judged by the registers that it clocks.
+proc sinks_slack {sinks min_max} {
+  set worst 1e6
+  foreach where {-from -to} {
+    foreach end [find_timing_paths $where $sinks -path_delay $min_max -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [$end slack] * 1e12)}]
+    }
+  }
+  return $worst
+}
+
+# Check that a wider master fits at a clock tree cell's origin
+proc fits_in_place {name candidate} {
+  set inst [$::block findInst [db_name $name]]
+  set width [[[ord::get_db] findMaster $candidate] getWidth]
+  if {$width <= [[$inst getMaster] getWidth]} {
+    return 1
+  }
+  set box [$inst getBBox]
+  set x_min [$box xMin]
+  set x_max [expr {$x_min + $width}]
+  set y_min [$box yMin]
+  set y_max [$box yMax]
+  if {$x_max > [[$::block getCoreArea] xMax]} {
+    return 0
+  }
+  foreach other [$::block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < $x_max && [$other_box xMax] > $x_min && [$other_box yMin] < $y_max && [$other_box yMax] > $y_min} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Note every cell's master and place
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -148,11 +272,19 @@ proc try_masters {name net candidates {check_setup 0}} {
   foreach input_net $input_nets {
     dict set input_before [get_full_name $input_net] [net_slew $input_net]
   }
-  set hold_before [pin_slack $output min]
-  set setup_before [expr {$check_setup ? [pin_slack $output max] : 0.0}]
+  set clock_cell [dict exists $::clock_cells $name]
+  if {$clock_cell} {
+    set sinks [clock_sinks $inst]
+    set check_setup 1
+  }
+  set hold_before [expr {$clock_cell ? [sinks_slack $sinks min] : [pin_slack $output min]}]
+  set setup_before [expr {!$check_setup ? 0.0 : $clock_cell ? [sinks_slack $sinks max] : [pin_slack $output max]}]
   set best $original
   set best_slew $slew_before
   foreach candidate $candidates {
+    if {$clock_cell && ![fits_in_place $name $candidate]} {
+      continue
+    }
     replace_cell $name $candidate
     set slew [net_slew $net]
     set fits [expr {$slew < $best_slew}]
@@ -162,10 +294,12 @@ proc try_masters {name net candidates {check_setup 0}} {
         set fits 0
       }
     }
-    if {$fits && [pin_slack $output min] < min($::hold_margin, $hold_before)} {
+    if {$fits && [expr {$clock_cell ? [sinks_slack $sinks min] : [pin_slack $output min]}] <
+        min($::hold_margin, $hold_before)} {
       set fits 0
     }
-    if {$fits && $check_setup && [pin_slack $output max] < min($::setup_margin, $setup_before)} {
+    if {$fits && $check_setup && [expr {$clock_cell ? [sinks_slack $sinks max] : [pin_slack $output max]}] <
+        min($::setup_margin, $setup_before)} {
       set fits 0
     }
     if {$fits} {
@@ -177,6 +311,9 @@ proc try_masters {name net candidates {check_setup 0}} {
     }
   }
   replace_cell $name $best
+  if {$best ne $original} {
+    note_change $name
+  }
   return [list $original $best $slew_before $best_slew]
 }
 
@@ -188,7 +325,7 @@ set unfixed {}
 foreach item [over_slew_nets $slew_target] {
   set net [get_nets [lindex $item 0]]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1 || [get_cells -quiet -of_objects $driver] eq ""} {
+  if {[llength $driver] != 1 || [get_cells -quiet -of_objects $driver] eq "" || ![within_allowance]} {
     lappend unfixed $item
     continue
   }
@@ -221,6 +358,9 @@ proc thin_hold_ends {} {
 set slowed {}
 set endpoints [lmap end [thin_hold_ends] {get_full_name [$end pin]}]
 foreach endpoint_name $endpoints {
+  if {![within_allowance]} {
+    break
+  }
   set endpoint [get_pins -quiet $endpoint_name]
   if {$endpoint eq ""} {
     set endpoint [get_ports $endpoint_name]
@@ -258,6 +398,7 @@ foreach endpoint_name $endpoints {
       puts [format "B0 repair: %s %s to %s, hold at %s %.1f to %.1f ps" $name $master $slower \
         [get_full_name $endpoint] $slack $gained]
       lappend slowed $name
+      note_change $name
       set slack $gained
     } else {
       replace_cell $name $master
@@ -287,6 +428,18 @@ if {[info exists ::env(IN_PLACE_ONLY)] && $::env(IN_PLACE_ONLY)} {
   exit
 }
 
+# Route on the layers of A0's global route
+# The top's global route went up to GRT_TOP_LAYER at zero capacity, so that M7 stays open over the engines, and the
+# database keeps those layers for the detailed route, which holds itself to ROUTE_TOP_LAYER again.
+if {[info exists ::env(GRT_TOP_LAYER)] && $::env(GRT_TOP_LAYER) ne ""} {
+  set_routing_layers -signal M2-$::env(GRT_TOP_LAYER) -clock M4-$::env(GRT_TOP_LAYER)
+  set tech [ord::get_db_tech]
+  set first [expr {[[$tech findLayer $::env(ROUTE_TOP_LAYER)] getRoutingLevel] + 1}]
+  for {set level $first} {$level <= [[$tech findLayer $::env(GRT_TOP_LAYER)] getRoutingLevel]} {incr level} {
+    set_global_routing_layer_adjustment [[$tech findRoutingLayer $level] getName] 1.0
+  }
+}
+
 # Remove the fill, so that resized and new cells find free sites
 remove_fillers
 global_route -start_incremental
@@ -297,7 +450,7 @@ set still {}
 foreach item $unfixed {
   set net [get_nets [lindex $item 0]]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1 || [get_cells -quiet -of_objects $driver] eq ""} {
+  if {[llength $driver] != 1 || [get_cells -quiet -of_objects $driver] eq "" || ![within_allowance]} {
     lappend still $item
     continue
   }
@@ -334,6 +487,14 @@ foreach item $still {
     puts "B0 repair: [lindex $item 0] left at [lindex $item 1] ps, no single driver"
     continue
   }
+  if {[[$block findNet [db_name [lindex $item 0]]] getSigType] eq "CLOCK"} {
+    puts "B0 repair: [lindex $item 0] left at [lindex $item 1] ps, a clock net"
+    continue
+  }
+  if {![within_allowance]} {
+    puts "B0 repair: [lindex $item 0] left at [lindex $item 1] ps, no changes left"
+    continue
+  }
   lassign [[db_iterm $driver] getAvgXY] found x y
   set far {}
   foreach load $loads {
@@ -355,6 +516,7 @@ foreach item $still {
   insert_buffer -net [get_full_name $net] -load_pins $moved -buffer_cell $buffer_cell \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name b0_slew_$added -net_name b0_slew_net_$added
+  note_change b0_slew_$added
   puts [format "B0 repair: b0_slew_%d on %s, %d of %d loads" $added [get_full_name $net] [llength $moved] [llength $loads]]
 }
 puts "Figure b0_slew_buffers: $added"
@@ -362,6 +524,10 @@ puts "Figure b0_slew_buffers: $added"
 # Pad the hold endpoints that swaps left
 set padded 0
 foreach endpoint_name [lmap end [thin_hold_ends] {get_full_name [$end pin]}] {
+  if {![within_allowance]} {
+    puts "B0 repair: no changes left for the hold endpoints from $endpoint_name on"
+    break
+  }
   set endpoint [get_pins -quiet $endpoint_name]
   if {$endpoint eq ""} {
     puts "B0 repair: output $endpoint_name left at [pin_slack [get_ports $endpoint_name] min -to] ps of hold"
@@ -373,6 +539,7 @@ foreach endpoint_name [lmap end [thin_hold_ends] {get_full_name [$end pin]}] {
   insert_buffer -net [get_full_name [get_nets -of_objects $endpoint]] -load_pins [list $endpoint] \
     -buffer_cell $::env(HOLD_BUFFER) -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name hold_b0_$padded -net_name hold_b0_net_$padded
+  note_change hold_b0_$padded
   puts [format "B0 repair: hold_b0_%d at %s, hold %.1f to %.1f ps" $padded $endpoint_name $slack \
     [pin_slack $endpoint min -to]]
 }
@@ -392,7 +559,8 @@ proc changed_cells {} {
 }
 
 # Keep every cell in place but the resized and new ones
-# A Vt swap keeps the footprint, so such cells stay locked with the unchanged ones.
+# A Vt swap keeps the footprint, so such cells stay locked with the unchanged ones, and clock tree cells stay locked
+# whatever their size, since a wider one was only taken where it fits at its origin.
 proc footprint {master} {
   return [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]
 }
@@ -400,16 +568,29 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+      ([footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]] ||
+       [dict exists $clock_cells [regsub -all {\\} $name {}]])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-detailed_placement
+set legalize_args {}
+if {[info exists ::env(PLACE_MAX_DISPLACEMENT)] && $::env(PLACE_MAX_DISPLACEMENT) ne ""} {
+  set legalize_args [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT)]
+}
+detailed_placement {*}$legalize_args
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Check that every clock tree cell kept its place
+foreach name [dict keys $clock_cells] {
+  set inst [$block findInst [db_name $name]]
+  if {[lrange [dict get $before [$inst getName]] 1 2] ne [$inst getLocation]} {
+    error "B0 repair: clock tree cell $name moved to [$inst getLocation]"
+  }
+}
 
 # Remove the wires of every net on a resized, moved or new cell
 set rerouted [dict create]
@@ -467,6 +648,7 @@ foreach inst $changed {
   puts "B0 repair: $name, $was to [[$inst getMaster] getName] [$inst getLocation]"
 }
 puts "Figure b0_cells_changed: [llength $changed]"
+puts "Figure b0_cells_allowed: $allowance"
 report_state swapped
 
 # Write the nets to route
