@@ -743,3 +743,11 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - placement WNS +42.0 ps, die 327,143 um2
+   * - top B0 ECO on the old routed top of ``2026-12-24-pcd_top-rebuild``, A0 engine views standing in (``2026-12-25-pcd_top-b0``)
+     - repair to global route; detailed route, final stage and ``signoff`` not run
+     - -134.5 (A0 wires)
+     - -
+     - -102.1 (SS), -94.4 (FF)
+     - -
+     - -
+     - 3,229 of 3,229 cells changed, 5,320 nets over 95 ps left
