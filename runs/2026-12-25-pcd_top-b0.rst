@@ -33,6 +33,8 @@ The top runs ``eco/b0_repair.tcl``, ``eco/b0_droute.sh`` and ``eco/b0_changes.tc
 4. The incremental global route runs up to M8 at zero capacity, as A0's did, and the detailed route is held to M7 again (the database otherwise keeps M8 as its top layer). Legalization uses the top's search of 300 by 200 um.
 5. The final stage reads the B0 engine's views, and the GDS merges the B0 engine's layout.
 
+The engine's repair with these scripts, on the A0 engine of run ``2026-12-24-pcd_engine-b0``, changes the same 1,399 cells with the same figures as in that run (14 min 48 s at 4 threads), so the additions leave the engine's result as it was.
+
 Trial with the B0 targets
 -------------------------
 
