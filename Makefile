@@ -211,4 +211,4 @@ signoff: signoff/pcd_engine_b0.toml signoff/pcd_top_b0.toml handoff-rules all en
 	$(MAKE) --no-print-directory handoff
 
 clean:
-	rm -rf $(ENGINE) $(TOP)
+	rm -rf $(ENGINE) $(TOP) $(BUILD)/pcd_engine_b0 $(BUILD)/pcd_top_b0 $(BUILD)/handoff

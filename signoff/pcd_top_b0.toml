@@ -35,7 +35,7 @@ name = "pcd_engine"
 lef = "$build/pcd_engine_b0/pcd_engine.lef"
 gds = "$build/pcd_engine_b0/6_final.gds"
 lib = { slow = "$build/pcd_engine_b0/pcd_engine_SS.lib", fast = "$build/pcd_engine_b0/pcd_engine_FF.lib", typical = "$build/pcd_engine_b0/pcd_engine_TT.lib" }
-report = "build/signoff/pcd_engine_b0/report.json"
+report = "$build/signoff/pcd_engine_b0/report.json"
 
 [[crossing]]
 scheme = "reset"
