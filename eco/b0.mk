@@ -34,9 +34,9 @@ $(B0_ENGINE)/5_3_grt.odb: $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef $(B0_ENGI
 	SLEW_BUFFER=$(B0_SLEW_BUFFER) HOLD_BUFFER=$(B0_HOLD_BUFFER) $(call b0_openroad,5_3_grt,eco/b0_repair.tcl)
 
 # Engine detailed route of the touched nets
-$(B0_ENGINE)/5_3_eco.odb: $(B0_ENGINE)/5_3_grt.odb eco/b0_droute.tcl eco/b0_droute.sh
+$(B0_ENGINE)/5_3_eco.odb: $(B0_ENGINE)/5_3_grt.odb flow/eco_route.tcl flow/eco_route.sh
 	OUT_DIR=$(@D) THREADS=$(B0_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_TRIES=$(B0_ROUTE_TRIES) \
-	eco/b0_droute.sh 2>&1 | tee $(@D)/5_3_route.out
+	ROUTE_FROM=5_3_grt ROUTE_TO=5_3_eco flow/eco_route.sh 2>&1 | tee $(@D)/5_3_route.out
 
 # Engine fill, final database, netlist and SPEF
 $(B0_ENGINE)/6_final.odb: $(B0_ENGINE)/5_3_eco.odb $(B0_ENGINE_SDC) $(BACKEND_TCL) flow/finish.tcl eco/with_threads.tcl
@@ -83,9 +83,9 @@ $(B0_TOP)/5_3_grt.odb: $(TOP)/6_final.odb $(TOP)/6_final.spef $(B0_TOP_SDC) cons
 	$(call b0_openroad,5_3_grt,eco/b0_repair.tcl)
 
 # Top detailed route of the touched nets, held to the top's layers
-$(B0_TOP)/5_3_eco.odb: $(B0_TOP)/5_3_grt.odb eco/b0_droute.tcl eco/b0_droute.sh
+$(B0_TOP)/5_3_eco.odb: $(B0_TOP)/5_3_grt.odb flow/eco_route.tcl flow/eco_route.sh
 	OUT_DIR=$(@D) THREADS=$(B0_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_TRIES=$(B0_ROUTE_TRIES) \
-	ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) eco/b0_droute.sh 2>&1 | tee $(@D)/5_3_route.out
+	ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) ROUTE_FROM=5_3_grt ROUTE_TO=5_3_eco flow/eco_route.sh 2>&1 | tee $(@D)/5_3_route.out
 
 # Top fill, final database, netlist and SPEF
 $(B0_TOP)/6_final.odb: $(B0_TOP)/5_3_eco.odb $(B0_TOP_SDC) $(B0_ENGINE_VIEWS) $(BACKEND_TCL) flow/finish.tcl \

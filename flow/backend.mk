@@ -52,6 +52,9 @@ TOP_GRT_TOP_LAYER = M8
 # 2026-12-25-pcd_top-spine). The engine's trunks are short and keep the default rule.
 TOP_CLOCK_TRUNK_SPACING = 0
 
+# Clear the double spacing that the tree builder gives its root nets at the top, for the same restart loop
+TOP_CLEAR_CLOCK_NDR = 1
+
 # Setup and hold margins in ps of the repair on the extracted routes, at the engine only
 # The engine's routed database missed setup by 0.9 ps on one input, which a repair on the placement or global-route
 # estimates cannot see (run 2026-12-24-pcd_top-rebuild). The engine keeps at least 21 ps at SS, which it had when
@@ -60,6 +63,7 @@ TOP_CLOCK_TRUNK_SPACING = 0
 # database, which stopped there on an untouched pin (DRT-1231).
 REPAIR_SETUP_MARGIN = 22
 REPAIR_HOLD_MARGIN = 0
+REPAIR_ROUTE_TRIES = 5
 
 BACKEND_TCL := flow/corners.tcl
 ENGINE_VIEWS := $(ENGINE)/pcd_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/pcd_engine_$(corner).lib)
@@ -98,14 +102,20 @@ $(ENGINE)/5_route.odb: $(ENGINE)/droute.sum
 engine-repair: $(ENGINE)/5_2_repair.odb
 
 $(ENGINE)/repair.sum: $(ENGINE)/5_route.odb FORCE
-	$(call stamp,$< constraints/pcd_engine.sdc $(BACKEND_TCL) flow/extract.tcl flow/routed_repair.tcl, \
-	$(REPAIR_SETUP_MARGIN) $(REPAIR_HOLD_MARGIN) $(ROUTE_ITERATIONS))
+	$(call stamp,$< constraints/pcd_engine.sdc $(BACKEND_TCL) flow/extract.tcl flow/routed_repair.tcl \
+	flow/eco_route.sh flow/eco_route.tcl,$(REPAIR_SETUP_MARGIN) $(REPAIR_HOLD_MARGIN) $(ROUTE_ITERATIONS) $(REPAIR_ROUTE_TRIES))
 
+# The repair writes 5_2_repair.odb itself when it only swapped Vt in place, and 5_2_repair_grt.odb for the detailed
+# route otherwise.
 $(ENGINE)/5_2_repair.odb: $(ENGINE)/repair.sum
 	OUT_DIR=$(@D) EXTRACT_STAGE=5_route $(call openroad,5_2_extract,flow/extract.tcl)
+	rm -f $(@D)/5_2_repair_grt.odb
 	DESIGN=pcd_engine OUT_DIR=$(@D) SDC_FILE=constraints/pcd_engine.sdc REPAIR_SETUP_MARGIN_PS=$(REPAIR_SETUP_MARGIN) \
-	REPAIR_HOLD_MARGIN_PS=$(REPAIR_HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	$(call openroad,5_2_repair,flow/routed_repair.tcl)
+	REPAIR_HOLD_MARGIN_PS=$(REPAIR_HOLD_MARGIN) $(call openroad,5_2_repair,flow/routed_repair.tcl)
+	if [ -f $(@D)/5_2_repair_grt.odb ]; then \
+	  OUT_DIR=$(@D) THREADS=$(THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_TRIES=$(REPAIR_ROUTE_TRIES) \
+	  ROUTE_FROM=5_2_repair_grt ROUTE_TO=5_2_repair flow/eco_route.sh 2>&1 | tee $(@D)/5_2_route.out; fi
+	test -f $@
 
 # Engine final database, exposure and clock report
 engine-final: $(ENGINE)/6_final.odb $(ENGINE)/b0_exposure.txt $(ENGINE)/clock_report.txt
@@ -170,12 +180,13 @@ top-route: $(TOP)/5_route.odb
 $(TOP)/route.sum: $(TOP)/4_cts.odb FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/route.tcl, \
 	$(TOP_MAX_LAYER) $(TOP_GRT_TOP_LAYER) $(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(TOP_PLACE_MAX_DISPLACEMENT) $(TOP_CLOCK_TRUNK_SPACING) \
-	$(TOP_SLEW_MARGIN))
+	$(TOP_SLEW_MARGIN) $(TOP_CLEAR_CLOCK_NDR))
 
 $(TOP)/5_1_grt.odb: $(TOP)/route.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) GRT_TOP_LAYER=$(TOP_GRT_TOP_LAYER) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) \
 	PLACE_MAX_DISPLACEMENT="$(TOP_PLACE_MAX_DISPLACEMENT)" CLOCK_TRUNK_SPACING=$(TOP_CLOCK_TRUNK_SPACING) SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
+	CLEAR_CLOCK_NDR=$(TOP_CLEAR_CLOCK_NDR) \
 	$(call openroad,5_1_grt,flow/route.tcl)
 
 $(TOP)/droute.sum: $(TOP)/5_1_grt.odb FORCE

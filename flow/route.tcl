@@ -38,6 +38,22 @@ if {[info exists ::env(GRT_TOP_LAYER)] && $::env(GRT_TOP_LAYER) ne ""} {
 }
 set_routing_layers -signal M2-$grt_top_layer -clock M4-$grt_top_layer
 
+# Take the tree builder's rules off the clock nets where the level asks for it
+# The builder gives the root net of each tree it builds double spacing. The top's structure leaves it a root below
+# every leaf and clock gate, and the global router dropped the rule from one such net after every 15 congestion
+# iterations and started them again, so its first route had not ended after 95 minutes (run
+# 2026-12-25-pcd_top-route).
+if {[info exists ::env(CLEAR_CLOCK_NDR)] && $::env(CLEAR_CLOCK_NDR)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "Figure clock_rules_cleared: $cleared"
+}
+
 # Widen and space the clock trunks
 # At the top, long tap wires of the tree ran side by side at minimum spacing. Coupling to each other gave them 1.5
 # times the estimated capacitance and up to 2.6 times the estimated wire delay, and the routed tree spread 255 ps

@@ -181,26 +181,9 @@ puts "Figure repair_nets_rerouted: [dict size $nets]"
 check_placement -verbose
 global_connect
 
-# Route the changed nets in detail
+# Leave the detailed route of the changed nets to flow/eco_route.sh
 # On this database the router stopped the session on the SE pin of an untouched scan flop (DRT-1231, no access
-# point) 13 minutes in, twice, so a repair that adds or moves cells is not yet reliable here.
-detailed_route \
-  -output_drc $out/5_2_repair_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -verbose 1
-
-# Count the router's violations
-set violations 0
-if {[file exists $out/5_2_repair_drc.rpt]} {
-  set channel [open $out/5_2_repair_drc.rpt]
-  foreach line [split [read $channel] \n] {
-    if {[string match "*violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $channel
-}
-puts "Figure repair_router_violations: $violations"
-puts "Routed repair: stage took [expr {[clock seconds] - $started}] s"
-
-write_db $out/5_2_repair.odb
+# point), which no script can catch, so the route runs in sessions of its own that unroute such a pin's net and
+# start again.
+puts "Routed repair: stage took [expr {[clock seconds] - $started}] s, detailed route to follow"
+write_db $out/5_2_repair_grt.odb

@@ -1,29 +1,29 @@
-# B0 detailed route of the touched nets
+# Detailed route of an ECO's touched nets
 
 set out $::env(OUT_DIR)
 set started [clock seconds]
 set_thread_count $::env(THREADS)
 
-read_db $out/5_3_grt.odb
+read_db $out/$::env(ROUTE_FROM).odb
 set block [ord::get_db_block]
 
 # Unroute the nets of pins that the router could not reach
 # On the routed engine the router stopped the session on an untouched scan flop's SE pin (DRT-1231, no access
 # point), which cannot be caught. The wrapper adds each such pin to the list and starts again, and the pin's net is
 # then routed afresh from its guides.
-set blocked $out/5_3_blocked.txt
+set blocked $out/$::env(ROUTE_TO)_blocked.txt
 if {[file exists $blocked]} {
   set channel [open $blocked]
   foreach name [split [string trim [read $channel]] \n] {
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "B0 route: no net on pin $name"
+      error "ECO route: no net on pin $name"
     }
     set wire [[$iterm getNet] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    puts "B0 route: unrouted [[$iterm getNet] getName] at $name"
+    puts "ECO route: unrouted [[$iterm getNet] getName] at $name"
   }
   close $channel
 }
@@ -35,14 +35,14 @@ if {[info exists ::env(ROUTE_TOP_LAYER)] && $::env(ROUTE_TOP_LAYER) ne ""} {
 
 # Route in detail
 detailed_route \
-  -output_drc $out/5_3_drc.rpt \
+  -output_drc $out/$::env(ROUTE_TO)_drc.rpt \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -verbose 1
 
 # Count the router's violations
 set violations 0
-if {[file exists $out/5_3_drc.rpt]} {
-  set channel [open $out/5_3_drc.rpt]
+if {[file exists $out/$::env(ROUTE_TO)_drc.rpt]} {
+  set channel [open $out/$::env(ROUTE_TO)_drc.rpt]
   foreach line [split [read $channel] \n] {
     if {[string match "*violation type:*" $line]} {
       incr violations
@@ -50,7 +50,7 @@ if {[file exists $out/5_3_drc.rpt]} {
   }
   close $channel
 }
-puts "Figure b0_router_violations: $violations"
+puts "Figure eco_router_violations: $violations"
 
 # Check that every signal net has wires
 set open_nets {}
@@ -60,8 +60,8 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $open_nets]} {
-  error "B0 route: [llength $open_nets] nets without wires, first [lrange $open_nets 0 9]"
+  error "ECO route: [llength $open_nets] nets without wires, first [lrange $open_nets 0 9]"
 }
-puts "B0 route: stage took [expr {[clock seconds] - $started}] s"
+puts "ECO route: stage took [expr {[clock seconds] - $started}] s"
 
-write_db $out/5_3_eco.odb
+write_db $out/$::env(ROUTE_TO).odb
