@@ -1,7 +1,7 @@
 Engine rebuilt to its final database and signed off, 2026-12-25
 ================================================================
 
-The engine was built by ``make engine-gds engine-views engine-final`` at 8 threads from placement on, with the RTL of run ``2026-12-24-rtl-changes`` (two-slot Chase unit), the abstract that obstructs the whole outline, and the routed repair's margin raised from 5 to 22 ps with up to 300 Vt swaps (89cc29e). Placement repeated the placement of run ``2026-12-25-pcd_engine-rebuild`` to the byte size, so the rebuild did not change the engine's floorplan or placement.
+The engine was built by ``make engine-gds engine-views engine-final`` at 8 threads from placement on, with the RTL of run ``2026-12-24-rtl-changes`` (two-slot Chase unit), the abstract that obstructs the whole outline, and the routed repair's margin raised from 5 to 22 ps with up to 300 Vt swaps. Its stages ran the scripts of ff4dbf4 with that change, which 89cc29e holds; the clock tree edits of 89cc29e came after its clock tree stage and leave the engine's own calls as they were. Placement repeated the placement of run ``2026-12-25-pcd_engine-rebuild`` to the byte size, so the rebuild did not change the engine's floorplan or placement.
 
 Stages
 ------
