@@ -1,0 +1,66 @@
+Top built on the final engine views, clock tree to global route, 2026-12-25
+=========================================================================
+
+The top was built by ``make top-final top-gds`` at 8 threads on the final views of the engine of run ``2026-12-25-pcd_engine-final``, with the clock scripts of 553d998 (engines balanced over both corners, far leaf groups reached through repeaters, early gates padded, late gates lifted) and a 35% slew margin at global route for B0. The global route ran the scripts of 2d800c6. The engine's early views changed with its rebuilt placement, so the top was floorplanned and placed again. Placement repeated the figures of run ``2026-12-25-pcd_top-spine`` (WNS +42.0 ps, TNS 0, 60,596 cells).
+
+Clock tree stage
+----------------
+
+The clock tree stage took 18 min and gave the same figures as the last trial of run ``2026-12-25-pcd_top-clock-corners``, whose engine views differ only inside the engine::
+
+    Figure cts_wns_SS_ps: -9.4
+    Figure cts_tns_SS_ps: -58.5
+    Figure cts_whs_FF_ps: -31.7
+
+Global route restart loop
+-------------------------
+
+The first global route had not ended after 95 minutes, and the log stays empty until the session ends. A backtrace showed the router in its maze routing (``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::globalRoute``). A second session at 4 threads, which writes its progress to the terminal, showed the cause::
+
+    [INFO GRT-0102] Start extra iteration 14/15
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_g_egress\[0\].u_port.g_entry\[10\].entry_clk_split_9
+    [INFO GRT-0102] Start extra iteration 1/15
+
+The tree builder gives the root net of every tree it builds double spacing. The top's structure leaves it a root below every leaf and every clock gate, 1,629 nets in all, and the router drops the rule from one net after each round of 15 congestion iterations and starts the round again. This is the loop that was blamed on the structure's own rule in run ``2026-12-25-pcd_top-spine``. The top's global route now clears these rules first (``TOP_CLEAR_CLOCK_NDR``, ``Figure clock_rules_cleared: 1629``), and the first route ended after 30 minutes.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, global route
+     - ``2026-12-24-pcd_top-rebuild`` (tap scheme, M7 on top)
+     - M7 on top, 4 threads (trial)
+     - M8 at zero capacity on top, 8 threads (``make``)
+   * - first overflow, after repair
+     - 861, 0
+     - 1,476, 0
+     - 1,507, 0
+   * - setup at SS, WNS and TNS
+     - -156.0 ps, -19.8 ns
+     - -182.6 ps, -108.2 ns
+     - -153.8 ps, -45.0 ns
+   * - hold at SS and FF
+     - not recorded, -57.3 ps
+     - -91.9 ps, -123.3 ps
+     - -42.9 ps, -61.3 ps
+   * - time
+     - 27 min 27 s
+     - 26 min 53 s
+     - 37 min 28 s, 6.0 GB
+
+With M8 on top, the M7 resources grow from 1,970,682 to 4,497,066. The repair at global route found 2,266 slew misses against the 35% margin, inserted 3,542 buffers in 2,005 nets and resized 479 cells, and the hold repair inserted 116 hold buffers for 610 endpoints.
+
+The worst path on the trial's database, read with global-route parasitics, shows where the tree stands once its wires follow the router rather than the clock tree stage's estimate::
+
+    138.5  501.4 ^ clkspine_spine_1_0/Y (BUFx16f_ASAP7_75t_SL)
+    ...
+      2.3  799.9 ^ g_egress[1].u_port.read_select[8]_reg/CLK (SDFHx4_ASAP7_75t_L)
+    ...
+      0.4 1533.2 ^ g_egress[1].u_port.u_stage.pin_data[73]_reg/CLK (SDFHx1_ASAP7_75t_L)
+     -182.6   slack (VIOLATED)
+
+The launching register on a spine leaf is clocked at 799.9 ps and the capturing egress stage register in the north band at 644.4 ps, so the path loses 155 ps to skew before its 890 ps of data path from the egress read select to the stage through 14 buffers. The spine's repeater tree drives up to 188 um of wire from each of its upper nodes, which the clock tree stage estimates at M5's resistance on a straight line, and the router's routes of these nets on M4 and M5 are longer (273 guide boxes for the 188 um of ``clkspine_spine_1_net``). The spine's leaves therefore come out later than the bands' once routed. The next change is to give the upper tree nodes repeaters at half the present spacing, so that no node drives more than about 50 um, and to judge the structure on its routed clock nets before the signal route, which the restart loop had prevented.
+
+The detailed route, final stage and sign-off follow in the same build; their figures are added below when they exist.
