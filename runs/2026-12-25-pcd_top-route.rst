@@ -63,4 +63,43 @@ The worst path on the trial's database, read with global-route parasitics, shows
 
 The launching register on a spine leaf is clocked at 799.9 ps and the capturing egress stage register in the north band at 644.4 ps, so the path loses 155 ps to skew before its 890 ps of data path from the egress read select to the stage through 14 buffers. The spine's repeater tree drives up to 188 um of wire from each of its upper nodes, which the clock tree stage estimates at M5's resistance on a straight line, and the router's routes of these nets on M4 and M5 are longer (273 guide boxes for the 188 um of ``clkspine_spine_1_net``). The spine's leaves therefore come out later than the bands' once routed. The next change is to give the upper tree nodes repeaters at half the present spacing, so that no node drives more than about 50 um, and to judge the structure on its routed clock nets before the signal route, which the restart loop had prevented.
 
+Setup classes at global route
+-----------------------------
+
+The 1,231 failing endpoints of the ``make`` database at SS, read with global-route parasitics, by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst
+     - Worst path
+   * - egress crossbar gates and outstanding counts
+     - 68
+     - -153.8 ps
+     - ``u_engine_0/egr_valid`` to ``u_egress_xbar.g_port[1].g_side[0].u_gate.u_icg_split_0/ENA``
+   * - egress stage registers in the north band
+     - 288
+     - -126.9 ps
+     - ``g_egress[0].u_port.read_select[1]_reg`` to ``u_stage.pin_data[214]_reg``
+   * - egress buffer entries
+     - 355
+     - -115.6 ps
+     - ``u_egress_xbar.g_port[0].g_side[1].valid_q_reg`` to ``g_entry[6].data_q[42]_reg``
+   * - engine inputs
+     - 8
+     - -58.5 ps
+     - ``u_ingress_xbar.g_slice[0].select[3]_reg`` to ``u_engine_0/in_data[58]``
+   * - ingress pin registers
+     - 511
+     - -41.6 ps
+     - ``ing3_data[114]`` to ``g_ingress[3].u_port.pin_data_q[114]_reg``
+   * - retry timers
+     - 1
+     - -34.9 ps
+     - ``u_engine_3/ctl_free`` to ``u_dispatch.g_timer[3].running_reg``
+
+The egress side holds the worst three classes, where the tap scheme's worst paths had been the ingress pin registers and the retry timers. The read select of each egress port fans out over the 256 data bits of its buffer and then runs to the stage registers in the north band, and the crossbar's gate enables come from the engines' ``egr_valid`` across the spine. These need placement bounds for the egress port buffers between their crossbar slices and their stages, or a register stage in the RTL with its reason, and neither was made in this session.
+
 The detailed route, final stage and sign-off follow in the same build; their figures are added below when they exist.
