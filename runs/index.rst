@@ -751,3 +751,35 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - 3,229 of 3,229 cells changed, 5,320 nets over 95 ps left
+   * - engine rebuilt to its final database (``2026-12-25-pcd_engine-final``)
+     - sign-off: every group but electrical (``rst_n`` without a port buffer)
+     - +22.4
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 64,567 cells, 9,640.6 um2, die 30,638 um2
+   * - top clock tree balanced over both corners, trials on the earlier engine views (``2026-12-25-pcd_top-clock-corners``)
+     - clock tree stage
+     - -9.4
+     - -58.5
+     - +12.1 (SS), -31.7 (FF)
+     - -
+     - -
+     - register spread 63.9 ps at SS, port registers within 28.9 ps
+   * - top on the final engine views (``2026-12-25-pcd_top-route``)
+     - global route; detailed route running
+     - -153.8
+     - -45,023
+     - -42.9 (SS), -61.3 (FF)
+     - 1,507 first, 0 after repair
+     - -
+     - 3,542 slew buffers at the 35% margin
+   * - engine B0 repair on the final engine (``2026-12-25-pcd_engine-b0``)
+     - repair to global route
+     - -0.3 (estimate)
+     - -
+     - +1.0 (FF, 10 ps)
+     - -
+     - -
+     - 1,299 of 2,582 cells changed
