@@ -38,7 +38,7 @@ openroad = /usr/bin/time -v -o $(@D)/$(1).time openroad -no_init -no_splash -exi
 yosys = /usr/bin/time -v -o $(@D)/$(1).time yosys -q -l $(@D)/$(1).log -c $(2) > /dev/null
 
 .PHONY: all signoff libs engine-synth engine-floorplan engine-place engine-abstract engine-views engine-check ci ci-model ci-function ci-layout \
-	top-synth top-floorplan top-place top-check ci-place images clean FORCE
+	top-synth top-floorplan top-place top-check ci-place images pictures clean FORCE
 FORCE:
 
 all: engine-gds engine-views engine-final top-gds top-final
@@ -169,6 +169,14 @@ top-check: $(TOP)/3_place.odb
 
 # Layout pictures
 images: $(ENGINE)/place.png $(TOP)/place.png
+
+# Units and clock structure of each final level, without fill
+pictures: $(ENGINE)/units.png $(TOP)/units.png
+
+$(BUILD)/%/units.png: $(BUILD)/%/6_final.odb flow/clock_picture.tcl flow/clock_picture.py
+	ODB=$< SHAPES=$(@D)/units_shapes.txt $(if $(filter pcd_top,$*),ENGINE_LEF=$(ENGINE)/pcd_engine.lef) openroad -no_init -no_splash -exit \
+	-threads $(THREADS) -log $(@D)/units.log flow/clock_picture.tcl > /dev/null
+	SHAPES=$(@D)/units_shapes.txt PNG=$@ $(PYTHON_EXE) flow/clock_picture.py
 
 $(BUILD)/%/place.png: $(BUILD)/%/3_place.odb flow/image.py
 	LEVEL=$* DEF=$(@D)/3_place.def PNG=$@ ENGINE_LEF=$(TOP_ENGINE_LEF) $(PYTHON_EXE) flow/image.py

@@ -39,6 +39,13 @@ The routed repair read::
     Routed repair: _44112_ INVx6_ASAP7_75t_R to INVx6_ASAP7_75t_L, max slack at SS 21.6 to 22.4 ps
     Routed repair: u_chase.eval_bits[115]_reg SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, min slack at FF -0.5 to 0.3 ps
 
+Picture
+-------
+
+.. image:: 2026-12-25-pcd_engine-final.png
+
+``make pictures`` draws the final engine without fill: the four macros at the west and east edges, the units' cells by their names (Chase unit blue, column accumulators green, plane memory orange, pass control purple, input cyan, configuration brown, egress pink, row decoder olive), the clock tree's cells red and the rest grey. The pins are on the south face, where the input, configuration and egress units sit.
+
 Sign-off
 --------
 
