@@ -250,19 +250,3 @@ foreach corner $corners {
       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $corner]
   }
 }
-
-# Route the spine's clock nets at the default spacing
-# The tree builder gives its upper levels a double-spacing rule, 1,501 nets at the top. With overflow left in the
-# spine, global routing dropped that rule from one net after every 15 congestion iterations and started them again,
-# which kept the first routing stage over three hours; without the rule, 15 iterations took 32 minutes. The engine,
-# whose global route has no overflow, keeps the rule.
-if {[llength $block_pins]} {
-  set rule_nets 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      incr rule_nets
-    }
-  }
-  puts "Clock tree: $rule_nets clock nets set to the default routing rule"
-}

@@ -42,7 +42,7 @@ set_routing_layers -signal M2-$grt_top_layer -clock M4-$grt_top_layer
 # The builder gives the root net of each tree it builds double spacing. The top's structure leaves it a root below
 # every leaf and clock gate, and the global router dropped the rule from one such net after every 15 congestion
 # iterations and started them again, so its first route had not ended after 95 minutes (run
-# 2026-12-25-pcd_top-route).
+# 2026-12-25-pcd_top-route). The engine, whose global route has no overflow, keeps the rule.
 if {[info exists ::env(CLEAR_CLOCK_NDR)] && $::env(CLEAR_CLOCK_NDR)} {
   set cleared 0
   foreach net [$block getNets] {

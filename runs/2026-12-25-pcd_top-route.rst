@@ -25,7 +25,7 @@ The first global route had not ended after 95 minutes, and the log stays empty u
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_g_egress\[0\].u_port.g_entry\[10\].entry_clk_split_9
     [INFO GRT-0102] Start extra iteration 1/15
 
-The tree builder gives the root net of every tree it builds double spacing. The top's structure leaves it a root below every leaf and every clock gate, 1,629 nets in all, and the router drops the rule from one net after each round of 15 congestion iterations and starts the round again. This is the loop that was blamed on the structure's own rule in run ``2026-12-25-pcd_top-spine``. The top's global route now clears these rules first (``TOP_CLEAR_CLOCK_NDR``, ``Figure clock_rules_cleared: 1629``), and the first route ended after 30 minutes.
+The tree builder gives the root net of every tree it builds double spacing. The top's structure leaves it a root below every leaf and every clock gate, 1,629 nets in all, and the router drops the rule from one net after each round of 15 congestion iterations and starts the round again. This is the loop that was blamed on the structure's own rule in run ``2026-12-25-pcd_top-spine``. The clock tree stage had cleared these rules since run ``2026-12-23-pcd_top-route``, but in ``flow/cts_skew.tcl``, which the top stopped using when the spine structure replaced its tap scheme, so the loop came back with the structure. The top's global route now clears these rules first (``TOP_CLEAR_CLOCK_NDR``, ``Figure clock_rules_cleared: 1629``), and the first route ended after 30 minutes.
 
 Global route
 ------------
