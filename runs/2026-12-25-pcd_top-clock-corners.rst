@@ -74,3 +74,9 @@ Clock tree stage, mean arrivals, the clock report of 89cc29e and later:
      - 41.8 ps
 
 The second column's engines were still balanced on late arrivals and overshot, which the two later columns correct. The worst hold at FF in the last column is a scan shift path from an egress entry on a spine leaf to one on a north band leaf (``g_egress[1].u_port.g_entry[10].data_q[45]_reg`` to ``g_entry[5]``), which the hold repair at global route sees again. The spread is on the clock tree stage's estimates; the target of 60 ps applies to the routed tree, which these trials did not route. The engines' placement of their delay buffers is coarse: two engines stop 13 ps short of their target, since one more buffer would overshoot. The rebuilt top of record is built by ``make`` with these scripts on the final views of the rebuilt engine.
+
+Repeaters at 50 um
+------------------
+
+Run ``2026-12-25-pcd_top-route`` then showed the spine's upper tree nodes slow on global-route parasitics. A further trial on the rebuilt top's placement with the final engine views set ``CLOCK_REPEAT_UM`` to 50, so that no node of the structure drives more than about 100 um of wire. At the clock tree stage it gives a spread of 62.7 ps at SS and 40.7 ps at FF, port registers within 20.1 ps and 14.2 ps, engines +13 to +24 ps at SS and -16 to -1 ps at FF, setup -9.2 ps (TNS -36.9 ps) and hold -18.1 ps at FF, for 51 ps more insertion delay at SS (683.8 ps mean). Its global route has not been run, so whether it removes the spine's lag is not known, and the setting stays at 100 um.
+
