@@ -78,5 +78,5 @@ The second column's engines were still balanced on late arrivals and overshot, w
 Repeaters at 50 um
 ------------------
 
-Run ``2026-12-25-pcd_top-route`` then showed the spine's upper tree nodes slow on global-route parasitics. A further trial on the rebuilt top's placement with the final engine views set ``CLOCK_REPEAT_UM`` to 50, so that no node of the structure drives more than about 100 um of wire. At the clock tree stage it gives a spread of 62.7 ps at SS and 40.7 ps at FF, port registers within 20.1 ps and 14.2 ps, engines +13 to +24 ps at SS and -16 to -1 ps at FF, setup -9.2 ps (TNS -36.9 ps) and hold -18.1 ps at FF, for 51 ps more insertion delay at SS (683.8 ps mean). Its global route has not been run, so whether it removes the spine's lag is not known, and the setting stays at 100 um.
+Run ``2026-12-25-pcd_top-route`` then showed the spine's upper tree nodes slow on global-route parasitics. A further trial on the rebuilt top's placement with the final engine views set ``CLOCK_REPEAT_UM`` to 50, so that no node of the structure drives more than about 100 um of wire. At the clock tree stage it gives a spread of 62.7 ps at SS and 40.7 ps at FF, port registers within 20.1 ps and 14.2 ps, engines +13 to +24 ps at SS and -16 to -1 ps at FF, setup -9.2 ps (TNS -36.9 ps) and hold -18.1 ps at FF, for 51 ps more insertion delay at SS (683.8 ps mean). Its global route (4 threads, 33 min) ends with no overflow at -169.6 ps of setup at SS (TNS -41.1 ns) and -69.9 ps of hold at FF, against -153.8 ps, -45.0 ns and -61.3 ps at 100 um. The worst path again launches from a spine register clocked 142 ps after the north band's capturing register (798.0 ps against 656.4 ps), so the spine's lag does not come from the upper nodes' wire alone. The spine's clock nets run through the congested spine, where the global router detours them, while the trunk to the north band runs up the open centre channel, and the clock tree stage balanced the regions on straight-line estimates. The setting stays at 100 um. The structure must be balanced on its own routed wires: a route of the clock nets ahead of the signal nets, with the regions' and leaves' delay buffers set on that route's parasitics.
 

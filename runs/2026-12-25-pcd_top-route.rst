@@ -65,7 +65,7 @@ The worst path on the trial's database, read with global-route parasitics, shows
       0.4 1533.2 ^ g_egress[1].u_port.u_stage.pin_data[73]_reg/CLK (SDFHx1_ASAP7_75t_L)
      -182.6   slack (VIOLATED)
 
-The launching register on a spine leaf is clocked at 799.9 ps and the capturing egress stage register in the north band at 644.4 ps, so the path loses 155 ps to skew before its 890 ps of data path from the egress read select to the stage through 14 buffers. The spine's repeater tree drives up to 188 um of wire from each of its upper nodes, which the clock tree stage estimates at M5's resistance on a straight line, and the router's routes of these nets on M4 and M5 are longer (273 guide boxes for the 188 um of ``clkspine_spine_1_net``). The spine's leaves therefore come out later than the bands' once routed. The next change is to give the upper tree nodes repeaters at half the present spacing, so that no node drives more than about 50 um, and to judge the structure on its routed clock nets before the signal route, which the restart loop had prevented.
+The launching register on a spine leaf is clocked at 799.9 ps and the capturing egress stage register in the north band at 644.4 ps, so the path loses 155 ps to skew before its 890 ps of data path from the egress read select to the stage through 14 buffers. The spine's repeater tree drives up to 188 um of wire from each of its upper nodes, which the clock tree stage estimates at M5's resistance on a straight line, and the router's routes of these nets on M4 and M5 are longer (273 guide boxes for the 188 um of ``clkspine_spine_1_net``). The spine's leaves therefore come out later than the bands' once routed. Repeaters at 50 um did not remove the lag (run ``2026-12-25-pcd_top-clock-corners``): the spine's clock nets are detoured through the congested spine while the trunk to the north band runs up the open centre channel. The next change is to route the clock nets ahead of the signal nets and set the regions' and leaves' delay buffers on that route's parasitics, which the restart loop had prevented so far.
 
 Setup classes at global route
 -----------------------------

@@ -62,7 +62,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 ## Open items
 
 - Top timing. On the final engine views the top's global route misses setup by 153.8 ps at SS (TNS -45.0 ns). The egress side holds the three worst classes: the crossbar's gate enables from the engines' `egr_valid` (68 endpoints, -153.8 ps), the egress stage registers in the north band fed by each port's read select (288, -126.9 ps) and the egress buffer entries (355, -115.6 ps); the ingress pin registers miss by up to 41.6 ps on 511 endpoints (run `2026-12-25-pcd_top-route`). Placement bounds for the egress port buffers, or a register stage with its reason, are the next changes.
-- Clock tree once routed. At the clock tree stage the spine structure meets the port register bound and the engines' balance at both corners, and spreads the registers over 63.9 ps at SS. On global-route parasitics the spine's upper tree nodes, which drive up to 188 um of wire each, make the spine's leaves about 155 ps later than the north band's. Repeaters at half the present spacing in the upper nodes and a route of the clock nets alone, to judge the tree before the signal route, come next.
+- Clock tree once routed. At the clock tree stage the spine structure meets the port register bound and the engines' balance at both corners, and spreads the registers over 63.9 ps at SS. On global-route parasitics the spine's upper tree nodes, which drive up to 188 um of wire each, make the spine's leaves about 155 ps later than the north band's. Repeaters at 50 um did not remove the lag at global route (-169.6 ps of setup), because the spine's clock nets are detoured through the congested spine while the trunk to the north band runs up the open centre channel. A route of the clock nets ahead of the signal nets, with the delay buffers set on its parasitics, comes next.
 - The tree builder's double spacing on its 1,629 root nets sent the top's global route into a restart loop; the rules are now cleared before the route, so the structure's long nets run at default width and spacing.
 - Engine port buffers. `rst_n` meets its register directly (run `2026-12-25-pcd_engine-final`). A buffer added on the routed engine stopped the detailed router on untouched pins three times (DRT-1231), so the fix needs a buffer at each port before placement and a rebuild of the engine, and then of the top from its clock tree.
 - IR drop at the top (27.89%) stays open until a final database with the fixed grid is signed off.
