@@ -106,4 +106,16 @@ The 1,231 failing endpoints of the ``make`` database at SS, read with global-rou
 
 The egress side holds the worst three classes, where the tap scheme's worst paths had been the ingress pin registers and the retry timers. The read select of each egress port fans out over the 256 data bits of its buffer and then runs to the stage registers in the north band, and the crossbar's gate enables come from the engines' ``egr_valid`` across the spine. These need placement bounds for the egress port buffers between their crossbar slices and their stages, or a register stage in the RTL with its reason, and neither was made in this session.
 
-The detailed route, final stage and sign-off follow in the same build; their figures are added below when they exist.
+Detailed route
+--------------
+
+The detailed route started from the ``make`` database at 8 threads and had not ended when the session had to stop, 2 h 5 min in. Its violations by iteration were 53,255 after the first pass, 9,369, then 986 at the tenth and 286 at the fifteenth, where they stalled (286, 351 at the seventeenth), at a peak of 18.0 GB::
+
+    [INFO DRT-0199]   Number of violations = 286.
+    Viol/Layer          M2     M3     M4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0      3      0      1
+    Metal Spacing        4      0      1      2      0      0      0
+    Short               38     37     38     39      0     97      0
+    eolKeepOut           0      0      0     15      0     11      0
+
+The report of the tenth iteration places 786 of its 986 markers in one 50 um square of the north band (x 550 to 600 um, y 400 to 450 um), at the egress stage beside the channel between ``u_engine_2`` and ``u_engine_3``, where the egress signals, the stage's registers and the slew repair's buffers meet; 92 more lie at the other egress stage (x 150 to 200 um). The route was stopped with the session, so there is no routed top of this build, no final database and no sign-off, and the figures of the last routed top (run ``2026-12-24-pcd_top-rebuild``) still stand in ``signoff/pending``. The egress stages need more room in the north band, or fewer repair buffers there, before the next detailed route.

@@ -768,7 +768,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - register spread 63.9 ps at SS, port registers within 28.9 ps
    * - top on the final engine views (``2026-12-25-pcd_top-route``)
-     - global route; detailed route running
+     - global route; detailed route stopped at about 300 violations
      - -153.8
      - -45,023
      - -42.9 (SS), -61.3 (FF)

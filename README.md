@@ -12,7 +12,7 @@ The design is **not signed off**. RTL freeze was declared at fd7ec52, and three 
 
 The engine (`pcd_engine`) was rebuilt by `make` with that RTL and signed off whole (run `2026-12-25-pcd_engine-final`, scripts of ff4dbf4 with the routed repair margin of 89cc29e). Every group passes but electrical, which fails on one port: `rst_n` meets its register with no buffer between, because the engine flow buffers no port and hold repair, which had put a buffer on every other input, did not need one there. The fix is a buffer at each port before placement and a full rebuild of the engine, which did not fit in the session beside the top's routing.
 
-The top (`pcd_top`) was last routed and signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, the power grid's via stacks beside the engine rows, M8 at zero capacity above the global route so that M7 opens over the engines, and the spine clock structure: a trunk up the centre channel and balanced repeater trees along the spine and the bands, with the engines' branches balanced over both corners (runs `2026-12-25-pcd_top-clock-corners` and `2026-12-25-pcd_top-route`). Its global route ends with no overflow, at -153.8 ps of setup at SS and -61.3 ps of hold at FF on global-route parasitics. Its detailed route was running when this README was last written, and it has not been signed off again.
+The top (`pcd_top`) was last routed and signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, the power grid's via stacks beside the engine rows, M8 at zero capacity above the global route so that M7 opens over the engines, and the spine clock structure: a trunk up the centre channel and balanced repeater trees along the spine and the bands, with the engines' branches balanced over both corners (runs `2026-12-25-pcd_top-clock-corners` and `2026-12-25-pcd_top-route`). Its global route ends with no overflow, at -153.8 ps of setup at SS and -61.3 ps of hold at FF on global-route parasitics. Its detailed route stalled at about 300 violations, most of them at the egress stages in the north band, and was stopped with the session, so the rebuilt top has no routed database and has not been signed off again.
 
 B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). The engine's B0 repair fits in half of its 4% allowance up to its global route (run `2026-12-25-pcd_engine-b0`); its detailed route, and everything of B0 after it, has not been run. Release 1.0 has not been declared.
 
@@ -67,7 +67,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 - Engine port buffers. `rst_n` meets its register directly (run `2026-12-25-pcd_engine-final`). A buffer added on the routed engine stopped the detailed router on untouched pins three times (DRT-1231), so the fix needs a buffer at each port before placement and a rebuild of the engine, and then of the top from its clock tree.
 - IR drop at the top (27.89%) stays open until a final database with the fixed grid is signed off.
 - M7 over the engines opens for the global router (4,497,066 M7 resources against 1,970,682 with M7 on top), and the global route with it times better than a trial with M7 on top (-153.8 against -182.6 ps of setup, run `2026-12-25-pcd_top-route`; the trial ran at 4 threads). The nets between the south band and the spine still go through the channels.
-- The last detailed route of the top left one short over `u_engine_2` (`net68193`). The abstract now obstructs the whole outline, and whether the short is gone is known only from the detailed route now running.
+- The last detailed route of the top left one short over `u_engine_2` (`net68193`). The abstract now obstructs the whole outline; the rebuilt top's detailed route stalled at about 300 violations, 80% of them in one 50 um square of the north band at an egress stage, and was stopped (run `2026-12-25-pcd_top-route`), so whether the short is gone is not known.
 - RTL match at the top. The 86 unpaired registers are explained and fixed in the RTL, and the check pairs every register on a database written from the synthesized netlist. The pending row stays until a routed top confirms it.
 - B0. The engine's repair to its global route changes 1,299 of 2,582 allowed cells, and its estimate of setup falls to -0.3 ps (run `2026-12-25-pcd_engine-b0`). Its detailed route needs about 21 GB and has not run beside the top's. The top's B0 rules exist, but its trial ran only on the old routed top. B0's 100 ps slew limit comes from its SDC, because the locked limits' `max_slew_ns` cannot be restated.
 - The top's B0 exposure (8,694 against 3,229 allowed, run `2026-12-24-pcd_top-rebuild`) has not been measured on the rebuilt top, which repairs slew with a 35% margin for it.
