@@ -783,3 +783,27 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - 1,299 of 2,582 cells changed
+   * - engine port buffer by ECO on the routed engine, trial (``2026-12-25-pcd_engine-final``)
+     - routed repair with one added buffer; detailed route stopped on DRT-1231 in three tries, fourth stopped by hand
+     - -
+     - -
+     - -
+     - -
+     - -
+     - step taken out of the flow
+   * - top global route with M7 on top, trial at 4 threads (``2026-12-25-pcd_top-route``)
+     - global route
+     - -182.6
+     - -108,208
+     - -91.9 (SS), -123.3 (FF)
+     - 1,476 first, 0 after repair
+     - -
+     - M8 at zero capacity kept
+   * - top clock tree with repeaters every 50 um, trial (``2026-12-25-pcd_top-clock-corners``)
+     - global route
+     - -169.6
+     - -41,068
+     - -49.5 (SS), -69.9 (FF)
+     - 1,441 first, 0 after repair
+     - -
+     - spread 62.7 ps at SS at the clock tree stage; setting kept at 100 um
