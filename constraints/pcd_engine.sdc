@@ -47,9 +47,20 @@ set outside [at_mean_arrival core_clk]
 set spine_inputs [get_ports {rst_n in_valid in_last in_error in_data[*] cfg_* egr_credit ctl_wait_ok ctl_wait_no ctl_close_ack ctl_release}]
 set_input_delay {*}$outside -max 600 $spine_inputs
 
-# Every spine input comes from a spine flop through at least the crossbar's AND-OR, so it changes no earlier than
-# 30 ps after the mean clock arrival at the fast corner. A minimum of 0 made hold repair pad every input pin flop.
-set_input_delay {*}$outside -min 30 $spine_inputs
+# Inputs behind the ingress crossbar
+# in_valid, in_last, in_error and in_data leave a spine flop through the crossbar's AND-OR, so they change no
+# earlier than 30 ps after the mean clock arrival at the fast corner.
+set crossbar_inputs [get_ports {in_valid in_last in_error in_data[*]}]
+set_input_delay {*}$outside -min 30 $crossbar_inputs
+
+# Inputs straight from a spine register
+# The dispatcher's answer and broadcast registers, the egress crossbar's credit register and the engine's reset copy
+# drive these pins through wire alone. The spine's registers spread around its mean clock arrival and the engines'
+# leaves sit on either side of it, so the engine takes no credit for the spine's clock-to-output and times them from
+# its own mean arrival. The top's hold repair and flat timing cover the rest of the skew.
+set register_inputs [get_ports {rst_n cfg_* egr_credit ctl_wait_ok ctl_wait_no ctl_close_ack ctl_release}]
+set_input_delay {*}$outside -min 0 $register_inputs
+
 set spine_outputs [get_ports {in_credit egr_req egr_long egr_valid egr_last egr_data[*] ctl_fail_req ctl_close_req ctl_free}]
 set_output_delay {*}$outside -max 600 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs

@@ -11,6 +11,11 @@ set block [ord::get_db_block]
 # Swap flops for scan flops
 source $::env(FLOW_DIR)/scan_replace.tcl
 
+# Buffer the inputs
+# Sign-off wants a buffer between each input and its logic. Outputs leave their pin registers directly. scan_en is
+# held by case analysis here and keeps the root of its own tree, and scan_in has no load until the chains are stitched.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
+
 # Size the core from the netlist
 # Placement, the clock tree and routing add cells, so the cell area is grown by AREA_GROWTH before sizing.
 set target_util $::env(CORE_UTIL)

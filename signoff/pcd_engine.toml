@@ -33,8 +33,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
 
-# Engine port budgets: every engine port is registered at its pin, the spine keeps 600 ps of each crossing,
-# and every spine input changes at least 30 ps after the clock
+# Engine port budgets: every engine port is registered at its pin and the spine keeps 600 ps of each crossing.
+# An input behind the ingress crossbar changes at least 30 ps after the clock, one straight from a spine register
+# from the clock on.
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -45,6 +46,10 @@ name = ["scan_in*", "scan_out*"]
 modes = ["scan_shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["rst_n", "cfg_*", "egr_credit", "ctl_wait_ok", "ctl_wait_no", "ctl_close_ack", "ctl_release"]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["*"]

@@ -59,6 +59,10 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
 [[timing.port]]
+name = ["rst_n", "cfg_*", "egr_credit", "ctl_wait_ok", "ctl_wait_no", "ctl_close_ack", "ctl_release"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
 name = ["*"]
 input_ns = [0.03, 0.6]
 output_ns = [0.0, 0.6]
