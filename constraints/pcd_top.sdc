@@ -75,10 +75,30 @@ if {$mode eq "func"} {
 }
 
 # Reset
-# rst_n is asynchronous and only reaches pcd_reset_sync, so it gets a bound of one period from the pin instead of a
-# budget, and no hold check. Its input delay has no reference pin, because -ignore_clock_latency leaves out the clock
-# network but not a reference pin's arrival, which added the mean register latency (787 ps at SS) to the path
-# (run 2026-12-23-pcd_top-gds).
+# rst_n is asynchronous. It clears pcd_reset_sync at once, the synchroniser's output clears the reset copies, and
+# the copies reset their regions' registers synchronously. It gets bounds from the pin instead of a budget, and no
+# hold check. Its input delay has no reference pin, because -ignore_clock_latency leaves out the clock network but
+# not a reference pin's arrival, which added the mean register latency (787 ps at SS) to the path.
 set_input_delay -clock core_clk 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 888.8 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# Time the assertion through the clears
+# OpenSTA stops at a flop's clear pin unless this variable is set. With it, the paths from rst_n run on through
+# the synchroniser and the copies to every register that the copies reset.
+set ::sta_preset_clear_arcs_enabled 1
+
+# Bound the assertion to every register by the shortest reset
+# rst_n stays low for at least 8 cycles, and every register must be reset within them.
+set_max_delay -ignore_clock_latency [expr {8 * 888.8}] -from [get_ports rst_n]
+
+# Bound the synchroniser's release to one period
+set reset_sync_clears [get_pins -of_objects [get_cells u_reset_sync.*] -filter "direction == input && name == RESETN"]
+set_max_delay -ignore_clock_latency 888.8 -from [get_ports rst_n] -to $reset_sync_clears
+
+# Bound the assertion to the port registers to one period
+# The interface holds every ingK_credit and egrJ_valid low from the second rising edge of clk after rst_n falls.
+# rst_n can fall just before the first, so the path from the pin to the D pin of each register that drives one of
+# those ports gets one period, and the registers are found from the ports.
+set quiet_registers [get_fanin -to [get_ports {ing*_credit egr*_valid}] -startpoints_only -only_cells]
+set quiet_inputs [get_pins -of_objects $quiet_registers -filter "direction == input && name == D"]
+set_max_delay -ignore_clock_latency 888.8 -from [get_ports rst_n] -to $quiet_inputs

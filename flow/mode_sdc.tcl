@@ -21,4 +21,13 @@ set_propagated_clock [all_clocks]
 # Write the SDC
 set sdc_file $out/${design}_$mode.sdc
 write_sdc -no_timestamp $sdc_file
+
+# Carry the clear-arc setting over
+# write_sdc drops Tcl variables, and the top's bound on the reset assertion runs through flop clear pins.
+if {$::sta_preset_clear_arcs_enabled} {
+  set channel [open $sdc_file a]
+  puts $channel "\n# The reset assertion bounds run through flop clear pins, which OpenSTA times only with this set."
+  puts $channel "set ::sta_preset_clear_arcs_enabled 1"
+  close $channel
+}
 puts "Mode SDC: wrote $sdc_file from $::env(SDC_FILE) in $mode at [join $corners {, }]"
