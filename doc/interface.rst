@@ -62,7 +62,7 @@ Reset
 
 ``rst_n`` resets the whole block and is also the reset of the link partners. While it is low, a channel controller clears its credit count and abandons any packet that it has open, and the buffer manager discards any egress packet that it has open. It must stay low for at least 8 cycles of ``clk``.
 
-The block drives ``ingK_credit`` and ``egrJ_valid`` low from the first rising edge of ``clk`` after ``rst_n`` falls, and holds them low while ``rst_n`` is low and until the first credit below. A beat shown on an egress port in the cycle in which ``rst_n`` falls is discarded by the buffer manager. Ingress beats that arrive before the first credit are not accepted.
+The block drives ``ingK_credit`` and ``egrJ_valid`` low from the second rising edge of ``clk`` after ``rst_n`` falls, and holds them low while ``rst_n`` is low and until the first credit below. A credit or an egress beat shown before that edge is discarded by the link partners, which are in reset. Ingress beats that arrive before the first credit are not accepted.
 
 Count the first rising edge of ``clk`` at which ``rst_n`` is high as edge 0. Each ingress port then returns its initial 8 credits as pulses launched by edges 16 to 23 (one edge later when ``rst_n`` rises too close to edge 0 for the synchroniser). A controller must be counting credits by edge 8, and may send a beat in the cycle after it samples its first credit. The buffer manager may assert ``egrJ_ready`` from edge 0.
 
@@ -107,7 +107,7 @@ A page read and a retry plane carry 128 data beats, row r in data beat r + 1 (co
    * - ``[127:72]``
      - ignored
 
-The tag of a configuration packet is used only to report a dropped packet.
+A controller sends a page read with a tag only after it has received the final packet of the previous page read with that tag. The tag of a configuration packet is used only to report a dropped packet.
 
 Dropped packets
 ~~~~~~~~~~~~~~~
@@ -130,9 +130,11 @@ The following packets are drained from the port without effect, and a status-onl
    * - configuration packet with no write beat, or with ``last`` not seen by beat 7
      - 4, wrong length
 
-A packet with ``last`` missing at its expected end is drained up to and including its next beat with ``last``. A page read of the wrong length has already entered an engine when the fault is seen. The engine then abandons the codeword and reports the drop itself, and the engine is free again once its status packet has left.
+A page read or retry plane with ``last`` on its header is dropped by the spine with reason 4, whatever its tag, and the codeword with that tag is unaffected. In a longer packet the tag is judged first, so reasons 2 and 3 come before reason 4.
 
-The engine's status 5 header for such a page read carries 0 passes and 0 planes. A retry plane of the wrong length has also entered its engine, and some of its rows have been merged into the zone counts. Those counts can no longer be trusted, so the engine releases the codeword with status 3 (resend), and the reason field is 4.
+A packet with ``last`` missing at its expected end is drained up to and including its next beat with ``last``. A longer page read of the wrong length has already entered an engine when the fault is seen. The engine then abandons the codeword and reports the drop itself, and the engine is free again once its status packet has left.
+
+The engine's status 5 header for such a page read carries 0 passes, and its planes field counts any retry plane that merged before it left. A longer retry plane of the wrong length has also entered its engine, and some of its rows have been merged into the zone counts. Those counts can no longer be trusted, so the engine releases the codeword with status 3 (resend), and the reason field is 4. This happens at the end of the pass in progress, or at once when no pass runs, and the planes field does not count the cut plane.
 
 Configuration registers
 -----------------------
@@ -260,8 +262,8 @@ Outcomes where requests meet
      - accepted; the merge stalls the Chase pass, and rows that the pass reaches later see the new counts (the order is free)
    * - a retry plane for a codeword whose output has begun, or that has left
      - drained, dropped with reason 2
-   * - a retry plane whose header reaches the dispatcher before the engine asks to close
-     - merged before the codeword leaves
+   * - a retry plane whose header reaches the dispatcher before the spine grants the engine's close
+     - merged before the codeword leaves. If the engine had already asked to close, the plane is counted in the planes field and changes neither the status nor the payload
    * - two retry planes for one codeword on two ports
      - each merges in turn; which is first is free
    * - a seventh read merged

@@ -134,7 +134,7 @@ A Chase pass decodes a row that is failing after its column fixes as follows. Ot
 4. The metric of a valid pattern is the sum of cost(c) over its flips. The valid pattern with the least metric wins, the lowest pattern number on a tie. Its flips are applied, and the row has been corrected.
 5. When no pattern is valid, the row is left as it is and is failing. Note that a failing row has even parity, so every single-flip pattern is valid and a Chase pass leaves no row failing. The winning pattern then flips exactly two bits of the row. Only the column state can keep the codeword from converging.
 
-The search scans ``CHASE_POSITIONS`` (P) positions a cycle, so a failing row takes 128 / P cycles. The P candidates of a cycle are sorted in feed-forward pipeline stages, and only the merge of the best five new candidates into the running five closes a one-cycle loop. The 16 patterns are evaluated P / 8 a cycle while the next row is searched.
+The search scans ``CHASE_POSITIONS`` (P) positions a cycle, so the search of a failing row takes 128 / P cycles. The P candidates of a cycle are sorted in feed-forward pipeline stages, and only the merge of the best five new candidates into the running five closes a one-cycle loop. The 16 patterns are evaluated P / 8 a cycle while the next row is searched.
 
 Fusion
 ~~~~~~
@@ -224,7 +224,7 @@ A pass reads a word every other cycle and writes the corrected word back in the 
      - 128 + 6
    * - Output pass, header and 57 beats
      - 58 + 4
-   * - Allocation, close and egress grant
+   * - Allocation, close and egress grant, with an egress port free
      - at most 80
    * - Engine freed
      - at most 420

@@ -303,6 +303,7 @@ module pcd_engine_tb #(
     int segment;
     int timer;
     int case_errors;
+    string vectors;
     passed = 0;
     failed = 0;
     jitter = $test$plusargs("jitter");
@@ -315,9 +316,12 @@ module pcd_engine_tb #(
     send_end = 0;
     egress_credits = 0;
     granted = 1'b0;
-    file = $fopen("tests/cases/engine/engine_vectors.txt", "r");
+    if (!$value$plusargs("vectors=%s", vectors)) begin
+      vectors = "tests/cases/engine/engine_vectors.txt";
+    end
+    file = $fopen(vectors, "r");
     if (file == 0) begin
-      $display("cannot open tests/cases/engine/engine_vectors.txt");
+      $display("cannot open %s", vectors);
       $display("0 passed, 1 failed");
       $finish;
     end
