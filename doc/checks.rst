@@ -136,7 +136,7 @@ Flat timing
 
 Sign-off times the top with the engine's Liberty, so it never sees a path inside an engine together with the spine logic that drives it, and it reads each engine's hold at its pins from the model. ``scripts/flat_timing.tcl`` times the whole design instead. It runs in OpenSTA, one session for each mode and corner (``func`` and ``scan_shift``, SS and FF), because with several corners loaded a generated view or latency would mix them. It reads the kit's Liberty of the corner, the engine's and the top's netlists from the whole sign-off runs (``build/signoff/pcd_engine/layout/final.v`` and ``build/signoff/pcd_top/layout/final.v``), links ``pcd_top``, and reads the top's SPEF of the corner and the engine's once for each of the eight copies with ``read_spef -path``. The top's SDC is then read with clocks propagated, so the engines' clock pins lead the spine flops by the routed tree as they do on silicon.
 
-The check fails when a driver has no parasitics, when no path crosses an engine boundary, or when any setup or hold slack is negative, both overall and over the paths that pass an engine pin other than its clock. The worst paths are written to ``build/checks/flat/MODE_CORNER.rpt``. You can point ``TOP_SIGNOFF`` and ``ENGINE_SIGNOFF`` at other sign-off folders, and ``ENGINE_INSTANCES`` lists the copies whose SPEF is read.
+The check fails when a driver has no parasitics, when no path crosses an engine boundary, or when any setup or hold slack is negative, both overall and over the paths that pass an engine pin other than its clock. It also prints the worst hold through the engine inputs that a spine register drives through wire alone (``rst_n``, ``cfg_*``, ``egr_credit`` and the four ``ctl_`` answers), which the engine times from its own mean clock arrival and the top repairs for the rest of the skew, and fails when no such path is found. The worst paths are written to ``build/checks/flat/MODE_CORNER.rpt``. You can point ``TOP_SIGNOFF`` and ``ENGINE_SIGNOFF`` at other sign-off folders, and ``ENGINE_INSTANCES`` lists the copies whose SPEF is read.
 
 Note that the port budgets count from the mean clock arrival of the registers in the session, which here includes the engines' registers, so port paths read slightly differently from the top's own sign-off. The flat figures judge the boundary paths, and the top's sign-off judges the ports.
 

@@ -145,6 +145,22 @@ foreach {side key} {max setup min hold} {
     fail [format "boundary %s slack %.1f ps in %s at %s" $key [in_ps $slack] $mode $corner]
   }
 }
+# Time the engine inputs that a spine register drives through wire alone
+set register_inputs {}
+foreach instance $engines {
+  foreach pattern {rst_n cfg_* egr_credit ctl_wait_ok ctl_wait_no ctl_close_ack ctl_release} {
+    lappend register_inputs {*}[get_pins $instance/$pattern]
+  }
+}
+report_checks -path_delay min -through $register_inputs -group_path_count 5 -format full_clock_expanded >> $report_file
+set paths [find_timing_paths -path_delay min -through $register_inputs -group_path_count 1]
+if {![llength $paths]} {
+  fail "no hold path through the engines' register-driven inputs"
+} else {
+  set slack [get_property [lindex $paths 0] slack]
+  puts [format "Figure flat_register_inputs_hold_%s_%s_ps: %.1f" $mode $corner [in_ps $slack]]
+}
+
 if {$setup < 0} {
   fail [format "setup slack %.1f ps in %s at %s" [in_ps $setup] $mode $corner]
 }

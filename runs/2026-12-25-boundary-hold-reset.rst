@@ -1,0 +1,34 @@
+Engine input hold budget and reset assertion bound, 2026-12-25
+==============================================================
+
+Two constraint faults were mended together, and the engine was rebuilt and signed off on them. The top was rebuilt on the new engine views as far as its global route.
+
+Engine inputs driven straight from a spine register
+---------------------------------------------------
+
+The engine's SDC gave every spine-facing input a minimum input delay of 30 ps after the mean clock arrival, because every such input was taken to leave a spine flop through the ingress crossbar's AND-OR. Only ``in_valid``, ``in_last``, ``in_error`` and ``in_data`` do. ``rst_n`` comes from the engine's reset copy, ``cfg_*`` from the dispatcher's broadcast registers, ``ctl_wait_ok``, ``ctl_wait_no``, ``ctl_close_ack`` and ``ctl_release`` from the dispatcher's answer registers and ``egr_credit`` from the egress crossbar's credit register, each through wire alone. The spine's registers spread over 63.9 ps at SS and 51.7 ps at FF around the spine's mean, and the engines' leaves sit 6 to 27 ps after it at SS and 10 to 20 ps before it at FF (run ``2026-12-25-pcd_top-clock-corners``), so a register-driven input can change before the engine's mean clock arrival.
+
+The fault, shown on the engine as it was built before the change (``make engine-cts`` at fda2b59, 4 threads, hold repaired against the 30 ps minimum) and timed with the new SDC at the clock tree stage on placement estimates (a probe script, not committed)::
+
+    Summary FF: 64 register-driven inputs timed, 48 below zero, worst -12.1 ps
+    u_cfg.write_data[1]_reg/D (SDFHx1_ASAP7_75t_L)  254.29  242.21  -12.08 (VIOLATED)
+    u_cfg.write_addr[6]_reg/D (SDFHx1_ASAP7_75t_L)  254.31  243.50  -10.80 (VIOLATED)
+
+With the old SDC the same database gives +17.9 ps at FF on those inputs.
+
+The fix keeps the 30 ps minimum for the four crossbar inputs and gives the 64 register-driven inputs (``cfg_data[63:48]`` are unread) a minimum of 0 ps from the engine's mean clock arrival, in ``constraints/pcd_engine.sdc`` and in both engine sign-off configurations (``input_ns = [0.0, 0.6]``). The engine therefore takes no credit for the spine's clock-to-output, and the top repairs the rest of the skew on the spine side against the engine's timing views, where it is seen once. The same rebuild buffers every engine input at the floorplan (``buffer_ports -inputs``, 195 ``BUFx4``), which sign-off's electrical check had found missing on ``rst_n``.
+
+Reset assertion
+---------------
+
+``rst_n`` asserts through the asynchronous clears of ``pcd_reset_sync`` and of the reset copies, and the copies reset the registers behind ``ingK_credit`` and ``egrJ_valid`` synchronously. OpenSTA does not time through a clear pin unless ``sta_preset_clear_arcs_enabled`` is set, so the only bound was the one from the pin to the synchroniser. On the top's floorplan database with the old SDC, ``report_checks -from [get_ports rst_n] -to`` the D pins of the six port registers gives::
+
+    No paths found.
+
+The top's SDC now sets the variable and bounds the assertion from ``rst_n`` to those six D pins (found from the ports) to one period, so that the second rising edge after ``rst_n`` falls resets them. It keeps the pin-to-synchroniser bound and bounds every other register to the 8-cycle minimum reset. On the same database with the new SDC::
+
+    max_delay/setup group path delay
+    g_ingress[1].u_port.pin_credit_reg/D (SDFHx1_ASAP7_75t_L)  865.46  554.19  311.27 (MET)
+    g_egress[0].u_port.u_stage.pin_valid_reg/D (SDFHx1_ASAP7_75t_L)  866.17  335.17  530.99 (MET)
+
+``flow/mode_sdc.tcl`` appends the setting to the hand-off SDC, since ``write_sdc`` drops Tcl variables.
