@@ -32,3 +32,38 @@ The top's SDC now sets the variable and bounds the assertion from ``rst_n`` to t
     g_egress[0].u_port.u_stage.pin_valid_reg/D (SDFHx1_ASAP7_75t_L)  866.17  335.17  530.99 (MET)
 
 ``flow/mode_sdc.tcl`` appends the setting to the hand-off SDC, since ``write_sdc`` drops Tcl variables.
+
+Engine rebuild
+--------------
+
+``make engine-views`` at 8 threads from a clean build folder, with the scripts of 50baa91:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time, peak memory
+   * - synthesis and floorplan
+     - 195 input buffers, core 171.990 x 173.880 um (die 174.150 x 176.040 um)
+     - 1 min 56 s
+   * - placement
+     - 56,979 cells, 50.51% of the core, WNS +19.1 ps
+     - 5 min 12 s, 1.0 GB
+   * - clock tree
+     - setup +0.8 ps at SS, hold +9.6 ps at FF, 5,251 hold buffers for 4,359 endpoints
+     - 14 min 28 s, 1.6 GB
+   * - global route and repairs
+     - no overflow, setup -0.1 ps at SS, hold +8.0 ps at FF, 373 hold buffers
+     - 7 min 14 s, 2.4 GB
+   * - detailed route
+     - 0 violations
+     - 1 h 50 min, 24.8 GB
+   * - repair on the extracted routes
+     - 14 Vt swaps in place, wires kept, setup 6.0 to 23.9 ps at SS, hold -1.4 to +0.1 ps at FF
+     - 2 min 27 s
+   * - final
+     - 65,787 cells, 9,732.7 um2, hold buffers 4.32% of cell area
+     - 3 min 8 s
+
+The engine built at fda2b59 to its clock tree for the comparison above placed 4,412 hold buffers at the clock tree stage, against 5,251 here. The 64 register-driven inputs account for few of them, and the rest follow from the changed placement and tree, which this record did not separate. On the final database with its SPEF, the register-driven inputs hold by +6.7 ps at FF and +35.2 ps at SS against the 0 ps minimum, and the crossbar inputs by +11.1 ps at FF against 30 ps.
