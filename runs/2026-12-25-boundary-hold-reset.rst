@@ -66,4 +66,4 @@ Engine rebuild
      - 65,787 cells, 9,732.7 um2, hold buffers 4.32% of cell area
      - 3 min 8 s
 
-The engine built at fda2b59 to its clock tree for the comparison above placed 4,412 hold buffers at the clock tree stage, against 5,251 here. The 64 register-driven inputs account for few of them, and the rest follow from the changed placement and tree, which this record did not separate. On the final database with its SPEF, the register-driven inputs hold by +6.7 ps at FF and +35.2 ps at SS against the 0 ps minimum, and the crossbar inputs by +11.1 ps at FF against 30 ps.
+The engine built at fda2b59 to its clock tree for the comparison above placed 4,412 hold buffers at the clock tree stage, against 5,251 here. The placement and the tree changed with the input buffers as well, and how many of the added buffers the 64 register-driven inputs needed was not separated. On the final database with its SPEF, the register-driven inputs hold by +6.7 ps at FF and +35.2 ps at SS against the 0 ps minimum, and the crossbar inputs by +11.1 ps at FF against 30 ps.
