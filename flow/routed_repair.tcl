@@ -88,6 +88,49 @@ proc swap_worst_path {side scene margin step other_side other_scene other_margin
 swap_worst_path max SS $setup_margin 1 min FF 0.0
 swap_worst_path min FF $hold_margin -1 max SS $setup_margin
 
+# Speed up the drivers of nets over the slew limit
+# A net that the detailed router lengthened can end a few ps over the limit (a BUFx2 driving 80 um read 166.5 ps at
+# SS), and a faster Vt of its driver mends that in place. A swap is kept only when hold at FF stays at or above the
+# lower of its margin and its value before the swap.
+proc swap_slew_drivers {hold_margin} {
+  set rejected [dict create]
+  for {set round 0} {$round < 100} {incr round} {
+    sta::with_output_to_variable report {report_check_types -max_slew -violators}
+    set swapped 0
+    foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+      set pin [get_pins -quiet $name]
+      set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+      if {$net eq ""} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set inst [get_full_name [get_cells -of_objects $driver]]
+      set master [get_full_name [get_lib_cells -of_objects [get_cells $inst]]]
+      set master [lindex [split $master /] end]
+      set swap [other_vt $master 1]
+      if {$swap eq "" || [dict exists $rejected $inst]} {
+        continue
+      }
+      set hold [sta::worst_slack -min -scene FF]
+      replace_cell $inst $swap
+      if {[sta::worst_slack -min -scene FF] >= min($hold_margin, $hold)} {
+        puts "Routed repair: $inst $master to $swap for the slew at $name"
+        set swapped 1
+        break
+      }
+      replace_cell $inst $master
+      dict set rejected $inst 1
+    }
+    if {!$swapped} {
+      break
+    }
+  }
+}
+swap_slew_drivers $hold_margin
+
 # Repair what the swaps left with the resizer
 global_route -start_incremental
 if {[sta::worst_slack -max -scene SS] < 0.0} {
