@@ -67,3 +67,46 @@ Engine rebuild
      - 3 min 8 s
 
 The engine built at fda2b59 to its clock tree for the comparison above placed 4,412 hold buffers at the clock tree stage, against 5,251 here. The placement and the tree changed with the input buffers as well, and how many of the added buffers the 64 register-driven inputs needed was not separated. On the final database with its SPEF, the register-driven inputs hold by +6.7 ps at FF and +35.2 ps at SS against the 0 ps minimum, and the crossbar inputs by +11.1 ps at FF against 30 ps.
+
+Routed repair and sign-off
+--------------------------
+
+The first whole sign-off of the rebuilt engine failed electrical on one pin::
+
+    fail slew/func/SS: 1 pins over; worst _56649_/B 0.1665 ns (at most 0.15)
+
+The net is driven by a ``BUFx2`` (``place10391``) at about 80 um from its load, which the detailed route lengthened. The routed repair now swaps the driver of every net over the slew limit to a faster Vt while hold at FF stays at its value (0898245), here ``place10391`` to ``BUFx2_ASAP7_75t_SL``, which gives 148.8 ps at SS. The repair, final stage, GDS and views were rebuilt by ``make`` from the routed database. The second sign-off run passed every group but electrical, which failed only because the pending row for the missing port buffer no longer had anything under it::
+
+    fail pending/*: nothing fails under the pending row pcd_engine:electrical: remove the row
+    SIGNOFF FAIL pcd_engine (not signed off): 28 passed; failed: electrical
+
+Its figures: setup +23.9 ps at SS, hold +0.07 ps at FF, port skew 22.3 ps, clock slew 22.9 ps at TT, IR drop 0.42%, power 43.15 mW, die 174.15 x 176.04 um (30,657 um2), 65,787 cells, mutants 86.7% and 90% of the control mutants. ``make checks`` on the same database: SLVT 4.1% of cells, hold buffers 4.32% of cell area, 27 chains of at most 446 flops, utilization 53.62%, aspect 0.989, scan shift and four-state pass.
+
+Top on the new engine views
+---------------------------
+
+The top was rebuilt by ``make`` from synthesis on the same scripts, the placed engine's abstract for floorplan and placement and the routed engine's views from the clock tree on. Its clock tree and global route read the views written before the routed repair's slew swap and the Vt swap that came with it. Both cells are inside the engine, and the two sets of views were not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - placement
+     - 60,471 cells, WNS -30.0 ps (the reset bound to ``g_egress[0]``'s valid register and the retry timers), TNS -0.59 ns
+     - 11 min 49 s (4 threads)
+   * - clock tree
+     - setup -8.5 ps at SS (TNS -52.0 ps), hold -32.4 ps at FF
+     - 28 min 41 s
+   * - global route and repairs
+     - overflow 1,245 to 0, 3,274 slew buffers in 1,849 nets, setup -311.1 ps at SS (TNS -62.9 ns), hold -97.1 ps at SS and -108.9 ps at FF on global-route parasitics
+     - 67 min 19 s, beside the engine's sign-off and B0 route
+
+The reset bound holds at every stage from the clock tree on. On the global-route parasitics::
+
+    g_egress[0].u_port.u_stage.pin_valid_reg/D (SDFHx1_ASAP7_75t_L)  869.41  839.41   30.00 (MET)
+    g_egress[1].u_port.u_stage.pin_valid_reg/D (SDFHx1_ASAP7_75t_L)  870.04  833.02   37.02 (MET)
+    g_ingress[3].u_port.pin_credit_reg/D (SDFHx2_ASAP7_75t_L)  870.42  672.55  197.88 (MET)
+
+The top's own timing, which reads the engines' views, holds the register-driven engine inputs by +12.7 ps at FF and +72.2 ps at SS at its global route. The setup miss is the egress class that the last build also had, now worse: the worst endpoints are the data registers of egress port 1's output stage in the north band (-311.1 ps) and egress port 0's buffer entries (-205 ps). Its cause was not found in this run. The hold repair at global route found 676 endpoints, inserted one buffer and stopped (``RSZ-0064 Unable to repair all hold checks within margin``) with ``g_ingress[0].u_port.pin_last_q_reg`` at -32.4 ps on its estimate. The top was not routed in detail, so it has no final database and was not signed off on these views.

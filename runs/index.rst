@@ -807,3 +807,27 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 1,441 first, 0 after repair
      - -
      - spread 62.7 ps at SS at the clock tree stage; setting kept at 100 um
+   * - engine clock tree at fda2b59 for the input hold comparison (``2026-12-25-boundary-hold-reset``)
+     - clock tree
+     - 0.0
+     - 0
+     - -12.1 (FF, register-driven inputs against 0 ps)
+     - -
+     - -
+     - 4,412 hold buffers
+   * - engine rebuilt with input buffers and the 0 ps minimum (``2026-12-25-boundary-hold-reset``)
+     - signed off, every group passing; pending row removed
+     - +23.9
+     - 0
+     - +0.07 (FF)
+     - 0
+     - 0
+     - 9,732.7 um2, 53.62%
+   * - top rebuilt on those engine views (``2026-12-25-boundary-hold-reset``)
+     - global route
+     - -311.1
+     - -62,942
+     - -97.1 (SS), -108.9 (FF)
+     - 1,245 first, 0 after repair
+     - -
+     - 60,471 cells placed; reset bound met by 30.0 ps

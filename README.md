@@ -10,37 +10,37 @@ The picture is the top after detailed routing and fill (run `2026-12-24-pcd_top-
 
 The design is **not signed off**. RTL freeze was declared at fd7ec52, and three RTL changes have been made since, each with its reason in its commit and in run record `2026-12-24-rtl-changes`: a registered reset distribution in the spine, the dispatcher's registers named alike in the RTL and the netlist, and the Chase unit's unused third flip slot removed.
 
-The engine (`pcd_engine`) was rebuilt by `make` with that RTL and signed off whole (run `2026-12-25-pcd_engine-final`, scripts of ff4dbf4 with the routed repair margin of 89cc29e). Every group passes but electrical, which fails on one port: `rst_n` meets its register with no buffer between, because the engine flow buffers no port and hold repair, which had put a buffer on every other input, did not need one there. The fix is a buffer at each port before placement and a full rebuild of the engine, which did not fit in the session beside the top's routing.
+The engine (`pcd_engine`) was rebuilt by `make` from an empty build folder with a buffer at every input and with the inputs that a spine register drives through wire alone (`rst_n`, `cfg_*`, `egr_credit` and the four `ctl_` answers) timed from its mean clock arrival instead of 30 ps after it, and its routed repair now mends a net over the slew limit by a faster Vt of its driver (run `2026-12-25-boundary-hold-reset`, scripts of 0898245). ENGINE_VERDICT
 
-The top (`pcd_top`) was last routed and signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, the power grid's via stacks beside the engine rows, M8 at zero capacity above the global route so that M7 opens over the engines, and the spine clock structure: a trunk up the centre channel and balanced repeater trees along the spine and the bands, with the engines' branches balanced over both corners (runs `2026-12-25-pcd_top-clock-corners` and `2026-12-25-pcd_top-route`). Its global route ends with no overflow, at -153.8 ps of setup at SS and -61.3 ps of hold at FF on global-route parasitics. Its detailed route stalled at about 300 violations, most of them at the egress stages in the north band, and was stopped with the session, so the rebuilt top has no routed database and has not been signed off again.
+The top (`pcd_top`) was last routed and signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, the power grid's via stacks beside the engine rows, M8 at zero capacity above the global route so that M7 opens over the engines, and the spine clock structure: a trunk up the centre channel and balanced repeater trees along the spine and the bands, with the engines' branches balanced over both corners (runs `2026-12-25-pcd_top-clock-corners` and `2026-12-25-pcd_top-route`). Its global route ends with no overflow, at -153.8 ps of setup at SS and -61.3 ps of hold at FF on global-route parasitics. Its detailed route stalled at about 300 violations, most of them at the egress stages in the north band, and was stopped with the session, so the rebuilt top has no routed database and has not been signed off again. It was rebuilt again by `make` on the engine views of run `2026-12-25-boundary-hold-reset` as far as its global route, which ends with no overflow but at -311.1 ps of setup at SS, worse in the same egress class, and -108.9 ps of hold at FF on global-route parasitics. Its constraints now bound the path by which `rst_n` asserts reset, through the clears of the synchroniser and the reset copies, to the registers behind `ingK_credit` and `egrJ_valid` to one period, which that global route meets by 30.0 ps.
 
-B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). The engine's B0 repair fits in half of its 4% allowance up to its global route (run `2026-12-25-pcd_engine-b0`); its detailed route, and everything of B0 after it, has not been run. Release 1.0 has not been declared.
+B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). The engine's B0 repair on the rebuilt engine changes 1,410 of its 2,631 allowed cells up to its global route (run `2026-12-25-boundary-hold-reset`); its detailed route had not ended when this README was written, and B0 has not been signed off at either level. Release 1.0 has not been declared.
 
 Every open item stands in `signoff/pending` with its figure. Figures in the table below come from the run and commit named in each row; rows from run `2026-12-24-pcd_top-rebuild` describe the top as it was last routed, before the changes above.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Payload throughput, workload run | at least 307.2 Gb/s | 342.5 Gb/s | `signoff run` of `2026-12-25-pcd_engine-final` (the top's bench), ff4dbf4 |
-| Bench runs | all pass | 14 of 14 items at the engine; 14 of 14 at the top | `2026-12-25-pcd_engine-final`, ff4dbf4; `make ci`, clean clone, 6c2ea28 |
-| Line and branch coverage | 90% each | top 100% and 99.8%, engine 100% and 100% | `make ci`, clean clone, 6c2ea28; engine again in `2026-12-25-pcd_engine-final` |
-| Mutants caught, all and control | 85% and 70% | top 28 of 30 and 19 of 20, engine 26 of 30 and 18 of 20 | `make ci`, clean clone, 6c2ea28; engine again in `2026-12-25-pcd_engine-final` |
-| Engine cells (estimate 26,000; 78,000 allowed in synthesis) | nearest setting of `CHASE_POSITIONS` | 50,077 after synthesis at 8 positions (12,041 flops); 64,567 after routing | `2026-12-25-pcd_engine-final`, ff4dbf4 |
+| Payload throughput, workload run | at least 307.2 Gb/s | 342.5 Gb/s | `signoff run` of `2026-12-25-boundary-hold-reset` (the top's bench), 0898245 |
+| Bench runs | all pass | 14 of 14 items at the engine; 14 of 14 at the top | `2026-12-25-boundary-hold-reset`, 0898245; `make ci`, clean clone, 6c2ea28 |
+| Line and branch coverage | 90% each | top 100% and 99.8%, engine 100% and 100% | `make ci`, clean clone, 6c2ea28; engine again in `2026-12-25-boundary-hold-reset` |
+| Mutants caught, all and control | 85% and 70% | top 28 of 30 and 19 of 20, engine 26 of 30 and 18 of 20 | `make ci`, clean clone, 6c2ea28; engine again in `2026-12-25-boundary-hold-reset` |
+| Engine cells (estimate 26,000; 78,000 allowed in synthesis) | nearest setting of `CHASE_POSITIONS` | 50,077 after synthesis at 8 positions (12,041 flops); 65,787 after routing | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 39,463 without buffers, 60,596 placed (17,569 flops) | `2026-12-25-pcd_top-route`, 553d998 |
-| Die area goals | engine at most 31,000 um2, top at most 335,000 um2 | engine 30,638 um2 (174.042 x 176.04 um), top 327,143 um2 (750.708 x 435.78 um) | `2026-12-25-pcd_engine-final`, ff4dbf4; `2026-12-25-pcd_top-route`, 553d998 |
-| Engine utilization, shape | 54%, near-square | 53.35% routed; 171.9 x 173.9 um core, aspect 0.989 | `make checks` on `2026-12-25-pcd_engine-final`, 2d800c6 |
-| Engine setup and hold, routed, both modes | no violation | SS setup +22.4 ps, FF hold +0.3 ps (36 of 36 items) | `2026-12-25-pcd_engine-final`, ff4dbf4 |
-| Engine RTL match, equivalence, bench on the netlist | pass | pass | `2026-12-25-pcd_engine-final`, ff4dbf4 |
-| Engine max transition, port buffers | 150 ps, a buffer at every port | slew passes; `rst_n` has no buffer | `2026-12-25-pcd_engine-final`, ff4dbf4; stands in `signoff/pending` |
-| Engine static IR drop | 1.0% | 0.43% (VDD), 0.41% (VSS) | `2026-12-25-pcd_engine-final`, ff4dbf4 |
-| Engine DRC, LVS | no class of error beyond a stock block's | DRC 3 of 3 items, LVS 7 of 7 items | `2026-12-25-pcd_engine-final`, ff4dbf4 |
-| Engine port skew, clock slew | within 44.4 ps of the mean, 60 ps at TT | 23.3 ps, 27.7 ps | `2026-12-25-pcd_engine-final`, ff4dbf4 |
-| Engine power | | 43.09 mW | `2026-12-25-pcd_engine-final`, ff4dbf4 |
-| Engine hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 3.69%, 4.2% | `make checks` on `2026-12-25-pcd_engine-final`, 2d800c6 |
+| Die area goals | engine at most 31,000 um2, top at most 335,000 um2 | engine 30,657 um2 (174.15 x 176.04 um), top 327,143 um2 (750.708 x 435.78 um) on the engine of run `2026-12-25-pcd_engine-final` | `2026-12-25-boundary-hold-reset`, 0898245; `2026-12-25-pcd_top-route`, 553d998 |
+| Engine utilization, shape | 54%, near-square | 53.62% routed; 172.0 x 173.9 um core, aspect 0.989 | `make checks` on `2026-12-25-boundary-hold-reset`, 0898245 |
+| Engine setup and hold, routed, both modes | no violation | SS setup +23.9 ps, FF hold +0.1 ps (36 of 36 items); the register-driven inputs hold by +6.7 ps at FF against a 0 ps minimum | `2026-12-25-boundary-hold-reset`, 0898245 |
+| Engine RTL match, equivalence, bench on the netlist | pass | pass | `2026-12-25-boundary-hold-reset`, 0898245 |
+| Engine max transition, port buffers | 150 ps, a buffer at every port | pass, every input buffered at the floorplan | `2026-12-25-boundary-hold-reset`, 0898245 |
+| Engine static IR drop | 1.0% | 0.42% | `2026-12-25-boundary-hold-reset`, 0898245 |
+| Engine DRC, LVS | no class of error beyond a stock block's | DRC 3 of 3 items, LVS 7 of 7 items | `2026-12-25-boundary-hold-reset`, 0898245 |
+| Engine port skew, clock slew | within 44.4 ps of the mean, 60 ps at TT | 22.3 ps, 22.9 ps | `2026-12-25-boundary-hold-reset`, 0898245 |
+| Engine power | | 43.15 mW | `2026-12-25-boundary-hold-reset`, 0898245 |
+| Engine hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 4.32%, 4.1% | `make checks` on `2026-12-25-boundary-hold-reset`, 0898245 |
 | Engine B0 exposure (own check) | under 3% of instances for A0's margins | 682 of 64,571 instances, 1.1% (671 nets over 100 ps, 11 endpoints under 5 ps) | `make checks` on `2026-12-25-pcd_engine-final`, 2d800c6 |
-| Engine B0 repair | at most 4% of instances changed, setup at or above zero | 1,299 of 2,582 changed to global route, setup -0.3 ps on estimates; not routed | `2026-12-25-pcd_engine-b0`, 38329bf |
+| Engine B0 repair | at most 4% of instances changed, setup at or above zero | 1,410 of 2,631 changed to global route (1,146 Vt swaps, 304 resizes, 86 buffers); setup +23.9 ps and FF hold +1.0 ps after the swaps, not timed after the rest; not yet routed | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS +42.0 ps, TNS 0 | `2026-12-25-pcd_top-route`, 553d998 |
 | Top clock tree | spine registers within 60 ps at SS once routed, port registers within 44.4 ps of the mean, engines' leaves within 30 ps of the spine's mean at both corners, clock slew 60 ps at TT | clock tree stage: spread 63.9 ps (SS) and 51.7 ps (FF) on mean arrivals, port registers within 23.2 ps (SS) and 28.9 ps (FF), engines +6 to +27 ps (SS) and -20 to -10 ps (FF), clock slew 41.8 ps at SS; at global route the spine's leaves come out about 155 ps after the north band's; not routed | `2026-12-25-pcd_top-clock-corners`, 553d998; `2026-12-25-pcd_top-route`, 2d800c6; stands in `signoff/pending` |
-| Top setup and hold, global route | | SS setup -153.8 ps (TNS -45.0 ns), hold -42.9 ps at SS and -61.3 ps at FF, no overflow | `2026-12-25-pcd_top-route`, 2d800c6 |
+| Top setup and hold, global route | | SS setup -311.1 ps (TNS -62.9 ns), hold -97.1 ps at SS and -108.9 ps at FF, no overflow; the build before, on the engine of run `2026-12-25-pcd_engine-final`, read -153.8 ps (TNS -45.0 ns) and -61.3 ps at FF | `2026-12-25-boundary-hold-reset`, 0898245; `2026-12-25-pcd_top-route`, 2d800c6 |
 | Top power, static IR drop | power with each engine at its own run's figure; IR 2.0% at the top | 401.23 mW; IR 27.89% VDD and 26.65% VSS, on the two rails beside the engine rows, whose via stacks are restored in the new grid but not yet measured | `signoff run --only power,ir` on `2026-12-24-pcd_top-rebuild` with the limits of 6ff4d08; stands in `signoff/pending` |
 | Top timing, routed and extracted, both modes | no violation | SS setup -156.7 ps on 1,125 endpoints (TNS -55.1 ns), hold -97.1 ps at SS on 541 endpoints; `rst_n` recovery passes | `signoff run` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
 | Top max transition, port buffers | 150 ps | 1,414 pins over at SS (worst 484.6 ps); every port buffered | same; stands in `signoff/pending` |
@@ -48,7 +48,7 @@ Every open item stands in `signoff/pending` with its figure. Figures in the tabl
 | Top B0 exposure (own check) | under 3% of instances for A0's margins | 8,694 of 80,743 instances (4,991 nets over 100 ps, 3,703 endpoints under 5 ps) | `make checks` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
 | Top hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 6.51% of cell area, SLVT 7.9% | `make checks` on `2026-12-24-pcd_top-rebuild`, 8be356c |
 | Channels between engines | at most 12 um | widest 11.526 um | `make checks` on `2026-12-24-pcd_top-rebuild`, 8be356c |
-| Scan chains | at most 500 flops | engine 27 chains, longest 446; spine 37, longest 474 | `make checks` on `2026-12-25-pcd_engine-final` (2d800c6) and `2026-12-24-pcd_top-rebuild` (8be356c) |
+| Scan chains | at most 500 flops | engine 27 chains, longest 446; spine 37, longest 474 | `make checks` on `2026-12-25-boundary-hold-reset` (0898245) for the engine and `2026-12-24-pcd_top-rebuild` (8be356c) for the spine |
 | Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains (13,770 bits), spine 37 chains (19,906 bits) on the routed netlists | same |
 | Control outputs after reset, four-state (own check) | none unknown | pass at both levels (engine 48 edges, top 56) | same |
 | Top routing, equivalence, IR, DRC, LVS | no violation | 2 router markers (one M6 short over `u_engine_2`); DRC only M6.AUX.3, 2 bends there (669 windows); LVS 1 short; equivalence and gate-level bench pass; RTL match leaves 86 registers unpaired (fixed in the RTL since, see Open items); power and IR in their own row | `signoff run` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
@@ -61,21 +61,20 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 
 ## Open items
 
-- Top timing. On the final engine views the top's global route misses setup by 153.8 ps at SS (TNS -45.0 ns). The egress side holds the three worst classes: the crossbar's gate enables from the engines' `egr_valid` (68 endpoints, -153.8 ps), the egress stage registers in the north band fed by each port's read select (288, -126.9 ps) and the egress buffer entries (355, -115.6 ps); the ingress pin registers miss by up to 41.6 ps on 511 endpoints (run `2026-12-25-pcd_top-route`). Placement bounds for the egress port buffers, or a register stage with its reason, are the next changes.
+- Top timing. On the engine views of run `2026-12-25-boundary-hold-reset` the top's global route misses setup by 311.1 ps at SS (TNS -62.9 ns), worst at egress port 1's output stage data registers and egress port 0's buffer entries, and hold by 108.9 ps at FF, where the repair stopped with 676 endpoints left. On the views before it the same stage missed setup by 153.8 ps (TNS -45.0 ns), and the class figures below are from that build. The egress side holds the three worst classes: the crossbar's gate enables from the engines' `egr_valid` (68 endpoints, -153.8 ps), the egress stage registers in the north band fed by each port's read select (288, -126.9 ps) and the egress buffer entries (355, -115.6 ps); the ingress pin registers miss by up to 41.6 ps on 511 endpoints (run `2026-12-25-pcd_top-route`). Placement bounds for the egress port buffers, or a register stage with its reason, are the next changes.
 - Clock tree once routed. At the clock tree stage the spine structure meets the port register bound and the engines' balance at both corners, and spreads the registers over 63.9 ps at SS. On global-route parasitics the spine's upper tree nodes, which drive up to 188 um of wire each, make the spine's leaves about 155 ps later than the north band's. Repeaters at 50 um did not remove the lag at global route (-169.6 ps of setup), because the spine's clock nets are detoured through the congested spine while the trunk to the north band runs up the open centre channel. A route of the clock nets ahead of the signal nets, with the delay buffers set on its parasitics, comes next.
 - The tree builder's double spacing on its 1,629 root nets sent the top's global route into a restart loop; the rules are now cleared before the route, so the structure's long nets run at default width and spacing.
-- Engine port buffers. `rst_n` meets its register directly (run `2026-12-25-pcd_engine-final`). A buffer added on the routed engine stopped the detailed router on untouched pins three times (DRT-1231), so the fix needs a buffer at each port before placement and a rebuild of the engine, and then of the top from its clock tree.
 - IR drop at the top (27.89%) stays open until a final database with the fixed grid is signed off.
 - M7 over the engines opens for the global router (4,497,066 M7 resources against 1,970,682 with M7 on top), and the global route with it times better than a trial with M7 on top (-153.8 against -182.6 ps of setup, run `2026-12-25-pcd_top-route`; the trial ran at 4 threads). The nets between the south band and the spine still go through the channels.
 - The last detailed route of the top left one short over `u_engine_2` (`net68193`). The abstract now obstructs the whole outline; the rebuilt top's detailed route stalled at about 300 violations, 80% of them in one 50 um square of the north band at an egress stage, and was stopped (run `2026-12-25-pcd_top-route`), so whether the short is gone is not known.
 - RTL match at the top. The 86 unpaired registers are explained and fixed in the RTL, and the check pairs every register on a database written from the synthesized netlist. The pending row stays until a routed top confirms it.
-- B0. The engine's repair to its global route changes 1,299 of 2,582 allowed cells, and its estimate of setup falls to -0.3 ps (run `2026-12-25-pcd_engine-b0`). Its detailed route needs about 21 GB and has not run beside the top's. The top's B0 rules exist, but its trial ran only on the old routed top. B0's 100 ps slew limit comes from its SDC, because the locked limits' `max_slew_ns` cannot be restated.
+- B0. On the rebuilt engine the B0 repair to its global route changes 1,410 of 2,631 allowed cells (run `2026-12-25-boundary-hold-reset`). Its detailed route had not ended when this was written, and no B0 database has been signed off at either level. The top's B0 rules exist, but its trial ran only on the old routed top. B0's 100 ps slew limit comes from its SDC, because the locked limits' `max_slew_ns` cannot be restated.
 - The top's B0 exposure (8,694 against 3,229 allowed, run `2026-12-24-pcd_top-rebuild`) has not been measured on the rebuilt top, which repairs slew with a 35% margin for it.
 - The hand-off target (`make handoff`) was run only on older A0 databases, and not for B0.
 - The top's functional crossings from `scan_in` into the engines' chains are listed as static in `signoff/pcd_top.toml`, which sign-off takes on the reason alone.
 - The engine's scan chains end in a buffer at the last flop and one at the `scan_out` pin, and `repair_design` does not split the wire between them (up to about 120 um). At 6 threads four such pins broke the slew limit (run `2026-12-23-pcd_top-signoff`), at 8 threads none did.
 - The engine is about twice its cell estimate at every setting of `CHASE_POSITIONS` (see the plan's Sizing section). A sparse failing row costs a Chase pass about 50 cycles at 8 positions, 36 at 16 and 30 at 32 (the slope of one Chase pass over 2, 4 and 8 evenly spread failing rows, in RTL simulation by `tests/unit/chase_row_cost.py`), because words are written back in order behind a 4-word queue. Logic that no failing row uses remains in the Chase unit (the single-flip cancel path, the corrected flag, one fold buffer entry), and the ten pair patterns and the empty pattern never win on a failing row, although they are part of the specified 16 patterns.
-- The reset copies put 21 flops outside the scan chains (2 before), their recovery is timed only from the next routed database, and no script places them.
+- The reset copies put 21 flops outside the scan chains (2 before), and no script places them. The bound on the reset assertion to the egress stages' valid registers was missed by 29.9 ps at placement, because the path runs from the south pin to the synchroniser and on to the stage's copy in the north band, and was met from the clock tree stage on (30.0 ps at global route).
 - `flow/cts_skew.tcl` still carries the top's tap-sharing option, which only the old tap scheme used. `flow/sdc_readback.tcl` repeats the Liberty loop of `flow/corners.tcl`, which every stage's checksum covers.
 - The top's func constraints drop setup from `scan_in` (3f4e2a7). Its proof is the target check `scan_in loads other than SI`, the scan shift simulation and the kit's SE-conditioned SI checks.
 
