@@ -234,7 +234,7 @@ Eight engines at 420 cycles carry 8 x 14,400 / 420 x 1.125 GHz = 308.6 Gb/s of p
 Engine boundary
 ~~~~~~~~~~~~~~~
 
-Every engine port is registered inside the engine, at its pin, and the spine has no register at the boundary.
+Every engine port is registered inside the engine, at its pin, and the spine has no register at the boundary. The spine keeps 600 ps of each crossing for its crossbars and collection logic, and the engine has the rest of the period. For hold, ``in_valid``, ``in_last``, ``in_error`` and ``in_data`` leave a spine register through the ingress crossbar's AND-OR and change at least 30 ps after the engine's mean clock arrival. The other inputs come from a spine register through wire alone, so the engine times them from its mean clock arrival, and the top repairs the rest of the clock skew between the spine's register and the engine's leaves.
 
 .. list-table::
    :header-rows: 1
