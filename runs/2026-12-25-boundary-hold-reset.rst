@@ -110,3 +110,8 @@ The reset bound holds at every stage from the clock tree on. On the global-route
     g_ingress[3].u_port.pin_credit_reg/D (SDFHx2_ASAP7_75t_L)  870.42  672.55  197.88 (MET)
 
 The top's own timing, which reads the engines' views, holds the register-driven engine inputs by +12.7 ps at FF and +72.2 ps at SS at its global route. The setup miss is the egress class that the last build also had, now worse: the worst endpoints are the data registers of egress port 1's output stage in the north band (-311.1 ps) and egress port 0's buffer entries (-205 ps). Its cause was not found in this run. The hold repair at global route found 676 endpoints, inserted one buffer and stopped (``RSZ-0064 Unable to repair all hold checks within margin``) with ``g_ingress[0].u_port.pin_last_q_reg`` at -32.4 ps on its estimate. The top was not routed in detail, so it has no final database and was not signed off on these views.
+
+Not run
+-------
+
+``make check-flat`` needs a routed and signed-off top, so the flat timing across the engine boundary, at both corners and in both modes, has not been run on these builds. A probe that gave ``scripts/flat_timing.tcl`` the top's global-route parasitics, written by ``estimate_parasitics -global_routing -spef_file``, was stopped, because OpenSTA could not place the internal nodes of that SPEF (90,553 ``Warning 1652 ... pin not found`` in the slow corner alone). The hold of the register-driven engine inputs at the top therefore rests on the top's own timing with the engines' views. B0 was not signed off at either level.
