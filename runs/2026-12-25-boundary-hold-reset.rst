@@ -114,4 +114,4 @@ The top's own timing, which reads the engines' views, holds the register-driven 
 Not run
 -------
 
-``make check-flat`` needs a routed and signed-off top, so the flat timing across the engine boundary, at both corners and in both modes, has not been run on these builds. A probe that gave ``scripts/flat_timing.tcl`` the top's global-route parasitics, written by ``estimate_parasitics -global_routing -spef_file``, was stopped, because OpenSTA could not place the internal nodes of that SPEF (90,553 ``Warning 1652 ... pin not found`` in the slow corner alone). The hold of the register-driven engine inputs at the top therefore rests on the top's own timing with the engines' views. B0 was not signed off at either level.
+``make check-flat`` needs a routed and signed-off top, so the flat timing across the engine boundary, at both corners and in both modes, has not been run on these builds. A probe that gave ``scripts/flat_timing.tcl`` the top's global-route parasitics, written by ``estimate_parasitics -global_routing -spef_file``, was stopped, because OpenSTA could not place the internal nodes of that SPEF (90,553 ``Warning 1652 ... pin not found`` in the slow corner alone). The hold of the register-driven engine inputs at the top therefore rests on the top's own timing with the engines' views. ``make engine-b0`` on the rebuilt engine changed 1,410 of its 2,631 allowed cells up to its global route (977 slew and 169 hold Vt swaps, 304 resizes, 82 slew and 4 hold buffers). Its detailed route (``flow/eco_route.sh``, 4 threads) was killed by the kernel 55 minutes in, ``Out of memory: Killed process ... (openroad.bin) ... anon-rss:21825312kB``, while the engine's sign-off and a CI run shared the machine, so B0 was not signed off at either level.

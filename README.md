@@ -14,7 +14,7 @@ The engine (`pcd_engine`) was rebuilt by `make` from an empty build folder with 
 
 The top (`pcd_top`) was last routed and signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, the power grid's via stacks beside the engine rows, M8 at zero capacity above the global route so that M7 opens over the engines, and the spine clock structure: a trunk up the centre channel and balanced repeater trees along the spine and the bands, with the engines' branches balanced over both corners (runs `2026-12-25-pcd_top-clock-corners` and `2026-12-25-pcd_top-route`). Its global route ends with no overflow, at -153.8 ps of setup at SS and -61.3 ps of hold at FF on global-route parasitics. Its detailed route stalled at about 300 violations, most of them at the egress stages in the north band, and was stopped with the session, so the rebuilt top has no routed database and has not been signed off again. It was rebuilt again by `make` on the engine views of run `2026-12-25-boundary-hold-reset` as far as its global route, which ends with no overflow but at -311.1 ps of setup at SS, worse in the same egress class, and -108.9 ps of hold at FF on global-route parasitics. Its constraints now bound the path by which `rst_n` asserts reset, through the clears of the synchroniser and the reset copies, to the registers behind `ingK_credit` and `egrJ_valid` to one period, which that global route meets by 30.0 ps.
 
-B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). The engine's B0 repair on the rebuilt engine changes 1,410 of its 2,631 allowed cells up to its global route (run `2026-12-25-boundary-hold-reset`); its detailed route had not ended when this README was written, and B0 has not been signed off at either level. Release 1.0 has not been declared.
+B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). The engine's B0 repair on the rebuilt engine changes 1,410 of its 2,631 allowed cells up to its global route (run `2026-12-25-boundary-hold-reset`); its detailed route was killed by the kernel's out-of-memory killer 55 minutes in, at 22.2 GB beside the engine's sign-off and a CI run, and B0 has not been signed off at either level. Release 1.0 has not been declared.
 
 Every open item stands in `signoff/pending` with its figure. Figures in the table below come from the run and commit named in each row; rows from run `2026-12-24-pcd_top-rebuild` describe the top as it was last routed, before the changes above.
 
@@ -68,7 +68,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 - M7 over the engines opens for the global router (4,497,066 M7 resources against 1,970,682 with M7 on top), and the global route with it times better than a trial with M7 on top (-153.8 against -182.6 ps of setup, run `2026-12-25-pcd_top-route`; the trial ran at 4 threads). The nets between the south band and the spine still go through the channels.
 - The last detailed route of the top left one short over `u_engine_2` (`net68193`). The abstract now obstructs the whole outline; the rebuilt top's detailed route stalled at about 300 violations, 80% of them in one 50 um square of the north band at an egress stage, and was stopped (run `2026-12-25-pcd_top-route`), so whether the short is gone is not known.
 - RTL match at the top. The 86 unpaired registers are explained and fixed in the RTL, and the check pairs every register on a database written from the synthesized netlist. The pending row stays until a routed top confirms it.
-- B0. On the rebuilt engine the B0 repair to its global route changes 1,410 of 2,631 allowed cells (run `2026-12-25-boundary-hold-reset`). Its detailed route had not ended when this was written, and no B0 database has been signed off at either level. The top's B0 rules exist, but its trial ran only on the old routed top. B0's 100 ps slew limit comes from its SDC, because the locked limits' `max_slew_ns` cannot be restated.
+- B0. On the rebuilt engine the B0 repair to its global route changes 1,410 of 2,631 allowed cells (run `2026-12-25-boundary-hold-reset`). Its detailed route was killed by the out-of-memory killer at 22.2 GB beside other runs, and no B0 database has been signed off at either level. The top's B0 rules exist, but its trial ran only on the old routed top. B0's 100 ps slew limit comes from its SDC, because the locked limits' `max_slew_ns` cannot be restated.
 - The top's B0 exposure (8,694 against 3,229 allowed, run `2026-12-24-pcd_top-rebuild`) has not been measured on the rebuilt top, which repairs slew with a 35% margin for it.
 - The hand-off target (`make handoff`) was run only on older A0 databases, and not for B0.
 - The top's functional crossings from `scan_in` into the engines' chains are listed as static in `signoff/pcd_top.toml`, which sign-off takes on the reason alone.
