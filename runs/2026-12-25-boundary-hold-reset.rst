@@ -80,6 +80,11 @@ The net is driven by a ``BUFx2`` (``place10391``) at about 80 um from its load, 
     fail pending/*: nothing fails under the pending row pcd_engine:electrical: remove the row
     SIGNOFF FAIL pcd_engine (not signed off): 28 passed; failed: electrical
 
+With the row removed, a third whole run on the same database passed::
+
+    PASS  electrical   13 of 13 items passed, 919 s
+    SIGNOFF PASS pcd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Its figures: setup +23.9 ps at SS, hold +0.07 ps at FF, port skew 22.3 ps, clock slew 22.9 ps at TT, IR drop 0.42%, power 43.15 mW, die 174.15 x 176.04 um (30,657 um2), 65,787 cells, mutants 86.7% and 90% of the control mutants. ``make checks`` on the same database: SLVT 4.1% of cells, hold buffers 4.32% of cell area, 27 chains of at most 446 flops, utilization 53.62%, aspect 0.989, scan shift and four-state pass.
 
 Top on the new engine views

@@ -816,7 +816,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - 4,412 hold buffers
    * - engine rebuilt with input buffers and the 0 ps minimum (``2026-12-25-boundary-hold-reset``)
-     - signed off, every group passing; pending row removed
+     - SIGNOFF PASS, after the pending row was removed
      - +23.9
      - 0
      - +0.07 (FF)
