@@ -68,6 +68,10 @@ Engine rebuild
 
 The engine built at fda2b59 to its clock tree for the comparison above placed 4,412 hold buffers at the clock tree stage, against 5,251 here. The placement and the tree changed with the input buffers as well, and how many of the added buffers the 64 register-driven inputs needed was not separated. On the final database with its SPEF, the register-driven inputs hold by +6.7 ps at FF and +35.2 ps at SS against the 0 ps minimum, and the crossbar inputs by +11.1 ps at FF against 30 ps.
 
+.. image:: 2026-12-25-boundary-hold-reset-engine.png
+
+The picture is the final engine without fill, drawn by ``flow/clock_picture.tcl`` and ``flow/clock_picture.py`` as ``make pictures`` does: the four macros at the west and east edges, the units' cells coloured by name (Chase unit blue, column accumulators green, plane memory orange, pass control purple, input cyan, configuration brown, egress pink, row decoder olive), clock tree cells red, the rest grey, and the pins on the south face.
+
 Routed repair and sign-off
 --------------------------
 

@@ -25,7 +25,7 @@ Every open item stands in `signoff/pending` with its figure. Figures in the tabl
 | Line and branch coverage | 90% each | top 100% and 99.8%, engine 100% and 100% | `make ci`, clean clone, 6c2ea28; engine again in `2026-12-25-boundary-hold-reset` |
 | Mutants caught, all and control | 85% and 70% | top 28 of 30 and 19 of 20, engine 26 of 30 and 18 of 20 | `make ci`, clean clone, 6c2ea28; engine again in `2026-12-25-boundary-hold-reset` |
 | Engine cells (estimate 26,000; 78,000 allowed in synthesis) | nearest setting of `CHASE_POSITIONS` | 50,077 after synthesis at 8 positions (12,041 flops); 65,787 after routing | `2026-12-25-boundary-hold-reset`, 0898245 |
-| Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 39,463 without buffers, 60,596 placed (17,569 flops) | `2026-12-25-pcd_top-route`, 553d998 |
+| Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 39,463 without buffers, 60,471 placed (17,569 flops) | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Die area goals | engine at most 31,000 um2, top at most 335,000 um2 | engine 30,657 um2 (174.15 x 176.04 um), top 327,143 um2 (750.708 x 435.78 um) on the engine of run `2026-12-25-pcd_engine-final` | `2026-12-25-boundary-hold-reset`, 0898245; `2026-12-25-pcd_top-route`, 553d998 |
 | Engine utilization, shape | 54%, near-square | 53.62% routed; 172.0 x 173.9 um core, aspect 0.989 | `make checks` on `2026-12-25-boundary-hold-reset`, 0898245 |
 | Engine setup and hold, routed, both modes | no violation | SS setup +23.9 ps, FF hold +0.1 ps (36 of 36 items); the register-driven inputs hold by +6.7 ps at FF against a 0 ps minimum | `2026-12-25-boundary-hold-reset`, 0898245 |
@@ -38,7 +38,7 @@ Every open item stands in `signoff/pending` with its figure. Figures in the tabl
 | Engine hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 4.32%, 4.1% | `make checks` on `2026-12-25-boundary-hold-reset`, 0898245 |
 | Engine B0 exposure (own check) | under 3% of instances for A0's margins | 682 of 64,571 instances, 1.1% (671 nets over 100 ps, 11 endpoints under 5 ps) | `make checks` on `2026-12-25-pcd_engine-final`, 2d800c6 |
 | Engine B0 repair | at most 4% of instances changed, setup at or above zero | 1,410 of 2,631 changed to global route (1,146 Vt swaps, 304 resizes, 86 buffers); setup +23.9 ps and FF hold +1.0 ps after the swaps, not timed after the rest; not yet routed | `2026-12-25-boundary-hold-reset`, 0898245 |
-| Top setup at placement, SS | WNS no worse than -45 ps | WNS +42.0 ps, TNS 0 | `2026-12-25-pcd_top-route`, 553d998 |
+| Top setup at placement, SS | WNS no worse than -45 ps | WNS -30.0 ps, TNS -0.59 ns (the reset bound to an egress valid register and the retry timers); +42.0 ps, TNS 0 in the build before | `2026-12-25-boundary-hold-reset`, 0898245; `2026-12-25-pcd_top-route`, 553d998 |
 | Top clock tree | spine registers within 60 ps at SS once routed, port registers within 44.4 ps of the mean, engines' leaves within 30 ps of the spine's mean at both corners, clock slew 60 ps at TT | clock tree stage: spread 63.9 ps (SS) and 51.7 ps (FF) on mean arrivals, port registers within 23.2 ps (SS) and 28.9 ps (FF), engines +6 to +27 ps (SS) and -20 to -10 ps (FF), clock slew 41.8 ps at SS; at global route the spine's leaves come out about 155 ps after the north band's; not routed | `2026-12-25-pcd_top-clock-corners`, 553d998; `2026-12-25-pcd_top-route`, 2d800c6; stands in `signoff/pending` |
 | Top setup and hold, global route | | SS setup -311.1 ps (TNS -62.9 ns), hold -97.1 ps at SS and -108.9 ps at FF, no overflow; the build before, on the engine of run `2026-12-25-pcd_engine-final`, read -153.8 ps (TNS -45.0 ns) and -61.3 ps at FF | `2026-12-25-boundary-hold-reset`, 0898245; `2026-12-25-pcd_top-route`, 2d800c6 |
 | Top power, static IR drop | power with each engine at its own run's figure; IR 2.0% at the top | 401.23 mW; IR 27.89% VDD and 26.65% VSS, on the two rails beside the engine rows, whose via stacks are restored in the new grid but not yet measured | `signoff run --only power,ir` on `2026-12-24-pcd_top-rebuild` with the limits of 6ff4d08; stands in `signoff/pending` |
