@@ -52,7 +52,7 @@ Every open item stands in `signoff/pending` with its figure. Figures in the tabl
 | Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains (13,770 bits), spine 37 chains (19,906 bits) on the routed netlists | same |
 | Control outputs after reset, four-state (own check) | none unknown | pass at both levels (engine 48 edges, top 56) | same |
 | Top routing, equivalence, IR, DRC, LVS | no violation | 2 router markers (one M6 short over `u_engine_2`); DRC only M6.AUX.3, 2 bends there (669 windows); LVS 1 short; equivalence and gate-level bench pass; RTL match leaves 86 registers unpaired (fixed in the RTL since, see Open items); power and IR in their own row | `signoff run` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
-| Top flat timing with every engine (own check) | no violation | func: setup -156.7 ps at SS, hold -97.1 ps at SS and -89.4 ps at FF; across the engine boundary setup -103.7 ps at SS and hold -85.0 ps at SS; scan_shift: setup met, hold -57.4 ps at SS and -75.3 ps at FF | `make check-flat` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
+| Top flat timing with every engine (own check) | no violation | func: setup -156.7 ps at SS, hold -97.1 ps at SS and -89.4 ps at FF; across the engine boundary setup -103.7 ps at SS and hold -85.0 ps at SS; scan_shift: setup met, hold -57.4 ps at SS and -75.3 ps at FF | `make check-flat` on `2026-12-24-pcd_top-rebuild`, 8be356c; not run on the top of `2026-12-25-boundary-hold-reset`, which has no routed database; stands in `signoff/pending` |
 | B0 at the top | at most 4% of instances changed | rules and scripts only; a trial on the old routed top with A0 engine views spent the 3,229 cells in Vt swaps and left 5,320 of 6,086 nets over 95 ps | `2026-12-25-pcd_top-b0`, 3b64233 |
 
 ## RTL freeze
