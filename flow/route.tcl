@@ -94,16 +94,30 @@ for {set level [expr {[[$tech findLayer $top_layer] getRoutingLevel] + 1}]} {$le
   set_global_routing_layer_adjustment [[$tech findRoutingLayer $level] getName] 1.0
 }
 
-# Count the overflow in a congestion report
-# The router writes its report only when overflow remains, so stale reports are removed before each route.
-proc overflow_in {report} {
+# Route and count the overflow that the router reports
+# The router writes its congestion report only when overflow remains, and every later incremental route writes it
+# to the file named at the first route, whatever file it is given. So the file is removed before each route, read
+# after it and kept under the route's own name. A route that warns of congestion (GRT-0115) but leaves no report
+# stops the stage, because its overflow would otherwise read as zero, as the top's did until run
+# 2026-12-26-pcd_top-grt-balance.
+set congestion_report $out/5_route_congestion.rpt
+proc route_with_overflow {label args} {
+  global congestion_report out
+  file delete -force $congestion_report
+  utl::teeStringBegin
+  global_route {*}$args -allow_congestion -congestion_report_file $congestion_report
+  set output [utl::teeStringEnd]
   set overflow 0
-  if {[file exists $report]} {
-    set channel [open $report]
+  if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
     foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
       incr overflow $value
     }
     close $channel
+    file rename -force $congestion_report $out/5_route_congestion_$label.rpt
+  }
+  if {$overflow == 0 && [string match *GRT-0115* $output]} {
+    error "global route $label: the router reports congestion (GRT-0115) but no overflow in $congestion_report"
   }
   return $overflow
 }
@@ -114,12 +128,7 @@ file delete -force {*}[glob -nocomplain $out/5_route_congestion*.rpt]
 # them ran over three hours (run 2026-12-22-pcd_top-route). At the top, 15 iterations left 532 overflows in 32 min
 # and 30 left 425 in 105 min (run 2026-12-23-pcd_top-route), and 15 left 339 in 29 min on the next placement (run
 # 2026-12-23-pcd_top-signoff). So the stage stops after 15 and goes on with the overflow that remains, which it reports, so that every later stage still gives its figures.
-global_route \
-  -congestion_iterations 15 \
-  -allow_congestion \
-  -congestion_report_file $out/5_route_congestion.rpt \
-  -verbose
-set first_overflow [overflow_in $out/5_route_congestion.rpt]
+set first_overflow [route_with_overflow first -congestion_iterations 15 -verbose]
 puts "Figure grt_overflow_first: $first_overflow"
 
 # Repair on placement estimates where overflow remains
@@ -161,12 +170,40 @@ set incremental_iterations 5
 if {!$on_placement} {
   global_route -start_incremental
   detailed_placement {*}$legalize_args
-  global_route -end_incremental -congestion_iterations $incremental_iterations -allow_congestion \
-    -congestion_report_file $out/5_route_congestion_design.rpt
+  puts "Figure grt_overflow_design: [route_with_overflow design -end_incremental \
+    -congestion_iterations $incremental_iterations]"
   estimate_parasitics -global_routing
 }
 
-# Repair setup, then hold with margin, at both corners
+# Repair setup, then hold with margin, at both corners, and route the changed nets again
+proc repair_and_route {setup_options started label} {
+  global hold_margin legalize_args incremental_iterations
+  if {!$::env(SKIP_SETUP_REPAIR)} {
+    repair_timing -setup -repair_tns 100 {*}$setup_options -verbose
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+  if {!$started} {
+    global_route -start_incremental
+  }
+  detailed_placement {*}$legalize_args
+  set overflow [route_with_overflow $label -end_incremental -congestion_iterations $incremental_iterations]
+  check_placement -verbose
+  global_connect
+  return $overflow
+}
+
+# Report timing on the global routes
+proc report_route_timing {prefix} {
+  global corners
+  estimate_parasitics -global_routing
+  foreach corner $corners {
+    foreach {key side} {wns max whs min} {
+      puts [format "Figure %s_%s_%s_ps: %.1f" $prefix $key $corner [sta::worst_slack -$side -scene $corner]]
+    }
+    puts [format "Figure %s_tns_%s_ps: %.1f" $prefix $corner [sta::total_negative_slack -max -scene $corner]]
+  }
+}
+
 set hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1.0}]
 # Buffer removal under an incremental route crashed the top's stage (signal 11 in dbNet::mergeNet from
 # UnbufferMove, run 2026-12-23-pcd_top-signoff), so the repair on placement estimates keeps every buffer.
@@ -174,28 +211,8 @@ set setup_options {}
 if {$on_placement} {
   lappend setup_options -skip_buffer_removal
 }
-if {!$::env(SKIP_SETUP_REPAIR)} {
-  repair_timing -setup -repair_tns 100 {*}$setup_options -verbose
-}
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
-if {!$on_placement} {
-  global_route -start_incremental
-}
-detailed_placement {*}$legalize_args
-global_route -end_incremental -congestion_iterations $incremental_iterations -allow_congestion \
-  -congestion_report_file $out/5_route_congestion_timing.rpt
-puts "Figure grt_overflow: [overflow_in $out/5_route_congestion_timing.rpt]"
-check_placement -verbose
-global_connect
-
-# Report timing at global route
-estimate_parasitics -global_routing
-foreach corner $corners {
-  foreach {key side} {wns max whs min} {
-    puts [format "Figure grt_%s_%s_ps: %.1f" $key $corner [sta::worst_slack -$side -scene $corner]]
-  }
-  puts [format "Figure grt_tns_%s_ps: %.1f" $corner [sta::total_negative_slack -max -scene $corner]]
-}
+puts "Figure grt_overflow: [repair_and_route $setup_options $on_placement timing]"
+report_route_timing grt
 
 # Repair antennas on the global routes
 # The ASAP7 technology LEF states no antenna rules, so this normally finds nothing.
