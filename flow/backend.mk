@@ -55,6 +55,11 @@ TOP_CLOCK_TRUNK_SPACING = 0
 # Clear the double spacing that the tree builder gives its root nets at the top, for the same restart loop
 TOP_CLEAR_CLOCK_NDR = 1
 
+# Balance the top's clock leaves again on the global routes (flow/grt_balance.tcl)
+# Balanced on placement estimates, the leaves' mean arrivals spread from 687 to 786 ps at SS on the routes, and
+# from 729 to 753 ps once balanced on them (run 2026-12-26-pcd_top-grt-balance).
+TOP_GRT_BALANCE = 1
+
 # Setup and hold margins in ps of the repair on the extracted routes, at the engine only
 # The engine's routed database missed setup by 0.9 ps on one input, which a repair on the placement or global-route
 # estimates cannot see (run 2026-12-24-pcd_top-rebuild). The engine keeps at least 21 ps at SS, which it had when
@@ -178,15 +183,16 @@ $(TOP)/4_cts.odb: $(TOP)/cts.sum
 top-route: $(TOP)/5_route.odb
 
 $(TOP)/route.sum: $(TOP)/4_cts.odb FORCE
-	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/route.tcl, \
+	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/route.tcl flow/grt_balance.tcl \
+	flow/clock_edit.tcl, \
 	$(TOP_MAX_LAYER) $(TOP_GRT_TOP_LAYER) $(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(TOP_PLACE_MAX_DISPLACEMENT) $(TOP_CLOCK_TRUNK_SPACING) \
-	$(TOP_SLEW_MARGIN) $(TOP_CLEAR_CLOCK_NDR))
+	$(TOP_SLEW_MARGIN) $(TOP_CLEAR_CLOCK_NDR) $(TOP_GRT_BALANCE))
 
 $(TOP)/5_1_grt.odb: $(TOP)/route.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) GRT_TOP_LAYER=$(TOP_GRT_TOP_LAYER) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) \
 	PLACE_MAX_DISPLACEMENT="$(TOP_PLACE_MAX_DISPLACEMENT)" CLOCK_TRUNK_SPACING=$(TOP_CLOCK_TRUNK_SPACING) SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
-	CLEAR_CLOCK_NDR=$(TOP_CLEAR_CLOCK_NDR) \
+	CLEAR_CLOCK_NDR=$(TOP_CLEAR_CLOCK_NDR) GRT_BALANCE=$(TOP_GRT_BALANCE) \
 	$(call openroad,5_1_grt,flow/route.tcl)
 
 $(TOP)/droute.sum: $(TOP)/5_1_grt.odb FORCE

@@ -100,3 +100,43 @@ proc pad_clock_groups {groups corner master {first_unit 15e-12}} {
       [expr {[pins_mean_arrival $pins $corner] * 1e12}] [expr {$target * 1e12}] $corner [dict get $added $label]]
   }
 }
+
+# Rise arrival of a clock pin at one corner
+proc clock_rise_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set time ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) } [$path tag] -> name] && $name eq $corner} {
+      set time [expr {$time eq "" ? [$path arrival] : max($time, [$path arrival])}]
+    }
+  }
+  $paths finish
+  return $time
+}
+
+# Register clock pins below a clock net, through buffers, inverters and clock gates
+proc clock_net_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pins {*}[clock_net_registers [$output getNet]]
+      }
+    }
+  }
+  return $pins
+}

@@ -75,21 +75,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# Rise arrival of a clock pin at one corner
-proc clock_rise_arrival {pin corner} {
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set time ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (\S+) } [$path tag] -> name] && $name eq $corner} {
-      set time [expr {$time eq "" ? [$path arrival] : max($time, [$path arrival])}]
-    }
-  }
-  $paths finish
-  return $time
-}
-
 # Finish the top's clock structure
 if {$clock_structure eq "spine"} {
   finish_spine_tree

@@ -252,31 +252,6 @@ proc restore_clock_trunk {trunk_inputs} {
   return $removed
 }
 
-# Register clock pins below a clock net, through buffers, inverters and clock gates
-proc clock_net_registers {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      continue
-    }
-    if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pins {*}[clock_net_registers [$output getNet]]
-      }
-    }
-  }
-  return $pins
-}
-
 # Take the builder's buffers off the trunk, then bring the regions and their leaves to the latest mean arrival
 # The regions' roots are delayed first, so that a leaf needs at most a few buffers for the spread of its own cluster.
 # Both are set at the slow corner, where the target on the routed spread is.

@@ -214,6 +214,11 @@ if {$on_placement} {
 puts "Figure grt_overflow: [repair_and_route $setup_options $on_placement timing]"
 report_route_timing grt
 
+# Balance the clock leaves on the routes where the level asks for it
+if {[info exists ::env(GRT_BALANCE)] && $::env(GRT_BALANCE)} {
+  source $::env(FLOW_DIR)/grt_balance.tcl
+}
+
 # Repair antennas on the global routes
 # The ASAP7 technology LEF states no antenna rules, so this normally finds nothing.
 set antenna_nets [check_antennas -report_file $out/5_1_grt_antenna.rpt]
