@@ -322,7 +322,7 @@ Each engine is near-square at 54% utilization (cells, taps and macros over the c
 Clocking
 --------
 
-The clock enters at the south edge in the centre channel. At the top it has a fixed structure, so that every register is the same wire length and number of buffers from the pin. A root buffer beside the pin drives a trunk of repeaters up the centre channel to the middle of the spine and on to the north band. Each of the three regions, the south band, the spine and the north band, has a binary repeater tree along its centre line, whose nodes drive two children a quarter of their span away, which gives 16 leaves about 47 um apart along the spine and 4 along each band. Each clock gate hangs on the nearest leaf of its region, each leaf's free registers on a driver of their own beside it, and the tree builder makes the clusters below. Delay buffers at the region roots, the leaves and the free drivers bring them to one mean arrival. A double width and spacing rule for the structure's own nets is written in the routing stage but off, because the global router drops it from a net and restarts its congestion iterations. A tree left to the builder over the whole die, with late port registers moved onto long taps, had spread the routed spine over 303.7 ps, because the long taps ran side by side and coupled. The top's tree is balanced to the engines' internal leaves, so each engine's clock pin leads the spine flops by the engine's insertion delay. Inside the engine, each macro's clock pin is driven from an earlier branch of the tree, so that the macros' 50 ps input hold is met without hold buffers.
+The clock enters at the south edge in the centre channel. At the top it has a fixed structure, so that every register is the same wire length and number of buffers from the pin. A root buffer beside the pin drives a trunk of repeaters up the centre channel to the middle of the spine and on to the north band. Each of the three regions, the south band, the spine and the north band, has a binary repeater tree along its centre line, whose nodes drive two children a quarter of their span away, which gives 16 leaves about 47 um apart along the spine and 4 along each band. Each clock gate hangs on the nearest leaf of its region, each leaf's free registers on a driver of their own beside it, and the tree builder makes the clusters below. Delay buffers at the region roots, the leaves and the free drivers bring them to one mean arrival, first on placement estimates in the clock tree stage and again on the global routes, where the spine's clock nets, detoured through the congested spine, come out later than estimated and the bands' earlier. A double width and spacing rule for the structure's own nets is written in the routing stage but off, because the global router drops it from a net and restarts its congestion iterations. A tree left to the builder over the whole die, with late port registers moved onto long taps, had spread the routed spine over 303.7 ps, because the long taps ran side by side and coupled. The top's tree is balanced to the engines' internal leaves, so each engine's clock pin leads the spine flops by the engine's insertion delay. Inside the engine, each macro's clock pin is driven from an earlier branch of the tree, so that the macros' 50 ps input hold is met without hold buffers.
 
 Clock nets route on M4 and above, where the tree was estimated (M5, about 19 ohm/um, against the kit's default estimate of 51). In the engine the tree's upper levels keep the builder's double-spacing rule. At the top every clock net routes at the default spacing, because the spine is the top's most crowded routing resource and global routing spent hours dropping the rule one net at a time.
 
