@@ -540,7 +540,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -164.7 (global route)
      - -46,586
      - -107.7 (SS), -125.4 (FF)
-     - 419 first, 0 after repair
+     - 419 first, 0 printed after repair, not measured
      - -
      - 60,219 cells placed, 79.09%
    * - engine rebuilt from a clean folder at 8 threads, scripts of 060e776, whole ``signoff`` (``2026-12-23-pcd_top-gds``)
@@ -556,7 +556,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -203.9 (global route)
      - -56,487
      - -79.1 (SS), -102.5 (FF)
-     - 458 first, 0 after repair
+     - 458 first, 0 printed after repair, not measured
      - -
      - 60,219 cells placed
    * - top detailed route from the global route database, final, GDS (same record)
@@ -620,7 +620,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -156.7
      - -54,648
      - -97.1 (SS), -89.4 (FF)
-     - 861 first, 0 after repair
+     - 861 first, 0 printed after repair, not measured
      - 2 router markers
      - 80,735 cells, 13,443.2 um2
    * - top whole ``signoff`` on the rebuilt routed database (same record)
@@ -668,7 +668,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -159.5 (first round)
      - -
      - -
-     - 861 first, 0 after repair
+     - 861 first, 0 printed after repair, not measured
      - -
      - 778 buffers in 482 nets
    * - top global route, slew margin 35% (same record)
@@ -676,7 +676,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -220.5 (first round)
      - -
      - -
-     - 861 first, 0 after repair
+     - 861 first, 0 printed after repair, not measured
      - -
      - 3,519 buffers in 1,947 nets
    * - top clock tree and global route on the repaired engine's views (``2026-12-24-pcd_engine-repair``)
@@ -684,7 +684,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -156.0
      - -19,825
      - -43.2 (SS), -57.3 (FF)
-     - 863 first, 0 after repair
+     - 863 first, 0 printed after repair, not measured
      - -
      - -
    * - top power and IR drop with the corrected limits, final database of the rebuild (``2026-12-24-pcd_top-power-ir``)
@@ -708,7 +708,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -228.7
      - -120,500
      - -155.9 (FF)
-     - 1,087 first, 0 after repair
+     - 1,087 first, 0 printed after repair, not measured
      - -
      - placement WNS -99.9, reverted
    * - top clock structure trials A to E on the rebuild's placement (``2026-12-24-pcd_top-spine-tree``)
@@ -772,7 +772,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -153.8
      - -45,023
      - -42.9 (SS), -61.3 (FF)
-     - 1,507 first, 0 after repair
+     - 1,507 first, 0 printed after repair, not measured
      - -
      - 3,542 slew buffers at the 35% margin
    * - engine B0 repair on the final engine (``2026-12-25-pcd_engine-b0``)
@@ -796,7 +796,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -182.6
      - -108,208
      - -91.9 (SS), -123.3 (FF)
-     - 1,476 first, 0 after repair
+     - 1,476 first, 0 printed after repair, not measured
      - -
      - M8 at zero capacity kept
    * - top clock tree with repeaters every 50 um, trial (``2026-12-25-pcd_top-clock-corners``)
@@ -804,7 +804,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -169.6
      - -41,068
      - -49.5 (SS), -69.9 (FF)
-     - 1,441 first, 0 after repair
+     - 1,441 first, 0 printed after repair, not measured
      - -
      - spread 62.7 ps at SS at the clock tree stage; setting kept at 100 um
    * - engine clock tree at fda2b59 for the input hold comparison (``2026-12-25-boundary-hold-reset``)
@@ -828,6 +828,30 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -311.1
      - -62,942
      - -97.1 (SS), -108.9 (FF)
-     - 1,245 first, 0 after repair
+     - 1,245 first, 1,503 after repair (printed as 0)
      - -
      - 60,471 cells placed; reset bound met by 30.0 ps
+   * - top detailed route on that global route, stopped (``2026-12-26-pcd_top-grt-balance``)
+     - second detailed route iteration
+     - -
+     - -
+     - -
+     - 1,503 left by the global route, printed as 0
+     - 51,708, then 7,773
+     - stopped after 2 h 22 min
+   * - top global route with the clock leaves balanced on the routes (``2026-12-26-pcd_top-grt-balance``)
+     - global route
+     - -263.5
+     - -34,379
+     - -53.2 (SS), -71.5 (FF)
+     - 1,245 first, 1,483 at the end
+     - -
+     - register groups within 732.7 to 753.2 ps at SS
+   * - engine B0 detailed route (``2026-12-26-pcd_engine-b0-route``)
+     - detailed route, stopped on DRT-1231
+     - -
+     - -
+     - -
+     - -
+     - 656 at the second iteration
+     - 2 h 26 min, 23.5 GB

@@ -12,9 +12,9 @@ The design is **not signed off**. RTL freeze was declared at fd7ec52, and three 
 
 The engine (`pcd_engine`) was rebuilt by `make` from an empty build folder with a buffer at every input and with the inputs that a spine register drives through wire alone (`rst_n`, `cfg_*`, `egr_credit` and the four `ctl_` answers) timed from its mean clock arrival instead of 30 ps after it, and its routed repair now mends a net over the slew limit by a faster Vt of its driver (run `2026-12-25-boundary-hold-reset`, scripts of 0898245). A whole `signoff run signoff/pcd_engine.toml` on its final database gives **SIGNOFF PASS pcd_engine** (29 checks passed, none pending), with setup +23.9 ps at SS and hold +0.07 ps at FF; the engine's inputs that a spine register drives hold by +6.7 ps at FF against their 0 ps minimum. `make checks` passes on it. The engine's B0 revision has not been signed off.
 
-The top (`pcd_top`) was last routed and signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, the power grid's via stacks beside the engine rows, M8 at zero capacity above the global route so that M7 opens over the engines, and the spine clock structure: a trunk up the centre channel and balanced repeater trees along the spine and the bands, with the engines' branches balanced over both corners (runs `2026-12-25-pcd_top-clock-corners` and `2026-12-25-pcd_top-route`). Its global route ends with no overflow, at -153.8 ps of setup at SS and -61.3 ps of hold at FF on global-route parasitics. Its detailed route stalled at about 300 violations, most of them at the egress stages in the north band, and was stopped with the session, so the rebuilt top has no routed database and has not been signed off again. It was rebuilt again by `make` on the engine views of run `2026-12-25-boundary-hold-reset` as far as its global route, which ends with no overflow but at -311.1 ps of setup at SS, worse in the same egress class, and -108.9 ps of hold at FF on global-route parasitics. Its constraints now bound the path by which `rst_n` asserts reset, through the clears of the synchroniser and the reset copies, to the registers behind `ingK_credit` and `egrJ_valid` to one period, which that global route meets by 30.0 ps.
+The top (`pcd_top`) was last routed and signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, the power grid's via stacks beside the engine rows, M8 at zero capacity above the global route so that M7 opens over the engines, and the spine clock structure: a trunk up the centre channel and balanced repeater trees along the spine and the bands, with the engines' branches balanced over both corners (runs `2026-12-25-pcd_top-clock-corners` and `2026-12-25-pcd_top-route`). Rebuilt by `make` on the engine views of run `2026-12-25-boundary-hold-reset`, its global route leaves 1,503 overflow, which the stage printed as zero from d827ab2 until 31b04d2 because it read a report that the router does not write, so the earlier records of the top's global route as free of overflow were not measurements (run `2026-12-26-pcd_top-grt-balance`). The overflow lies in the north band and over the top engines beside it, and in the spine and over the engine edges beside it. A detailed route started on that global route was stopped at its second iteration (7,773 violations after 2 h 22 min). The stage now balances the clock leaves again on the routes, which brings the register groups from 687 to 786 ps at SS to within 733 to 753 ps, and leaves 1,483 overflow, -263.5 ps of setup at SS (TNS -34.4 ns) and -71.5 ps of hold at FF (scripts of ed6c20d). The top on the current engine has no routed database, and has been neither signed off nor timed flat. Its constraints bound the path by which `rst_n` asserts reset, through the clears of the synchroniser and the reset copies, to the registers behind `ingK_credit` and `egrJ_valid` to one period, which the global route met by 30.0 ps before the clock balance (run `2026-12-25-boundary-hold-reset`).
 
-B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). The engine's B0 repair on the rebuilt engine changes 1,410 of its 2,631 allowed cells up to its global route (run `2026-12-25-boundary-hold-reset`); its detailed route was killed by the kernel's out-of-memory killer 55 minutes in, at 22.2 GB beside the engine's sign-off and a CI run, and B0 has not been signed off at either level. Release 1.0 has not been declared.
+B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). The engine's B0 repair on the rebuilt engine changes 1,410 of its 2,631 allowed cells up to its global route (run `2026-12-25-boundary-hold-reset`). Its detailed route was killed for memory once, and stopped once after 2 h 26 min on two pins without access points, of which the restart wrapper took only one (fixed, run `2026-12-26-pcd_engine-b0-route`), so B0 has not been signed off at either level. Release 1.0 has not been declared.
 
 Every open item stands in `signoff/pending` with its figure. Figures in the table below come from the run and commit named in each row; rows from run `2026-12-24-pcd_top-rebuild` describe the top as it was last routed, before the changes above.
 
@@ -40,7 +40,7 @@ Every open item stands in `signoff/pending` with its figure. Figures in the tabl
 | Engine B0 repair | at most 4% of instances changed, setup at or above zero | 1,410 of 2,631 changed to global route (1,146 Vt swaps, 304 resizes, 86 buffers); setup +23.9 ps and FF hold +1.0 ps after the swaps, not timed after the rest; not yet routed | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS -30.0 ps, TNS -0.59 ns (the reset bound to an egress valid register and the retry timers); +42.0 ps, TNS 0 in the build before | `2026-12-25-boundary-hold-reset`, 0898245; `2026-12-25-pcd_top-route`, 553d998 |
 | Top clock tree | spine registers within 60 ps at SS once routed, port registers within 44.4 ps of the mean, engines' leaves within 30 ps of the spine's mean at both corners, clock slew 60 ps at TT | clock tree stage: spread 63.9 ps (SS) and 51.7 ps (FF) on mean arrivals, port registers within 23.2 ps (SS) and 28.9 ps (FF), engines +6 to +27 ps (SS) and -20 to -10 ps (FF), clock slew 41.8 ps at SS; at global route the spine's leaves come out about 155 ps after the north band's; not routed | `2026-12-25-pcd_top-clock-corners`, 553d998; `2026-12-25-pcd_top-route`, 2d800c6; stands in `signoff/pending` |
-| Top setup and hold, global route | | SS setup -311.1 ps (TNS -62.9 ns), hold -97.1 ps at SS and -108.9 ps at FF, no overflow; the build before, on the engine of run `2026-12-25-pcd_engine-final`, read -153.8 ps (TNS -45.0 ns) and -61.3 ps at FF | `2026-12-25-boundary-hold-reset`, 0898245; `2026-12-25-pcd_top-route`, 2d800c6 |
+| Top setup, hold and overflow, global route | no overflow before detailed routing | SS setup -263.5 ps (TNS -34.4 ns), hold -53.2 ps at SS and -71.5 ps at FF, 1,483 overflow, with the clock leaves balanced on the routes; -311.1 ps (TNS -62.9 ns), -108.9 ps at FF and 1,503 overflow before that balance | `2026-12-26-pcd_top-grt-balance`, ed6c20d; stands in `signoff/pending` |
 | Top power, static IR drop | power with each engine at its own run's figure; IR 2.0% at the top | 401.23 mW; IR 27.89% VDD and 26.65% VSS, on the two rails beside the engine rows, whose via stacks are restored in the new grid but not yet measured | `signoff run --only power,ir` on `2026-12-24-pcd_top-rebuild` with the limits of 6ff4d08; stands in `signoff/pending` |
 | Top timing, routed and extracted, both modes | no violation | SS setup -156.7 ps on 1,125 endpoints (TNS -55.1 ns), hold -97.1 ps at SS on 541 endpoints; `rst_n` recovery passes | `signoff run` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
 | Top max transition, port buffers | 150 ps | 1,414 pins over at SS (worst 484.6 ps); every port buffered | same; stands in `signoff/pending` |
@@ -61,14 +61,14 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 
 ## Open items
 
-- Top timing. On the engine views of run `2026-12-25-boundary-hold-reset` the top's global route misses setup by 311.1 ps at SS (TNS -62.9 ns), worst at egress port 1's output stage data registers and egress port 0's buffer entries, and hold by 108.9 ps at FF, where the repair stopped with 676 endpoints left. On the views before it the same stage missed setup by 153.8 ps (TNS -45.0 ns), and the class figures below are from that build. The egress side holds the three worst classes: the crossbar's gate enables from the engines' `egr_valid` (68 endpoints, -153.8 ps), the egress stage registers in the north band fed by each port's read select (288, -126.9 ps) and the egress buffer entries (355, -115.6 ps); the ingress pin registers miss by up to 41.6 ps on 511 endpoints (run `2026-12-25-pcd_top-route`). Placement bounds for the egress port buffers, or a register stage with its reason, are the next changes.
-- Clock tree once routed. At the clock tree stage the spine structure meets the port register bound and the engines' balance at both corners, and spreads the registers over 63.9 ps at SS. On global-route parasitics the spine's upper tree nodes, which drive up to 188 um of wire each, make the spine's leaves about 155 ps later than the north band's. Repeaters at 50 um did not remove the lag at global route (-169.6 ps of setup), because the spine's clock nets are detoured through the congested spine while the trunk to the north band runs up the open centre channel. A route of the clock nets ahead of the signal nets, with the delay buffers set on its parasitics, comes next.
+- Top timing and congestion. The top's global route leaves 1,483 overflow: about 620 of it in the north band (10.25 um high, with both egress stages, their repair buffers and the 518 egress pins) and over the top engines beside it, where the router has no horizontal capacity, and about 670 in the spine and over the engine edges beside it (run `2026-12-26-pcd_top-grt-balance`). On its routes setup misses by 263.5 ps at SS, worst from each egress port's read select in the spine to its stage registers in the north band, whose nets run on M2 and M3 at twice their bounding box (1,027 ps of data path against 752 ps estimated). The stage repairs setup on placement estimates only, because `repair_timing` on the top's global-route parasitics stops with EST-0104 while overflow remains. The overflow must go before the next detailed route; taller bands (`TOP_BAND`) and placement bounds for the egress port buffers, or a register stage with its reason, are the next changes.
+- Clock tree once routed. At the clock tree stage the spine structure meets the port register bound and the engines' balance at both corners, and spreads the registers over 63.9 ps at SS. On the global routes its register groups spread from 687 to 786 ps at SS, the spine's east half latest, because the spine's clock nets are detoured through the congested spine. The routing stage now balances them again on the routes, to within 733 to 753 ps (run `2026-12-26-pcd_top-grt-balance`). Detailed routing and extraction may move them again.
 - The tree builder's double spacing on its 1,629 root nets sent the top's global route into a restart loop; the rules are now cleared before the route, so the structure's long nets run at default width and spacing.
 - IR drop at the top (27.89%) stays open until a final database with the fixed grid is signed off.
 - M7 over the engines opens for the global router (4,497,066 M7 resources against 1,970,682 with M7 on top), and the global route with it times better than a trial with M7 on top (-153.8 against -182.6 ps of setup, run `2026-12-25-pcd_top-route`; the trial ran at 4 threads). The nets between the south band and the spine still go through the channels.
-- The last detailed route of the top left one short over `u_engine_2` (`net68193`). The abstract now obstructs the whole outline; the rebuilt top's detailed route stalled at about 300 violations, 80% of them in one 50 um square of the north band at an egress stage, and was stopped (run `2026-12-25-pcd_top-route`), so whether the short is gone is not known.
+- The last detailed route of the top left one short over `u_engine_2` (`net68193`). The abstract now obstructs the whole outline, but no top has been routed in detail to the end since, so whether the short is gone is not known.
 - RTL match at the top. The 86 unpaired registers are explained and fixed in the RTL, and the check pairs every register on a database written from the synthesized netlist. The pending row stays until a routed top confirms it.
-- B0. On the rebuilt engine the B0 repair to its global route changes 1,410 of 2,631 allowed cells (run `2026-12-25-boundary-hold-reset`). Its detailed route was killed by the out-of-memory killer at 22.2 GB beside other runs, and no B0 database has been signed off at either level. The top's B0 rules exist, but its trial ran only on the old routed top. B0's 100 ps slew limit comes from its SDC, because the locked limits' `max_slew_ns` cannot be restated.
+- B0. On the rebuilt engine the B0 repair to its global route changes 1,410 of 2,631 allowed cells (run `2026-12-25-boundary-hold-reset`). Its detailed route has not ended in either of two tries (run `2026-12-26-pcd_engine-b0-route`), and no B0 database has been signed off at either level. The top's B0 rules exist, but its trial ran only on the old routed top. B0's 100 ps slew limit comes from its SDC, because the locked limits' `max_slew_ns` cannot be restated.
 - The top's B0 exposure (8,694 against 3,229 allowed, run `2026-12-24-pcd_top-rebuild`) has not been measured on the rebuilt top, which repairs slew with a 35% margin for it.
 - The hand-off target (`make handoff`) was run only on older A0 databases, and not for B0.
 - The top's functional crossings from `scan_in` into the engines' chains are listed as static in `signoff/pcd_top.toml`, which sign-off takes on the reason alone.
