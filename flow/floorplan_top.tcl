@@ -40,12 +40,15 @@ set row_height 0.270
 set spine_height [expr {ceil($spine_height / $row_height) * $row_height}]
 set channel $::env(ENGINE_CHANNEL)
 set edge $::env(TOP_EDGE)
+set band $::env(TOP_BAND)
 
 # Frame the die around two rows of four engines
+# The south and north bands, which hold the ingress and egress pin registers, are TOP_BAND high, and the west and
+# east margins TOP_EDGE wide.
 set site_width 0.054
 set die_width [expr {2 * $edge + 4 * $engine_width + 3 * $channel}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
-set die_height [expr {2 * $edge + 2 * $engine_height + $spine_height}]
+set die_height [expr {2 * $band + 2 * $engine_height + $spine_height}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
 set margin 1.080
 initialize_floorplan -site asap7sc7p5t \
@@ -58,7 +61,7 @@ puts [format "Top: die %.3f x %.3f um, engine %.3f x %.3f um, spine %.3f um, cha
 
 # Place the engines
 # u_engine_0..3 face the spine from the north as R0, u_engine_4..7 from the south as MX.
-set top_y [expr {$edge + $engine_height + $spine_height}]
+set top_y [expr {$band + $engine_height + $spine_height}]
 foreach inst $engines {
   regexp {([0-9]+)$} [$inst getName] -> index
   set column [expr {$index % 4}]
@@ -66,7 +69,7 @@ foreach inst $engines {
   if {$index < 4} {
     place_macro -macro_name [$inst getName] -location [list $x $top_y] -orientation R0
   } else {
-    place_macro -macro_name [$inst getName] -location [list $x $edge] -orientation MX
+    place_macro -macro_name [$inst getName] -location [list $x $band] -orientation MX
   }
   $inst setPlacementStatus FIRM
 }
@@ -82,7 +85,7 @@ foreach inst $engines {
 # and spreads the spine by its placement density instead.
 set channel_blockages 0
 if {$::env(CHANNEL_BLOCKAGE) ne "none"} {
-  foreach row_y [list $edge $top_y] {
+  foreach row_y [list $band $top_y] {
     for {set column 0} {$column < 3} {incr column} {
       set x_low [expr {$edge + $column * ($engine_width + $channel) + $engine_width}]
       set blockage [odb::dbBlockage_create $block \
@@ -115,7 +118,7 @@ for {set column 1} {$column < 4} {incr column} {
   set centre [expr {$edge + $column * ($engine_width + $channel) - $channel / 2.0}]
   lappend open_x [expr {$centre - $mouth / 2.0}] [expr {$centre + $mouth / 2.0}]
 }
-set band_top [ord::microns_to_dbu $edge]
+set band_top [ord::microns_to_dbu $band]
 foreach {x_low x_high} [list $edge {*}$open_x [expr {$die_width - $edge}]] {
   odb::dbBlockage_create $block [ord::microns_to_dbu $x_low] 0 [ord::microns_to_dbu $x_high] $band_top
 }
@@ -194,7 +197,7 @@ foreach port {0 1} column {0 2} {
 puts "Pins: [llength $ingress] ingress and [llength $egress] egress, one channel a port"
 
 # Place the scan pins on the west and east edges along the spine
-set spine_low [expr {$edge + $engine_height}]
+set spine_low [expr {$band + $engine_height}]
 foreach side {west east} {
   set names [set $side]
   set pitch [expr {floor($spine_height / [llength $names] / 0.048) * 0.048}]
