@@ -99,6 +99,14 @@ The global route stage by ``make`` with these scripts
 
 The register groups end between 732.7 and 753.2 ps at SS. The figures differ from the trial's by up to 13 ps, because the trial's first round started in a new session from the saved routes.
 
+The two constraint changes of run ``2026-12-25-boundary-hold-reset`` read on this database with global-route parasitics (the probe script of that run)::
+
+    g_egress[0].u_port.u_stage.pin_valid_reg/D (SDFHx1_ASAP7_75t_L)  869.41  839.41   30.00 (MET)
+    Summary SS: worst hold at register-driven engine inputs 103.2 ps, overall setup -263.5 hold -53.2
+    Summary FF: worst hold at register-driven engine inputs 38.1 ps, overall setup 104.2 hold -71.5
+
+The reset assertion bound holds by 30.0 ps, and the top's own timing holds the engines' register-driven inputs by 38.1 ps at FF against the engine's views (12.7 ps before the balance). Flat timing across the boundary needs a routed top.
+
 Repair on the routes
 --------------------
 

@@ -12,7 +12,7 @@ The design is **not signed off**. RTL freeze was declared at fd7ec52, and three 
 
 The engine (`pcd_engine`) was rebuilt by `make` from an empty build folder with a buffer at every input and with the inputs that a spine register drives through wire alone (`rst_n`, `cfg_*`, `egr_credit` and the four `ctl_` answers) timed from its mean clock arrival instead of 30 ps after it, and its routed repair now mends a net over the slew limit by a faster Vt of its driver (run `2026-12-25-boundary-hold-reset`, scripts of 0898245). A whole `signoff run signoff/pcd_engine.toml` on its final database gives **SIGNOFF PASS pcd_engine** (29 checks passed, none pending), with setup +23.9 ps at SS and hold +0.07 ps at FF; the engine's inputs that a spine register drives hold by +6.7 ps at FF against their 0 ps minimum. `make checks` passes on it. The engine's B0 revision has not been signed off.
 
-The top (`pcd_top`) was last routed and signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, the power grid's via stacks beside the engine rows, M8 at zero capacity above the global route so that M7 opens over the engines, and the spine clock structure: a trunk up the centre channel and balanced repeater trees along the spine and the bands, with the engines' branches balanced over both corners (runs `2026-12-25-pcd_top-clock-corners` and `2026-12-25-pcd_top-route`). Rebuilt by `make` on the engine views of run `2026-12-25-boundary-hold-reset`, its global route leaves 1,503 overflow, which the stage printed as zero from d827ab2 until 31b04d2 because it read a report that the router does not write, so the earlier records of the top's global route as free of overflow were not measurements (run `2026-12-26-pcd_top-grt-balance`). The overflow lies in the north band and over the top engines beside it, and in the spine and over the engine edges beside it. A detailed route started on that global route was stopped at its second iteration (7,773 violations after 2 h 22 min). The stage now balances the clock leaves again on the routes, which brings the register groups from 687 to 786 ps at SS to within 733 to 753 ps, and leaves 1,483 overflow, -263.5 ps of setup at SS (TNS -34.4 ns) and -71.5 ps of hold at FF (scripts of ed6c20d). The top on the current engine has no routed database, and has been neither signed off nor timed flat. Its constraints bound the path by which `rst_n` asserts reset, through the clears of the synchroniser and the reset copies, to the registers behind `ingK_credit` and `egrJ_valid` to one period, which the global route met by 30.0 ps before the clock balance (run `2026-12-25-boundary-hold-reset`).
+The top (`pcd_top`) was last routed and signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, the power grid's via stacks beside the engine rows, M8 at zero capacity above the global route so that M7 opens over the engines, and the spine clock structure: a trunk up the centre channel and balanced repeater trees along the spine and the bands, with the engines' branches balanced over both corners (runs `2026-12-25-pcd_top-clock-corners` and `2026-12-25-pcd_top-route`). Rebuilt by `make` on the engine views of run `2026-12-25-boundary-hold-reset`, its global route leaves 1,503 overflow, which the stage printed as zero from d827ab2 until 31b04d2 because it read a report that the router does not write, so the earlier records of the top's global route as free of overflow were not measurements (run `2026-12-26-pcd_top-grt-balance`). The overflow lies in the north band and over the top engines beside it, and in the spine and over the engine edges beside it. A detailed route started on that global route was stopped at its second iteration (7,773 violations after 2 h 22 min). The stage now balances the clock leaves again on the routes, which brings the register groups from 687 to 786 ps at SS to within 733 to 753 ps, and leaves 1,483 overflow, -263.5 ps of setup at SS (TNS -34.4 ns) and -71.5 ps of hold at FF (scripts of ed6c20d). The top on the current engine has no routed database, and has been neither signed off nor timed flat. Its constraints bound the path by which `rst_n` asserts reset, through the clears of the synchroniser and the reset copies, to the registers behind `ingK_credit` and `egrJ_valid` to one period, which the balanced global route meets by 30.0 ps, and the top's own timing there holds the engines' register-driven inputs by 38.1 ps at FF against the engine's views (run `2026-12-26-pcd_top-grt-balance`).
 
 B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). The engine's B0 repair on the rebuilt engine changes 1,410 of its 2,631 allowed cells up to its global route (run `2026-12-25-boundary-hold-reset`). Its detailed route was killed for memory once, and stopped once after 2 h 26 min on two pins without access points, of which the restart wrapper took only one (fixed, run `2026-12-26-pcd_engine-b0-route`), so B0 has not been signed off at either level. Release 1.0 has not been declared.
 
