@@ -14,7 +14,7 @@ Detailed route stopped
         Completing 100% with 7773 violations.
         elapsed time = 01:03:58
 
-The first iteration took twice as long as in run ``2026-12-25-pcd_top-route`` (which reached its seventeenth in 2 h 5 min). The route was stopped 2 h 22 min in, because the reading below showed that it had started from a global route with overflow.
+Each of the first two iterations took about an hour, where run ``2026-12-25-pcd_top-route`` had reached its seventeenth iteration in 2 h 5 min. The route was stopped 2 h 22 min in, because the reading below showed that it had started from a global route with overflow.
 
 Overflow that the stage printed as zero
 ---------------------------------------
