@@ -119,7 +119,34 @@ in the route stage's own session after the balance, and in a new session on the 
 Taller bands, trial
 -------------------
 
-``TOP_BAND`` (6d5bee5) sets the height of the south and north bands apart from the west and east margins. A first trial raised ``TOP_EDGE`` to 15 um, which widened the die to 761.130 um and its area to 339,289 um2, over the 335,000 um2 goal, and was stopped. With ``TOP_BAND=15.0`` on make's command line, in a build folder of its own with the scripts of ed6c20d and the engine's views, the die is 751.140 x 445.770 um (334,836 um2), and placement gave 61,074 cells at 77.34% and -133.7 ps of setup (TNS -16.7 ns), worst from egress port 1's ``retry_source`` in the north band to the dispatcher's retry timers, against -30.0 ps on the 10 um bands. Its first global route was still in the router's maze routing 71 minutes in, against 61 minutes for the first route on the 10 um bands beside the same runs, when the session had to end, so the trial gives no overflow figure, and ``TOP_BAND`` stays at 10.0. A clock tree session of the stopped ``TOP_EDGE`` trial, left running in the same folder, wrote its database there before the trial's own stage replaced it, so the trial's clock tree log mixes both and is not quoted.
+``TOP_BAND`` (6d5bee5) sets the height of the south and north bands apart from the west and east margins. A first trial raised ``TOP_EDGE`` to 15 um, which widened the die to 761.130 um and its area to 339,289 um2, over the 335,000 um2 goal, and was stopped. With ``TOP_BAND=15.0`` on make's command line, in a build folder of its own with the scripts of ed6c20d and the engine's views, the die is 751.140 x 445.770 um (334,836 um2), and placement gave 61,074 cells at 77.34% and -133.7 ps of setup (TNS -16.7 ns), worst from egress port 1's ``retry_source`` in the north band to the dispatcher's retry timers, against -30.0 ps on the 10 um bands. Its first global route ended after 72 minutes with more overflow than on the 10 um bands, and the trial was then stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First global route, overflow
+     - 10 um bands (``make`` above)
+     - 15 um bands (trial)
+   * - over the top engines within 36 um of the north band, no capacity
+     - 509
+     - 936
+   * - north band
+     - 120
+     - 63
+   * - spine
+     - 293
+     - 185
+   * - over the engine edges next to the spine, no capacity
+     - 179
+     - 110
+   * - elsewhere
+     - 144
+     - 726
+   * - total
+     - 1,245
+     - 2,020
+
+The taller north band holds its own wires better, but the router puts more horizontal wire over the top engines beside it, where there is no horizontal capacity, and more elsewhere, which was not broken down further. ``TOP_BAND`` stays at 10.0. A clock tree session of the stopped ``TOP_EDGE`` trial, left running in the same folder, wrote its database there before the trial's own stage replaced it, so the trial's clock tree log mixes both and is not quoted.
 
 Not done
 --------

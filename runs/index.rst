@@ -856,10 +856,10 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 656 at the second iteration
      - 2 h 26 min, 23.5 GB
    * - top with 15 um south and north bands, trial (``2026-12-26-pcd_top-grt-balance``)
-     - first global route, stopped with the session
+     - first global route, then stopped
      - -133.7 (placement)
      - -16,726 (placement)
      - -
-     - -
+     - 2,020 first (1,245 on 10 um bands)
      - -
      - 61,074 cells, 77.34%, die 334,836 um2

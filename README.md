@@ -61,7 +61,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 
 ## Open items
 
-- Top timing and congestion. The top's global route leaves 1,483 overflow: about 620 of it in the north band (10.25 um high, with both egress stages, their repair buffers and the 518 egress pins) and over the top engines beside it, where the router has no horizontal capacity, and about 670 in the spine and over the engine edges beside it (run `2026-12-26-pcd_top-grt-balance`). On its routes setup misses by 263.5 ps at SS, worst from each egress port's read select in the spine to its stage registers in the north band, whose nets run on M2 and M3 at twice their bounding box (1,027 ps of data path against 752 ps estimated). The stage repairs setup on placement estimates only, because `repair_timing` on the top's global-route parasitics stops with EST-0104 while overflow remains. The overflow must go before the next detailed route; taller bands (`TOP_BAND`) and placement bounds for the egress port buffers, or a register stage with its reason, are the next changes.
+- Top timing and congestion. The top's global route leaves 1,483 overflow: about 620 of it in the north band (10.25 um high, with both egress stages, their repair buffers and the 518 egress pins) and over the top engines beside it, where the router has no horizontal capacity, and about 670 in the spine and over the engine edges beside it (run `2026-12-26-pcd_top-grt-balance`). On its routes setup misses by 263.5 ps at SS, worst from each egress port's read select in the spine to its stage registers in the north band, whose nets run on M2 and M3 at twice their bounding box (1,027 ps of data path against 752 ps estimated). The stage repairs setup on placement estimates only, because `repair_timing` on the top's global-route parasitics stops with EST-0104 while overflow remains. The overflow must go before the next detailed route. Bands of 15 um (`TOP_BAND`) gave more overflow at the first route (2,020 against 1,245), most of it over the top engines beside the north band, so the next changes are placement bounds for the egress port buffers and stages, or a register stage with its reason, and fewer horizontal wires at the north band.
 - Clock tree once routed. At the clock tree stage the spine structure meets the port register bound and the engines' balance at both corners, and spreads the registers over 63.9 ps at SS. On the global routes its register groups spread from 687 to 786 ps at SS, the spine's east half latest, because the spine's clock nets are detoured through the congested spine. The routing stage now balances them again on the routes, to within 733 to 753 ps (run `2026-12-26-pcd_top-grt-balance`). Detailed routing and extraction may move them again.
 - The tree builder's double spacing on its 1,629 root nets sent the top's global route into a restart loop; the rules are now cleared before the route, so the structure's long nets run at default width and spacing.
 - IR drop at the top (27.89%) stays open until a final database with the fixed grid is signed off.
