@@ -75,6 +75,10 @@ Read on the global routes (a probe script, not committed), the mean clock arriva
      - -97.1 ps, -108.9 ps
      - -57.8 ps, -73.3 ps
 
+The picture is the balanced global route's database, drawn by ``flow/clock_picture.tcl`` and ``flow/clock_picture.py`` with the colours of run ``2026-12-25-pcd_top-route`` (engines hatched, egress ports green, ingress ports blue, egress crossbar orange, dispatcher purple, the clock structure red). The egress ports' cells fill the spine beside the centre channel and run up the channels between the engines to their stages at the edge band.
+
+.. image:: 2026-12-26-pcd_top-grt-balance.png
+
 The worst path after the balance is the one before it, egress port 1's read select to its stage register in the north band (``g_egress[1].u_port.read_select[12]_reg`` to ``u_stage.pin_data[6]_reg``). On placement estimates its data path takes 752 ps, on the routes 1,027 ps. Its nets run on M2 and M3 and twice their bounding box through the spine and the channel between ``u_engine_2`` and ``u_engine_3`` (``net81606``: 51 um of bounding box, 23.4 fF routed against 10.1 fF estimated)::
 
     wire81606/Y   (BUFx3)   83.65 ps   23.35 fF   guides M2 24, M3 95, M4 18
@@ -145,6 +149,10 @@ Taller bands, trial
    * - total
      - 1,245
      - 2,020
+
+The trial's placement, drawn by ``flow/image.py`` from its ``3_place.def``:
+
+.. image:: 2026-12-26-pcd_top-grt-balance-bands.png
 
 The taller north band holds its own wires better, but the router puts more horizontal wire over the top engines beside it, where there is no horizontal capacity, and more elsewhere, which was not broken down further. ``TOP_BAND`` stays at 10.0. A clock tree session of the stopped ``TOP_EDGE`` trial, left running in the same folder, wrote its database there before the trial's own stage replaced it, so the trial's clock tree log mixes both and is not quoted.
 

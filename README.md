@@ -39,7 +39,7 @@ Every open item stands in `signoff/pending` with its figure. Figures in the tabl
 | Engine B0 exposure (own check) | under 3% of instances for A0's margins | 682 of 64,571 instances, 1.1% (671 nets over 100 ps, 11 endpoints under 5 ps) | `make checks` on `2026-12-25-pcd_engine-final`, 2d800c6 |
 | Engine B0 repair | at most 4% of instances changed, setup at or above zero | 1,410 of 2,631 changed to global route (1,146 Vt swaps, 304 resizes, 86 buffers); setup +23.9 ps and FF hold +1.0 ps after the swaps, not timed after the rest; not yet routed | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS -30.0 ps, TNS -0.59 ns (the reset bound to an egress valid register and the retry timers); +42.0 ps, TNS 0 in the build before | `2026-12-25-boundary-hold-reset`, 0898245; `2026-12-25-pcd_top-route`, 553d998 |
-| Top clock tree | spine registers within 60 ps at SS once routed, port registers within 44.4 ps of the mean, engines' leaves within 30 ps of the spine's mean at both corners, clock slew 60 ps at TT | clock tree stage: spread 63.9 ps (SS) and 51.7 ps (FF) on mean arrivals, port registers within 23.2 ps (SS) and 28.9 ps (FF), engines +6 to +27 ps (SS) and -20 to -10 ps (FF), clock slew 41.8 ps at SS; at global route the spine's leaves come out about 155 ps after the north band's; not routed | `2026-12-25-pcd_top-clock-corners`, 553d998; `2026-12-25-pcd_top-route`, 2d800c6; stands in `signoff/pending` |
+| Top clock tree | spine registers within 60 ps at SS once routed, port registers within 44.4 ps of the mean, engines' leaves within 30 ps of the spine's mean at both corners, clock slew 60 ps at TT | clock tree stage: spread 63.9 ps (SS) and 51.7 ps (FF) on mean arrivals, port registers within 23.2 ps (SS) and 28.9 ps (FF), engines +6 to +27 ps (SS) and -20 to -10 ps (FF), clock slew 41.8 ps at SS; at global route on the engine views of run `2026-12-25-boundary-hold-reset` the register groups spread from 687 to 786 ps at SS, and within 732.7 to 753.2 ps once balanced on the routes; not routed in detail | `2026-12-25-pcd_top-clock-corners`, 553d998; `2026-12-26-pcd_top-grt-balance`, ed6c20d; stands in `signoff/pending` |
 | Top setup, hold and overflow, global route | no overflow before detailed routing | SS setup -263.5 ps (TNS -34.4 ns), hold -53.2 ps at SS and -71.5 ps at FF, 1,483 overflow, with the clock leaves balanced on the routes; -311.1 ps (TNS -62.9 ns), -108.9 ps at FF and 1,503 overflow before that balance | `2026-12-26-pcd_top-grt-balance`, ed6c20d; stands in `signoff/pending` |
 | Top power, static IR drop | power with each engine at its own run's figure; IR 2.0% at the top | 401.23 mW; IR 27.89% VDD and 26.65% VSS, on the two rails beside the engine rows, whose via stacks are restored in the new grid but not yet measured | `signoff run --only power,ir` on `2026-12-24-pcd_top-rebuild` with the limits of 6ff4d08; stands in `signoff/pending` |
 | Top timing, routed and extracted, both modes | no violation | SS setup -156.7 ps on 1,125 endpoints (TNS -55.1 ns), hold -97.1 ps at SS on 541 endpoints; `rst_n` recovery passes | `signoff run` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
@@ -61,7 +61,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 
 ## Open items
 
-- Top timing and congestion. The top's global route leaves 1,483 overflow: about 620 of it in the north band (10.25 um high, with both egress stages, their repair buffers and the 518 egress pins) and over the top engines beside it, where the router has no horizontal capacity, and about 670 in the spine and over the engine edges beside it (run `2026-12-26-pcd_top-grt-balance`). On its routes setup misses by 263.5 ps at SS, worst from each egress port's read select in the spine to its stage registers in the north band, whose nets run on M2 and M3 at twice their bounding box (1,027 ps of data path against 752 ps estimated). The stage repairs setup on placement estimates only, because `repair_timing` on the top's global-route parasitics stops with EST-0104 while overflow remains. The overflow must go before the next detailed route. Bands of 15 um (`TOP_BAND`) gave more overflow at the first route (2,020 against 1,245), most of it over the top engines beside the north band, so the next changes are placement bounds for the egress port buffers and stages, or a register stage with its reason, and fewer horizontal wires at the north band.
+- Top timing and congestion. The top's global route leaves 1,483 overflow: about 620 of it in the north band (10.25 um high, with both egress stages, their repair buffers and the 518 egress pins) and over the top engines beside it, where the router has no horizontal capacity, and about 670 in the spine and over the engine edges beside it (run `2026-12-26-pcd_top-grt-balance`). On its routes setup misses by 263.5 ps at SS, worst from each egress port's read select in the spine to its stage registers in the north band, whose nets run on M2 and M3 at twice their bounding box (1,027 ps of data path against 752 ps estimated). The stage repairs setup on placement estimates only, because `repair_timing` on the top's global-route parasitics stops with EST-0104 while overflow remains. The overflow must go before the next detailed route. Bands of 15 um (`TOP_BAND`) gave more overflow at the first route (2,020 against 1,245, trial in run `2026-12-26-pcd_top-grt-balance` with the scripts of 6d5bee5), most of it over the top engines beside the north band, so the next changes are placement bounds for the egress port buffers and stages, or a register stage with its reason, and fewer horizontal wires at the north band.
 - Clock tree once routed. At the clock tree stage the spine structure meets the port register bound and the engines' balance at both corners, and spreads the registers over 63.9 ps at SS. On the global routes its register groups spread from 687 to 786 ps at SS, the spine's east half latest, because the spine's clock nets are detoured through the congested spine. The routing stage now balances them again on the routes, to within 733 to 753 ps (run `2026-12-26-pcd_top-grt-balance`). Detailed routing and extraction may move them again.
 - The tree builder's double spacing on its 1,629 root nets sent the top's global route into a restart loop; the rules are now cleared before the route, so the structure's long nets run at default width and spacing.
 - IR drop at the top (27.89%) stays open until a final database with the fixed grid is signed off.
