@@ -84,7 +84,7 @@ The test command, which `.ci/run` calls after installing its packages:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side; a run from a clean clone with an empty HOME took 15 min 24 s on an idle machine (commit b6f1543) and 27 min 41 s, 23 min 5 s, 24 min 41 s and 25 min 30 s with routing runs and trials beside it (commits 5ed9a1f, 2926d6a, fd7ec52 and ff9f7fc). On the replaced machine it took 20 min 11 s beside the engine's build (060e776) and 14 min 56 s beside the end of the top's sign-off run (8b35eee), 18 min 5 s beside the engine's sign-off run and the top's clock tree stage (4608519), 15 min 31 s beside the top's clock tree stage (22f65a2), 17 min 14 s (6588842), 14 min 41 s beside the engine's detailed route and the top's global route (6c2ea28), 15 min 14 s beside the top's global route (7ef393b), 14 min 12 s beside the end of the top's clock tree trials (64cfa29), 23 min 28 s beside the engine's sign-off run and its B0 route (615e3eb), and 20 min 44 s beside the top's clock tree stage (6d5bee5). Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side; a run from a clean clone with an empty HOME took 15 min 24 s on an idle machine (commit b6f1543) and 27 min 41 s, 23 min 5 s, 24 min 41 s and 25 min 30 s with routing runs and trials beside it (commits 5ed9a1f, 2926d6a, fd7ec52 and ff9f7fc). On the replaced machine it took 20 min 11 s beside the engine's build (060e776) and 14 min 56 s beside the end of the top's sign-off run (8b35eee), 18 min 5 s beside the engine's sign-off run and the top's clock tree stage (4608519), 15 min 31 s beside the top's clock tree stage (22f65a2), 17 min 14 s (6588842), 14 min 41 s beside the engine's detailed route and the top's global route (6c2ea28), 15 min 14 s beside the top's global route (7ef393b), 14 min 12 s beside the end of the top's clock tree trials (64cfa29), 23 min 28 s beside the engine's sign-off run and its B0 route (615e3eb), 20 min 44 s beside the top's clock tree stage (6d5bee5), and 23 min 50 s beside the top's band trial (72c31e7). Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
 
 `make` builds both levels to GDS: the engine through routing, a timing repair on its extracted routes, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. From a clean folder on this machine (run `2026-12-23-pcd_top-gds`, 8 threads) the engine took 2 h 10 min to its views (routing 1 h 35 min, 28.1 GB). In run `2026-12-24-pcd_top-rebuild` the engine took 1 h 31 min from its clock tree to its views (detailed routing 1 h 8 min, 24.8 GB), and the top its floorplan and placement 7 min, its clock tree 14 min, its global routing and repairs 27 min, and its detailed routing 1 h 43 min at a peak of 37.7 GB, so nothing large should run beside it. In run `2026-12-25-boundary-hold-reset` the engine took 2 h 29 min from an empty folder to its views (detailed routing 1 h 50 min, 24.8 GB), and the engine's B0 detailed route (about 22 GB) was killed for memory beside a sign-off run and CI. In run `2026-12-26-pcd_top-grt-balance` the top's global route stage with its clock balance took 1 h 17 min at 5.95 GB. The engine's whole `signoff` run takes about 28 to 38 minutes at `-j 6`, the top's about 2 hours at `-j 10`. `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
 
