@@ -72,7 +72,7 @@ Each SDC holds the constraints of one mode, written from the routed database wit
 Outline and pins
 ----------------
 
-The top is a rectangle of 750.708 x 435.78 um (run ``2026-12-25-pcd_top-spine``). Its core is inset by 1.08 um on every side. Two rows of four engines stand around a horizontal spine, 10 um in from the edges, with channels of 11.5 um between the engines. The top row (``u_engine_0`` to ``u_engine_3``, orientation R0) starts at y = 249.49 um and the bottom row (``u_engine_4`` to ``u_engine_7``, MX) at y = 10 um, so the spine lies between y = 186.04 and 249.49 um. The engine is 174.042 x 176.04 um. Every signal pin is 0.4 um deep from the die edge.
+The top is a rectangle of 751.14 x 443.34 um (run ``2026-12-26-pcd_top-egress-spread``). Its core is inset by 1.08 um on every side. Two rows of four engines stand around a horizontal spine, 10 um in from the edges, with channels of 11.5 um between the engines. The top row (``u_engine_0`` to ``u_engine_3``, orientation R0) starts at y = 257.05 um and the bottom row (``u_engine_4`` to ``u_engine_7``, MX) at y = 10 um, so the spine lies between y = 186.04 and 257.05 um. The engine is 174.15 x 176.04 um. Every signal pin is 0.4 um deep from the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -85,31 +85,31 @@ The top is a rectangle of 750.708 x 435.78 um (run ``2026-12-25-pcd_top-spine``)
    * - ``ing0_*``
      - south
      - M5
-     - x = 184.572 to 194.988
+     - x = 184.668 to 195.084
    * - ``ing1_*``
      - south
      - M5
-     - x = 370.092 to 380.508, around ``clk`` and ``rst_n``
+     - x = 370.332 to 380.748, around ``clk`` and ``rst_n``
    * - ``ing2_*``
      - south
      - M3
-     - x = 370.089 to 380.493
+     - x = 370.305 to 380.709
    * - ``ing3_*``
      - south
      - M5
-     - x = 555.660 to 566.076
+     - x = 555.996 to 566.364
    * - ``clk``, ``rst_n``
      - south
      - M5
-     - x = 375.276 and 375.324
+     - x = 375.516 and 375.564
    * - ``egr0_*``
      - north
-     - M3, M5
-     - x = 184.545 to 195.021
+     - M3
+     - x = 69.921 to 308.997, ``egr0_valid``, ``egr0_last`` and ``egr0_ready`` in the middle
    * - ``egr1_*``
      - north
-     - M3, M5
-     - x = 555.633 to 566.109
+     - M3
+     - x = 441.225 to 680.265, ``egr1_valid``, ``egr1_last`` and ``egr1_ready`` in the middle
    * - ``scan_en``, ``scan_in[252:0]``
      - west
      - M4
@@ -123,7 +123,7 @@ The top is a rectangle of 750.708 x 435.78 um (run ``2026-12-25-pcd_top-spine``)
      - M9
      - straps over the full core height, below
 
-Each ingress port faces one of the three channels between the bottom-row engines and each egress port one of the outer channels between the top-row engines, so you route the ports' wires to those mouths. The positions follow from the top's floorplan script and its settings. The top routes its signals on M1 to M7 and carries only power on M8 and M9. Its abstract obstructs every metal layer over the whole outline, so you route nothing across the block and land only your supply grid on its M9 straps.
+Each ingress port faces one of the three channels between the bottom-row engines, so you route its wires to that mouth. Each egress port's pins spread over 240 um of the north edge, centred on one of the outer channels between the top-row engines, in bit order with the control pins in the middle. The positions follow from the top's floorplan script and its settings. The top routes its signals on M1 to M7 and carries only power on M8 and M9. Its abstract obstructs every metal layer over the whole outline, so you route nothing across the block and land only your supply grid on its M9 straps.
 
 Inside the block the engine's pins are all on its spine face (the south edge of its master, on M5), from x = 3.08 to 170.96 um, and its supply pins are its M6 straps. You need these only if you place the engine yourself.
 

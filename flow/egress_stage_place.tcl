@@ -1,10 +1,10 @@
 # Egress output stage placement
 
 # Each port's stage registers and clock gates are fixed in the band between the top engines and the north edge,
-# before global placement, so that egrJ_ready and the pin register paths stay local. Data registers go nearest the
-# pin of their bit and the control registers and clock gates nearest egrJ_ready. The cells fill the band's rows
-# column by column at half density, which leaves room for the stage's multiplexers and buffers around them.
-# Expects block, band_low and margin from the floorplan.
+# before global placement, so that egrJ_ready and the pin register paths stay local. The pin and skid registers of
+# each data bit stand under the pin of that bit, and the control registers and clock gates under egrJ_ready. Each
+# cell keeps a free site on each side, which leaves room for the stage's multiplexers and buffers around them.
+# Expects block and band_low from the floorplan.
 
 set band_rows {}
 foreach row [$block getRows] {
@@ -18,12 +18,12 @@ if {[llength $band_rows] < 8} {
   error "only [llength $band_rows] rows in the north band"
 }
 
-# Collect the taps and end caps already in the band
+# Collect the taps and end caps already in each band row
 set blocked {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$inst isPlaced] && [$box yMin] >= [ord::microns_to_dbu $band_low]} {
-    lappend blocked [list [$box xMin] [$box yMin] [$box xMax]]
+    dict lappend blocked [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
 
@@ -49,19 +49,6 @@ if {![llength $targets]} {
   error "no egress stage cells found"
 }
 
-# Group the cells whose pins lie close together
-set targets [lsort -integer -index 1 $targets]
-set groups {}
-set group {}
-foreach entry $targets {
-  if {[llength $group] && [lindex $entry 1] - [lindex $group end 1] > [ord::microns_to_dbu 20]} {
-    lappend groups $group
-    set group {}
-  }
-  lappend group $entry
-}
-lappend groups $group
-
 # Reserve for each cell the widest size of its kind and a site on each side
 # The resizer may later swap a fixed cell for a stronger one in place, which must not overlap a tap or a neighbour.
 set reserves {}
@@ -80,52 +67,55 @@ foreach entry $targets {
     dict set reserves $kind [expr {$widest + 2 * [[lindex $band_rows 0] getSpacing]}]
   }
 }
-set widest_reserve [tcl::mathfunc::max {*}[dict values $reserves]]
 
-# Fill columns at half density, each group centred on its pins
-set column_width [expr {max(2 * 1350, $widest_reserve)}]
-set rows_per_column [llength $band_rows]
-set row_end [lrepeat $rows_per_column 0]
-set next_x [ord::microns_to_dbu [expr {$margin + 2.0}]]
+# Put each cell at the free place nearest its pin
+# Cells go in the order of their pins, each into the band row where it lands closest to its pin, and the rows
+# nearest the pins win a tie.
+set targets [lsort -integer -index 1 $targets]
+set band_rows [lreverse $band_rows]
+set row_end [lrepeat [llength $band_rows] 0]
 set placed 0
-foreach group $groups {
-  set columns [expr {([llength $group] + $rows_per_column - 1) / $rows_per_column}]
-  set centre [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
-  set column_x [expr {max($next_x, $centre - $columns * $column_width / 2)}]
-  set filled 0
-  foreach entry $group {
-    lassign $entry inst x
-    if {$filled == $rows_per_column} {
-      set column_x [expr {$column_x + $column_width}]
-      set filled 0
-    }
-    set row [lindex $band_rows $filled]
+set worst_offset 0
+foreach entry $targets {
+  lassign $entry inst x
+  set width [dict get $reserves [regsub {x[0-9p]+(DC)?_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]]
+  set best {}
+  set index 0
+  foreach row $band_rows {
     set row_box [$row getBBox]
     set site [$row getSpacing]
-    set width [dict get $reserves [regsub {x[0-9p]+(DC)?_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]]
 
     # Step past any tap or end cap in the row, and past the reserve of the cell before
-    set start [expr {max($column_x, [lindex $row_end $filled])}]
+    set start [expr {max($x - $width / 2, [lindex $row_end $index], [$row_box xMin])}]
     set left [expr {[$row_box xMin] + (($start - [$row_box xMin] + $site - 1) / $site) * $site}]
     set moved 1
     while {$moved} {
       set moved 0
-      foreach cell $blocked {
-        lassign $cell xmin ymin xmax
-        if {$ymin == [$row_box yMin] && $left < $xmax && $left + $width > $xmin} {
+      foreach cell [expr {[dict exists $blocked [$row_box yMin]] ? [dict get $blocked [$row_box yMin]] : {}}] {
+        lassign $cell xmin xmax
+        if {$left < $xmax && $left + $width > $xmin} {
           set left [expr {[$row_box xMin] + (($xmax - [$row_box xMin] + $site - 1) / $site) * $site}]
           set moved 1
         }
       }
     }
-    lset row_end $filled [expr {$left + $width}]
-    set left [expr {$left + $site}]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $left [$row_box yMin]
-    $inst setPlacementStatus FIRM
-    incr filled
-    incr placed
+    set offset [expr {abs($left + $width / 2 - $x)}]
+    if {$left + $width <= [$row_box xMax] && (![llength $best] || $offset < [lindex $best 0])} {
+      set best [list $offset $index $left]
+    }
+    incr index
   }
-  set next_x [expr {$column_x + $column_width}]
+  if {![llength $best]} {
+    error "no room in the north band for [$inst getName]"
+  }
+  lassign $best offset index left
+  set row [lindex $band_rows $index]
+  lset row_end $index [expr {$left + $width}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {$left + [$row getSpacing]}] [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  set worst_offset [expr {max($worst_offset, $offset)}]
+  incr placed
 }
-puts [format "Egress stages: %d cells fixed in %d rows above y = %.2f um" $placed $rows_per_column $band_low]
+puts [format "Egress stages: %d cells fixed in %d rows above y = %.2f um, at most %.2f um from their pins" \
+  $placed [llength $band_rows] $band_low [ord::dbu_to_microns $worst_offset]]

@@ -173,10 +173,10 @@ proc place_on_slots {names slots y} {
   }
 }
 
-# Give each port the tracks of one channel
+# Give each ingress port the tracks of one channel
 # A port whose pins spread over two channels has its shared logic pulled between them, over the engine in between.
 # Ingress ports 0 and 3 take the outer channels on M5, and ports 1 and 2 share the centre channel, port 1 on M5
-# around clk and rst_n and port 2 on M3. Each egress port takes one outer channel on both layers.
+# around clk and rst_n and port 2 on M3.
 set centre_slots [dict get [lindex $mouths 1] M5]
 set middle [expr {[llength $centre_slots] / 2}]
 set clock_first [expr {$middle - [llength $centre] / 2}]
@@ -190,11 +190,30 @@ for {set port 0} {$port < 4} {incr port} {
   place_on_slots [matching $ports "^ing${port}_"] [lindex $ingress_slots $port] 0.2
 }
 place_on_slots $centre [lrange $centre_slots $clock_first $clock_last] 0.2
-foreach port {0 1} column {0 2} {
-  set mouth_slots [lindex $mouths $column]
-  place_on_slots [matching $ports "^egr${port}_"] [concat [dict get $mouth_slots M3] [dict get $mouth_slots M5]] [expr {$die_height - 0.2}]
+
+# Spread each egress port along the north edge around its outer channel
+# Port 0 is centred on the west channel between the top engines and port 1 on the east one. Each data bit gets a
+# pin of its own over the engines, so that its stage registers stand under it and the band carries no pin wires
+# along its length. With all of a port's pins in front of its channel, the stage's registers and the port
+# buffers filled 70 um of the band on each side of the mouth and overflowed its horizontal tracks. egrJ_valid,
+# egrJ_last and egrJ_ready take the middle of the span, in front of the channel. The pins are on M3, which carries
+# no power strap.
+set egress_span $::env(EGRESS_SPAN)
+lassign [dict get $track_grid M3] offset pitch
+foreach port {0 1} column {1 3} {
+  set centre [expr {$edge + $column * ($engine_width + $channel) - $channel / 2}]
+  set slots {}
+  for {set x [expr {$offset + ceil(($centre - $egress_span / 2 - $offset) / $pitch) * $pitch}]} {$x <= $centre + $egress_span / 2} {set x [expr {$x + $pitch}]} {
+    lappend slots [list $x M3]
+  }
+  set data [matching $ports "^egr${port}_data"]
+  set names [concat [lrange $data 0 127] [matching $ports "^egr${port}_(valid|last|ready)$"] [lrange $data 128 end]]
+  if {[llength $names] != [llength [matching $ports "^egr${port}_"]]} {
+    error "egress port $port: [llength $names] pins ordered of [llength [matching $ports "^egr${port}_"]]"
+  }
+  place_on_slots $names $slots [expr {$die_height - 0.2}]
 }
-puts "Pins: [llength $ingress] ingress and [llength $egress] egress, one channel a port"
+puts [format "Pins: %d ingress, one channel a port, and %d egress over %.1f um a port" [llength $ingress] [llength $egress] $egress_span]
 
 # Place the scan pins on the west and east edges along the spine
 set spine_low [expr {$band + $engine_height}]

@@ -25,7 +25,9 @@ TOP_EDGE = 10.0
 TOP_BAND = 10.0
 TOP_ENGINE_HALO = 1.0
 TOP_SPINE_TRACKS = 1500
-TOP_SPINE_TRACK_FILL = 0.65
+# At 0.65 (a 63.45 um spine) the first global route left 331 overflows along the spine and 130 over the bottom
+# engines' edges beside it; at 0.58 (71.01 um, die 333,010 um2) it left 15 (run 2026-12-26-pcd_top-egress-spread).
+TOP_SPINE_TRACK_FILL = 0.58
 TOP_MAX_LAYER = M7
 # Placement blockages over the six channels between engines (none, soft or hard). Soft blockages moved the
 # congestion from over the engines to the middle of the spine (run 2026-12-22-pcd_top-density), so none are set.
@@ -33,6 +35,9 @@ TOP_CHANNEL_BLOCKAGE = none
 # Width in um of the south band left open to cells at each channel mouth; the rest of the band under the engines is
 # closed, since a cell there talks to the spine across an engine (run 2026-12-22-pcd_top-crossing)
 TOP_SOUTH_MOUTH = 40.0
+# Width in um of the north edge that each egress port's pins spread over, centred on its channel; each pin then
+# stands about 0.9 um from the next, so that a bit's stage registers fit under its pin
+TOP_EGRESS_SPAN = 240.0
 
 # Top placement
 # The spine is about a quarter full. At 0.60 the placer packed the crossbars into the middle of the spine and into
