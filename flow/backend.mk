@@ -60,7 +60,7 @@ TOP_CLEAR_CLOCK_NDR = 1
 # from 729 to 753 ps once balanced on them (run 2026-12-26-pcd_top-grt-balance).
 TOP_GRT_BALANCE = 1
 
-# Setup and hold margins in ps of the repair on the extracted routes, at the engine only
+# Setup and hold margins in ps of the repair on the extracted routes
 # The engine's routed database missed setup by 0.9 ps on one input, which a repair on the placement or global-route
 # estimates cannot see (run 2026-12-24-pcd_top-rebuild). The engine keeps at least 21 ps at SS, which it had when
 # the top was first timed flat against it, because flat timing reads a block's paths a few ps worse than the block
@@ -70,10 +70,14 @@ REPAIR_SETUP_MARGIN = 22
 REPAIR_HOLD_MARGIN = 0
 REPAIR_ROUTE_TRIES = 5
 
+# The same at the top, which is signed off on its own routes, with no level above it
+TOP_REPAIR_SETUP_MARGIN = 5
+TOP_REPAIR_HOLD_MARGIN = 0
+
 BACKEND_TCL := flow/corners.tcl
 ENGINE_VIEWS := $(ENGINE)/pcd_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/pcd_engine_$(corner).lib)
 
-.PHONY: engine-cts engine-route engine-repair engine-final engine-gds engine-views top-cts top-route top-final top-gds
+.PHONY: engine-cts engine-route engine-repair engine-final engine-gds engine-views top-cts top-route top-repair top-final top-gds
 
 # Engine clock tree
 engine-cts: $(ENGINE)/4_cts.odb
@@ -201,14 +205,37 @@ $(TOP)/droute.sum: $(TOP)/5_1_grt.odb FORCE
 $(TOP)/5_route.odb: $(TOP)/droute.sum
 	OUT_DIR=$(@D) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) $(call openroad,5_route,flow/droute.tcl)
 
+# Top timing repair on the extracted routes
+# repair_timing on the top's global routes stops with EST-0104, so up to the global route the top's setup is
+# repaired on placement estimates only (run 2026-12-26-pcd_top-grt-balance). The routed top gets the engine's
+# repair on its extracted wires, Vt swaps in place first, with the detailed route of any added or moved cell held
+# to TOP_MAX_LAYER.
+top-repair: $(TOP)/5_2_repair.odb
+
+$(TOP)/repair.sum: $(TOP)/5_route.odb FORCE
+	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/extract.tcl flow/routed_repair.tcl \
+	flow/eco_route.sh flow/eco_route.tcl,$(TOP_REPAIR_SETUP_MARGIN) $(TOP_REPAIR_HOLD_MARGIN) $(ROUTE_ITERATIONS) \
+	$(REPAIR_ROUTE_TRIES) $(TOP_MAX_LAYER) $(TOP_GRT_TOP_LAYER))
+
+$(TOP)/5_2_repair.odb: $(TOP)/repair.sum
+	OUT_DIR=$(@D) EXTRACT_STAGE=5_route $(call openroad,5_2_extract,flow/extract.tcl)
+	rm -f $(@D)/5_2_repair_grt.odb
+	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
+	REPAIR_SETUP_MARGIN_PS=$(TOP_REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN) \
+	ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) GRT_TOP_LAYER=$(TOP_GRT_TOP_LAYER) $(call openroad,5_2_repair,flow/routed_repair.tcl)
+	if [ -f $(@D)/5_2_repair_grt.odb ]; then \
+	  OUT_DIR=$(@D) THREADS=$(THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_TRIES=$(REPAIR_ROUTE_TRIES) \
+	  ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) ROUTE_FROM=5_2_repair_grt ROUTE_TO=5_2_repair flow/eco_route.sh 2>&1 | tee $(@D)/5_2_route.out; fi
+	test -f $@
+
 # Top final database, exposure and clock report
 top-final: $(TOP)/6_final.odb $(TOP)/b0_exposure.txt $(TOP)/clock_report.txt
 
-$(TOP)/final.sum: $(TOP)/5_route.odb FORCE
+$(TOP)/final.sum: $(TOP)/5_2_repair.odb FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/finish.tcl,)
 
 $(TOP)/6_final.odb: $(TOP)/final.sum
-	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
+	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef FINISH_SOURCE=5_2_repair \
 	$(call openroad,6_final,flow/finish.tcl)
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb

@@ -132,6 +132,16 @@ proc swap_slew_drivers {hold_margin} {
 swap_slew_drivers $hold_margin
 
 # Repair what the swaps left with the resizer
+# The incremental route takes the layers of the level's global route. At the top that reaches GRT_TOP_LAYER at
+# zero capacity, so that M7 stays open over the engines, and the detailed router is held below it.
+if {[info exists ::env(GRT_TOP_LAYER)] && $::env(GRT_TOP_LAYER) ne ""} {
+  set tech [ord::get_db_tech]
+  set route_top [$tech findLayer $::env(ROUTE_TOP_LAYER)]
+  set_routing_layers -signal M2-$::env(GRT_TOP_LAYER) -clock M4-$::env(GRT_TOP_LAYER)
+  for {set level [expr {[$route_top getRoutingLevel] + 1}]} {$level <= [[$tech findLayer $::env(GRT_TOP_LAYER)] getRoutingLevel]} {incr level} {
+    set_global_routing_layer_adjustment [[$tech findRoutingLayer $level] getName] 1.0
+  }
+}
 global_route -start_incremental
 if {[sta::worst_slack -max -scene SS] < 0.0} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
