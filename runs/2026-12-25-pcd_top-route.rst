@@ -12,7 +12,7 @@ The clock tree stage took 18 min and gave the same figures as the last trial of 
     Figure cts_tns_SS_ps: -58.5
     Figure cts_whs_FF_ps: -31.7
 
-The picture is the clock tree stage's database, drawn by ``flow/clock_picture.tcl`` and ``flow/clock_picture.py``: the engines hatched, the egress ports' cells green, the ingress ports' blue, the egress crossbar orange, the dispatcher purple, the ingress crossbar cyan, other logic grey, and the clock structure's buffers and their connections red, from the clock pin at the south centre up the centre channel to the spine and the north band.
+The picture is the clock tree stage's database, drawn by ``flow/clock_picture.tcl`` and ``flow/clock_picture.py``: the engines hatched, the egress ports' cells blue, the ingress ports' green, the egress crossbar orange, the dispatcher purple, the ingress crossbar cyan, other logic grey, and the clock structure's buffers and their connections red, from the clock pin at the south centre up the centre channel to the spine and the north band.
 
 .. image:: 2026-12-25-pcd_top-route.png
 

@@ -75,7 +75,7 @@ Read on the global routes (a probe script, not committed), the mean clock arriva
      - -97.1 ps, -108.9 ps
      - -57.8 ps, -73.3 ps
 
-The picture is the balanced global route's database, drawn by ``flow/clock_picture.tcl`` and ``flow/clock_picture.py`` with the colours of run ``2026-12-25-pcd_top-route`` (engines hatched, egress ports green, ingress ports blue, egress crossbar orange, dispatcher purple, the clock structure red). The egress ports' cells fill the spine beside the centre channel and run up the channels between the engines to their stages at the edge band.
+The picture is the balanced global route's database, drawn by ``flow/clock_picture.tcl`` and ``flow/clock_picture.py`` with the colours of run ``2026-12-25-pcd_top-route`` (engines hatched, egress ports blue, ingress ports green, egress crossbar orange, dispatcher purple, the clock structure red). The egress ports' cells fill the spine between the centre and the outer channels and run up the outer channels between the top engines to their stages at the north band.
 
 .. image:: 2026-12-26-pcd_top-grt-balance.png
 
