@@ -70,9 +70,12 @@ REPAIR_SETUP_MARGIN = 22
 REPAIR_HOLD_MARGIN = 0
 REPAIR_ROUTE_TRIES = 5
 
-# The same at the top, which is signed off on its own routes, with no level above it
+# The same at the top, which is signed off on its own routes, with no level above it. Its global route missed hold
+# at FF on 1,761 endpoints, so its hold repair may add buffers up to 5% of its instances, where the engine's stops
+# at 1% (run 2026-12-26-pcd_top-egress-spread).
 TOP_REPAIR_SETUP_MARGIN = 5
 TOP_REPAIR_HOLD_MARGIN = 0
+TOP_REPAIR_HOLD_BUFFERS = 5
 
 BACKEND_TCL := flow/corners.tcl
 ENGINE_VIEWS := $(ENGINE)/pcd_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/pcd_engine_$(corner).lib)
@@ -215,14 +218,14 @@ top-repair: $(TOP)/5_2_repair.odb
 $(TOP)/repair.sum: $(TOP)/5_route.odb FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/extract.tcl flow/routed_repair.tcl \
 	flow/eco_route.sh flow/eco_route.tcl,$(TOP_REPAIR_SETUP_MARGIN) $(TOP_REPAIR_HOLD_MARGIN) $(ROUTE_ITERATIONS) \
-	$(REPAIR_ROUTE_TRIES) $(TOP_MAX_LAYER) $(TOP_GRT_TOP_LAYER))
+	$(REPAIR_ROUTE_TRIES) $(TOP_MAX_LAYER) $(TOP_GRT_TOP_LAYER) $(TOP_REPAIR_HOLD_BUFFERS))
 
 $(TOP)/5_2_repair.odb: $(TOP)/repair.sum
 	OUT_DIR=$(@D) EXTRACT_STAGE=5_route $(call openroad,5_2_extract,flow/extract.tcl)
 	rm -f $(@D)/5_2_repair_grt.odb
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	REPAIR_SETUP_MARGIN_PS=$(TOP_REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN) \
-	ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) GRT_TOP_LAYER=$(TOP_GRT_TOP_LAYER) $(call openroad,5_2_repair,flow/routed_repair.tcl)
+	REPAIR_HOLD_BUFFER_PERCENT=$(TOP_REPAIR_HOLD_BUFFERS) ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) GRT_TOP_LAYER=$(TOP_GRT_TOP_LAYER) $(call openroad,5_2_repair,flow/routed_repair.tcl)
 	if [ -f $(@D)/5_2_repair_grt.odb ]; then \
 	  OUT_DIR=$(@D) THREADS=$(THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_TRIES=$(REPAIR_ROUTE_TRIES) \
 	  ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) ROUTE_FROM=5_2_repair_grt ROUTE_TO=5_2_repair flow/eco_route.sh 2>&1 | tee $(@D)/5_2_route.out; fi

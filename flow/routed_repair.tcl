@@ -146,7 +146,17 @@ global_route -start_incremental
 if {[sta::worst_slack -max -scene SS] < 0.0} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose
+
+# Stop hold repair at the level's share of buffers
+# The resizer ends with RSZ-0060 when it reaches that share, and keeps the buffers placed up to then. The stage goes
+# on with them, and sign-off reports the misses that remain.
+set hold_buffers [expr {[info exists ::env(REPAIR_HOLD_BUFFER_PERCENT)] ? $::env(REPAIR_HOLD_BUFFER_PERCENT) : 1}]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffers -verbose} message]} {
+  if {![string match "*RSZ-0060*" $message]} {
+    error $message
+  }
+  puts "Routed repair: hold repair stopped at its share of $hold_buffers% buffers"
+}
 
 # Find the new, resized and moved cells
 set changed {}
