@@ -76,6 +76,11 @@ REPAIR_ROUTE_TRIES = 5
 TOP_REPAIR_SETUP_MARGIN = 5
 TOP_REPAIR_HOLD_MARGIN = 0
 TOP_REPAIR_HOLD_BUFFERS = 5
+# Rounds of Vt swaps on the worst path before the resizer. Each took about 20 s at the top, whose repair would have
+# spent hours in them at the default of 300, which the engine keeps (run 2026-12-26-pcd_top-egress-spread).
+TOP_REPAIR_SWAP_ROUNDS = 20
+# Resizer moves held back at the top, where rebuffering a routed net stopped the repair with RSZ-0074
+TOP_REPAIR_SETUP_OPTIONS = -skip_buffering
 
 BACKEND_TCL := flow/corners.tcl
 ENGINE_VIEWS := $(ENGINE)/pcd_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/pcd_engine_$(corner).lib)
@@ -212,20 +217,20 @@ $(TOP)/5_route.odb: $(TOP)/droute.sum
 # repair_timing on the top's global routes stops with EST-0104, so up to the global route the top's setup is
 # repaired on placement estimates only (run 2026-12-26-pcd_top-grt-balance). The routed top gets the engine's
 # repair on its extracted wires, Vt swaps in place first, with the detailed route of any added or moved cell held
-# to TOP_MAX_LAYER.
+# to TOP_MAX_LAYER. The nets of the detailed route's remaining markers are routed again with them.
 top-repair: $(TOP)/5_2_repair.odb
 
 $(TOP)/repair.sum: $(TOP)/5_route.odb FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/extract.tcl flow/routed_repair.tcl \
 	flow/eco_route.sh flow/eco_route.tcl,$(TOP_REPAIR_SETUP_MARGIN) $(TOP_REPAIR_HOLD_MARGIN) $(ROUTE_ITERATIONS) \
-	$(REPAIR_ROUTE_TRIES) $(TOP_MAX_LAYER) $(TOP_GRT_TOP_LAYER) $(TOP_REPAIR_HOLD_BUFFERS))
+	$(REPAIR_ROUTE_TRIES) $(TOP_MAX_LAYER) $(TOP_GRT_TOP_LAYER) $(TOP_REPAIR_HOLD_BUFFERS) $(TOP_REPAIR_SWAP_ROUNDS) $(TOP_REPAIR_SETUP_OPTIONS))
 
 $(TOP)/5_2_repair.odb: $(TOP)/repair.sum
 	OUT_DIR=$(@D) EXTRACT_STAGE=5_route $(call openroad,5_2_extract,flow/extract.tcl)
 	rm -f $(@D)/5_2_repair_grt.odb
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	REPAIR_SETUP_MARGIN_PS=$(TOP_REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN) \
-	REPAIR_HOLD_BUFFER_PERCENT=$(TOP_REPAIR_HOLD_BUFFERS) ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) GRT_TOP_LAYER=$(TOP_GRT_TOP_LAYER) $(call openroad,5_2_repair,flow/routed_repair.tcl)
+	REPAIR_HOLD_BUFFER_PERCENT=$(TOP_REPAIR_HOLD_BUFFERS) REPAIR_SWAP_ROUNDS=$(TOP_REPAIR_SWAP_ROUNDS) REPAIR_SETUP_OPTIONS="$(TOP_REPAIR_SETUP_OPTIONS)" ROUTER_MARKERS=$(@D)/5_route_drc.rpt ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) GRT_TOP_LAYER=$(TOP_GRT_TOP_LAYER) $(call openroad,5_2_repair,flow/routed_repair.tcl)
 	if [ -f $(@D)/5_2_repair_grt.odb ]; then \
 	  OUT_DIR=$(@D) THREADS=$(THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_TRIES=$(REPAIR_ROUTE_TRIES) \
 	  ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) ROUTE_FROM=5_2_repair_grt ROUTE_TO=5_2_repair flow/eco_route.sh 2>&1 | tee $(@D)/5_2_route.out; fi

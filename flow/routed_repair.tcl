@@ -48,9 +48,13 @@ proc other_vt {master step} {
   set index [expr {[lsearch {R L SL} $vt] + $step}]
   return [expr {$index < 0 || $index > 2 ? "" : "$base[lindex {R L SL} $index]"}]
 }
+# Each round times the whole level again, which took about 20 s at the top, so a level may ask for fewer rounds
+# and leave the rest to the resizer.
+set swap_rounds [expr {[info exists ::env(REPAIR_SWAP_ROUNDS)] ? $::env(REPAIR_SWAP_ROUNDS) : 300}]
 proc swap_worst_path {side scene margin step other_side other_scene other_margin} {
+  global swap_rounds
   set rejected [dict create]
-  for {set round 0} {$round < 300} {incr round} {
+  for {set round 0} {$round < $swap_rounds} {incr round} {
     set slack [sta::worst_slack -$side -scene $scene]
     if {$slack >= $margin} {
       break
@@ -93,8 +97,9 @@ swap_worst_path min FF $hold_margin -1 max SS $setup_margin
 # SS), and a faster Vt of its driver mends that in place. A swap is kept only when hold at FF stays at or above the
 # lower of its margin and its value before the swap.
 proc swap_slew_drivers {hold_margin} {
+  global swap_rounds
   set rejected [dict create]
-  for {set round 0} {$round < 100} {incr round} {
+  for {set round 0} {$round < min(100, $swap_rounds)} {incr round} {
     sta::with_output_to_variable report {report_check_types -max_slew -violators}
     set swapped 0
     foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
@@ -132,6 +137,9 @@ proc swap_slew_drivers {hold_margin} {
 swap_slew_drivers $hold_margin
 
 # Repair what the swaps left with the resizer
+# A level may hold back some of the resizer's moves. At the top, new buffers on a routed net stopped the session
+# (RSZ-0074, no tree from the global routes for an egress read select, run 2026-12-26-pcd_top-egress-spread).
+set setup_options [expr {[info exists ::env(REPAIR_SETUP_OPTIONS)] ? $::env(REPAIR_SETUP_OPTIONS) : {}}]
 # The incremental route takes the layers of the level's global route. At the top that reaches GRT_TOP_LAYER at
 # zero capacity, so that M7 stays open over the engines, and the detailed router is held below it.
 if {[info exists ::env(GRT_TOP_LAYER)] && $::env(GRT_TOP_LAYER) ne ""} {
@@ -144,7 +152,7 @@ if {[info exists ::env(GRT_TOP_LAYER)] && $::env(GRT_TOP_LAYER) ne ""} {
 }
 global_route -start_incremental
 if {[sta::worst_slack -max -scene SS] < 0.0} {
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$setup_options -verbose
 }
 
 # Stop hold repair at the level's share of buffers
@@ -177,11 +185,32 @@ foreach inst $changed {
 }
 puts "Figure repair_cells_changed: [llength $changed]"
 
+# Collect the nets of the router's remaining markers
+# The top's detailed route ended on ten shorts where three nets ran into an engine's obstruction at the edge of the
+# centre channel, on guides through gcells that the global route had left overflowing there (run
+# 2026-12-26-pcd_top-egress-spread). Such nets are routed again from new guides together with the repair's changes.
+# The router writes its report only when markers remain, as flow/droute.tcl counts them.
+set marker_nets [dict create]
+if {[info exists ::env(ROUTER_MARKERS)] && [file exists $::env(ROUTER_MARKERS)]} {
+  set channel [open $::env(ROUTER_MARKERS)]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "routed repair: marker net $name not in the database"
+    }
+    if {![$net isSpecial]} {
+      dict set marker_nets $name $net
+    }
+  }
+  close $channel
+  puts "Figure repair_marker_nets: [dict size $marker_nets]"
+}
+
 # Keep the wires when every change is a Vt swap in place
 # The Vt flavours of a cell share its layout apart from the implant, so a swap needs no new routing. Detailed
 # routing on this database, even for the two nets of one swapped cell, stopped 13 minutes in on the SE pin of an
 # untouched scan flop (DRT-1231, no access point), so the router runs only when a cell was added or moved.
-set in_place 1
+set in_place [expr {[dict size $marker_nets] == 0}]
 set vt_suffix {_ASAP7_75t_(L|R|SL)$}
 foreach inst $changed {
   set name [$inst getName]
@@ -233,6 +262,7 @@ foreach inst $changed {
     }
   }
 }
+set nets [dict merge $nets $marker_nets]
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -863,3 +863,27 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 2,020 first (1,245 on 10 um bands)
      - -
      - 61,074 cells, 77.34%, die 334,836 um2
+   * - top with spread egress pins on the 63.45 um spine, trial A (``2026-12-26-pcd_top-egress-spread``)
+     - first global route, then stopped
+     - -16.7 (placement), -15.4 (clock tree)
+     - -33 (placement)
+     - -46.5 (FF, clock tree)
+     - 517 first
+     - -
+     - 60,854 cells, 79.12%, die 327,332 um2
+   * - top with spread egress pins and a 71.01 um spine, B (``2026-12-26-pcd_top-egress-spread``)
+     - global route
+     - -198.8 (-72.9 at placement)
+     - -40,025
+     - -158.0 (SS), -110.3 (FF)
+     - 15 first, 18 at the end
+     - -
+     - 61,877 cells, 77.80%, die 333,010 um2
+   * - top detailed route of B (``2026-12-26-pcd_top-egress-spread``)
+     - detailed route
+     - -197.7 (extracted)
+     - -107,903
+     - -150.6 (SS), -102.8 (FF)
+     - -
+     - 7 router markers
+     - 2 h 38 min, 24.9 GB

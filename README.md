@@ -12,7 +12,7 @@ The design is **not signed off**. RTL freeze was declared at fd7ec52, and three 
 
 The engine (`pcd_engine`) was rebuilt by `make` from an empty build folder with a buffer at every input and with the inputs that a spine register drives through wire alone (`rst_n`, `cfg_*`, `egr_credit` and the four `ctl_` answers) timed from its mean clock arrival instead of 30 ps after it, and its routed repair now mends a net over the slew limit by a faster Vt of its driver (run `2026-12-25-boundary-hold-reset`, scripts of 0898245). A whole `signoff run signoff/pcd_engine.toml` on its final database gives **SIGNOFF PASS pcd_engine** (29 checks passed, none pending), with setup +23.9 ps at SS and hold +0.07 ps at FF; the engine's inputs that a spine register drives hold by +6.7 ps at FF against their 0 ps minimum. `make checks` passes on it. The engine's B0 revision has not been signed off.
 
-The top (`pcd_top`) was last routed and signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, the power grid's via stacks beside the engine rows, M8 at zero capacity above the global route so that M7 opens over the engines, and the spine clock structure: a trunk up the centre channel and balanced repeater trees along the spine and the bands, with the engines' branches balanced over both corners (runs `2026-12-25-pcd_top-clock-corners` and `2026-12-25-pcd_top-route`). Rebuilt by `make` on the engine views of run `2026-12-25-boundary-hold-reset`, its global route leaves 1,503 overflow, which the stage printed as zero from d827ab2 until 31b04d2 because it read a report that the router does not write, so the earlier records of the top's global route as free of overflow were not measurements (run `2026-12-26-pcd_top-grt-balance`). The overflow lies in the north band and over the top engines beside it, and in the spine and over the engine edges beside it. A detailed route started on that global route was stopped at its second iteration (7,773 violations after 2 h 22 min). The stage now balances the clock leaves again on the routes, which brings the register groups from 687 to 786 ps at SS to within 733 to 753 ps, and leaves 1,483 overflow, -263.5 ps of setup at SS (TNS -34.4 ns) and -71.5 ps of hold at FF (scripts of ed6c20d). The top on the current engine has no routed database, and has been neither signed off nor timed flat. Its constraints bound the path by which `rst_n` asserts reset, through the clears of the synchroniser and the reset copies, to the registers behind `ingK_credit` and `egrJ_valid` to one period, which the balanced global route meets by 30.0 ps, and the top's own timing there holds the engines' register-driven inputs by 38.1 ps at FF against the engine's views (run `2026-12-26-pcd_top-grt-balance`).
+The top (`pcd_top`) was last signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, the power grid's via stacks beside the engine rows, M8 at zero capacity above the global route so that M7 opens over the engines, and the spine clock structure: a trunk up the centre channel and balanced repeater trees along the spine and the bands, balanced again on the global routes (runs `2026-12-25-pcd_top-clock-corners`, `2026-12-25-pcd_top-route` and `2026-12-26-pcd_top-grt-balance`). Its global route had left 1,483 overflow, in the north band, where each egress port's 259 pins and 797 stage cells crowded one channel mouth, and along the spine. Each egress port's pins now spread over 240 um of the north edge with every bit's stage registers under its pin, and the spine is 71.01 um high instead of 63.45 um (die 751.14 x 443.34 um). On the engine views of run `2026-12-25-boundary-hold-reset`, `make` then took the top to 15 overflow at its first global route and through detailed routing in 2 h 38 min, which ended with 7 router markers, two nets shorted into `u_engine_5` at the edge of the centre channel (run `2026-12-26-pcd_top-egress-spread`, scripts of 4f3f966). Its timing is not closed: the extracted route misses setup by 197.7 ps at SS and hold by 150.6 ps at SS and 102.8 ps at FF. A timing repair stage on the top's extracted routes (`top-repair`) was added and has not yet run to its end, and the top on the current engine has been neither signed off nor timed flat. Its constraints bound the path by which `rst_n` asserts reset, through the clears of the synchroniser and the reset copies, to the registers behind `ingK_credit` and `egrJ_valid` to one period, which the balanced global route of run `2026-12-26-pcd_top-grt-balance` met by 30.0 ps, and the top's own timing there held the engines' register-driven inputs by 38.1 ps at FF against the engine's views.
 
 B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). The engine's B0 repair on the rebuilt engine changes 1,410 of its 2,631 allowed cells up to its global route (run `2026-12-25-boundary-hold-reset`). Its detailed route was killed for memory once, and stopped once after 2 h 26 min on two pins without access points, of which the restart wrapper took only one (fixed, run `2026-12-26-pcd_engine-b0-route`), so B0 has not been signed off at either level. Release 1.0 has not been declared.
 
@@ -26,7 +26,7 @@ Every open item stands in `signoff/pending` with its figure. Figures in the tabl
 | Mutants caught, all and control | 85% and 70% | top 28 of 30 and 19 of 20, engine 26 of 30 and 18 of 20 | `make ci`, clean clone, 6c2ea28; engine again in `2026-12-25-boundary-hold-reset` |
 | Engine cells (estimate 26,000; 78,000 allowed in synthesis) | nearest setting of `CHASE_POSITIONS` | 50,077 after synthesis at 8 positions (12,041 flops); 65,787 after routing | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 39,463 without buffers, 60,471 placed (17,569 flops) | `2026-12-25-boundary-hold-reset`, 0898245 |
-| Die area goals | engine at most 31,000 um2, top at most 335,000 um2 | engine 30,657 um2 (174.15 x 176.04 um), top 327,143 um2 (750.708 x 435.78 um) on the engine of run `2026-12-25-pcd_engine-final` | `2026-12-25-boundary-hold-reset`, 0898245; `2026-12-25-pcd_top-route`, 553d998 |
+| Die area goals | engine at most 31,000 um2, top at most 335,000 um2 | engine 30,657 um2 (174.15 x 176.04 um), top 333,010 um2 (751.14 x 443.34 um) | `2026-12-25-boundary-hold-reset`, 0898245; `2026-12-26-pcd_top-egress-spread`, 4f3f966 |
 | Engine utilization, shape | 54%, near-square | 53.62% routed; 172.0 x 173.9 um core, aspect 0.989 | `make checks` on `2026-12-25-boundary-hold-reset`, 0898245 |
 | Engine setup and hold, routed, both modes | no violation | SS setup +23.9 ps, FF hold +0.1 ps (36 of 36 items); the register-driven inputs hold by +6.7 ps at FF against a 0 ps minimum | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Engine RTL match, equivalence, bench on the netlist | pass | pass | `2026-12-25-boundary-hold-reset`, 0898245 |
@@ -38,9 +38,9 @@ Every open item stands in `signoff/pending` with its figure. Figures in the tabl
 | Engine hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 4.32%, 4.1% | `make checks` on `2026-12-25-boundary-hold-reset`, 0898245 |
 | Engine B0 exposure (own check) | under 3% of instances for A0's margins | 682 of 64,571 instances, 1.1% (671 nets over 100 ps, 11 endpoints under 5 ps) | `make checks` on `2026-12-25-pcd_engine-final`, 2d800c6 |
 | Engine B0 repair | at most 4% of instances changed, setup at or above zero | 1,410 of 2,631 changed to global route (1,146 Vt swaps, 304 resizes, 86 buffers); setup +23.9 ps and FF hold +1.0 ps after the swaps, not timed after the rest; not yet routed | `2026-12-25-boundary-hold-reset`, 0898245 |
-| Top setup at placement, SS | WNS no worse than -45 ps | WNS -30.0 ps, TNS -0.59 ns (the reset bound to an egress valid register and the retry timers); +42.0 ps, TNS 0 in the build before | `2026-12-25-boundary-hold-reset`, 0898245; `2026-12-25-pcd_top-route`, 553d998 |
-| Top clock tree | spine registers within 60 ps at SS once routed, port registers within 44.4 ps of the mean, engines' leaves within 30 ps of the spine's mean at both corners, clock slew 60 ps at TT | clock tree stage: spread 63.9 ps (SS) and 51.7 ps (FF) on mean arrivals, port registers within 23.2 ps (SS) and 28.9 ps (FF), engines +6 to +27 ps (SS) and -20 to -10 ps (FF), clock slew 41.8 ps at SS; at global route on the engine views of run `2026-12-25-boundary-hold-reset` the register groups spread from 687 to 786 ps at SS, and within 732.7 to 753.2 ps once balanced on the routes; not routed in detail | `2026-12-25-pcd_top-clock-corners`, 553d998; `2026-12-26-pcd_top-grt-balance`, ed6c20d; stands in `signoff/pending` |
-| Top setup, hold and overflow, global route | no overflow before detailed routing | SS setup -263.5 ps (TNS -34.4 ns), hold -53.2 ps at SS and -71.5 ps at FF, 1,483 overflow, with the clock leaves balanced on the routes; -311.1 ps (TNS -62.9 ns), -108.9 ps at FF and 1,503 overflow before that balance | `2026-12-26-pcd_top-grt-balance`, ed6c20d; stands in `signoff/pending` |
+| Top setup at placement, SS | WNS no worse than -45 ps | WNS -72.9 ps, TNS -1.66 ns (egress read select to the stage registers, which now stand up to 120 um beside their channel, across a spine 7.6 um taller); -16.7 ps with the spread egress pins on the old spine, -30.0 ps before either | `2026-12-26-pcd_top-egress-spread`, 4f3f966; `2026-12-25-boundary-hold-reset`, 0898245 |
+| Top clock tree | spine registers within 60 ps at SS once routed, port registers within 44.4 ps of the mean, engines' leaves within 30 ps of the spine's mean at both corners, clock slew 60 ps at TT | clock tree stage: spread 63.9 ps (SS) and 51.7 ps (FF) on mean arrivals, port registers within 23.2 ps (SS) and 28.9 ps (FF), engines +6 to +27 ps (SS) and -20 to -10 ps (FF), clock slew 41.8 ps at SS; at global route on the engine views of run `2026-12-25-boundary-hold-reset` the register groups spread from 687 to 786 ps at SS, and within 732.7 to 753.2 ps once balanced on the routes; on the rebuilt floorplan the balanced groups lie within 711.3 to 762.8 ps at SS, one gated group of the spine 39 ps late, and retry timer 3's clock gate drives its tree at 304.2 ps of slew | `2026-12-25-pcd_top-clock-corners`, 553d998; `2026-12-26-pcd_top-grt-balance`, ed6c20d; `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
+| Top setup, hold and overflow, global route | no overflow before detailed routing | 15 overflow at the first route and 18 after the repairs (1,245 and 1,483 before); SS setup -198.8 ps (TNS -40.0 ns), hold -158.0 ps at SS and -110.3 ps at FF, with the clock leaves balanced on the routes | `2026-12-26-pcd_top-egress-spread`, 4f3f966; `2026-12-26-pcd_top-grt-balance`, ed6c20d; stands in `signoff/pending` |
 | Top power, static IR drop | power with each engine at its own run's figure; IR 2.0% at the top | 401.23 mW; IR 27.89% VDD and 26.65% VSS, on the two rails beside the engine rows, whose via stacks are restored in the new grid but not yet measured | `signoff run --only power,ir` on `2026-12-24-pcd_top-rebuild` with the limits of 6ff4d08; stands in `signoff/pending` |
 | Top timing, routed and extracted, both modes | no violation | SS setup -156.7 ps on 1,125 endpoints (TNS -55.1 ns), hold -97.1 ps at SS on 541 endpoints; `rst_n` recovery passes | `signoff run` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
 | Top max transition, port buffers | 150 ps | 1,414 pins over at SS (worst 484.6 ps); every port buffered | same; stands in `signoff/pending` |
@@ -61,7 +61,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 
 ## Open items
 
-- Top timing and congestion. The top's global route leaves 1,483 overflow: about 620 of it in the north band (10.25 um high, with both egress stages, their repair buffers and the 518 egress pins) and over the top engines beside it, where the router has no horizontal capacity, and about 670 in the spine and over the engine edges beside it (run `2026-12-26-pcd_top-grt-balance`). On its routes setup misses by 263.5 ps at SS, worst from each egress port's read select in the spine to its stage registers in the north band, whose nets run on M2 and M3 at twice their bounding box (1,027 ps of data path against 752 ps estimated). The stage repairs setup on placement estimates only, because `repair_timing` on the top's global-route parasitics stops with EST-0104 while overflow remains. The overflow must go before the next detailed route. Bands of 15 um (`TOP_BAND`) gave more overflow at the first route (2,020 against 1,245, trial in run `2026-12-26-pcd_top-grt-balance` with the scripts of 6d5bee5), most of it over the top engines beside the north band, so the next changes are placement bounds for the egress port buffers and stages, or a register stage with its reason, and fewer horizontal wires at the north band.
+- Top timing. With the egress pins spread and the spine widened, the top's congestion is gone (15 overflow at the first global route, 7 router markers after detailed routing, run `2026-12-26-pcd_top-egress-spread`), but its timing is not closed: -197.7 ps of setup at SS and -150.6 and -102.8 ps of hold at SS and FF on the extracted routes. The causes read on the global route are nets that placement estimated short and that no repair saw on the routes (an ingress crossbar select into a buffer that takes 294.4 ps), because the global route stage repairs on placement estimates while any overflow remains and `repair_timing` on the top's global routes stopped with EST-0104 in an earlier session; retry timer 3's clock gate, 28.9 um from its tree at 304.2 ps of slew; a cluster buffer beside the centre channel that takes 83.5 ps at FF, so that ingress buffer entries on neighbouring spine leaves are clocked about 140 ps apart, which the balance of the leaves' means does not see; and the egress read select's fan-out to stage registers up to 120 um beside their channel. The routed repair stage (`top-repair`) first stopped when the resizer could not rebuffer a routed net (RSZ-0074), and now holds buffering back at the top; it has not yet run to its end. A trial that let the global route stage repair on the routes with 15 overflow left was still in `repair_design` after 55 minutes and was stopped.
 - Clock tree once routed. At the clock tree stage the spine structure meets the port register bound and the engines' balance at both corners, and spreads the registers over 63.9 ps at SS. On the global routes its register groups spread from 687 to 786 ps at SS, the spine's east half latest, because the spine's clock nets are detoured through the congested spine. The routing stage now balances them again on the routes, to within 733 to 753 ps (run `2026-12-26-pcd_top-grt-balance`). Detailed routing and extraction may move them again.
 - The tree builder's double spacing on its 1,629 root nets sent the top's global route into a restart loop; the rules are now cleared before the route, so the structure's long nets run at default width and spacing.
 - IR drop at the top (27.89%) stays open until a final database with the fixed grid is signed off.
@@ -86,7 +86,7 @@ The test command, which `.ci/run` calls after installing its packages:
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side; a run from a clean clone with an empty HOME took 15 min 24 s on an idle machine (commit b6f1543) and 27 min 41 s, 23 min 5 s, 24 min 41 s and 25 min 30 s with routing runs and trials beside it (commits 5ed9a1f, 2926d6a, fd7ec52 and ff9f7fc). On the replaced machine it took 20 min 11 s beside the engine's build (060e776) and 14 min 56 s beside the end of the top's sign-off run (8b35eee), 18 min 5 s beside the engine's sign-off run and the top's clock tree stage (4608519), 15 min 31 s beside the top's clock tree stage (22f65a2), 17 min 14 s (6588842), 14 min 41 s beside the engine's detailed route and the top's global route (6c2ea28), 15 min 14 s beside the top's global route (7ef393b), 14 min 12 s beside the end of the top's clock tree trials (64cfa29), 23 min 28 s beside the engine's sign-off run and its B0 route (615e3eb), 20 min 44 s beside the top's clock tree stage (6d5bee5), and 23 min 50 s beside the top's band trial (72c31e7). Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
 
-`make` builds both levels to GDS: the engine through routing, a timing repair on its extracted routes, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. From a clean folder on this machine (run `2026-12-23-pcd_top-gds`, 8 threads) the engine took 2 h 10 min to its views (routing 1 h 35 min, 28.1 GB). In run `2026-12-24-pcd_top-rebuild` the engine took 1 h 31 min from its clock tree to its views (detailed routing 1 h 8 min, 24.8 GB), and the top its floorplan and placement 7 min, its clock tree 14 min, its global routing and repairs 27 min, and its detailed routing 1 h 43 min at a peak of 37.7 GB, so nothing large should run beside it. In run `2026-12-25-boundary-hold-reset` the engine took 2 h 29 min from an empty folder to its views (detailed routing 1 h 50 min, 24.8 GB), and the engine's B0 detailed route (about 22 GB) was killed for memory beside a sign-off run and CI. In run `2026-12-26-pcd_top-grt-balance` the top's global route stage with its clock balance took 1 h 17 min at 5.95 GB. The engine's whole `signoff` run takes about 28 to 38 minutes at `-j 6`, the top's about 2 hours at `-j 10`. `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
+`make` builds both levels to GDS: the engine through routing, a timing repair on its extracted routes, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. From a clean folder on this machine (run `2026-12-23-pcd_top-gds`, 8 threads) the engine took 2 h 10 min to its views (routing 1 h 35 min, 28.1 GB). In run `2026-12-24-pcd_top-rebuild` the engine took 1 h 31 min from its clock tree to its views (detailed routing 1 h 8 min, 24.8 GB), and the top its floorplan and placement 7 min, its clock tree 14 min, its global routing and repairs 27 min, and its detailed routing 1 h 43 min at a peak of 37.7 GB, so nothing large should run beside it. In run `2026-12-25-boundary-hold-reset` the engine took 2 h 29 min from an empty folder to its views (detailed routing 1 h 50 min, 24.8 GB), and the engine's B0 detailed route (about 22 GB) was killed for memory beside a sign-off run and CI. In run `2026-12-26-pcd_top-grt-balance` the top's global route stage with its clock balance took 1 h 17 min at 5.95 GB, and in run `2026-12-26-pcd_top-egress-spread`, with little overflow left, 45 min, and the top's detailed route 2 h 38 min at 10 threads and 24.9 GB. The engine's whole `signoff` run takes about 28 to 38 minutes at `-j 6`, the top's about 2 hours at `-j 10`. `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
 
 `make b0` builds the B0 stepping of both levels from the routed A0 databases (`engine-b0`, then `top-b0`, at 4 threads, scripts in `eco/`). `make handoff` builds the hand-off views of A0 and B0 at both levels into `build/handoff/{a0,b0}/{pcd_engine,pcd_top}/`: GDS, LEF, Liberty at SS, TT and FF (one corner a session, without port drivers, the top's on the engine's views of the same corner), the netlist, one SPEF that serves every corner (the kit's extraction rules hold one model), and a plain SDC for each mode, read back on the netlist in OpenSTA without a message. `make signoff` also signs off B0 at both levels (reports in `build/signoff/pcd_engine_b0` and `build/signoff/pcd_top_b0`) and ends with `make handoff`.
 
