@@ -17,6 +17,12 @@ source $::env(FLOW_DIR)/scan_replace.tcl
 # by case analysis here and keeps the root of its own tree.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
+# Give every tie-off load a tie cell of its own
+# Synthesis maps the constants to one tie cell of each kind. At the top the high one fed the reset copies across the
+# die, 41 loads on one net with 2.7 ns of slew at their D pins once routed (run 2026-12-26-pcd_top-egress-spread).
+repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
+
 # Find the engines
 set engines {}
 foreach inst [$block getInsts] {

@@ -153,3 +153,16 @@ Three things stopped the first tries, each mended in the script:
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'g_egress\[0\].u_port.read_select\[0\]_reg/QN' and net '_14640_' at grid (196935, 235695): found route to 1 pins, expected 2
 
   The top's setup repair now runs without buffering (``TOP_REPAIR_SETUP_OPTIONS = -skip_buffering``), so it resizes and swaps only.
+
+The stage then ran to its detailed route (scripts of b6008f5 with the options above, 39 min to that point). The resizer's own tables, on the extracted wires and its estimates of the nets it changed, read::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+        final |       0 |    4411 |        0 |    128 |    76 |    +0.0% |  -49.121 |   -16181.7 |   -19547.9 |    942 | g_ingress\[2\].u_port.pin_data_q\[108\]_reg
+    [INFO RSZ-0046] Found 1534 endpoints with hold violations.
+    [WARNING RSZ-0066] Unable to repair all hold violations.
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    Figure repair_cells_changed: 4146
+    Figure repair_marker_nets: 2
+    Figure repair_nets_rerouted: 7178
+
+So resizing (4,411 moves), cloning (128 gates) and pin swaps took setup from -197.7 to about -49 ps in the resizer's reading, and hold repair added only 2 buffers, because a buffer on the failing hold paths costs their setup. The detailed route of the 7,178 changed nets (``flow/eco_route.sh``) stopped once on DRT-1231 at an untouched scan flop's SE pin (``g_egress\[0\].u_port.g_entry\[12\].data_q\[162\]_reg/SE``), as the engine's had, and its second try was stopped after 55 minutes at the end of the session, so the repair has no routed database and no extracted figures.

@@ -42,16 +42,16 @@ Every open item stands in `signoff/pending` with its figure. Figures in the tabl
 | Top clock tree | spine registers within 60 ps at SS once routed, port registers within 44.4 ps of the mean, engines' leaves within 30 ps of the spine's mean at both corners, clock slew 60 ps at TT | clock tree stage: spread 63.9 ps (SS) and 51.7 ps (FF) on mean arrivals, port registers within 23.2 ps (SS) and 28.9 ps (FF), engines +6 to +27 ps (SS) and -20 to -10 ps (FF), clock slew 41.8 ps at SS; at global route on the engine views of run `2026-12-25-boundary-hold-reset` the register groups spread from 687 to 786 ps at SS, and within 732.7 to 753.2 ps once balanced on the routes; on the rebuilt floorplan the balanced groups lie within 711.3 to 762.8 ps at SS, one gated group of the spine 39 ps late, and retry timer 3's clock gate drives its tree at 304.2 ps of slew | `2026-12-25-pcd_top-clock-corners`, 553d998; `2026-12-26-pcd_top-grt-balance`, ed6c20d; `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
 | Top setup, hold and overflow, global route | no overflow before detailed routing | 15 overflow at the first route and 18 after the repairs (1,245 and 1,483 before); SS setup -198.8 ps (TNS -40.0 ns), hold -158.0 ps at SS and -110.3 ps at FF, with the clock leaves balanced on the routes | `2026-12-26-pcd_top-egress-spread`, 4f3f966; `2026-12-26-pcd_top-grt-balance`, ed6c20d; stands in `signoff/pending` |
 | Top power, static IR drop | power with each engine at its own run's figure; IR 2.0% at the top | 401.23 mW; IR 27.89% VDD and 26.65% VSS, on the two rails beside the engine rows, whose via stacks are restored in the new grid but not yet measured | `signoff run --only power,ir` on `2026-12-24-pcd_top-rebuild` with the limits of 6ff4d08; stands in `signoff/pending` |
-| Top timing, routed and extracted, both modes | no violation | SS setup -156.7 ps on 1,125 endpoints (TNS -55.1 ns), hold -97.1 ps at SS on 541 endpoints; `rst_n` recovery passes | `signoff run` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
-| Top max transition, port buffers | 150 ps | 1,414 pins over at SS (worst 484.6 ps); every port buffered | same; stands in `signoff/pending` |
-| Top port skew | within 44.4 ps of the mean | 111.0 ps at SS, 534 of 1,062 port registers over | same; stands in `signoff/pending` |
+| Top timing, routed and extracted, both modes | no violation | func: SS setup -197.7 ps on 1,856 endpoints (109.7 ns in all), hold -150.6 ps at SS, -119.3 ps at TT and -102.9 ps at FF (1,531 endpoints); scan_shift: the same hold, setup -30.9 ps on one endpoint | `signoff run` on the final database of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
+| Top max transition, port buffers | 150 ps | 990 pins over at SS, 457 at FF, worst 2.705 ns on the one tie-high net (41 reset copy pins across the die), now split in the floorplan script but not yet built; every port buffered | `signoff run` on the final database of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
+| Top port skew | within 44.4 ps of the mean | 111.0 ps at SS, 534 of 1,062 port registers over (the tap scheme) | `signoff run` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
 | Top B0 exposure (own check) | under 3% of instances for A0's margins | 8,694 of 80,743 instances (4,991 nets over 100 ps, 3,703 endpoints under 5 ps) | `make checks` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
 | Top hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 6.51% of cell area, SLVT 7.9% | `make checks` on `2026-12-24-pcd_top-rebuild`, 8be356c |
 | Channels between engines | at most 12 um | widest 11.526 um | `make checks` on `2026-12-24-pcd_top-rebuild`, 8be356c |
 | Scan chains | at most 500 flops | engine 27 chains, longest 446; spine 37, longest 474 | `make checks` on `2026-12-25-boundary-hold-reset` (0898245) for the engine and `2026-12-24-pcd_top-rebuild` (8be356c) for the spine |
 | Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains (13,770 bits), spine 37 chains (19,906 bits) on the routed netlists | same |
 | Control outputs after reset, four-state (own check) | none unknown | pass at both levels (engine 48 edges, top 56) | same |
-| Top routing, equivalence, IR, DRC, LVS | no violation | 2 router markers (one M6 short over `u_engine_2`); DRC only M6.AUX.3, 2 bends there (669 windows); LVS 1 short; equivalence and gate-level bench pass; RTL match leaves 86 registers unpaired (fixed in the RTL since, see Open items); power and IR in their own row | `signoff run` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
+| Top routing, equivalence, IR, DRC, LVS | no violation | 7 router markers; LVS 1 short (VDD to `net84006` at the edge of `u_engine_5`), 6 of 7 items otherwise; equivalence, RTL match (every register paired), structure, crossings, grid, macros, placement and the gate-level bench pass | `signoff run` on the final database of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
 | Top flat timing with every engine (own check) | no violation | func: setup -156.7 ps at SS, hold -97.1 ps at SS and -89.4 ps at FF; across the engine boundary setup -103.7 ps at SS and hold -85.0 ps at SS; scan_shift: setup met, hold -57.4 ps at SS and -75.3 ps at FF | `make check-flat` on `2026-12-24-pcd_top-rebuild`, 8be356c; not run on the top of `2026-12-25-boundary-hold-reset`, which has no routed database; stands in `signoff/pending` |
 | B0 at the top | at most 4% of instances changed | rules and scripts only; a trial on the old routed top with A0 engine views spent the 3,229 cells in Vt swaps and left 5,320 of 6,086 nets over 95 ps | `2026-12-25-pcd_top-b0`, 3b64233 |
 
@@ -84,7 +84,7 @@ The test command, which `.ci/run` calls after installing its packages:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side; a run from a clean clone with an empty HOME took 15 min 24 s on an idle machine (commit b6f1543) and 27 min 41 s, 23 min 5 s, 24 min 41 s and 25 min 30 s with routing runs and trials beside it (commits 5ed9a1f, 2926d6a, fd7ec52 and ff9f7fc). On the replaced machine it took 20 min 11 s beside the engine's build (060e776) and 14 min 56 s beside the end of the top's sign-off run (8b35eee), 18 min 5 s beside the engine's sign-off run and the top's clock tree stage (4608519), 15 min 31 s beside the top's clock tree stage (22f65a2), 17 min 14 s (6588842), 14 min 41 s beside the engine's detailed route and the top's global route (6c2ea28), 15 min 14 s beside the top's global route (7ef393b), 14 min 12 s beside the end of the top's clock tree trials (64cfa29), 23 min 28 s beside the engine's sign-off run and its B0 route (615e3eb), 20 min 44 s beside the top's clock tree stage (6d5bee5), and 23 min 50 s beside the top's band trial (72c31e7). Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side; a run from a clean clone with an empty HOME took 15 min 24 s on an idle machine (commit b6f1543) and 27 min 41 s, 23 min 5 s, 24 min 41 s and 25 min 30 s with routing runs and trials beside it (commits 5ed9a1f, 2926d6a, fd7ec52 and ff9f7fc). On the replaced machine it took 20 min 11 s beside the engine's build (060e776) and 14 min 56 s beside the end of the top's sign-off run (8b35eee), 18 min 5 s beside the engine's sign-off run and the top's clock tree stage (4608519), 15 min 31 s beside the top's clock tree stage (22f65a2), 17 min 14 s (6588842), 14 min 41 s beside the engine's detailed route and the top's global route (6c2ea28), 15 min 14 s beside the top's global route (7ef393b), 14 min 12 s beside the end of the top's clock tree trials (64cfa29), 23 min 28 s beside the engine's sign-off run and its B0 route (615e3eb), 20 min 44 s beside the top's clock tree stage (6d5bee5), 23 min 50 s beside the top's band trial (72c31e7), and 24 min 52 s beside the top's sign-off run and routed repair (b6008f5). Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
 
 `make` builds both levels to GDS: the engine through routing, a timing repair on its extracted routes, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. From a clean folder on this machine (run `2026-12-23-pcd_top-gds`, 8 threads) the engine took 2 h 10 min to its views (routing 1 h 35 min, 28.1 GB). In run `2026-12-24-pcd_top-rebuild` the engine took 1 h 31 min from its clock tree to its views (detailed routing 1 h 8 min, 24.8 GB), and the top its floorplan and placement 7 min, its clock tree 14 min, its global routing and repairs 27 min, and its detailed routing 1 h 43 min at a peak of 37.7 GB, so nothing large should run beside it. In run `2026-12-25-boundary-hold-reset` the engine took 2 h 29 min from an empty folder to its views (detailed routing 1 h 50 min, 24.8 GB), and the engine's B0 detailed route (about 22 GB) was killed for memory beside a sign-off run and CI. In run `2026-12-26-pcd_top-grt-balance` the top's global route stage with its clock balance took 1 h 17 min at 5.95 GB, and in run `2026-12-26-pcd_top-egress-spread`, with little overflow left, 45 min, and the top's detailed route 2 h 38 min at 10 threads and 24.9 GB. The engine's whole `signoff` run takes about 28 to 38 minutes at `-j 6`, the top's about 2 hours at `-j 10`. `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
 
