@@ -166,3 +166,42 @@ The stage then ran to its detailed route (scripts of b6008f5 with the options ab
     Figure repair_nets_rerouted: 7178
 
 So resizing (4,411 moves), cloning (128 gates) and pin swaps took setup from -197.7 to about -49 ps in the resizer's reading, and hold repair added only 2 buffers, because a buffer on the failing hold paths costs their setup. The detailed route of the 7,178 changed nets (``flow/eco_route.sh``) stopped once on DRT-1231 at an untouched scan flop's SE pin (``g_egress\[0\].u_port.g_entry\[12\].data_q\[162\]_reg/SE``), as the engine's had, and its second try was stopped after 55 minutes at the end of the session, so the repair has no routed database and no extracted figures.
+
+Sign-off and flat timing of the detailed route
+----------------------------------------------
+
+The detailed route's database was finished (``flow/finish.tcl`` with ``FINISH_SOURCE=5_route``) and streamed (``flow/stream_gds.py``) in a build folder of its own, so that sign-off could measure the rebuilt top while the repair ran, and ``signoff run signoff/pcd_top.toml -j 6`` ran on it. By the end of the session it had given::
+
+    PASS  size, design, structure, bench, equiv, coverage, gatesim, placement, crossings, mutants, grid, power, macros, parasitics, corners
+    FAIL  rtl          6 of 7 items passed
+            fail pending/registers: nothing fails under the pending row pcd_top:rtl:registers: remove the row
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 1 shorts: VDD to net84006
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 990 pins over; worst g_egress[1].u_stage_reset.rst_copy_n_reg/D 2.705 ns (at most 0.15)
+    OPEN  slack        34 of 42 items passed
+            fail setup/func/SS: -0.19773 ns (at least 0), g_egress[1].u_port.read_select[9]_reg/QN to g_egress[1].u_port.u_stage.pin_data[206]_reg/D; 1856 of 37089 endpoints miss
+            fail hold/func/FF: -0.10285 ns (at least 0), u_egress_xbar.g_port[0].g_side[1].data_q[2]_reg/QN to u_dispatch.g_timer[3].timer_high[9]_reg/SI; 1531 of 37342 endpoints miss
+            fail setup/scan_shift/SS: -0.030887 ns (at least 0), rst_n to g_egress[0].u_port.u_stage.pin_valid_reg/D; 1 of 37342 endpoints miss
+
+The RTL match now pairs every register, which confirms the RTL fix of a3fc6fb on a routed top, so its pending row is removed. The worst slew lies on the one tie-high net that synthesis maps (``hilomap -singleton``), whose 41 loads are the reset copies' D and set pins across the die; ``flow/floorplan_top.tcl`` now gives each load a tie cell of its own (``repair_tie_fanout``: 41 high and 37 low cells in a probe on this floorplan), not yet built. The run's IR, DRC, routing and clock checks had not ended when the session ended.
+
+``make check-flat`` on this sign-off run (func at SS and FF; the scan_shift runs did not end in the session)::
+
+    Figure flat_setup_func_SS_ps: -227.9
+    Figure flat_hold_func_SS_ps: -150.6
+    Figure flat_boundary_setup_func_SS_ps: 6201.2
+    Figure flat_boundary_hold_func_SS_ps: -21.6
+    Figure flat_register_inputs_hold_func_SS_ps: 97.0
+    Figure flat_setup_func_FF_ps: 99.5
+    Figure flat_hold_func_FF_ps: -102.8
+    Figure flat_boundary_setup_func_FF_ps: 147.0
+    Figure flat_boundary_hold_func_FF_ps: -69.2
+    Figure flat_register_inputs_hold_func_FF_ps: 40.2
+
+The boundary setup figure at SS is wrong: ``find_timing_paths`` returns one path for each group, and the script took the first, here the asynchronous group's ``rst_n`` into ``u_engine_4/reset_n_reg``. Its report shows the worst core_clk path across the boundary at -227.9 ps (``u_ingress_xbar.g_slice[7].select[1]_reg`` into ``u_engine_7/u_in.pin_data[109]_reg``). The script now takes the worst slack over every group, for the boundary and for the register-driven inputs.
+
+Not done
+--------
+
+The repaired top has no routed database. No sign-off run of the top has ended whole on the current engine, and B0 was not worked on. The next changes are for the clock tree and the repair: retry timer 3's clock gate beside its registers, the clusters beside the centre channel, hold at the engines' egress outputs and the ingress pins, and a repair on the global routes once the overflow is this low.

@@ -133,13 +133,20 @@ report_checks -path_delay max -through $boundary -group_path_count 5 -format ful
 report_checks -path_delay min -through $boundary -group_path_count 5 -format full_clock_expanded >> $report_file
 report_checks -path_delay max -group_path_count 3 >> $report_file
 report_checks -path_delay min -group_path_count 3 >> $report_file
+# Take the worst path over every path group
+# One path comes back for each group, and the asynchronous group (rst_n into the engines' reset registers) comes
+# first, so the first path alone once gave +6,201 ps where a core_clk path missed by 227.9 ps (run
+# 2026-12-26-pcd_top-egress-spread).
+proc worst_slack_of {paths} {
+  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
 foreach {side key} {max setup min hold} {
   set paths [find_timing_paths -path_delay $side -through $boundary -group_path_count 1]
   if {![llength $paths]} {
     fail "no $key path crosses an engine boundary"
     continue
   }
-  set slack [get_property [lindex $paths 0] slack]
+  set slack [worst_slack_of $paths]
   puts [format "Figure flat_boundary_%s_%s_%s_ps: %.1f" $key $mode $corner [in_ps $slack]]
   if {$slack < 0} {
     fail [format "boundary %s slack %.1f ps in %s at %s" $key [in_ps $slack] $mode $corner]
@@ -157,7 +164,7 @@ set paths [find_timing_paths -path_delay min -through $register_inputs -group_pa
 if {![llength $paths]} {
   fail "no hold path through the engines' register-driven inputs"
 } else {
-  set slack [get_property [lindex $paths 0] slack]
+  set slack [worst_slack_of $paths]
   puts [format "Figure flat_register_inputs_hold_%s_%s_ps: %.1f" $mode $corner [in_ps $slack]]
 }
 
