@@ -186,7 +186,7 @@ The detailed route's database was finished (``flow/finish.tcl`` with ``FINISH_SO
 
 The RTL match now pairs every register, which confirms the RTL fix of a3fc6fb on a routed top, so its pending row is removed. The worst slew lies on the one tie-high net that synthesis maps (``hilomap -singleton``), whose 41 loads are the reset copies' D and set pins across the die; ``flow/floorplan_top.tcl`` now gives each load a tie cell of its own (``repair_tie_fanout``: 41 high and 37 low cells in a probe on this floorplan), not yet built. The run's IR, DRC, routing and clock checks had not ended when the session ended.
 
-``make check-flat`` on this sign-off run (func at SS and FF, scan_shift at SS; the scan_shift run at FF did not end in the session)::
+``make check-flat`` on this sign-off run (func and scan_shift, each at SS and FF)::
 
     Figure flat_setup_func_SS_ps: -227.9
     Figure flat_hold_func_SS_ps: -150.6
@@ -203,8 +203,13 @@ The RTL match now pairs every register, which confirms the RTL fix of a3fc6fb on
     Figure flat_boundary_setup_scan_shift_SS_ps: 1222.0
     Figure flat_boundary_hold_scan_shift_SS_ps: 41.3
     Figure flat_register_inputs_hold_scan_shift_SS_ps: 97.0
+    Figure flat_setup_scan_shift_FF_ps: 336.5
+    Figure flat_hold_scan_shift_FF_ps: -33.8
+    Figure flat_boundary_setup_scan_shift_FF_ps: 1768.3
+    Figure flat_boundary_hold_scan_shift_FF_ps: -16.9
+    Figure flat_register_inputs_hold_scan_shift_FF_ps: 40.2
 
-The boundary setup figure at SS is wrong: ``find_timing_paths`` returns one path for each group, and the script took the first, here the asynchronous group's ``rst_n`` into ``u_engine_4/reset_n_reg``. Its report shows the worst core_clk path across the boundary at -227.9 ps (``u_ingress_xbar.g_slice[7].select[1]_reg`` into ``u_engine_7/u_in.pin_data[109]_reg``). The script now takes the worst slack over every group, for the boundary and for the register-driven inputs; the scan_shift run at SS ran with that change. Its hold of +4.1 ps disagrees with the -150.6 ps that sign-off's scan_shift mode reads on retry timer 3's scan input, which was not looked into.
+The boundary setup figure at SS is wrong: ``find_timing_paths`` returns one path for each group, and the script took the first, here the asynchronous group's ``rst_n`` into ``u_engine_4/reset_n_reg``. Its report shows the worst core_clk path across the boundary at -227.9 ps (``u_ingress_xbar.g_slice[7].select[1]_reg`` into ``u_engine_7/u_in.pin_data[109]_reg``). The script now takes the worst slack over every group, for the boundary and for the register-driven inputs; the scan_shift runs ran with that change. Its hold of +4.1 ps disagrees with the -150.6 ps that sign-off's scan_shift mode reads on retry timer 3's scan input, which was not looked into.
 
 Not done
 --------

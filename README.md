@@ -52,7 +52,7 @@ Every open item stands in `signoff/pending` with its figure. Figures in the tabl
 | Scan shift through every chain (own check) | every bit out as shifted in | pass: engine 27 chains (13,770 bits), spine 37 chains (19,906 bits) on the routed netlists | same |
 | Control outputs after reset, four-state (own check) | none unknown | pass at both levels (engine 48 edges, top 56) | same |
 | Top routing, equivalence, IR, DRC, LVS | no violation | 7 router markers; LVS 1 short (VDD to `net84006` at the edge of `u_engine_5`), 6 of 7 items otherwise; equivalence, RTL match (every register paired), structure, crossings, grid, macros, placement and the gate-level bench pass | `signoff run` on the final database of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
-| Top flat timing with every engine (own check) | no violation | func: setup -227.9 ps at SS and +99.5 ps at FF, hold -150.6 ps at SS and -102.8 ps at FF; across the engine boundary setup -227.9 ps at SS (the crossbar select into `u_engine_7`, read from the report, because the script's own figure then took the first path group, +6,201.2 ps from `rst_n`; it now takes the worst of every group) and +147.0 ps at FF, hold -21.6 ps at SS and -69.2 ps at FF; the engines' register-driven inputs hold by +97.0 ps at SS and +40.2 ps at FF; scan_shift at SS: setup -30.9 ps (`rst_n` to an egress stage's valid register), hold +4.1 ps, across the boundary +1,222.0 and +41.3 ps, where sign-off's scan_shift mode reads -150.6 ps of hold on retry timer 3's scan input, which is not yet explained; scan_shift at FF not finished in the session | `make check-flat` on the sign-off run of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
+| Top flat timing with every engine (own check) | no violation | func: setup -227.9 ps at SS and +99.5 ps at FF, hold -150.6 ps at SS and -102.8 ps at FF; across the engine boundary setup -227.9 ps at SS (the crossbar select into `u_engine_7`, read from the report, because the script's own figure then took the first path group, +6,201.2 ps from `rst_n`; it now takes the worst of every group) and +147.0 ps at FF, hold -21.6 ps at SS and -69.2 ps at FF; the engines' register-driven inputs hold by +97.0 ps at SS and +40.2 ps at FF; scan_shift at SS: setup -30.9 ps (`rst_n` to an egress stage's valid register), hold +4.1 ps, across the boundary +1,222.0 and +41.3 ps, where sign-off's scan_shift mode reads -150.6 ps of hold on retry timer 3's scan input, which is not yet explained; scan_shift at FF: hold -33.8 ps, across the boundary -16.9 ps, setup met | `make check-flat` on the sign-off run of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
 | B0 at the top | at most 4% of instances changed | rules and scripts only; a trial on the old routed top with A0 engine views spent the 3,229 cells in Vt swaps and left 5,320 of 6,086 nets over 95 ps | `2026-12-25-pcd_top-b0`, 3b64233 |
 
 ## RTL freeze
