@@ -887,3 +887,19 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - 7 router markers
      - 2 h 38 min, 24.9 GB
+   * - top timing repair on the extracted routes of that detailed route (``2026-12-26-pcd_top-egress-spread``)
+     - repair, its detailed route stopped (DRT-1231 once, second try stopped at session end)
+     - about -49 (resizer's reading)
+     - about -16,182 (resizer's reading)
+     - 2 hold buffers added
+     - -
+     - -
+     - 4,146 cells changed, 7,178 nets to reroute
+   * - sign-off and flat timing of that detailed route before repair (``2026-12-26-pcd_top-egress-spread``)
+     - sign-off run, IR, DRC, routing and clock checks unfinished
+     - -197.7 (flat -227.9)
+     - -109,700
+     - -150.6 (SS), -102.9 (FF)
+     - -
+     - LVS 1 short
+     - 990 pins over the slew limit at SS
