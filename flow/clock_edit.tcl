@@ -140,3 +140,36 @@ proc clock_net_registers {net} {
   }
   return $pins
 }
+
+# Delay buffers in a chain
+proc chain_length {label} {
+  set block [ord::get_db_block]
+  set length 0
+  while {[$block findInst ${label}_delay_$length] ne "NULL"} {
+    incr length
+  }
+  return $length
+}
+
+# Lengthen or shorten a chain in front of its driver
+# Buffers are added and removed next to the driver, as the clock tree stage added them.
+proc shift_chain {label driver count} {
+  global delay_master
+  set block [ord::get_db_block]
+  set input [$driver findITerm A]
+  for {set index 0} {$index < $count} {incr index} {
+    set number [chain_length $label]
+    set delayed [clock_buffer $delay_master ${label}_delay_$number {*}[$driver getLocation] [$input getNet]]
+    $input disconnect
+    $input connect $delayed
+  }
+  for {set index 0} {$index < -$count} {incr index} {
+    set buffer [$block findInst ${label}_delay_[expr {[chain_length $label] - 1}]]
+    set upstream [[$buffer findITerm A] getNet]
+    set delayed [[$buffer findITerm Y] getNet]
+    $input disconnect
+    $input connect $upstream
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed
+  }
+}

@@ -151,6 +151,11 @@ if {[info exists ::env(GRT_TOP_LAYER)] && $::env(GRT_TOP_LAYER) ne ""} {
   }
 }
 global_route -start_incremental
+
+# Balance the clock bands on the extracted wires where the level asks for it
+if {[info exists ::env(ROUTED_BALANCE)] && $::env(ROUTED_BALANCE)} {
+  source $::env(FLOW_DIR)/routed_balance.tcl
+}
 if {[sta::worst_slack -max -scene SS] < 0.0} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$setup_options -verbose
 }

@@ -1,0 +1,47 @@
+# Clock band balance on the extracted routes
+
+# The global route stage balances the top's clock leaves on the router's estimates, but the detailed router
+# detoured the spine's clock nets further than the bands', and on the extracted wires both bands came out early at
+# SS: the south band's registers by 82.3 ps on average against the spine's and the north band's by 55.7 ps. Every
+# ingress data input then missed setup, by up to 85.9 ps (run 2026-12-26-pcd_top-egress-spread). So each band's region chain gains or loses whole delay
+# buffers towards the spine's mean at SS. The buffers stand beside the region's root, and their nets are routed with
+# the repair's other changes.
+# Expects the session of routed_repair.tcl, inside its incremental global route.
+
+source $::env(FLOW_DIR)/clock_edit.tcl
+set slow [lindex $corners 0]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+# A BUFx4 delay buffer in a chain adds about 22 ps at SS.
+set unit 22e-12
+sta::worst_slack_cmd max
+
+# Measure the spine and each band
+set spine_pins [clock_net_registers [[[$block findInst clkspine_spine] findITerm Y] getNet]]
+set target [pins_mean_arrival $spine_pins $slow]
+set bands {}
+foreach region {south north} {
+  set driver [$block findInst clkspine_$region]
+  if {$driver eq "NULL"} {
+    error "routed balance: no region driver clkspine_$region"
+  }
+  set pins [clock_net_registers [[$driver findITerm Y] getNet]]
+  lappend bands [list $region $driver $pins [pins_mean_arrival $pins $slow]]
+}
+
+# Move each band by whole buffers
+foreach band $bands {
+  lassign $band region driver pins mean
+  set steps [expr {max(round(($target - $mean) / $unit), -[chain_length clkspine_pad_$region])}]
+  if {$steps != 0} {
+    shift_chain clkspine_pad_$region $driver $steps
+  }
+  puts [format "Routed balance: %s band, %d registers at %.1f ps against the spine's %.1f ps at %s, %+d delay buffers" \
+    $region [llength $pins] [expr {$mean * 1e12}] [expr {$target * 1e12}] $slow $steps]
+}
+
+# Report the bands as now timed
+sta::worst_slack_cmd max
+foreach band $bands {
+  lassign $band region driver pins mean
+  puts [format "Routed balance: %s band now at %.1f ps at %s" $region [expr {[pins_mean_arrival $pins $slow] * 1e12}] $slow]
+}
