@@ -139,14 +139,15 @@ top-floorplan: $(TOP)/2_floorplan.odb
 
 $(TOP)/floorplan.sum: $(TOP)/1_synth.v $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) FORCE
 	$(call stamp,$< $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) constraints/pcd_top.sdc flow/views.tcl \
-	flow/floorplan_top.tcl flow/egress_stage_place.tcl flow/scan_replace.tcl flow/pdn_top.tcl, \
-	$(TOP_ENGINE_CHANNEL) $(TOP_EDGE) $(TOP_BAND) $(TOP_ENGINE_HALO) $(TOP_SPINE_TRACKS) $(TOP_SPINE_TRACK_FILL) $(TOP_MAX_LAYER) $(TOP_CHANNEL_BLOCKAGE) $(TOP_SOUTH_MOUTH) $(TOP_EGRESS_SPAN))
+	flow/floorplan_top.tcl flow/egress_stage_place.tcl flow/egress_relay.tcl flow/scan_replace.tcl flow/pdn_top.tcl, \
+	$(TOP_ENGINE_CHANNEL) $(TOP_EDGE) $(TOP_BAND) $(TOP_ENGINE_HALO) $(TOP_SPINE_TRACKS) $(TOP_SPINE_TRACK_FILL) $(TOP_MAX_LAYER) $(TOP_CHANNEL_BLOCKAGE) $(TOP_SOUTH_MOUTH) $(TOP_EGRESS_SPAN) \
+	$(TOP_EGRESS_RELAY))
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum
 	OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(TOP_ENGINE_LEF) ENGINE_LIB=$(TOP_ENGINE_LIB) \
 	ENGINE_CHANNEL=$(TOP_ENGINE_CHANNEL) TOP_EDGE=$(TOP_EDGE) TOP_BAND=$(TOP_BAND) ENGINE_HALO=$(TOP_ENGINE_HALO) SPINE_TRACKS=$(TOP_SPINE_TRACKS) \
 	SPINE_TRACK_FILL=$(TOP_SPINE_TRACK_FILL) MAX_LAYER=$(TOP_MAX_LAYER) CHANNEL_BLOCKAGE=$(TOP_CHANNEL_BLOCKAGE) SOUTH_MOUTH_WIDTH=$(TOP_SOUTH_MOUTH) \
-	EGRESS_SPAN=$(TOP_EGRESS_SPAN) \
+	EGRESS_SPAN=$(TOP_EGRESS_SPAN) EGRESS_RELAY=$(TOP_EGRESS_RELAY) \
 	$(call openroad,2_floorplan,flow/floorplan_top.tcl)
 
 # Top placement

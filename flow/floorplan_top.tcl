@@ -239,6 +239,11 @@ foreach side {west east} {
 set band_low [expr {$top_y + $engine_height + $::env(ENGINE_HALO)}]
 source $::env(FLOW_DIR)/egress_stage_place.tcl
 
+# Fix a relay for each egress bit at both ends of its channel
+if {$::env(EGRESS_RELAY)} {
+  source $::env(FLOW_DIR)/egress_relay.tcl
+}
+
 # Build the power grid
 source $::env(FLOW_DIR)/pdn_top.tcl
 

@@ -38,6 +38,8 @@ TOP_SOUTH_MOUTH = 40.0
 # Width in um of the north edge that each egress port's pins spread over, centred on its channel; each pin then
 # stands about 0.9 um from the next, so that a bit's stage registers fit under its pin
 TOP_EGRESS_SPAN = 240.0
+# Fix a relay buffer for each egress bit at both ends of its channel (1) or leave the crossing to the repairs (0)
+TOP_EGRESS_RELAY = 1
 
 # Top placement
 # The spine is about a quarter full. At 0.60 the placer packed the crossbars into the middle of the spine and into
