@@ -165,7 +165,7 @@ The stage then ran to its detailed route (scripts of b6008f5 with the options ab
     Figure repair_marker_nets: 2
     Figure repair_nets_rerouted: 7178
 
-So resizing (4,411 moves), cloning (128 gates) and pin swaps took setup from -197.7 to about -49 ps in the resizer's reading, and hold repair added only 2 buffers, because a buffer on the failing hold paths costs their setup. The detailed route of the 7,178 changed nets (``flow/eco_route.sh``) stopped once on DRT-1231 at an untouched scan flop's SE pin (``g_egress\[0\].u_port.g_entry\[12\].data_q\[162\]_reg/SE``), as the engine's had, and its second try was stopped after 55 minutes at the end of the session, so the repair has no routed database and no extracted figures.
+So resizing (4,411 moves), cloning (128 gates) and pin swaps took setup from -197.7 to about -49 ps in the resizer's reading. RSZ-0032 counts only the hold repair's last pass: the stage's database holds 13,238 cells named ``hold*`` against 11,713 in the detailed route's, so the hold repair added 1,525 buffers, and its own table ended at -1.9 ps. The detailed route of the 7,178 changed nets (``flow/eco_route.sh``) stopped once on DRT-1231 at an untouched scan flop's SE pin (``g_egress\[0\].u_port.g_entry\[12\].data_q\[162\]_reg/SE``), as the engine's had, and its second try was stopped after 55 minutes at the end of the session, so the repair has no routed database and no extracted figures.
 
 Sign-off and flat timing of the detailed route
 ----------------------------------------------

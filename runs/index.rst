@@ -891,7 +891,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - repair, its detailed route stopped (DRT-1231 once, second try stopped at session end)
      - about -49 (resizer's reading)
      - about -16,182 (resizer's reading)
-     - 2 hold buffers added
+     - 1,525 hold buffers added (counted in the database; RSZ-0032 gives the last pass only)
      - -
      - -
      - 4,146 cells changed, 7,178 nets to reroute
