@@ -258,6 +258,7 @@ proc restore_clock_trunk {trunk_inputs} {
 proc finish_spine_tree {} {
   global block leaves free_nets trunk_inputs slow delay_master
   puts "Clock tree: [restore_clock_trunk $trunk_inputs] cells of the builder taken off the trunk"
+  puts "Clock tree: [move_gates_to_trees] clock gates moved beside the tree they drive"
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set region_groups {}
@@ -388,4 +389,45 @@ proc leaf_clock_gates {net} {
     }
   }
   return $gates
+}
+
+# Move each clock gate that stands far from its tree beside the tree's first buffer
+# The placer puts a gate by its enable logic, and the builder roots the gated tree at the registers, so the gate's
+# one-cell drive carried the wire between them. Retry timer 3's gate drove 19.3 fF over 28.9 um at 304 ps of slew
+# at SS, and its registers missed hold by 150.6 ps (run 2026-12-26-pcd_top-egress-spread). The leaf buffer above
+# the gate drives that wire instead.
+proc move_gates_to_trees {} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu 10.0]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst isFixed]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] gate_x gate_y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $limit} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  detailed_placement
+  return $moved
 }
