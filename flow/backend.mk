@@ -81,9 +81,10 @@ TOP_REPAIR_HOLD_BUFFERS = 5
 TOP_REPAIR_SWAP_ROUNDS = 20
 # Resizer moves held back at the top, where rebuffering a routed net stopped the repair with RSZ-0074
 TOP_REPAIR_SETUP_OPTIONS = -skip_buffering
-# Balance the top's clock bands again on the extracted routes (flow/routed_balance.tcl)
+# Balance the top's clock bands and engine branches again on the extracted routes (flow/routed_balance.tcl)
 # Balanced on the global routes, the south and north bands came out 82.3 and 55.7 ps before the spine's mean at SS
-# on the extracted wires (run 2026-12-26-pcd_top-egress-spread).
+# on the extracted wires (run 2026-12-26-pcd_top-egress-spread), and the engines, whose branches that balance leaves
+# alone, came out early at both corners (run 2026-12-26-pcd_top-egress-relay).
 TOP_ROUTED_BALANCE = 1
 
 BACKEND_TCL := flow/corners.tcl
@@ -224,8 +225,8 @@ $(TOP)/5_route.odb: $(TOP)/droute.sum
 # to TOP_MAX_LAYER. The nets of the detailed route's remaining markers are routed again with them.
 top-repair: $(TOP)/5_2_repair.odb
 
-$(TOP)/repair.sum: $(TOP)/5_route.odb FORCE
-	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/extract.tcl flow/routed_repair.tcl \
+$(TOP)/repair.sum: $(TOP)/5_route.odb $(ENGINE)/clock_report.txt FORCE
+	$(call stamp,$< $(ENGINE_VIEWS) $(ENGINE)/clock_report.txt constraints/pcd_top.sdc $(BACKEND_TCL) flow/extract.tcl flow/routed_repair.tcl \
 	flow/routed_balance.tcl flow/clock_edit.tcl flow/eco_route.sh flow/eco_route.tcl,$(TOP_REPAIR_SETUP_MARGIN) $(TOP_REPAIR_HOLD_MARGIN) \
 	$(ROUTE_ITERATIONS) $(REPAIR_ROUTE_TRIES) $(TOP_MAX_LAYER) $(TOP_GRT_TOP_LAYER) $(TOP_REPAIR_HOLD_BUFFERS) $(TOP_REPAIR_SWAP_ROUNDS) \
 	$(TOP_REPAIR_SETUP_OPTIONS) $(TOP_ROUTED_BALANCE))
@@ -235,7 +236,7 @@ $(TOP)/5_2_repair.odb: $(TOP)/repair.sum
 	rm -f $(@D)/5_2_repair_grt.odb
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	REPAIR_SETUP_MARGIN_PS=$(TOP_REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN) \
-	REPAIR_HOLD_BUFFER_PERCENT=$(TOP_REPAIR_HOLD_BUFFERS) REPAIR_SWAP_ROUNDS=$(TOP_REPAIR_SWAP_ROUNDS) REPAIR_SETUP_OPTIONS="$(TOP_REPAIR_SETUP_OPTIONS)" ROUTED_BALANCE=$(TOP_ROUTED_BALANCE) ROUTER_MARKERS=$(@D)/5_route_drc.rpt ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) GRT_TOP_LAYER=$(TOP_GRT_TOP_LAYER) $(call openroad,5_2_repair,flow/routed_repair.tcl)
+	REPAIR_HOLD_BUFFER_PERCENT=$(TOP_REPAIR_HOLD_BUFFERS) REPAIR_SWAP_ROUNDS=$(TOP_REPAIR_SWAP_ROUNDS) REPAIR_SETUP_OPTIONS="$(TOP_REPAIR_SETUP_OPTIONS)" ROUTED_BALANCE=$(TOP_ROUTED_BALANCE) ENGINE_CLOCK_REPORT=$(ENGINE)/clock_report.txt ROUTER_MARKERS=$(@D)/5_route_drc.rpt ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) GRT_TOP_LAYER=$(TOP_GRT_TOP_LAYER) $(call openroad,5_2_repair,flow/routed_repair.tcl)
 	if [ -f $(@D)/5_2_repair_grt.odb ]; then \
 	  OUT_DIR=$(@D) THREADS=$(THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_TRIES=$(REPAIR_ROUTE_TRIES) \
 	  ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) ROUTE_FROM=5_2_repair_grt ROUTE_TO=5_2_repair flow/eco_route.sh 2>&1 | tee $(@D)/5_2_route.out; fi

@@ -173,3 +173,37 @@ proc shift_chain {label driver count} {
     odb::dbNet_destroy $delayed
   }
 }
+
+# Move each hardened block's branch by whole delay buffers until its registers meet a target over the corners
+# A block's registers lie its own mean insertion delay (latency, a dict of seconds by corner) after its clock pin.
+# The branch's chain is named after the block, as the clock tree stage built it, and the gap is the mean over the
+# corners, because the block's own tree grows more from FF to SS than the top's.
+proc balance_block_branches {targets latency unit} {
+  set block [ord::get_db_block]
+  set moves {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fakeram* [$master getName]]} {
+      continue
+    }
+    set net [[$inst findITerm clk] getNet]
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set gap 0.0
+    dict for {corner target} $targets {
+      set pin [clock_rise_arrival [get_pins [$inst getName]/clk] $corner]
+      set gap [expr {$gap + ($target - $pin - [dict get $latency $corner]) / [dict size $targets]}]
+    }
+    set label clkblock_[$inst getName]
+    set steps [expr {max(round($gap / $unit), -[chain_length $label])}]
+    if {$steps != 0} {
+      shift_chain $label $driver $steps
+    }
+    lappend moves [list [$inst getName] $gap $steps]
+  }
+  return $moves
+}

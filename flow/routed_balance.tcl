@@ -1,4 +1,4 @@
-# Clock band balance on the extracted routes
+# Clock balance on the extracted routes
 
 # The global route stage balances the top's clock leaves on the router's estimates, but the detailed router
 # detoured the spine's clock nets further than the bands', and on the extracted wires both bands came out early at
@@ -37,6 +37,33 @@ foreach band $bands {
   }
   puts [format "Routed balance: %s band, %d registers at %.1f ps against the spine's %.1f ps at %s, %+d delay buffers" \
     $region [llength $pins] [expr {$mean * 1e12}] [expr {$target * 1e12}] $slow $steps]
+}
+
+# Bring each engine's registers to the spine's mean
+# The global route stage's balance moved the spine's leaves later and left the engines' branches as the clock tree
+# stage had set them, so the engines came out early at both corners: paths into them missed setup by up to 227.6 ps
+# at SS, and their outputs into the egress crossbar missed hold by up to 172.7 ps at FF (run
+# 2026-12-26-pcd_top-egress-relay). The engines' own register latency at each corner is read from the engine's
+# clock report. A BUFx4 in a chain adds about 22 ps at SS and 14 ps at FF.
+set latency {}
+set channel [open $::env(ENGINE_CLOCK_REPORT)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^registers (\S+) .* mean ([0-9.]+) } $line -> corner mean]} {
+    dict set latency $corner [expr {$mean * 1e-12}]
+  }
+}
+close $channel
+set targets {}
+foreach corner $corners {
+  if {![dict exists $latency $corner]} {
+    error "routed balance: no engine register latency at $corner in $::env(ENGINE_CLOCK_REPORT)"
+  }
+  dict set targets $corner [pins_mean_arrival $spine_pins $corner]
+}
+foreach move [balance_block_branches $targets $latency 18e-12] {
+  lassign $move name gap steps
+  puts [format "Routed balance: %s registers %.1f ps before the spine's mean over %s, %+d delay buffers" \
+    $name [expr {$gap * 1e12}] $corners $steps]
 }
 
 # Report the bands as now timed
