@@ -199,9 +199,9 @@ $(TOP)/4_cts.odb: $(TOP)/cts.sum
 # Top routing
 top-route: $(TOP)/5_route.odb
 
-$(TOP)/route.sum: $(TOP)/4_cts.odb FORCE
-	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/route.tcl flow/grt_balance.tcl \
-	flow/clock_edit.tcl, \
+$(TOP)/route.sum: $(TOP)/4_cts.odb $(ENGINE)/clock_report.txt FORCE
+	$(call stamp,$< $(ENGINE_VIEWS) $(ENGINE)/clock_report.txt constraints/pcd_top.sdc $(BACKEND_TCL) flow/route.tcl \
+	flow/grt_balance.tcl flow/clock_edit.tcl, \
 	$(TOP_MAX_LAYER) $(TOP_GRT_TOP_LAYER) $(TOP_HOLD_MARGIN) $(SKIP_SETUP_REPAIR) $(TOP_PLACE_MAX_DISPLACEMENT) $(TOP_CLOCK_TRUNK_SPACING) \
 	$(TOP_SLEW_MARGIN) $(TOP_CLEAR_CLOCK_NDR) $(TOP_GRT_BALANCE))
 
@@ -209,7 +209,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/route.sum
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) GRT_TOP_LAYER=$(TOP_GRT_TOP_LAYER) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN) SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR) \
 	PLACE_MAX_DISPLACEMENT="$(TOP_PLACE_MAX_DISPLACEMENT)" CLOCK_TRUNK_SPACING=$(TOP_CLOCK_TRUNK_SPACING) SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
-	CLEAR_CLOCK_NDR=$(TOP_CLEAR_CLOCK_NDR) GRT_BALANCE=$(TOP_GRT_BALANCE) \
+	CLEAR_CLOCK_NDR=$(TOP_CLEAR_CLOCK_NDR) GRT_BALANCE=$(TOP_GRT_BALANCE) ENGINE_CLOCK_REPORT=$(ENGINE)/clock_report.txt \
 	$(call openroad,5_1_grt,flow/route.tcl)
 
 $(TOP)/droute.sum: $(TOP)/5_1_grt.odb FORCE

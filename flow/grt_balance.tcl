@@ -15,6 +15,21 @@ set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 # A BUFx4 delay buffer in a chain adds about 22 ps at SS on the routes.
 set unit 22e-12
 
+# Read the engine's register latency at each corner from its clock report
+set engine_latency {}
+set channel [open $::env(ENGINE_CLOCK_REPORT)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^registers (\S+) .* mean ([0-9.]+) } $line -> corner mean]} {
+    dict set engine_latency $corner [expr {$mean * 1e-12}]
+  }
+}
+close $channel
+foreach corner $corners {
+  if {![dict exists $engine_latency $corner]} {
+    error "clock balance: no engine register latency at $corner in $::env(ENGINE_CLOCK_REPORT)"
+  }
+}
+
 # Find the leaves of the region trees
 # A node of a region tree drives children named after it, and a leaf drives none.
 set leaves [dict create]
@@ -47,6 +62,10 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -global_routing
   sta::worst_slack_cmd max
   set target [register_mean_arrival $slow]
+  set block_targets {}
+  foreach corner $corners {
+    dict set block_targets $corner [register_mean_arrival $corner]
+  }
 
   # Steps each group needs, and the most that a region must move its leaves earlier
   set steps [dict create]
@@ -94,6 +113,17 @@ for {set round 0} {$round < 3} {incr round} {
         shift_chain ${name}_free_pad $free $free_shift
         incr moved
       }
+    }
+  }
+
+  # Move the engines' branches with the registers
+  # The leaves' move takes the registers' mean later, and the engines, left where the clock tree stage set them,
+  # came out early at both corners: paths into them missed setup by up to 227.6 ps at SS and their outputs missed
+  # hold by up to 172.7 ps at FF (run 2026-12-26-pcd_top-egress-relay).
+  foreach move [balance_block_branches $block_targets $engine_latency 18e-12] {
+    lassign $move name gap steps
+    if {$steps != 0} {
+      incr moved
     }
   }
   detailed_placement {*}$legalize_args
