@@ -903,3 +903,27 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - LVS 1 short
      - 990 pins over the slew limit at SS
+   * - top without egress relays, tie cells and gate move, placement (``2026-12-26-pcd_top-egress-relay``)
+     - placement, clock tree stage stopped
+     - -139.7
+     - -6,019
+     - -
+     - -
+     - -
+     - 11,250 um2, 77.8%
+   * - top with egress relays in the channels, placement to global route (``2026-12-26-pcd_top-egress-relay``)
+     - global route; detailed route running
+     - -62.0 (placement), -5.7 (tree), -227.6 (global route, balanced)
+     - -197 (placement), -72,329 (global route)
+     - -53.9 (FF, tree), -172.7 (FF, global route)
+     - 3 first, 4 after repairs
+     - -
+     - 11,229 um2, 77.8% (placement)
+   * - top routed repair with the clock bands balanced on the extracted routes (``2026-12-26-pcd_top-routed-balance``)
+     - repair; detailed route of its changes stopped twice on DRT-1231
+     - +5.0 (resizer's reading)
+     - 0 (resizer's reading)
+     - -54.0 (resizer's reading), TNS -4.6 ns; 1,441 hold buffers added
+     - -
+     - -
+     - 2,922 cells changed, 5,590 nets to reroute
