@@ -207,3 +207,21 @@ proc balance_block_branches {targets latency unit} {
   }
   return $moves
 }
+
+# Mean register latency of a hardened block at each corner, from its clock report, in seconds
+proc block_register_latency {report corners} {
+  set latency {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^registers (\S+) .* mean ([0-9.]+) } $line -> corner mean]} {
+      dict set latency $corner [expr {$mean * 1e-12}]
+    }
+  }
+  close $channel
+  foreach corner $corners {
+    if {![dict exists $latency $corner]} {
+      error "no block register latency at $corner in $report"
+    }
+  }
+  return $latency
+}

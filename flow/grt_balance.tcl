@@ -16,19 +16,7 @@ set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set unit 22e-12
 
 # Read the engine's register latency at each corner from its clock report
-set engine_latency {}
-set channel [open $::env(ENGINE_CLOCK_REPORT)]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^registers (\S+) .* mean ([0-9.]+) } $line -> corner mean]} {
-    dict set engine_latency $corner [expr {$mean * 1e-12}]
-  }
-}
-close $channel
-foreach corner $corners {
-  if {![dict exists $engine_latency $corner]} {
-    error "clock balance: no engine register latency at $corner in $::env(ENGINE_CLOCK_REPORT)"
-  }
-}
+set engine_latency [block_register_latency $::env(ENGINE_CLOCK_REPORT) $corners]
 
 # Find the leaves of the region trees
 # A node of a region tree drives children named after it, and a leaf drives none.

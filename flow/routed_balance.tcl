@@ -45,19 +45,9 @@ foreach band $bands {
 # at SS, and their outputs into the egress crossbar missed hold by up to 172.7 ps at FF (run
 # 2026-12-26-pcd_top-egress-relay). The engines' own register latency at each corner is read from the engine's
 # clock report. A BUFx4 in a chain adds about 22 ps at SS and 14 ps at FF.
-set latency {}
-set channel [open $::env(ENGINE_CLOCK_REPORT)]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^registers (\S+) .* mean ([0-9.]+) } $line -> corner mean]} {
-    dict set latency $corner [expr {$mean * 1e-12}]
-  }
-}
-close $channel
+set latency [block_register_latency $::env(ENGINE_CLOCK_REPORT) $corners]
 set targets {}
 foreach corner $corners {
-  if {![dict exists $latency $corner]} {
-    error "routed balance: no engine register latency at $corner in $::env(ENGINE_CLOCK_REPORT)"
-  }
   dict set targets $corner [pins_mean_arrival $spine_pins $corner]
 }
 foreach move [balance_block_branches $targets $latency 18e-12] {
