@@ -81,6 +81,10 @@ TOP_REPAIR_HOLD_BUFFERS = 5
 TOP_REPAIR_SWAP_ROUNDS = 20
 # Resizer moves held back at the top, where rebuffering a routed net stopped the repair with RSZ-0074
 TOP_REPAIR_SETUP_OPTIONS = -skip_buffering
+# Route every signal net of the top again after its routed repair, from the repair's global routes. The router's
+# first pass covers the whole top however few nets changed, and three tries of a route of the changes alone stopped
+# on DRT-1231 at untouched flops' pins after up to 1 h 46 min each (run 2026-12-26-pcd_top-routed-balance).
+TOP_REPAIR_ROUTE_ALL = 1
 # Balance the top's clock bands and engine branches again on the extracted routes (flow/routed_balance.tcl)
 # Balanced on the global routes, the south and north bands came out 82.3 and 55.7 ps before the spine's mean at SS
 # on the extracted wires (run 2026-12-26-pcd_top-egress-spread), and the engines, whose branches that balance leaves
@@ -229,7 +233,7 @@ $(TOP)/repair.sum: $(TOP)/5_route.odb $(ENGINE)/clock_report.txt FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) $(ENGINE)/clock_report.txt constraints/pcd_top.sdc $(BACKEND_TCL) flow/extract.tcl flow/routed_repair.tcl \
 	flow/routed_balance.tcl flow/clock_edit.tcl flow/eco_route.sh flow/eco_route.tcl,$(TOP_REPAIR_SETUP_MARGIN) $(TOP_REPAIR_HOLD_MARGIN) \
 	$(ROUTE_ITERATIONS) $(REPAIR_ROUTE_TRIES) $(TOP_MAX_LAYER) $(TOP_GRT_TOP_LAYER) $(TOP_REPAIR_HOLD_BUFFERS) $(TOP_REPAIR_SWAP_ROUNDS) \
-	$(TOP_REPAIR_SETUP_OPTIONS) $(TOP_ROUTED_BALANCE))
+	$(TOP_REPAIR_SETUP_OPTIONS) $(TOP_ROUTED_BALANCE) $(TOP_REPAIR_ROUTE_ALL))
 
 $(TOP)/5_2_repair.odb: $(TOP)/repair.sum
 	OUT_DIR=$(@D) EXTRACT_STAGE=5_route $(call openroad,5_2_extract,flow/extract.tcl)
@@ -239,7 +243,8 @@ $(TOP)/5_2_repair.odb: $(TOP)/repair.sum
 	REPAIR_HOLD_BUFFER_PERCENT=$(TOP_REPAIR_HOLD_BUFFERS) REPAIR_SWAP_ROUNDS=$(TOP_REPAIR_SWAP_ROUNDS) REPAIR_SETUP_OPTIONS="$(TOP_REPAIR_SETUP_OPTIONS)" ROUTED_BALANCE=$(TOP_ROUTED_BALANCE) ENGINE_CLOCK_REPORT=$(ENGINE)/clock_report.txt ROUTER_MARKERS=$(@D)/5_route_drc.rpt ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) GRT_TOP_LAYER=$(TOP_GRT_TOP_LAYER) $(call openroad,5_2_repair,flow/routed_repair.tcl)
 	if [ -f $(@D)/5_2_repair_grt.odb ]; then \
 	  OUT_DIR=$(@D) THREADS=$(THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_TRIES=$(REPAIR_ROUTE_TRIES) \
-	  ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) ROUTE_FROM=5_2_repair_grt ROUTE_TO=5_2_repair flow/eco_route.sh 2>&1 | tee $(@D)/5_2_route.out; fi
+	  ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) ROUTE_ALL=$(TOP_REPAIR_ROUTE_ALL) ROUTE_FROM=5_2_repair_grt ROUTE_TO=5_2_repair \
+	  flow/eco_route.sh 2>&1 | tee $(@D)/5_2_route.out; fi
 	test -f $@
 
 # Top final database, exposure and clock report

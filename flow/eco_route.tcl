@@ -28,6 +28,22 @@ if {[file exists $blocked]} {
   close $channel
 }
 
+# Route every signal net again where the level asks for it
+# At the top the router's first pass covers the whole die however few nets changed, about an hour at 8 threads,
+# and three tries of the routed repair's changes stopped in their first three passes on DRT-1231 at pins of
+# untouched egress port buffer flops, each after up to 1 h 46 min (run 2026-12-26-pcd_top-routed-balance). A full
+# route from the repair's global routes costs about as much, and the top's first full route met no such pin.
+if {[info exists ::env(ROUTE_ALL)] && $::env(ROUTE_ALL)} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "ECO route: wires of all $unrouted routed signal nets removed"
+}
+
 # Hold the wires to the top layer where global routing went above it
 if {[info exists ::env(ROUTE_TOP_LAYER)] && $::env(ROUTE_TOP_LAYER) ne ""} {
   set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M4-$::env(ROUTE_TOP_LAYER)
