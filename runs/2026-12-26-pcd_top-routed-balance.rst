@@ -43,14 +43,44 @@ The stage ran by hand with the recipe and settings of ``flow/backend.mk`` (8 thr
     Figure repair_cells_changed: 2922
     Figure repair_nets_rerouted: 5590
 
+The worst hold path left, read again in a session on the stage's database with the route's extraction and placement estimates for the new nets, is the ready input into an egress stage at FF::
+
+    437.7 ^ g_egress[0].u_port.g_entry[9].data_q[113]_reg/CLK   the port budgets' reference register
+    484.5 v g_egress[1].u_port.u_stage.pin_valid_reg/D          through input2, _36563_, _55993_
+    521.4 ^ g_egress[1].u_port.u_stage.pin_valid_reg/CLK        after 3 region, 3 leaf and 2 free-driver delay buffers
+    -46.7   slack (VIOLATED)
+
+The band was moved on its SS arrivals, and at FF it now stands 83.7 ps after the register that the port budgets count from, which the constraints choose nearest the mean. The balance should weigh both corners and the ports' reference, which it does not yet do for the bands.
+
 Without the band move the same stage had found 1,900 setup endpoints and ended at -49.1 ps (run ``2026-12-26-pcd_top-egress-spread``). With it the resizer met setup with its 5 ps margin, by 2,049 resizes, 80 clones and 35 pin swaps, and added 1,441 hold buffers (counted in the log's list of new cells; RSZ-0032 counts only the last pass). Hold TNS fell from -25.5 ns to -4.6 ns, and the rest is on paths whose setup slack a hold buffer would spend, the worst at an egress stage's valid register, whose band the balance moved later.
 
 Detailed route of the changes
 -----------------------------
 
-``flow/eco_route.sh`` routes the changed nets at 8 threads. Each try's first optimization pass covers the whole top, about 50 minutes and 16 to 18 GB, and two tries stopped in it on the SE pin of an untouched scan flop of an egress port buffer, the second at 90%::
+``flow/eco_route.sh`` routes the changed nets at 8 threads, and each try that stops on DRT-1231 adds the named pin's net to those unrouted before the next. The router's first pass covers the whole top however few nets changed, and three tries stopped on pins of untouched egress port buffer flops:
 
-    [ERROR DRT-1231] Pin g_egress\[0\].u_port.g_entry\[12\].data_q\[162\]_reg/SE does not have access point
-    [ERROR DRT-1231] Pin g_egress\[1\].u_port.g_entry\[6\].data_q\[215\]_reg/SE does not have access point
+.. list-table::
+   :header-rows: 1
 
-The repair changed neither flop nor any cell within 0.5 um of either (read from the stage's database and its list of changed cells).
+   * - Try
+     - Stopped after
+     - Where
+     - Pin
+   * - 1
+     - 13 min
+     - first pass
+     - ``g_egress[0].u_port.g_entry[12].data_q[162]_reg/SE``
+   * - 2
+     - 61 min, 18.3 GB
+     - first pass at 90% (16,253 violations)
+     - ``g_egress[1].u_port.g_entry[6].data_q[215]_reg/SE``
+   * - 3
+     - 1 h 46 min
+     - third pass at 60% (19,817 after the first pass, 701 after the second, 504 then)
+     - ``g_egress[1].u_port.g_entry[4].data_q[47]_reg/D``
+
+The repair changed neither of the first two flops nor any cell within 0.5 um of either (read from the stage's database and its list of changed cells). Since ``pin_access`` alone on the stage's database found no pin without an access point (``#stdCellPinNoAp = 0``, 14 min 27 s), such pins cannot be found before the route.
+
+A route of the changes costs about as much as a full route here, and the top's full detailed route met no such pin, so the fourth try was stopped and ``flow/eco_route.tcl`` now removes every signal wire when ``ROUTE_ALL`` is set (``TOP_REPAIR_ROUTE_ALL = 1``, f543836) and routes all 86,356 nets from the repair's global routes, which every net has::
+
+    ECO route: wires of all 80739 routed signal nets removed
