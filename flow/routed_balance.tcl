@@ -3,21 +3,22 @@
 # The global route stage balances the top's clock leaves on the router's estimates, but the detailed router
 # detoured the spine's clock nets further than the bands', and on the extracted wires both bands came out early at
 # SS: the south band's registers by 82.3 ps on average against the spine's and the north band's by 55.7 ps. Every
-# ingress data input then missed setup, by up to 85.9 ps (run 2026-12-26-pcd_top-egress-spread). So each band's region chain gains or loses whole delay
-# buffers towards the spine's mean at SS. The buffers stand beside the region's root, and their nets are routed with
-# the repair's other changes.
+# ingress data input then missed setup, by up to 85.9 ps (run 2026-12-26-pcd_top-egress-spread). So each band's
+# region chain gains or loses whole delay buffers towards the spine's mean over the corners. The buffers stand
+# beside the region's root, and their nets are routed with the repair's other changes.
 # Expects the session of routed_repair.tcl, inside its incremental global route.
 
 source $::env(FLOW_DIR)/clock_edit.tcl
 set slow [lindex $corners 0]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-# A BUFx4 delay buffer in a chain adds about 22 ps at SS.
-set unit 22e-12
 sta::worst_slack_cmd max
 
-# Measure the spine and each band
+# Measure the spine and each band at every corner
 set spine_pins [clock_net_registers [[[$block findInst clkspine_spine] findITerm Y] getNet]]
-set target [pins_mean_arrival $spine_pins $slow]
+set targets {}
+foreach corner $corners {
+  dict set targets $corner [pins_mean_arrival $spine_pins $corner]
+}
 set bands {}
 foreach region {south north} {
   set driver [$block findInst clkspine_$region]
@@ -25,18 +26,30 @@ foreach region {south north} {
     error "routed balance: no region driver clkspine_$region"
   }
   set pins [clock_net_registers [[$driver findITerm Y] getNet]]
-  lappend bands [list $region $driver $pins [pins_mean_arrival $pins $slow]]
+  set means {}
+  foreach corner $corners {
+    dict set means $corner [pins_mean_arrival $pins $corner]
+  }
+  lappend bands [list $region $driver $pins $means]
 }
 
-# Move each band by whole buffers
+# Move each band by whole buffers on its mean gap over the corners
+# A delay buffer adds about 22 ps at SS and 14 ps at FF, while the spine's wire-heavy leaves shrink less from SS to
+# FF, so a gap read at one corner alone can leave the band off at the other.
 foreach band $bands {
-  lassign $band region driver pins mean
-  set steps [expr {max(round(($target - $mean) / $unit), -[chain_length clkspine_pad_$region])}]
+  lassign $band region driver pins means
+  set gap 0.0
+  set text {}
+  foreach corner $corners {
+    set gap [expr {$gap + ([dict get $targets $corner] - [dict get $means $corner]) / [llength $corners]}]
+    lappend text [format "%.1f against %.1f ps at %s" [expr {[dict get $means $corner] * 1e12}] \
+      [expr {[dict get $targets $corner] * 1e12}] $corner]
+  }
+  set steps [expr {max(round($gap / 18e-12), -[chain_length clkspine_pad_$region])}]
   if {$steps != 0} {
     shift_chain clkspine_pad_$region $driver $steps
   }
-  puts [format "Routed balance: %s band, %d registers at %.1f ps against the spine's %.1f ps at %s, %+d delay buffers" \
-    $region [llength $pins] [expr {$mean * 1e12}] [expr {$target * 1e12}] $slow $steps]
+  puts "Routed balance: $region band, [llength $pins] registers at [join $text {, }], [format %+d $steps] delay buffers"
 }
 
 # Bring each engine's registers to the spine's mean
@@ -46,10 +59,6 @@ foreach band $bands {
 # 2026-12-26-pcd_top-egress-relay). The engines' own register latency at each corner is read from the engine's
 # clock report. A BUFx4 in a chain adds about 22 ps at SS and 14 ps at FF.
 set latency [block_register_latency $::env(ENGINE_CLOCK_REPORT) $corners]
-set targets {}
-foreach corner $corners {
-  dict set targets $corner [pins_mean_arrival $spine_pins $corner]
-}
 foreach move [balance_block_branches $targets $latency 18e-12] {
   lassign $move name gap steps
   puts [format "Routed balance: %s registers %.1f ps before the spine's mean over %s, %+d delay buffers" \
@@ -59,6 +68,8 @@ foreach move [balance_block_branches $targets $latency 18e-12] {
 # Report the bands as now timed
 sta::worst_slack_cmd max
 foreach band $bands {
-  lassign $band region driver pins mean
-  puts [format "Routed balance: %s band now at %.1f ps at %s" $region [expr {[pins_mean_arrival $pins $slow] * 1e12}] $slow]
+  lassign $band region driver pins means
+  foreach corner $corners {
+    puts [format "Routed balance: %s band now at %.1f ps at %s" $region [expr {[pins_mean_arrival $pins $corner] * 1e12}] $corner]
+  }
 }

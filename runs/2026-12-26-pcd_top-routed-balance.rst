@@ -50,7 +50,16 @@ The worst hold path left, read again in a session on the stage's database with t
     521.4 ^ g_egress[1].u_port.u_stage.pin_valid_reg/CLK        after 3 region, 3 leaf and 2 free-driver delay buffers
     -46.7   slack (VIOLATED)
 
-The band was moved on its SS arrivals, and at FF it now stands 83.7 ps after the register that the port budgets count from, which the constraints choose nearest the mean. The balance should weigh both corners and the ports' reference, which it does not yet do for the bands.
+The band is not what is late. The same move read at both corners (``flow/routed_balance.tcl`` as it now stands, in a session on the detailed route) leaves the bands within 6.3 ps of the spine's mean at each corner::
+
+    Routed balance: south band, 524 registers at 641.6 against 724.0 ps at SS, 438.9 against 500.3 ps at FF, +4 delay buffers
+    Routed balance: north band, 1588 registers at 668.2 against 724.0 ps at SS, 462.2 against 500.3 ps at FF, +3 delay buffers
+    Routed balance: south band now at 727.5 ps at SS
+    Routed balance: south band now at 494.0 ps at FF
+    Routed balance: north band now at 733.9 ps at SS
+    Routed balance: north band now at 503.3 ps at FF
+
+The port budgets count from the one register that the constraints choose nearest the mean arrival, and a session with both corners loaded chooses it once: its register reads 437.7 ps at FF, 62.6 ps before the spine's mean there, so every input's hold at FF reads that much worse in the flow's sessions than against a register at the FF mean. Sign-off times each corner in a session of its own, which has not yet run on this repair.
 
 Without the band move the same stage had found 1,900 setup endpoints and ended at -49.1 ps (run ``2026-12-26-pcd_top-egress-spread``). With it the resizer met setup with its 5 ps margin, by 2,049 resizes, 80 clones and 35 pin swaps, and added 1,441 hold buffers (counted in the log's list of new cells; RSZ-0032 counts only the last pass). Hold TNS fell from -25.5 ns to -4.6 ns, and the rest is on paths whose setup slack a hold buffer would spend, the worst at an egress stage's valid register, whose band the balance moved later.
 
