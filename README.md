@@ -61,7 +61,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 
 ## Open items
 
-- Top timing. The route of run `2026-12-26-pcd_top-egress-spread` misses -197.7 ps of setup at SS and -150.6 and -102.9 ps of hold at SS and FF on its extracted wires. Its causes, read on that route and its global route: the clock bands and engines off the spine's mean once routed (now moved by the routed balance, and the engines by the global route stage's balance too); retry timer 3's clock gate, 28.9 um from its tree at 304.2 ps of slew (gates over 10 um from their trees are now moved to them, 12 on the relay floorplan); the egress read path's detour beside the channels (now relays in the channels); nets that placement estimated short, because the global route stage repairs on placement estimates while any overflow remains; and a cluster buffer beside the centre channel that takes 83.5 ps at FF, so that ingress buffer entries on neighbouring spine leaves are clocked about 140 ps apart, which the balance of the leaves' means does not see and which only hold buffers mend. The routed repair of that route, with the band move, met setup in the resizer's reading, but it left -54.0 ps of hold (TNS -4.6 ns) on paths whose setup a buffer would spend, the worst at an egress stage's valid register, and its detailed route stopped twice on DRT-1231 at untouched scan flops' SE pins, after about an hour each; a third try was running at the time of writing. The relay floorplan had reached detailed routing; its routed repair, with both balances, has not run.
+- Top timing. The route of run `2026-12-26-pcd_top-egress-spread` misses -197.7 ps of setup at SS and -150.6 and -102.9 ps of hold at SS and FF on its extracted wires. Its causes, read on that route and its global route: the clock bands and engines off the spine's mean once routed (now moved by the routed balance, and the engines by the global route stage's balance too); retry timer 3's clock gate, 28.9 um from its tree at 304.2 ps of slew (gates over 10 um from their trees are now moved to them, 12 on the relay floorplan); the egress read path's detour beside the channels (now relays in the channels); nets that placement estimated short, because the global route stage repairs on placement estimates while any overflow remains; and a cluster buffer beside the centre channel that takes 83.5 ps at FF, so that ingress buffer entries on neighbouring spine leaves are clocked about 140 ps apart, which the balance of the leaves' means does not see and which only hold buffers mend. The routed repair of that route, with the band move, met setup in the resizer's reading, but it left -54.0 ps of hold (TNS -4.6 ns) in its own reading, the worst the egress ready input into a stage's valid register at FF, which the flow's sessions read against a port reference register chosen once for both corners and 62.6 ps before the spine's mean at FF (sign-off chooses it at each corner), and its detailed route stopped twice on DRT-1231 at untouched scan flops' SE pins, after about an hour each; a third stopped in its third pass, so the stage now routes every net again from the repair's global routes, which was running at the time of writing. The relay floorplan had reached detailed routing; its routed repair, with both balances, has not run.
 - Clock tree once routed. At the clock tree stage the spine structure meets the port register bound and the engines' balance at both corners. On the global routes its leaves spread from 687 to 786 ps at SS and are balanced again there (run `2026-12-26-pcd_top-grt-balance`), and after detailed routing the bands came out early again by 82.3 and 55.7 ps. Each balance moves whole delay buffers of about 22 ps at SS and 14 ps at FF, and a band or engine balanced on the mean of SS and FF stays up to about 20 ps off at each corner. The port skew and clock slew checks have not been run on a route since run `2026-12-24-pcd_top-rebuild`.
 - The tree builder's double spacing on its 1,629 root nets sent the top's global route into a restart loop; the rules are now cleared before the route, so the structure's long nets run at default width and spacing.
 - IR drop at the top. On the grid with the via stacks restored, the IR check of the partial sign-off run of run `2026-12-26-pcd_top-egress-spread` wrote its VDD result before the run was stopped: 2.05% against the top's 2.0%, the worst at the two west engines (`u_engine_0` and `u_engine_4`, 14.3 mV), 1.83% at the east ones and 1.49% at the middle ones, and 0.85% in the spine; VSS was not measured. Why the edge engines see more drop than the middle ones has not been found.
