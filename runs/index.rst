@@ -920,7 +920,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - 11,229 um2, 77.8% (placement)
    * - top routed repair with the clock bands balanced on the extracted routes (``2026-12-26-pcd_top-routed-balance``)
-     - repair; detailed route of its changes stopped twice on DRT-1231
+     - repair; detailed route of its changes stopped three times on DRT-1231, then a full route from its global routes
      - +5.0 (resizer's reading)
      - 0 (resizer's reading)
      - -54.0 (resizer's reading), TNS -4.6 ns; 1,441 hold buffers added

@@ -12,7 +12,7 @@ The design is **not signed off**. RTL freeze was declared at fd7ec52, and three 
 
 The engine (`pcd_engine`) was rebuilt by `make` from an empty build folder with a buffer at every input and with the inputs that a spine register drives through wire alone (`rst_n`, `cfg_*`, `egr_credit` and the four `ctl_` answers) timed from its mean clock arrival instead of 30 ps after it, and its routed repair now mends a net over the slew limit by a faster Vt of its driver (run `2026-12-25-boundary-hold-reset`, scripts of 0898245). A whole `signoff run signoff/pcd_engine.toml` on its final database gives **SIGNOFF PASS pcd_engine** (29 checks passed, none pending), with setup +23.9 ps at SS and hold +0.07 ps at FF; the engine's inputs that a spine register drives hold by +6.7 ps at FF against their 0 ps minimum. `make checks` passes on it. The engine's B0 revision has not been signed off.
 
-The top (`pcd_top`) was last signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, M8 at zero capacity above the global route so that M7 opens over the engines, the spine clock structure (a trunk up the centre channel and balanced repeater trees along the spine and the bands, balanced again on the global routes), each egress port's pins spread over 240 um of the north edge with every bit's stage registers under its pin, and a 71.01 um spine (die 751.14 x 443.34 um). That floorplan routed in detail to 7 router markers (run `2026-12-26-pcd_top-egress-spread`, scripts of 4f3f966), and a partial sign-off run on it measured -197.7 ps of setup at SS and -150.6 and -102.9 ps of hold at SS and FF, with the flat timing in the same range. On that route's extraction the south and north clock bands came out 82.3 and 55.7 ps before the spine's mean at SS and the engines 10 to 62 ps early. The routed repair stage now moves the bands' and the engines' chains by whole delay buffers on the extracted wires before it repairs (3a5bdb2, ab858a1). With the band move alone, the repair of that route met setup in the resizer's own reading and took hold TNS from -25.5 to -4.6 ns (run `2026-12-26-pcd_top-routed-balance`); its detailed route of the changes stopped twice on DRT-1231 at untouched scan flops' SE pins, and no repaired database has been extracted or signed off. A new floorplan fixes a relay buffer for each egress bit at both ends of its channel (8efaaf7), which took placement setup from -139.7 ps (TNS -6.02 ns) to -62.0 ps (TNS -0.197 ns) and left 3 overflow at the first global route (run `2026-12-26-pcd_top-egress-relay`). Its global route missed setup by 227.6 ps at SS and hold by 172.7 ps at FF, mostly across the engine boundary, because the route stage's balance moved the spine's leaves later and left the engines 45 to 128 ps early; that balance now moves the engines too (e031091). Its detailed route had not ended at the time of writing. The constraints bound the path by which `rst_n` asserts reset, through the clears of the synchroniser and the reset copies, to the registers behind `ingK_credit` and `egrJ_valid` to one period, which the balanced global route of run `2026-12-26-pcd_top-grt-balance` met by 30.0 ps.
+The top (`pcd_top`) was last signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, M8 at zero capacity above the global route so that M7 opens over the engines, the spine clock structure (a trunk up the centre channel and balanced repeater trees along the spine and the bands, balanced again on the global routes), each egress port's pins spread over 240 um of the north edge with every bit's stage registers under its pin, and a 71.01 um spine (die 751.14 x 443.34 um). That floorplan routed in detail to 7 router markers (run `2026-12-26-pcd_top-egress-spread`, scripts of 4f3f966), and a partial sign-off run on it measured -197.7 ps of setup at SS and -150.6 and -102.9 ps of hold at SS and FF, with the flat timing in the same range. On that route's extraction the south and north clock bands came out 82.3 and 55.7 ps before the spine's mean at SS and the engines 10 to 62 ps early. The routed repair stage now moves the bands' and the engines' chains by whole delay buffers on the extracted wires before it repairs (3a5bdb2, ab858a1). With the band move alone, the repair of that route met setup in the resizer's own reading and took hold TNS from -25.5 to -4.6 ns (run `2026-12-26-pcd_top-routed-balance`); its detailed route of the changes stopped three times on DRT-1231 at pins of untouched flops, so the stage now routes every net again from the repair's global routes (f543836), and no repaired database has yet been extracted or signed off. A new floorplan fixes a relay buffer for each egress bit at both ends of its channel (8efaaf7), which took placement setup from -139.7 ps (TNS -6.02 ns) to -62.0 ps (TNS -0.197 ns) and left 3 overflow at the first global route (run `2026-12-26-pcd_top-egress-relay`). Its global route missed setup by 227.6 ps at SS and hold by 172.7 ps at FF, mostly across the engine boundary, because the route stage's balance moved the spine's leaves later and left the engines 45 to 128 ps early; that balance now moves the engines too (e031091). Its detailed route had not ended at the time of writing. The constraints bound the path by which `rst_n` asserts reset, through the clears of the synchroniser and the reset copies, to the registers behind `ingK_credit` and `egrJ_valid` to one period, which the balanced global route of run `2026-12-26-pcd_top-grt-balance` met by 30.0 ps.
 
 B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). The engine's B0 repair on the rebuilt engine changes 1,410 of its 2,631 allowed cells up to its global route (run `2026-12-25-boundary-hold-reset`). Its detailed route was killed for memory once, and stopped once after 2 h 26 min on two pins without access points, of which the restart wrapper took only one (fixed, run `2026-12-26-pcd_engine-b0-route`), so B0 has not been signed off at either level. Release 1.0 has not been declared.
 
@@ -61,7 +61,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 
 ## Open items
 
-- Top timing. The route of run `2026-12-26-pcd_top-egress-spread` misses -197.7 ps of setup at SS and -150.6 and -102.9 ps of hold at SS and FF on its extracted wires. Its causes, read on that route and its global route: the clock bands and engines off the spine's mean once routed (now moved by the routed balance, and the engines by the global route stage's balance too); retry timer 3's clock gate, 28.9 um from its tree at 304.2 ps of slew (gates over 10 um from their trees are now moved to them, 12 on the relay floorplan); the egress read path's detour beside the channels (now relays in the channels); nets that placement estimated short, because the global route stage repairs on placement estimates while any overflow remains; and a cluster buffer beside the centre channel that takes 83.5 ps at FF, so that ingress buffer entries on neighbouring spine leaves are clocked about 140 ps apart, which the balance of the leaves' means does not see and which only hold buffers mend. The routed repair of that route, with the band move, met setup in the resizer's reading, but it left -54.0 ps of hold (TNS -4.6 ns) in its own reading, the worst the egress ready input into a stage's valid register at FF, which the flow's sessions read against a port reference register chosen once for both corners and 62.6 ps before the spine's mean at FF (sign-off chooses it at each corner), and its detailed route stopped twice on DRT-1231 at untouched scan flops' SE pins, after about an hour each; a third stopped in its third pass, so the stage now routes every net again from the repair's global routes, which was running at the time of writing. The relay floorplan had reached detailed routing; its routed repair, with both balances, has not run.
+- Top timing. The route of run `2026-12-26-pcd_top-egress-spread` misses -197.7 ps of setup at SS and -150.6 and -102.9 ps of hold at SS and FF on its extracted wires. Its causes, read on that route and its global route: the clock bands and engines off the spine's mean once routed (now moved by the routed balance, and the engines by the global route stage's balance too); retry timer 3's clock gate, 28.9 um from its tree at 304.2 ps of slew (gates over 10 um from their trees are now moved to them, 12 on the relay floorplan); the egress read path's detour beside the channels (now relays in the channels); nets that placement estimated short, because the global route stage repairs on placement estimates while any overflow remains; and a cluster buffer beside the centre channel that takes 83.5 ps at FF, so that ingress buffer entries on neighbouring spine leaves are clocked about 140 ps apart, which the balance of the leaves' means does not see and which only hold buffers mend. The routed repair of that route, with the band move, met setup in the resizer's reading, but it left -54.0 ps of hold (TNS -4.6 ns) in its own reading, the worst the egress ready input into a stage's valid register at FF, which the flow's sessions read against a port reference register chosen once for both corners and 62.6 ps before the spine's mean at FF (sign-off chooses it at each corner), and its detailed route of the changes stopped on DRT-1231 at pins of untouched flops, twice in the first pass and once in the third, so the stage now routes every net again from the repair's global routes, which was running at the time of writing. The relay floorplan had reached detailed routing; its routed repair, with both balances, has not run.
 - Clock tree once routed. At the clock tree stage the spine structure meets the port register bound and the engines' balance at both corners. On the global routes its leaves spread from 687 to 786 ps at SS and are balanced again there (run `2026-12-26-pcd_top-grt-balance`), and after detailed routing the bands came out early again by 82.3 and 55.7 ps. Each balance moves whole delay buffers of about 22 ps at SS and 14 ps at FF, and a band or engine balanced on the mean of SS and FF stays up to about 20 ps off at each corner. The port skew and clock slew checks have not been run on a route since run `2026-12-24-pcd_top-rebuild`.
 - The tree builder's double spacing on its 1,629 root nets sent the top's global route into a restart loop; the rules are now cleared before the route, so the structure's long nets run at default width and spacing.
 - IR drop at the top. On the grid with the via stacks restored, the IR check of the partial sign-off run of run `2026-12-26-pcd_top-egress-spread` wrote its VDD result before the run was stopped: 2.05% against the top's 2.0%, the worst at the two west engines (`u_engine_0` and `u_engine_4`, 14.3 mV), 1.83% at the east ones and 1.49% at the middle ones, and 0.85% in the spine; VSS was not measured. Why the edge engines see more drop than the middle ones has not been found.
