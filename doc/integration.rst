@@ -130,7 +130,7 @@ Inside the block the engine's pins are all on its spine face (the south edge of 
 Power
 -----
 
-The block's supply pins are its M9 straps: 30 for ``VSS`` and 30 for ``VDD``, each 1.6 um wide and running the full height of the core. The ``VSS`` straps are centred at x = 6.08 + 25k um and the ``VDD`` straps 3.2 um east of them (k = 0 to 29). The M8 straps below them run east to west at the same width and pitch. You must drop your grid onto every M9 strap, because sign-off feeds each supply at all of its M9 straps, and the block's own IR-drop figures assume that.
+The block's supply pins are its M9 straps: 36 for ``VSS`` and 36 for ``VDD``, each 1.6 um wide and running the full height of the core. The ``VSS`` straps are centred at x = 11.397 + 20.6276k um and the ``VDD`` straps 3.2 um east of them (k = 0 to 35). The M8 straps below them run east to west at the same width, 21 of each, with ``VSS`` centred at y = 11.875 + 20.647k um and ``VDD`` 3.2 um north of them. Both pitches divide the engines' pitch, so every engine sees the same straps. You must drop your grid onto every M9 strap, because sign-off feeds each supply at all of its M9 straps, and the block's own IR-drop figures assume that.
 
 The static IR-drop budget of the block is 3% of the supply per rail, counted from the M9 straps down. It is shared out between the two levels, since their drops add: 1.0% inside each engine, from the engine's M6 straps to its cells and SRAMs, and 2.0% in the top's grid, from the M9 straps to the spine's cells and the engines' straps. The drop in your own grid above the M9 straps is not part of it. Each SRAM is taken as drawing 3 mW.
 

@@ -315,7 +315,7 @@ The rest of the engine is about 37,800 cells, so every setting lies above the es
 Floorplan
 ---------
 
-The top is a rectangle with two rows of four engines around a horizontal spine. The top row is placed R0 and faces the spine with its south edge; the bottom row is placed MX. Channels between engines are at most 12 um wide. The ingress pins, ``clk`` and ``rst_n`` are on the south edge, the egress pins on the north edge, and the scan pins on the west and east edges. Each ingress port's pins face one channel, because a port spread over two channels has its shared logic pulled over the engine between them, where global routing has no layer at all. Ingress ports 0 and 3 use the outer channels between the bottom-row engines on M5, and ports 1 and 2 share the centre channel, port 1 on M5 around ``clk`` and ``rst_n`` and port 2 on M3. Each egress port's pins are spread on M3 over 240 um of the north edge (``TOP_EGRESS_SPAN``), centred on an outer channel between the top-row engines, port 0 on the west one and port 1 on the east one, with ``egrJ_valid``, ``egrJ_last`` and ``egrJ_ready`` in the middle. A bit's pin then stands over its own stage registers, about 0.9 um from the next, and the band carries no pin wires along its length. The band under the bottom-row engines is closed to cells except at the channel mouths, where the ingress pin registers stand. The spine's height follows from its horizontal wiring, about 1,500 tracks on M4 and M6. The top routes M1 to M7, and M8 and M9 carry power only. The registers and clock gates of the two egress output stages are fixed before placement in the 8 um band between the top-row engines and the north edge, each data register under the pin of its bit and the control registers under ``egrJ_ready``, so that no ``ready`` or pin path crosses the engines' height.
+The top is a rectangle with two rows of four engines around a horizontal spine. The top row is placed R0 and faces the spine with its south edge; the bottom row is placed MX. Channels between engines are at most 12 um wide. The ingress pins, ``clk`` and ``rst_n`` are on the south edge, the egress pins on the north edge, and the scan pins on the west and east edges. Each ingress port's pins face one channel, because a port spread over two channels has its shared logic pulled over the engine between them, where global routing has no layer at all. Ingress ports 0 and 3 use the outer channels between the bottom-row engines on M5, and ports 1 and 2 share the centre channel, port 1 on M5 around ``clk`` and ``rst_n`` and port 2 on M3. Each egress port's pins are spread on M3 over 240 um of the north edge (``TOP_EGRESS_SPAN``), centred on an outer channel between the top-row engines, port 0 on the west one and port 1 on the east one, with ``egrJ_valid``, ``egrJ_last`` and ``egrJ_ready`` in the middle. A bit's pin then stands over its own stage registers, about 0.9 um from the next, and the band carries no pin wires along its length. The band under the bottom-row engines is closed to cells except at the channel mouths, where the ingress pin registers stand. The spine's height follows from its horizontal wiring, about 1,500 tracks on M4 and M6. The top routes M1 to M7, and M8 and M9 carry power only. The top's M7, M8 and M9 straps repeat at pitches that divide the engines' pitch (about 10.9 um on M7 and 20.6 um on M8 and M9), with a ``VDD`` strap of each layer over every engine's centre, so that every engine meets the same grid. The registers and clock gates of the two egress output stages are fixed before placement in the 8 um band between the top-row engines and the north edge, each data register under the pin of its bit and the control registers under ``egrJ_ready``, so that no ``ready`` or pin path crosses the engines' height.
 
 Each engine is near-square at 54% utilization (cells, taps and macros over the core), about 142 um on a side. Its pins are all on its south edge, the spine face. The four macros stand in two stacks of two along the west and east edges at the north, flush with the core edge, their pin edges (M4) facing a central datapath channel. The hard-decision macro is the lower of the west stack, nearest the spine face. The read registers and column accumulators sit in the channel, and the ingress, egress and control logic in the band of about 45 um along the spine face. The engine routes M1 to M6.
 
