@@ -927,3 +927,11 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - 2,922 cells changed, 5,590 nets to reroute
+   * - top upper straps at the engines' pitch, own IR probe on the placed top (``2026-12-26-pcd_top-engine-grid``)
+     - placement (floorplan changed in its grid only)
+     - -62.0
+     - -197
+     - -
+     - -
+     - -
+     - probe IR 0.83% (VDD) and 1.21% (VSS), from 1.98% and 1.92%
