@@ -935,3 +935,19 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - probe IR 0.83% (VDD) and 1.21% (VSS), from 1.98% and 1.92%
+   * - both levels rebuilt from an empty folder, engine (``2026-12-26-rebuild``)
+     - sign-off, SIGNOFF PASS pcd_engine
+     - +24.2
+     - 0
+     - +0.015 (FF)
+     - -
+     - 0
+     - 9,728.6 um2, 53.6%
+   * - same run, top
+     - global route; detailed route started
+     - -220.2 (after the balance)
+     - -31,468
+     - -103.2 (SS), -112.6 (FF)
+     - 1 first, 2 final
+     - -
+     - -

@@ -1,0 +1,66 @@
+Both levels rebuilt from an empty build folder, 2026-12-26
+==========================================================
+
+The machine was replaced and its build folder was empty, so ``make`` rebuilt the engine from its RTL and the top from its RTL on the new engine views, with the scripts of 7be9e3c: the egress relays of 8efaaf7, the clock gate move of bd54e23, both clock balances of ab858a1 and e031091, the full route after the routed repair of f543836, and the top's grid at the engines' pitch of 70d3eac (run ``2026-12-26-pcd_top-engine-grid``).
+
+Engine
+------
+
+``make engine-views engine-final engine-gds`` at 8 threads took 1 h 31 min from the RTL to the GDS, 1 h 3 min of it in detailed routing (peak 23.2 GB). The routed repair only swapped Vt in place (4 cells), so no second detailed route ran. ``signoff run signoff/pcd_engine.toml -j 6`` on it::
+
+    SIGNOFF PASS pcd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - run ``2026-12-25-boundary-hold-reset`` (0898245)
+     - this run (7be9e3c)
+   * - setup at SS, hold at FF
+     - +23.9 ps, +0.07 ps
+     - +24.2 ps, +0.015 ps
+   * - cells placed, cell area
+     - 65,787
+     - 65,746, 9,728.6 um2
+   * - port skew, clock slew at TT
+     - 22.3 ps, 22.9 ps
+     - 23.9 ps, 23.4 ps
+   * - power, IR drop
+     - 43.15 mW, 0.42%
+     - 43.16 mW, 0.42%
+
+The engine's stages changed between the two runs only in procedures moved between files and the global route stage's reading of its overflow, but the routed engines differ by 41 cells, so the engine was signed off again.
+
+Top to global route
+-------------------
+
+Floorplan, placement (6 threads), clock tree and global route (8 threads) ran by ``make`` on those views. Placement and the clock tree stage gave the figures of the relay trial of run ``2026-12-26-pcd_top-egress-relay`` exactly, since the grid change does not reach them: setup -62.0 ps (TNS -0.197 ns) at placement, and -5.7 ps at SS with hold -28.9 ps at SS and -53.9 ps at FF after the clock tree.
+
+The global route stage took 30 min 35 s (6.0 GB)::
+
+    Figure grt_overflow_first: 1
+    Figure grt_overflow: 2
+    Figure grt_wns_SS_ps: -206.4
+    Figure grt_tns_SS_ps: -107106.2
+    Clock balance: round 0, target 765.9 ps at SS, 24 chains changed, overflow 2
+    Clock balance: round 1, target 770.6 ps at SS, 7 chains changed, overflow 2
+    Clock balance: round 2, target 774.2 ps at SS, 8 chains changed, overflow 2
+    Figure grt_balance_wns_SS_ps: -220.2
+    Figure grt_balance_whs_SS_ps: -103.2
+    Figure grt_balance_tns_SS_ps: -31468.1
+    Figure grt_balance_whs_FF_ps: -112.6
+
+With the engines now moved with the spine's leaves, each engine's registers lie within 5 ps of the spine's mean over the two corners, but +10 to +29 ps after it at SS and 20 to 29 ps before it at FF, because the engine's own tree grows more from FF to SS than the top's does. The leaves' groups lie between 763.6 and 790 ps at SS, but for the gated group of ``clkspine_spine_0_1_1_1`` (1,607 registers), at 820.8 ps, which has no delay buffer left to remove.
+
+An own timing session on the stage's database (global-route parasitics, the sign-off SDC) read the worst paths:
+
+- Setup at SS: engine outputs into the dispatcher's answer registers, worst ``u_engine_3/ctl_fail_req`` to ``u_dispatch.held[6]_reg`` at -220.2 ps. The engine's output comes out at 940 ps, the net then crosses about 280 um of spine through nine repair buffers (400 ps), and the capturing leaf is about 47 ps before the spine's mean. Next come the egress stage registers (-134.2 ps) and engine data inputs from the ingress crossbar (-129.9 ps).
+- Hold at FF: scan inputs of ingress buffer entries fed from neighbouring leaves (-112.6 ps, ``g_ingress[1].u_port.request_tag[1]_reg`` to ``g_ingress[2].u_port.g_entry[2].data_q[86]_reg/SI``), the cluster buffer case of run ``2026-12-26-pcd_top-egress-spread``, and ingress pin registers (-62.8 ps).
+- The reset assertion bound into ``g_ingress[3].u_port.pin_credit_reg`` misses by 19.6 ps on these estimates.
+
+The stage repairs setup on placement estimates only (EST-0104 on the global routes), so these paths are left to the routed repair on the extracted wires, which met setup in the resizer's reading on the earlier floorplan (run ``2026-12-26-pcd_top-routed-balance``).
+
+Detailed route
+--------------
+
+The detailed route started from this global route at 12 threads. It had not ended when this record was written.

@@ -10,9 +10,9 @@ The picture is the top after detailed routing and fill (run `2026-12-24-pcd_top-
 
 The design is **not signed off**. RTL freeze was declared at fd7ec52, and three RTL changes have been made since, each with its reason in its commit and in run record `2026-12-24-rtl-changes`: a registered reset distribution in the spine, the dispatcher's registers named alike in the RTL and the netlist, and the Chase unit's unused third flip slot removed.
 
-The engine (`pcd_engine`) was rebuilt by `make` from an empty build folder with a buffer at every input and with the inputs that a spine register drives through wire alone (`rst_n`, `cfg_*`, `egr_credit` and the four `ctl_` answers) timed from its mean clock arrival instead of 30 ps after it, and its routed repair now mends a net over the slew limit by a faster Vt of its driver (run `2026-12-25-boundary-hold-reset`, scripts of 0898245). A whole `signoff run signoff/pcd_engine.toml` on its final database gives **SIGNOFF PASS pcd_engine** (29 checks passed, none pending), with setup +23.9 ps at SS and hold +0.07 ps at FF; the engine's inputs that a spine register drives hold by +6.7 ps at FF against their 0 ps minimum. `make checks` passes on it. The engine's B0 revision has not been signed off.
+The engine (`pcd_engine`) was rebuilt by `make` from an empty build folder with a buffer at every input and with the inputs that a spine register drives through wire alone (`rst_n`, `cfg_*`, `egr_credit` and the four `ctl_` answers) timed from its mean clock arrival instead of 30 ps after it, and its routed repair now mends a net over the slew limit by a faster Vt of its driver (run `2026-12-25-boundary-hold-reset`, scripts of 0898245). A whole `signoff run signoff/pcd_engine.toml` on its final database gives **SIGNOFF PASS pcd_engine** (29 checks passed, none pending), with setup +23.9 ps at SS and hold +0.07 ps at FF; the engine's inputs that a spine register drives hold by +6.7 ps at FF against their 0 ps minimum. `make checks` passes on it. The engine's B0 revision has not been signed off. On a replaced machine both levels were built again from an empty folder with the scripts of 7be9e3c (run `2026-12-26-rebuild`), and the engine, 41 cells apart from the one before, gave **SIGNOFF PASS pcd_engine** again, with setup +24.2 ps at SS and hold +0.015 ps at FF.
 
-The top (`pcd_top`) was last signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, M8 at zero capacity above the global route so that M7 opens over the engines, the spine clock structure (a trunk up the centre channel and balanced repeater trees along the spine and the bands, balanced again on the global routes), each egress port's pins spread over 240 um of the north edge with every bit's stage registers under its pin, and a 71.01 um spine (die 751.14 x 443.34 um). That floorplan routed in detail to 7 router markers (run `2026-12-26-pcd_top-egress-spread`, scripts of 4f3f966), and a partial sign-off run on it measured -197.7 ps of setup at SS and -150.6 and -102.9 ps of hold at SS and FF, with the flat timing in the same range. On that route's extraction the south and north clock bands came out 82.3 and 55.7 ps before the spine's mean at SS and the engines 10 to 62 ps early. The routed repair stage now moves the bands' and the engines' chains by whole delay buffers on the extracted wires before it repairs (3a5bdb2, ab858a1). With the band move alone, the repair of that route met setup in the resizer's own reading and took hold TNS from -25.5 to -4.6 ns (run `2026-12-26-pcd_top-routed-balance`); its detailed route of the changes stopped three times on DRT-1231 at pins of untouched flops, so the stage now routes every net again from the repair's global routes (f543836), and no repaired database has yet been extracted or signed off. A new floorplan fixes a relay buffer for each egress bit at both ends of its channel (8efaaf7), which took placement setup from -139.7 ps (TNS -6.02 ns) to -62.0 ps (TNS -0.197 ns) and left 3 overflow at the first global route (run `2026-12-26-pcd_top-egress-relay`). Its global route missed setup by 227.6 ps at SS and hold by 172.7 ps at FF, mostly across the engine boundary, because the route stage's balance moved the spine's leaves later and left the engines 45 to 128 ps early; that balance now moves the engines too (e031091). Its detailed route had not ended at the time of writing. The constraints bound the path by which `rst_n` asserts reset, through the clears of the synchroniser and the reset copies, to the registers behind `ingK_credit` and `egrJ_valid` to one period, which the balanced global route of run `2026-12-26-pcd_top-grt-balance` met by 30.0 ps.
+The top (`pcd_top`) was last signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, M8 at zero capacity above the global route so that M7 opens over the engines, the spine clock structure (a trunk up the centre channel and balanced repeater trees along the spine and the bands, balanced again on the global routes), each egress port's pins spread over 240 um of the north edge with every bit's stage registers under its pin, and a 71.01 um spine (die 751.14 x 443.34 um). That floorplan routed in detail to 7 router markers (run `2026-12-26-pcd_top-egress-spread`, scripts of 4f3f966), and a partial sign-off run on it measured -197.7 ps of setup at SS and -150.6 and -102.9 ps of hold at SS and FF, with the flat timing in the same range. On that route's extraction the south and north clock bands came out 82.3 and 55.7 ps before the spine's mean at SS and the engines 10 to 62 ps early. The routed repair stage now moves the bands' and the engines' chains by whole delay buffers on the extracted wires before it repairs (3a5bdb2, ab858a1). With the band move alone, the repair of that route met setup in the resizer's own reading and took hold TNS from -25.5 to -4.6 ns (run `2026-12-26-pcd_top-routed-balance`); its detailed route of the changes stopped three times on DRT-1231 at pins of untouched flops, so the stage now routes every net again from the repair's global routes (f543836), and no repaired database has yet been extracted or signed off. A new floorplan fixes a relay buffer for each egress bit at both ends of its channel (8efaaf7), which took placement setup from -139.7 ps (TNS -6.02 ns) to -62.0 ps (TNS -0.197 ns) and left 3 overflow at the first global route (run `2026-12-26-pcd_top-egress-relay`). Its global route missed setup by 227.6 ps at SS and hold by 172.7 ps at FF, mostly across the engine boundary, because the route stage's balance moved the spine's leaves later and left the engines 45 to 128 ps early; that balance now moves the engines too (e031091). On the replaced machine the top was built again on the rebuilt engine, with the grid at the engines' pitch (run `2026-12-26-rebuild`, scripts of 7be9e3c): its global route left 1 overflow at the first route and 2 at the end, and missed setup by 220.2 ps at SS and hold by 112.6 ps at FF with the engines balanced, the worst an engine's answer to the dispatcher across the spine and the ingress buffer entries' scan inputs. Its detailed route had not ended at the time of writing. The constraints bound the path by which `rst_n` asserts reset, through the clears of the synchroniser and the reset copies, to the registers behind `ingK_credit` and `egrJ_valid` to one period, which the balanced global route of run `2026-12-26-pcd_top-grt-balance` met by 30.0 ps.
 
 B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). The engine's B0 repair on the rebuilt engine changes 1,410 of its 2,631 allowed cells up to its global route (run `2026-12-25-boundary-hold-reset`). Its detailed route was killed for memory once, and stopped once after 2 h 26 min on two pins without access points, of which the restart wrapper took only one (fixed, run `2026-12-26-pcd_engine-b0-route`), so B0 has not been signed off at either level. Release 1.0 has not been declared.
 
@@ -28,20 +28,20 @@ Every open item stands in `signoff/pending` with its figure. Figures in the tabl
 | Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 39,463 without buffers, 60,471 placed (17,569 flops) | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Die area goals | engine at most 31,000 um2, top at most 335,000 um2 | engine 30,657 um2 (174.15 x 176.04 um), top 333,010 um2 (751.14 x 443.34 um) | `2026-12-25-boundary-hold-reset`, 0898245; `2026-12-26-pcd_top-egress-spread`, 4f3f966 |
 | Engine utilization, shape | 54%, near-square | 53.62% routed; 172.0 x 173.9 um core, aspect 0.989 | `make checks` on `2026-12-25-boundary-hold-reset`, 0898245 |
-| Engine setup and hold, routed, both modes | no violation | SS setup +23.9 ps, FF hold +0.1 ps (36 of 36 items); the register-driven inputs hold by +6.7 ps at FF against a 0 ps minimum | `2026-12-25-boundary-hold-reset`, 0898245 |
+| Engine setup and hold, routed, both modes | no violation | SS setup +24.2 ps, FF hold +0.015 ps (36 of 36 items); the register-driven inputs held by +6.7 ps at FF against a 0 ps minimum in run `2026-12-25-boundary-hold-reset` | `2026-12-26-rebuild`, 7be9e3c |
 | Engine RTL match, equivalence, bench on the netlist | pass | pass | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Engine max transition, port buffers | 150 ps, a buffer at every port | pass, every input buffered at the floorplan | `2026-12-25-boundary-hold-reset`, 0898245 |
-| Engine static IR drop | 1.0% | 0.42% | `2026-12-25-boundary-hold-reset`, 0898245 |
-| Engine DRC, LVS | no class of error beyond a stock block's | DRC 3 of 3 items, LVS 7 of 7 items | `2026-12-25-boundary-hold-reset`, 0898245 |
-| Engine port skew, clock slew | within 44.4 ps of the mean, 60 ps at TT | 22.3 ps, 22.9 ps | `2026-12-25-boundary-hold-reset`, 0898245 |
-| Engine power | | 43.15 mW | `2026-12-25-boundary-hold-reset`, 0898245 |
+| Engine static IR drop | 1.0% | 0.42% | `2026-12-26-rebuild`, 7be9e3c |
+| Engine DRC, LVS | no class of error beyond a stock block's | DRC 3 of 3 items, LVS 7 of 7 items | `2026-12-26-rebuild`, 7be9e3c |
+| Engine port skew, clock slew | within 44.4 ps of the mean, 60 ps at TT | 23.9 ps, 23.4 ps | `2026-12-26-rebuild`, 7be9e3c |
+| Engine power | | 43.16 mW | `2026-12-26-rebuild`, 7be9e3c |
 | Engine hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 4.32%, 4.1% | `make checks` on `2026-12-25-boundary-hold-reset`, 0898245 |
 | Engine B0 exposure (own check) | under 3% of instances for A0's margins | 682 of 64,571 instances, 1.1% (671 nets over 100 ps, 11 endpoints under 5 ps) | `make checks` on `2026-12-25-pcd_engine-final`, 2d800c6 |
 | Engine B0 repair | at most 4% of instances changed, setup at or above zero | 1,410 of 2,631 changed to global route (1,146 Vt swaps, 304 resizes, 86 buffers); setup +23.9 ps and FF hold +1.0 ps after the swaps, not timed after the rest; not yet routed | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS -62.0 ps, TNS -0.197 ns with the egress relays, worst the ingress credit outputs on an ideal clock (6 threads); -139.7 ps, TNS -6.02 ns without them on the same netlist (8 threads), worst the egress read select to the stage registers | `2026-12-26-pcd_top-egress-relay`, bd54e23 |
 | Top clock tree | spine registers within 60 ps at SS once routed, port registers within 44.4 ps of the mean, engines' leaves within 30 ps of the spine's mean at both corners, clock slew 60 ps at TT | clock tree stage: spread 63.9 ps (SS) and 51.7 ps (FF) on mean arrivals, port registers within 23.2 ps (SS) and 28.9 ps (FF), engines +6 to +27 ps (SS) and -20 to -10 ps (FF), clock slew 41.8 ps at SS; at global route on the engine views of run `2026-12-25-boundary-hold-reset` the register groups spread from 687 to 786 ps at SS, and within 732.7 to 753.2 ps once balanced on the routes; on the rebuilt floorplan the balanced groups lie within 711.3 to 762.8 ps at SS, one gated group of the spine 39 ps late, and retry timer 3's clock gate drives its tree at 304.2 ps of slew; on that route's extraction the south band's registers stood 82.3 ps and the north band's 55.7 ps before the spine's mean at SS, and the engines' registers 10 to 62 ps before it over SS and FF, which the routed balance moved to within 10 ps (bands, SS) and -22 to +14 ps (engines, either corner) by whole buffers | `2026-12-25-pcd_top-clock-corners`, 553d998; `2026-12-26-pcd_top-grt-balance`, ed6c20d; `2026-12-26-pcd_top-egress-spread`, 4f3f966; `2026-12-26-pcd_top-routed-balance`, ab858a1; stands in `signoff/pending` |
-| Top setup, hold and overflow, global route | no overflow before detailed routing | 3 overflow at the first route and 4 after the repairs (15 and 18 before the relays); SS setup -227.6 ps (TNS -72.3 ns), hold -118.3 ps at SS and -172.7 ps at FF, with the leaves balanced on the routes and the engines 45 to 128 ps early, which the stage now corrects (e031091) but had not when this run was made | `2026-12-26-pcd_top-egress-relay`, bd54e23; stands in `signoff/pending` |
-| Top power, static IR drop | power with each engine at its own run's figure; IR 2.0% at the top | 401.23 mW (run `2026-12-24-pcd_top-rebuild`); IR 2.05% on VDD at the two west engines, VSS not measured (the IR check's own log, from a sign-off run stopped before its report) | `signoff run` on the final database of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
+| Top setup, hold and overflow, global route | no overflow before detailed routing | 1 overflow at the first route and 2 after the repairs and the balance (15 and 18 before the relays); after the balance SS setup -220.2 ps (TNS -31.5 ns), worst an engine's answer to the dispatcher across the spine, hold -103.2 ps at SS and -112.6 ps at FF, worst ingress buffer entries' scan inputs; the engines within 5 ps of the spine's mean over SS and FF | `2026-12-26-rebuild`, 7be9e3c; stands in `signoff/pending` |
+| Top power, static IR drop | power with each engine at its own run's figure; IR 2.0% at the top | 401.23 mW (run `2026-12-24-pcd_top-rebuild`); IR 2.05% on VDD at the two west engines, VSS not measured (the IR check's own log, from a sign-off run stopped before its report); with the upper straps now at the engines' pitch (70d3eac) an own probe reads 0.83% on VDD and 1.21% on VSS (run `2026-12-26-pcd_top-engine-grid`), not yet measured by sign-off | `signoff run` on the final database of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
 | Top timing, routed and extracted, both modes | no violation | func: SS setup -197.7 ps on 1,856 endpoints (109.7 ns in all), hold -150.6 ps at SS, -119.3 ps at TT and -102.9 ps at FF (1,531 endpoints); scan_shift: the same hold, setup -30.9 ps on one endpoint | `signoff run` on the final database of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
 | Top max transition, port buffers | 150 ps | 990 pins over at SS, 457 at FF, worst 2.705 ns on the one tie-high net (41 reset copy pins across the die), now split in the floorplan script but not yet built; every port buffered | `signoff run` on the final database of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
 | Top port skew | within 44.4 ps of the mean | 111.0 ps at SS, 534 of 1,062 port registers over (the tap scheme) | `signoff run` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
@@ -64,7 +64,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 - Top timing. The route of run `2026-12-26-pcd_top-egress-spread` misses -197.7 ps of setup at SS and -150.6 and -102.9 ps of hold at SS and FF on its extracted wires. Its causes, read on that route and its global route: the clock bands and engines off the spine's mean once routed (now moved by the routed balance, and the engines by the global route stage's balance too); retry timer 3's clock gate, 28.9 um from its tree at 304.2 ps of slew (gates over 10 um from their trees are now moved to them, 12 on the relay floorplan); the egress read path's detour beside the channels (now relays in the channels); nets that placement estimated short, because the global route stage repairs on placement estimates while any overflow remains; and a cluster buffer beside the centre channel that takes 83.5 ps at FF, so that ingress buffer entries on neighbouring spine leaves are clocked about 140 ps apart, which the balance of the leaves' means does not see and which only hold buffers mend. The routed repair of that route, with the band move, met setup in the resizer's reading, but it left -54.0 ps of hold (TNS -4.6 ns) in its own reading, the worst the egress ready input into a stage's valid register at FF, which the flow's sessions read against a port reference register chosen once for both corners and 62.6 ps before the spine's mean at FF (sign-off chooses it at each corner), and its detailed route of the changes stopped on DRT-1231 at pins of untouched flops, twice in the first pass and once in the third, so the stage now routes every net again from the repair's global routes, which was running at the time of writing. The relay floorplan had reached detailed routing; its routed repair, with both balances, has not run.
 - Clock tree once routed. At the clock tree stage the spine structure meets the port register bound and the engines' balance at both corners. On the global routes its leaves spread from 687 to 786 ps at SS and are balanced again there (run `2026-12-26-pcd_top-grt-balance`), and after detailed routing the bands came out early again by 82.3 and 55.7 ps. Each balance moves whole delay buffers of about 22 ps at SS and 14 ps at FF, and a band or engine balanced on the mean of SS and FF stays up to about 20 ps off at each corner. The port skew and clock slew checks have not been run on a route since run `2026-12-24-pcd_top-rebuild`.
 - The tree builder's double spacing on its 1,629 root nets sent the top's global route into a restart loop; the rules are now cleared before the route, so the structure's long nets run at default width and spacing.
-- IR drop at the top. On the grid with the via stacks restored, the IR check of the partial sign-off run of run `2026-12-26-pcd_top-egress-spread` wrote its VDD result before the run was stopped: 2.05% against the top's 2.0%, the worst at the two west engines (`u_engine_0` and `u_engine_4`, 14.3 mV), 1.83% at the east ones and 1.49% at the middle ones, and 0.85% in the spine; VSS was not measured. Why the edge engines see more drop than the middle ones has not been found.
+- IR drop at the top. On the grid with the via stacks restored, the IR check of the partial sign-off run of run `2026-12-26-pcd_top-egress-spread` wrote its VDD result before the run was stopped: 2.05% against the top's 2.0%, the worst at the two west engines (`u_engine_0` and `u_engine_4`, 14.3 mV), 1.83% at the east ones and 1.49% at the middle ones, and 0.85% in the spine; VSS was not measured. The check takes each engine's power at one node at its centre, where the upper straps met each engine column at another offset. The top's M7 to M9 straps now repeat at the engines' pitch with a VDD strap of each over every engine's node (70d3eac), which an own PDNSim probe on the placed top puts at 0.83% on VDD and 1.21% on VSS against 1.98% and 1.92% on the old grid (run `2026-12-26-pcd_top-engine-grid`). No sign-off run has read the new grid.
 - M7 over the engines opens for the global router (4,497,066 M7 resources against 1,970,682 with M7 on top), and the global route with it times better than a trial with M7 on top (-153.8 against -182.6 ps of setup, run `2026-12-25-pcd_top-route`; the trial ran at 4 threads). The nets between the south band and the spine still go through the channels.
 - The last detailed route of the top left one short over `u_engine_2` (`net68193`). The abstract now obstructs the whole outline, but no top has been routed in detail to the end since, so whether the short is gone is not known.
 - RTL match at the top. The 86 unpaired registers are explained and fixed in the RTL, and the check pairs every register on a database written from the synthesized netlist. The pending row stays until a routed top confirms it.
