@@ -50,7 +50,7 @@ The global route stage took 30 min 35 s (6.0 GB)::
     Figure grt_balance_tns_SS_ps: -31468.1
     Figure grt_balance_whs_FF_ps: -112.6
 
-With the engines now moved with the spine's leaves, each engine's registers lie within 5 ps of the spine's mean over the two corners, but +10 to +29 ps after it at SS and 20 to 29 ps before it at FF, because the engine's own tree grows more from FF to SS than the top's does. The leaves' groups lie between 763.6 and 790 ps at SS, but for the gated group of ``clkspine_spine_0_1_1_1`` (1,607 registers), at 820.8 ps, which has no delay buffer left to remove.
+With the engines now moved with the spine's leaves, each engine's registers lie within 5 ps of the spine's mean over the two corners, but +10 to +29 ps after it at SS and 20 to 29 ps before it at FF, because the engine's own tree grows more from FF to SS than the top's does. The leaves' groups lie between 763.6 and 789.7 ps at SS against the registers' mean of 777.3 ps, but for the gated group of ``clkspine_spine_0_1_1_1`` (1,607 registers), at 820.8 ps, which has no delay buffer left to remove.
 
 An own timing session on the stage's database (global-route parasitics, the sign-off SDC) read the worst paths:
 
