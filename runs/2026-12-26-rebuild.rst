@@ -63,4 +63,24 @@ The stage repairs setup on placement estimates only (EST-0104 on the global rout
 Detailed route
 --------------
 
-The detailed route started from this global route at 12 threads. It had not ended when this record was written.
+The detailed route ran from this global route at 12 threads in 1 h 13 min (peak 21.0 GB), against 2 h 38 min at 10 threads for the floorplan before the relays. It left 6 markers, all on one net between two repair buffers in the centre channel (``net77304``, ``wire77305`` to ``wire77304``), shorted on M2 to M6 into the outline of ``u_engine_5`` at its north-east corner and once into VSS::
+
+    Figure router_violations: 6
+    Detailed routing: stage took 4397 s
+
+The routed repair routes the nets of such markers again. Timing on the extracted wires before the repair (the repair stage's own reading, and the same figures from the final stage in a side folder)::
+
+    Figure repair_before_wns_SS_ps: -221.4
+    Figure repair_before_whs_SS_ps: -108.3
+    Figure repair_before_wns_FF_ps: 32.9
+    Figure repair_before_whs_FF_ps: -115.1
+    tns_SS_ps -144601.7
+
+As on the floorplan before, the detailed route detoured the spine's clock nets more than the global route had, so both bands came out early on the extracted wires, and the routed balance moved them by whole buffers::
+
+    Routed balance: south band, 521 registers at 692.2 against 786.0 ps at SS, 475.1 against 559.7 ps at FF, +5 delay buffers
+    Routed balance: north band, 1589 registers at 724.6 against 786.0 ps at SS, 500.0 against 559.7 ps at FF, +3 delay buffers
+    Routed balance: south band now at 799.4 ps at SS
+    Routed balance: north band now at 790.2 ps at SS
+
+The engines stood 1.2 to 17.0 ps before the spine's mean over the two corners, and the four furthest from it got one delay buffer each.
