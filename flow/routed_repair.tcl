@@ -252,9 +252,24 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Let a changed cell that the floorplan fixed move too
+# The egress relays and stage cells are FIRM, and relays that the repair sized up overlapped their locked
+# neighbours, which stopped the stage with DPL-0033 (run 2026-12-26-rebuild). So they are legalized with the other
+# changed cells and fixed again after.
+set firm {}
+foreach inst $changed {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
+  }
+}
+puts "Routed repair: [llength $firm] changed cells of the floorplan's fixed ones legalized with the rest"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
 }
 
 # Remove the wires of every net on a changed cell
