@@ -73,7 +73,9 @@ Fix
 
 The block now has 36 M9 straps of each supply instead of 30 (the integration notes give their positions). The M7 strap nearest the die's east edge lands on the margin's M6 strap ends by only 0.024 um, so pdngen reports 65 ``PDN-0110`` warnings (no via between M6 and M7 at x = 741.698 um). PDNSim found every shape of both nets connected. Placement did not change (-62.0 ps, TNS -0.197 ns at 6 threads, as before).
 
-Not yet measured
-----------------
+Sign-off
+--------
 
-No sign-off run has read the new grid. The probe leaves out the spine's power (about 56 mW of 401 mW) and uses PDNSim's own source model, so the sign-off figure will differ somewhat. The drop on VSS is higher than on VDD because the VSS strap of each pair stands one width and one spacing from the node.
+``signoff run signoff/pcd_top.toml --only power,ir,routing,grid,lvs`` on the rebuilt top's detailed route before its repair (run ``2026-12-26-rebuild``, finished in a side folder) fed each supply over its 36 M9 pin shapes and read 0.89% on VDD (6.24 mV) and 1.25% on VSS, against 2.05% on VDD before, at the top's power of 390 mW. The grid check passed (7 of 7 items). The IR item failed only on its pending row, which has nothing left to excuse and is removed.
+
+The probe left out the spine's power and read 0.83% and 1.21%, close to sign-off's figures. The drop on VSS is higher than on VDD because the VSS strap of each pair stands one width and one spacing from the node.

@@ -41,7 +41,7 @@ Every open item stands in `signoff/pending` with its figure. Figures in the tabl
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS -62.0 ps, TNS -0.197 ns with the egress relays, worst the ingress credit outputs on an ideal clock (6 threads); -139.7 ps, TNS -6.02 ns without them on the same netlist (8 threads), worst the egress read select to the stage registers | `2026-12-26-pcd_top-egress-relay`, bd54e23 |
 | Top clock tree | spine registers within 60 ps at SS once routed, port registers within 44.4 ps of the mean, engines' leaves within 30 ps of the spine's mean at both corners, clock slew 60 ps at TT | clock tree stage: spread 63.9 ps (SS) and 51.7 ps (FF) on mean arrivals, port registers within 23.2 ps (SS) and 28.9 ps (FF), engines +6 to +27 ps (SS) and -20 to -10 ps (FF), clock slew 41.8 ps at SS; at global route on the engine views of run `2026-12-25-boundary-hold-reset` the register groups spread from 687 to 786 ps at SS, and within 732.7 to 753.2 ps once balanced on the routes; on the rebuilt floorplan the balanced groups lie within 711.3 to 762.8 ps at SS, one gated group of the spine 39 ps late, and retry timer 3's clock gate drives its tree at 304.2 ps of slew; on that route's extraction the south band's registers stood 82.3 ps and the north band's 55.7 ps before the spine's mean at SS, and the engines' registers 10 to 62 ps before it over SS and FF, which the routed balance moved to within 10 ps (bands, SS) and -22 to +14 ps (engines, either corner) by whole buffers | `2026-12-25-pcd_top-clock-corners`, 553d998; `2026-12-26-pcd_top-grt-balance`, ed6c20d; `2026-12-26-pcd_top-egress-spread`, 4f3f966; `2026-12-26-pcd_top-routed-balance`, ab858a1; stands in `signoff/pending` |
 | Top setup, hold and overflow, global route | no overflow before detailed routing | 1 overflow at the first route and 2 after the repairs and the balance (15 and 18 before the relays); after the balance SS setup -220.2 ps (TNS -31.5 ns), worst an engine's answer to the dispatcher across the spine, hold -103.2 ps at SS and -112.6 ps at FF, worst ingress buffer entries' scan inputs; the engines within 5 ps of the spine's mean over SS and FF | `2026-12-26-rebuild`, 7be9e3c; stands in `signoff/pending` |
-| Top power, static IR drop | power with each engine at its own run's figure; IR 2.0% at the top | 401.23 mW (run `2026-12-24-pcd_top-rebuild`); IR 2.05% on VDD at the two west engines, VSS not measured (the IR check's own log, from a sign-off run stopped before its report); with the upper straps now at the engines' pitch (70d3eac) an own probe reads 0.83% on VDD and 1.21% on VSS (run `2026-12-26-pcd_top-engine-grid`), not yet measured by sign-off | `signoff run` on the final database of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
+| Top power, static IR drop | power with each engine at its own run's figure; IR 2.0% at the top | 401.23 mW (run `2026-12-24-pcd_top-rebuild`); IR 0.89% on VDD and 1.25% on VSS, with the upper straps at the engines' pitch (2.05% on VDD before, at the two west engines) | `signoff run --only power,ir,routing,grid,lvs` on the final database of the detailed route before its repair, `2026-12-26-rebuild`, 7be9e3c |
 | Top timing, routed and extracted, both modes | no violation | func: SS setup -197.7 ps on 1,856 endpoints (109.7 ns in all), hold -150.6 ps at SS, -119.3 ps at TT and -102.9 ps at FF (1,531 endpoints); scan_shift: the same hold, setup -30.9 ps on one endpoint | `signoff run` on the final database of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
 | Top max transition, port buffers | 150 ps | 990 pins over at SS, 457 at FF, worst 2.705 ns on the one tie-high net (41 reset copy pins across the die), now split in the floorplan script but not yet built; every port buffered | `signoff run` on the final database of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
 | Top port skew | within 44.4 ps of the mean | 111.0 ps at SS, 534 of 1,062 port registers over (the tap scheme) | `signoff run` on `2026-12-24-pcd_top-rebuild`, 8be356c; stands in `signoff/pending` |
@@ -64,7 +64,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 - Top timing. The route of run `2026-12-26-pcd_top-egress-spread` misses -197.7 ps of setup at SS and -150.6 and -102.9 ps of hold at SS and FF on its extracted wires. Its causes, read on that route and its global route: the clock bands and engines off the spine's mean once routed (now moved by the routed balance, and the engines by the global route stage's balance too); retry timer 3's clock gate, 28.9 um from its tree at 304.2 ps of slew (gates over 10 um from their trees are now moved to them, 12 on the relay floorplan); the egress read path's detour beside the channels (now relays in the channels); nets that placement estimated short, because the global route stage repairs on placement estimates while any overflow remains; and a cluster buffer beside the centre channel that takes 83.5 ps at FF, so that ingress buffer entries on neighbouring spine leaves are clocked about 140 ps apart, which the balance of the leaves' means does not see and which only hold buffers mend. The routed repair of that route, with the band move, met setup in the resizer's reading, but it left -54.0 ps of hold (TNS -4.6 ns) in its own reading, the worst the egress ready input into a stage's valid register at FF, which the flow's sessions read against a port reference register chosen once for both corners and 62.6 ps before the spine's mean at FF (sign-off chooses it at each corner), and its detailed route of the changes stopped on DRT-1231 at pins of untouched flops, twice in the first pass and once in the third, so the stage now routes every net again from the repair's global routes, which was running at the time of writing. The relay floorplan had reached detailed routing; its routed repair, with both balances, has not run.
 - Clock tree once routed. At the clock tree stage the spine structure meets the port register bound and the engines' balance at both corners. On the global routes its leaves spread from 687 to 786 ps at SS and are balanced again there (run `2026-12-26-pcd_top-grt-balance`), and after detailed routing the bands came out early again by 82.3 and 55.7 ps. Each balance moves whole delay buffers of about 22 ps at SS and 14 ps at FF, and a band or engine balanced on the mean of SS and FF stays up to about 20 ps off at each corner. The port skew and clock slew checks have not been run on a route since run `2026-12-24-pcd_top-rebuild`.
 - The tree builder's double spacing on its 1,629 root nets sent the top's global route into a restart loop; the rules are now cleared before the route, so the structure's long nets run at default width and spacing.
-- IR drop at the top. On the grid with the via stacks restored, the IR check of the partial sign-off run of run `2026-12-26-pcd_top-egress-spread` wrote its VDD result before the run was stopped: 2.05% against the top's 2.0%, the worst at the two west engines (`u_engine_0` and `u_engine_4`, 14.3 mV), 1.83% at the east ones and 1.49% at the middle ones, and 0.85% in the spine; VSS was not measured. The check takes each engine's power at one node at its centre, where the upper straps met each engine column at another offset. The top's M7 to M9 straps now repeat at the engines' pitch with a VDD strap of each over every engine's node (70d3eac), which an own PDNSim probe on the placed top puts at 0.83% on VDD and 1.21% on VSS against 1.98% and 1.92% on the old grid (run `2026-12-26-pcd_top-engine-grid`). No sign-off run has read the new grid.
+- IR drop at the top. The IR check takes each engine's power at one node at its centre, where the old upper straps met each engine column at another offset, so the two west engines dropped 2.05% on VDD (run `2026-12-26-pcd_top-egress-spread`). The top's M7 to M9 straps now repeat at the engines' pitch with a VDD strap of each over every engine's node (70d3eac), and sign-off's IR check reads 0.89% on VDD and 1.25% on VSS on the rebuilt top's detailed route before its repair (run `2026-12-26-rebuild`). It has not yet run on a repaired route.
 - M7 over the engines opens for the global router (4,497,066 M7 resources against 1,970,682 with M7 on top), and the global route with it times better than a trial with M7 on top (-153.8 against -182.6 ps of setup, run `2026-12-25-pcd_top-route`; the trial ran at 4 threads). The nets between the south band and the spine still go through the channels.
 - The last detailed route of the top left one short over `u_engine_2` (`net68193`). The abstract now obstructs the whole outline, but no top has been routed in detail to the end since, so whether the short is gone is not known.
 - RTL match at the top. The 86 unpaired registers are explained and fixed in the RTL, and the check pairs every register on a database written from the synthesized netlist. The pending row stays until a routed top confirms it.
