@@ -84,3 +84,28 @@ As on the floorplan before, the detailed route detoured the spine's clock nets m
     Routed balance: north band now at 790.2 ps at SS
 
 The engines stood 1.2 to 17.0 ps before the spine's mean over the two corners, and the four furthest from it got one delay buffer each.
+
+Routed repair
+-------------
+
+The routed repair (10 threads) met setup to its 5 ps margin in the resizer's reading, mostly by Vt swaps, but added only 11 hold buffers, because the resizer would not lengthen a path that it had just sped up::
+
+    [INFO RSZ-0051] Resized 1437 instances: 366 up, 0 up match, 0 down, 1071 VT
+    [INFO RSZ-0049] Cloned 10 instances.
+    final |  0 |  11 |  0 |  +0.0% | -52.938 | -5213.158 | g_ingress[2].u_port.pin_data_q[48]_reg/D
+    [WARNING RSZ-0066] Unable to repair all hold violations.
+    Figure repair_cells_changed: 1712
+
+The worst hold misses are ingress pin registers at FF, read against the port reference register that the flow's two-corner session chooses once for both corners (sign-off chooses it at each corner).
+
+The first try then stopped in its legalization::
+
+    [WARNING DPL-0005] Overlap check failed (4).
+     wire2723 (BUFx4f_ASAP7_75t_L) overlaps egress_relay_1_u_port_head_data_49_spine2168 (BUFx4f_ASAP7_75t_SL)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The repair had sized up egress relays, which the floorplan fixes (FIRM), and the stage locks every unchanged cell around the detailed placer, so neither cell could move. The stage now legalizes changed FIRM cells with the other changed cells and fixes them again after (5188ba8)::
+
+    Routed repair: 219 changed cells of the floorplan's fixed ones legalized with the rest
+
+Its second try ran the same repair in 508 s and started the full route of every signal net from the repair's global routes (80,848 nets) at 10 threads.

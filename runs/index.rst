@@ -944,7 +944,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 0
      - 9,728.6 um2, 53.6%
    * - same run, top
-     - global route; detailed route started
+     - detailed route, 6 markers (one net); routed repair to its full route
      - -220.2 (after the balance)
      - -31,468
      - -103.2 (SS), -112.6 (FF)
