@@ -109,3 +109,37 @@ The repair had sized up egress relays, which the floorplan fixes (FIRM), and the
     Routed repair: 219 changed cells of the floorplan's fixed ones legalized with the rest
 
 Its second try ran the same repair in 508 s and started the full route of every signal net from the repair's global routes (80,848 nets) at 10 threads.
+
+Full route after the repair
+---------------------------
+
+The full route of every signal net took 1 h 39 min at 10 threads (peak 18.5 GB) and ended with the same 6 markers on ``net77304`` at the same places, so the short into ``u_engine_5`` is not an accident of the first route. The net joins ``wire77305`` in the centre channel (370.98, 148.50) to ``wire77304`` above the engine in the spine (341.50, 187.38), and both ends lie outside the engine's halo. Why the router leaves it shorted in the crowded mouth of the centre channel has not been found.
+
+The final stage's own timing on the extracted wires (both corners in one session, so the port reference register is chosen once)::
+
+    wns_SS_ps -72.0
+    tns_SS_ps -1199.9
+    whs_SS_ps -41.5
+    whs_FF_ps -49.8
+    ths_FF_ps -4711.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, scripts of 5188ba8
+     - detailed route
+     - after the routed repair and its full route
+   * - setup at SS, WNS and TNS
+     - -221.4 ps, -144.6 ns
+     - -72.0 ps, -1.2 ns
+   * - hold at SS and FF
+     - -108.3 ps, -115.1 ps
+     - -41.5 ps, -49.8 ps
+   * - router markers
+     - 6 (one net)
+     - 6 (the same net)
+   * - cells
+     - 82,090
+     - 82,683
+
+The worst setup paths are now the ingress pin registers' fan-out to their buffer entries (``g_ingress[2].u_port.pin_data_q[85]_reg`` to ``g_entry[3].data_q[85]_reg``, -72.0 ps) and the egress read select to the stage registers (-57.4 ps), which the resizer had read as met before the route. The worst hold misses are port inputs into the ingress pin registers and ``egr1_ready``, read against the flow's port reference register.
