@@ -944,7 +944,7 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 0
      - 9,728.6 um2, 53.6%
    * - same run, top
-     - detailed route, 6 markers (one net); routed repair to its full route
+     - detailed route, 6 markers (one net); routed repair and full route to the final stage, -72.0 ps setup (TNS -1.2 ns), -41.5 (SS) and -49.8 ps (FF) hold in the final stage's reading
      - -220.2 (after the balance)
      - -31,468
      - -103.2 (SS), -112.6 (FF)

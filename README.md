@@ -12,7 +12,7 @@ The design is **not signed off**. RTL freeze was declared at fd7ec52, and three 
 
 The engine (`pcd_engine`) was rebuilt by `make` from an empty build folder with a buffer at every input and with the inputs that a spine register drives through wire alone (`rst_n`, `cfg_*`, `egr_credit` and the four `ctl_` answers) timed from its mean clock arrival instead of 30 ps after it, and its routed repair now mends a net over the slew limit by a faster Vt of its driver (run `2026-12-25-boundary-hold-reset`, scripts of 0898245). A whole `signoff run signoff/pcd_engine.toml` on its final database gives **SIGNOFF PASS pcd_engine** (29 checks passed, none pending), with setup +23.9 ps at SS and hold +0.07 ps at FF; the engine's inputs that a spine register drives hold by +6.7 ps at FF against their 0 ps minimum. `make checks` passes on it. The engine's B0 revision has not been signed off. On a replaced machine both levels were built again from an empty folder with the scripts of 7be9e3c (run `2026-12-26-rebuild`), and the engine, 41 cells apart from the one before, gave **SIGNOFF PASS pcd_engine** again, with setup +24.2 ps at SS and hold +0.015 ps at FF.
 
-The top (`pcd_top`) was last signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, M8 at zero capacity above the global route so that M7 opens over the engines, the spine clock structure (a trunk up the centre channel and balanced repeater trees along the spine and the bands, balanced again on the global routes), each egress port's pins spread over 240 um of the north edge with every bit's stage registers under its pin, and a 71.01 um spine (die 751.14 x 443.34 um). That floorplan routed in detail to 7 router markers (run `2026-12-26-pcd_top-egress-spread`, scripts of 4f3f966), and a partial sign-off run on it measured -197.7 ps of setup at SS and -150.6 and -102.9 ps of hold at SS and FF, with the flat timing in the same range. On that route's extraction the south and north clock bands came out 82.3 and 55.7 ps before the spine's mean at SS and the engines 10 to 62 ps early. The routed repair stage now moves the bands' and the engines' chains by whole delay buffers on the extracted wires before it repairs (3a5bdb2, ab858a1). With the band move alone, the repair of that route met setup in the resizer's own reading and took hold TNS from -25.5 to -4.6 ns (run `2026-12-26-pcd_top-routed-balance`); its detailed route of the changes stopped three times on DRT-1231 at pins of untouched flops, so the stage now routes every net again from the repair's global routes (f543836), and no repaired database has yet been extracted or signed off. A new floorplan fixes a relay buffer for each egress bit at both ends of its channel (8efaaf7), which took placement setup from -139.7 ps (TNS -6.02 ns) to -62.0 ps (TNS -0.197 ns) and left 3 overflow at the first global route (run `2026-12-26-pcd_top-egress-relay`). Its global route missed setup by 227.6 ps at SS and hold by 172.7 ps at FF, mostly across the engine boundary, because the route stage's balance moved the spine's leaves later and left the engines 45 to 128 ps early; that balance now moves the engines too (e031091). On the replaced machine the top was built again on the rebuilt engine, with the grid at the engines' pitch (run `2026-12-26-rebuild`, scripts of 7be9e3c): its global route left 1 overflow at the first route and 2 at the end, and missed setup by 220.2 ps at SS and hold by 112.6 ps at FF with the engines balanced, the worst an engine's answer to the dispatcher across the spine and the ingress buffer entries' scan inputs. Its detailed route (1 h 13 min at 12 threads) left 6 markers on one net and read -221.4 ps of setup at SS and -115.1 ps of hold at FF on its extracted wires. Its routed repair met setup in the resizer's own reading but left -52.9 ps of hold at FF (11 hold buffers), and the full route after it had not ended at the time of writing. The same route, finished before its repair, gave sign-off's IR check 0.89% on VDD and 1.25% on VSS. The constraints bound the path by which `rst_n` asserts reset, through the clears of the synchroniser and the reset copies, to the registers behind `ingK_credit` and `egrJ_valid` to one period, which the balanced global route of run `2026-12-26-pcd_top-grt-balance` met by 30.0 ps.
+The top (`pcd_top`) was last signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, M8 at zero capacity above the global route so that M7 opens over the engines, the spine clock structure (a trunk up the centre channel and balanced repeater trees along the spine and the bands, balanced again on the global routes), each egress port's pins spread over 240 um of the north edge with every bit's stage registers under its pin, and a 71.01 um spine (die 751.14 x 443.34 um). That floorplan routed in detail to 7 router markers (run `2026-12-26-pcd_top-egress-spread`, scripts of 4f3f966), and a partial sign-off run on it measured -197.7 ps of setup at SS and -150.6 and -102.9 ps of hold at SS and FF, with the flat timing in the same range. On that route's extraction the south and north clock bands came out 82.3 and 55.7 ps before the spine's mean at SS and the engines 10 to 62 ps early. The routed repair stage now moves the bands' and the engines' chains by whole delay buffers on the extracted wires before it repairs (3a5bdb2, ab858a1). With the band move alone, the repair of that route met setup in the resizer's own reading and took hold TNS from -25.5 to -4.6 ns (run `2026-12-26-pcd_top-routed-balance`); its detailed route of the changes stopped three times on DRT-1231 at pins of untouched flops, so the stage now routes every net again from the repair's global routes (f543836), and no repaired database has yet been extracted or signed off. A new floorplan fixes a relay buffer for each egress bit at both ends of its channel (8efaaf7), which took placement setup from -139.7 ps (TNS -6.02 ns) to -62.0 ps (TNS -0.197 ns) and left 3 overflow at the first global route (run `2026-12-26-pcd_top-egress-relay`). Its global route missed setup by 227.6 ps at SS and hold by 172.7 ps at FF, mostly across the engine boundary, because the route stage's balance moved the spine's leaves later and left the engines 45 to 128 ps early; that balance now moves the engines too (e031091). On the replaced machine the top was built again on the rebuilt engine, with the grid at the engines' pitch (run `2026-12-26-rebuild`, scripts of 7be9e3c): its global route left 1 overflow at the first route and 2 at the end, and missed setup by 220.2 ps at SS and hold by 112.6 ps at FF with the engines balanced, the worst an engine's answer to the dispatcher across the spine and the ingress buffer entries' scan inputs. Its detailed route (1 h 13 min at 12 threads) left 6 markers on one net and read -221.4 ps of setup at SS and -115.1 ps of hold at FF on its extracted wires. Its routed repair met setup in the resizer's own reading but left -52.9 ps of hold at FF (11 hold buffers), and after the full route of every net that followed, the final stage reads -72.0 ps of setup at SS (TNS -1.2 ns) and -49.8 ps of hold at FF in its own two-corner session, with the same 6 markers on one net. No sign-off run has yet read that repaired route. The same route, finished before its repair, gave sign-off's IR check 0.89% on VDD and 1.25% on VSS. The constraints bound the path by which `rst_n` asserts reset, through the clears of the synchroniser and the reset copies, to the registers behind `ingK_credit` and `egrJ_valid` to one period, which the balanced global route of run `2026-12-26-pcd_top-grt-balance` met by 30.0 ps.
 
 B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). The engine's B0 repair on the rebuilt engine changes 1,410 of its 2,631 allowed cells up to its global route (run `2026-12-25-boundary-hold-reset`). Its detailed route was killed for memory once, and stopped once after 2 h 26 min on two pins without access points, of which the restart wrapper took only one (fixed, run `2026-12-26-pcd_engine-b0-route`), so B0 has not been signed off at either level. Release 1.0 has not been declared.
 
