@@ -94,7 +94,8 @@ TOP_ROUTED_BALANCE = 1
 BACKEND_TCL := flow/corners.tcl
 ENGINE_VIEWS := $(ENGINE)/pcd_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/pcd_engine_$(corner).lib)
 
-.PHONY: engine-cts engine-route engine-repair engine-final engine-gds engine-views top-cts top-route top-repair top-final top-gds
+.PHONY: engine-cts engine-route engine-repair engine-final engine-gds engine-views top-cts top-route top-repair top-swap top-final \
+	top-gds
 
 # Engine clock tree
 engine-cts: $(ENGINE)/4_cts.odb
@@ -247,14 +248,29 @@ $(TOP)/5_2_repair.odb: $(TOP)/repair.sum
 	  flow/eco_route.sh 2>&1 | tee $(@D)/5_2_route.out; fi
 	test -f $@
 
+# Top Vt swaps in place on the extracted wires of the repaired route
+# The routed repair reads its changes on the repair's global routes, and the full route after it missed setup by
+# 72.0 ps at SS on paths that the repair had met (run 2026-12-26-rebuild). A Vt step keeps every wire.
+top-swap: $(TOP)/5_3_swap.odb
+
+$(TOP)/swap.sum: $(TOP)/5_2_repair.odb FORCE
+	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/extract.tcl flow/vt_swap.tcl flow/routed_swap.tcl, \
+	$(TOP_REPAIR_SETUP_MARGIN) $(TOP_REPAIR_HOLD_MARGIN) $(TOP_SLEW_MARGIN))
+
+$(TOP)/5_3_swap.odb: $(TOP)/swap.sum
+	OUT_DIR=$(@D) EXTRACT_STAGE=5_2_repair $(call openroad,5_3_extract,flow/extract.tcl)
+	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef SWAP_SOURCE=5_2_repair \
+	SETUP_MARGIN_PS=$(TOP_REPAIR_SETUP_MARGIN) HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN) \
+	SLEW_TARGET_PS=$$(awk 'BEGIN {print 150 * (100 - $(TOP_SLEW_MARGIN)) / 100}') $(call openroad,5_3_swap,flow/routed_swap.tcl)
+
 # Top final database, exposure and clock report
 top-final: $(TOP)/6_final.odb $(TOP)/b0_exposure.txt $(TOP)/clock_report.txt
 
-$(TOP)/final.sum: $(TOP)/5_2_repair.odb FORCE
+$(TOP)/final.sum: $(TOP)/5_3_swap.odb FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) constraints/pcd_top.sdc $(BACKEND_TCL) flow/finish.tcl,)
 
 $(TOP)/6_final.odb: $(TOP)/final.sum
-	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef FINISH_SOURCE=5_2_repair \
+	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef FINISH_SOURCE=5_3_swap \
 	$(call openroad,6_final,flow/finish.tcl)
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
