@@ -27,7 +27,7 @@ engine-b0-views: $(B0_ENGINE_VIEWS)
 
 # Engine repair on the A0 wires, with the incremental global route
 $(B0_ENGINE)/5_3_grt.odb: $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef $(B0_ENGINE_SDC) constraints/pcd_engine.sdc \
-	$(BACKEND_TCL) eco/b0_repair.tcl
+	$(BACKEND_TCL) flow/vt_swap.tcl eco/b0_repair.tcl
 	@mkdir -p $(@D)
 	DESIGN=pcd_engine OUT_DIR=$(@D) A0_DIR=$(ENGINE) SDC_FILE=$(B0_ENGINE_SDC) THREADS=$(B0_THREADS) \
 	SLEW_TARGET_PS=$(B0_SLEW_TARGET) HOLD_MARGIN_PS=$(B0_HOLD_MARGIN) SETUP_MARGIN_PS=$(B0_SETUP_MARGIN) \
@@ -74,7 +74,7 @@ top-b0: $(B0_TOP)/6_final.gds $(B0_TOP)/b0_changes.txt $(B0_TOP)/b0_exposure.txt
 
 # Top repair on the A0 wires, with the incremental global route on A0's layers
 $(B0_TOP)/5_3_grt.odb: $(TOP)/6_final.odb $(TOP)/6_final.spef $(B0_TOP_SDC) constraints/pcd_top.sdc $(B0_ENGINE_VIEWS) \
-	$(BACKEND_TCL) flow/b0_counts.tcl eco/b0_repair.tcl
+	$(BACKEND_TCL) flow/b0_counts.tcl flow/vt_swap.tcl eco/b0_repair.tcl
 	@mkdir -p $(@D)
 	DESIGN=pcd_top OUT_DIR=$(@D) A0_DIR=$(TOP) SDC_FILE=$(B0_TOP_SDC) ENGINE_LEF=$(B0_ENGINE_LEF) THREADS=$(B0_THREADS) \
 	SLEW_TARGET_PS=$(B0_SLEW_TARGET) HOLD_MARGIN_PS=$(B0_HOLD_MARGIN) SETUP_MARGIN_PS=$(B0_SETUP_MARGIN) \

@@ -1,6 +1,7 @@
 # B0 repair on the routed A0 database
 
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/vt_swap.tcl
 set_thread_count $::env(THREADS)
 set out $::env(OUT_DIR)
 set a0 $::env(A0_DIR)
@@ -60,58 +61,6 @@ set_false_path -setup -from [get_ports scan_en]
 set slew_target [expr {$::env(SLEW_TARGET_PS) * 1.0}]
 set hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1.0}]
 set setup_margin [expr {$::env(SETUP_MARGIN_PS) * 1.0}]
-set slow [sta::find_scene SS]
-
-# Worst slew of a pin or a net at the slow corner
-proc pin_slew {pin} {
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set value [$vertex slew_scenes_string $edge [list $::slow] max 0 3]
-      if {[string is double -strict $value]} {
-        set worst [expr {max($worst, $value)}]
-      }
-    }
-  }
-  return $worst
-}
-proc net_slew {net} {
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects $net] {
-    set worst [expr {max($worst, [pin_slew $pin])}]
-  }
-  return $worst
-}
-
-# Worst slack of the paths through a pin or to an endpoint, at every corner
-proc pin_slack {pin min_max {where -through}} {
-  set worst 1e6
-  foreach end [find_timing_paths $where $pin -path_delay $min_max -group_path_count 1 -endpoint_path_count 1] {
-    set worst [expr {min($worst, [$end slack] * 1e12)}]
-  }
-  return $worst
-}
-
-# Database terminal of a timer pin
-# The database keeps the brackets of flattened names escaped, and the timer prints them plain.
-proc db_name {name} {
-  return [regsub -all {([][])} $name {\\\1}]
-}
-proc db_iterm {pin} {
-  set name [get_full_name $pin]
-  set slash [string last / $name]
-  set inst [$::block findInst [db_name [string range $name 0 [expr {$slash - 1}]]]]
-  return [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
-}
-
-# Next master in Vt order, R to L to SL with a step of 1
-proc vt_step {master step} {
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
-    return ""
-  }
-  set index [expr {[lsearch {R L SL} $vt] + $step}]
-  return [expr {$index < 0 || $index > 2 ? "" : "$base[lindex {R L SL} $index]"}]
-}
 
 # Masters of the same function and Vt with more drive, smallest first
 set masters {}
@@ -353,40 +302,20 @@ puts "Figure b0_slew_left_after_swaps: [llength $unfixed]"
 proc thin_hold_ends {} {
   return [find_timing_paths -path_delay min -slack_max $::hold_margin -group_path_count 100000 -endpoint_path_count 1]
 }
-# Clock tree cells are left alone, because a slower clock buffer moves every register below it. A swap makes the
-# timer's paths stale, so each endpoint's path is found afresh.
+# A swap makes the timer's paths stale, so each endpoint's path is found afresh.
 set slowed {}
 set endpoints [lmap end [thin_hold_ends] {get_full_name [$end pin]}]
 foreach endpoint_name $endpoints {
   if {![within_allowance]} {
     break
   }
-  set endpoint [get_pins -quiet $endpoint_name]
-  if {$endpoint eq ""} {
-    set endpoint [get_ports $endpoint_name]
-  }
-  set end [lindex [find_timing_paths -to $endpoint -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
-  set slack [expr {[$end slack] * 1e12}]
-  set pins [lreverse [[$end path] pins]]
-  set tried [dict create]
-  foreach pin $pins {
+  set endpoint [timer_endpoint $endpoint_name]
+  lassign [path_cells $endpoint min] slack cells
+  dict for {name item} $cells {
     if {$slack >= $hold_margin} {
       break
     }
-    if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
-      continue
-    }
-    set iterm [db_iterm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
-      continue
-    }
-    set inst [get_cells -of_objects $pin]
-    set name [get_full_name $inst]
-    if {[dict exists $tried $name]} {
-      continue
-    }
-    dict set tried $name 1
-    set master [get_property $inst ref_name]
+    lassign $item pin master
     set slower [vt_step $master -1]
     if {$slower eq ""} {
       continue
