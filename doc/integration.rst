@@ -146,9 +146,9 @@ The static IR-drop budget of the block is 3% of the supply per rail, counted fro
    * - Engine static IR drop
      - 0.50% of its 1.0%
      - ``2026-12-24-pcd_top-rebuild``
-   * - Top static IR drop
-     - 27.89% on VDD and 26.65% on VSS, on two rails that lacked their via stacks; the repaired grid is not yet measured
-     - ``2026-12-24-pcd_top-power-ir``
+   * - Top static IR drop, on the detailed route before its timing repair
+     - 0.89% on VDD and 1.25% on VSS of its 2.0%
+     - ``2026-12-26-rebuild``
 
 Clock
 -----

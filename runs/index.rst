@@ -951,3 +951,19 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 1 first, 2 final
      - -
      - -
+   * - engine rebuilt on a slower machine (``2026-12-27-rebuild``)
+     - sign-off, SIGNOFF PASS pcd_engine
+     - +22.6
+     - 0
+     - +1.05 (FF)
+     - 0
+     - 0
+     - 9,721.5 um2, 53.6%
+   * - same run, top
+     - clock tree stage, the figures of ``2026-12-26-rebuild``; global route running at the time of writing
+     - -5.7 (clock tree stage)
+     - -22
+     - -28.9 (SS), -53.9 (FF)
+     - -
+     - -
+     - -

@@ -8,15 +8,15 @@ The picture is the top after detailed routing and fill (run `2026-12-24-pcd_top-
 
 ## Status
 
-The design is **not signed off**. RTL freeze was declared at fd7ec52, and three RTL changes have been made since, each with its reason in its commit and in run record `2026-12-24-rtl-changes`: a registered reset distribution in the spine, the dispatcher's registers named alike in the RTL and the netlist, and the Chase unit's unused third flip slot removed.
+The design is **not signed off**. RTL freeze was declared at fd7ec52, and three RTL changes have been made since, each with its reason in its commit and in run record `2026-12-24-rtl-changes`.
 
-The engine (`pcd_engine`) was rebuilt by `make` from an empty build folder with a buffer at every input and with the inputs that a spine register drives through wire alone (`rst_n`, `cfg_*`, `egr_credit` and the four `ctl_` answers) timed from its mean clock arrival instead of 30 ps after it, and its routed repair now mends a net over the slew limit by a faster Vt of its driver (run `2026-12-25-boundary-hold-reset`, scripts of 0898245). A whole `signoff run signoff/pcd_engine.toml` on its final database gives **SIGNOFF PASS pcd_engine** (29 checks passed, none pending), with setup +23.9 ps at SS and hold +0.07 ps at FF; the engine's inputs that a spine register drives hold by +6.7 ps at FF against their 0 ps minimum. `make checks` passes on it. The engine's B0 revision has not been signed off. On a replaced machine both levels were built again from an empty folder with the scripts of 7be9e3c (run `2026-12-26-rebuild`), and the engine, 41 cells apart from the one before, gave **SIGNOFF PASS pcd_engine** again, with setup +24.2 ps at SS and hold +0.015 ps at FF.
+The engine (`pcd_engine`) is signed off. A whole `signoff run signoff/pcd_engine.toml` on the engine that `make` built from an empty folder with the scripts of 4088b55 gives **SIGNOFF PASS pcd_engine** (29 checks passed, none pending), with setup +22.6 ps at SS and hold +1.05 ps at FF (run `2026-12-27-rebuild`). The engine's inputs that a spine register drives through wire alone are timed from its mean clock arrival, and the rest from 30 ps after it. The engine's B0 revision has not been signed off.
 
-The top (`pcd_top`) was last signed off whole in run `2026-12-24-pcd_top-rebuild` (scripts of 8be356c), with the tap scheme of its clock tree. It has since been rebuilt on the final engine views with the reset copies, M8 at zero capacity above the global route so that M7 opens over the engines, the spine clock structure (a trunk up the centre channel and balanced repeater trees along the spine and the bands, balanced again on the global routes), each egress port's pins spread over 240 um of the north edge with every bit's stage registers under its pin, and a 71.01 um spine (die 751.14 x 443.34 um). That floorplan routed in detail to 7 router markers (run `2026-12-26-pcd_top-egress-spread`, scripts of 4f3f966), and a partial sign-off run on it measured -197.7 ps of setup at SS and -150.6 and -102.9 ps of hold at SS and FF, with the flat timing in the same range. On that route's extraction the south and north clock bands came out 82.3 and 55.7 ps before the spine's mean at SS and the engines 10 to 62 ps early. The routed repair stage now moves the bands' and the engines' chains by whole delay buffers on the extracted wires before it repairs (3a5bdb2, ab858a1). With the band move alone, the repair of that route met setup in the resizer's own reading and took hold TNS from -25.5 to -4.6 ns (run `2026-12-26-pcd_top-routed-balance`); its detailed route of the changes stopped three times on DRT-1231 at pins of untouched flops, so the stage now routes every net again from the repair's global routes (f543836), and no repaired database has yet been extracted or signed off. A new floorplan fixes a relay buffer for each egress bit at both ends of its channel (8efaaf7), which took placement setup from -139.7 ps (TNS -6.02 ns) to -62.0 ps (TNS -0.197 ns) and left 3 overflow at the first global route (run `2026-12-26-pcd_top-egress-relay`). Its global route missed setup by 227.6 ps at SS and hold by 172.7 ps at FF, mostly across the engine boundary, because the route stage's balance moved the spine's leaves later and left the engines 45 to 128 ps early; that balance now moves the engines too (e031091). On the replaced machine the top was built again on the rebuilt engine, with the grid at the engines' pitch (run `2026-12-26-rebuild`, scripts of 7be9e3c): its global route left 1 overflow at the first route and 2 at the end, and missed setup by 220.2 ps at SS and hold by 112.6 ps at FF with the engines balanced, the worst an engine's answer to the dispatcher across the spine and the ingress buffer entries' scan inputs. Its detailed route (1 h 13 min at 12 threads) left 6 markers on one net and read -221.4 ps of setup at SS and -115.1 ps of hold at FF on its extracted wires. Its routed repair met setup in the resizer's own reading but left -52.9 ps of hold at FF (11 hold buffers), and after the full route of every net that followed, the final stage reads -72.0 ps of setup at SS (TNS -1.2 ns) and -49.8 ps of hold at FF in its own two-corner session, with the same 6 markers on one net. No sign-off run has yet read that repaired route. The same route, finished before its repair, gave sign-off's IR check 0.89% on VDD and 1.25% on VSS. The constraints bound the path by which `rst_n` asserts reset, through the clears of the synchroniser and the reset copies, to the registers behind `ingK_credit` and `egrJ_valid` to one period, which the balanced global route of run `2026-12-26-pcd_top-grt-balance` met by 30.0 ps.
+The last whole sign-off run of the top (`pcd_top`) was run `2026-12-24-pcd_top-rebuild`, on an earlier floorplan and clock tree. Its present floorplan has the spine clock structure (a trunk up the centre channel and balanced repeater trees along the spine and the bands), the egress pins spread over the north edge with a relay buffer for each egress bit at both ends of its channel, and the upper power straps at the engines' pitch. Built in full in run `2026-12-26-rebuild` (scripts of 5188ba8), it routed in detail to 6 markers, all on one net shorted into the north-east corner of `u_engine_5` at the mouth of the centre channel, and after its routed repair and a full route of every net the final stage read -72.0 ps of setup at SS and -49.8 ps of hold at FF in its own two-corner session. Sign-off's IR check read 0.89% on VDD and 1.25% on VSS on that route before its repair, and its LVS found the one short. No sign-off run has read the repaired route for timing. A stage of Vt swaps in place on the repaired route's extracted wires now runs before the final stage (4a44b3c), and has run only on the engine. On a slower replaced machine the top was built again in run `2026-12-27-rebuild`, whose placement and clock tree stage gave the figures of the run before to the tenth of a ps; its global route was running when this was written.
 
-B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). The engine's B0 repair on the rebuilt engine changes 1,410 of its 2,631 allowed cells up to its global route (run `2026-12-25-boundary-hold-reset`). Its detailed route was killed for memory once, and stopped once after 2 h 26 min on two pins without access points, of which the restart wrapper took only one (fixed, run `2026-12-26-pcd_engine-b0-route`), so B0 has not been signed off at either level. Release 1.0 has not been declared.
+B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). B0 has not been signed off at either level, and release 1.0 has not been declared.
 
-Every open item stands in `signoff/pending` with its figure. Figures in the table below come from the run and commit named in each row; rows from run `2026-12-24-pcd_top-rebuild` describe the top as it was last routed, before the changes above.
+Every open item stands in `signoff/pending` with its figure. Each row of the table below names the run and commit that its figures come from.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -28,13 +28,13 @@ Every open item stands in `signoff/pending` with its figure. Figures in the tabl
 | Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 39,463 without buffers, 60,471 placed (17,569 flops) | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Die area goals | engine at most 31,000 um2, top at most 335,000 um2 | engine 30,657 um2 (174.15 x 176.04 um), top 333,010 um2 (751.14 x 443.34 um) | `2026-12-25-boundary-hold-reset`, 0898245; `2026-12-26-pcd_top-egress-spread`, 4f3f966 |
 | Engine utilization, shape | 54%, near-square | 53.62% routed; 172.0 x 173.9 um core, aspect 0.989 | `make checks` on `2026-12-25-boundary-hold-reset`, 0898245 |
-| Engine setup and hold, routed, both modes | no violation | SS setup +24.2 ps, FF hold +0.015 ps (36 of 36 items); the register-driven inputs held by +6.7 ps at FF against a 0 ps minimum in run `2026-12-25-boundary-hold-reset` | `2026-12-26-rebuild`, 7be9e3c |
+| Engine setup and hold, routed, both modes | no violation | SS setup +22.6 ps, hold +16.0 ps at SS, +7.9 ps at TT and +1.05 ps at FF (36 of 36 items); the register-driven inputs held by +6.7 ps at FF against a 0 ps minimum in run `2026-12-25-boundary-hold-reset` | `2026-12-27-rebuild`, 4088b55 |
 | Engine RTL match, equivalence, bench on the netlist | pass | pass | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Engine max transition, port buffers | 150 ps, a buffer at every port | pass, every input buffered at the floorplan | `2026-12-25-boundary-hold-reset`, 0898245 |
-| Engine static IR drop | 1.0% | 0.42% | `2026-12-26-rebuild`, 7be9e3c |
-| Engine DRC, LVS | no class of error beyond a stock block's | DRC 3 of 3 items, LVS 7 of 7 items | `2026-12-26-rebuild`, 7be9e3c |
-| Engine port skew, clock slew | within 44.4 ps of the mean, 60 ps at TT | 23.9 ps, 23.4 ps | `2026-12-26-rebuild`, 7be9e3c |
-| Engine power | | 43.16 mW | `2026-12-26-rebuild`, 7be9e3c |
+| Engine static IR drop | 1.0% | 0.42% | `2026-12-27-rebuild`, 4088b55 |
+| Engine DRC, LVS | no class of error beyond a stock block's | DRC 3 of 3 items, LVS 7 of 7 items | `2026-12-27-rebuild`, 4088b55 |
+| Engine port skew, clock slew | within 44.4 ps of the mean, 60 ps at TT | 23.1 ps, 21.6 ps | `2026-12-27-rebuild`, 4088b55 |
+| Engine power | | 43.14 mW | `2026-12-27-rebuild`, 4088b55 |
 | Engine hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 4.32%, 4.1% | `make checks` on `2026-12-25-boundary-hold-reset`, 0898245 |
 | Engine B0 exposure (own check) | under 3% of instances for A0's margins | 682 of 64,571 instances, 1.1% (671 nets over 100 ps, 11 endpoints under 5 ps) | `make checks` on `2026-12-25-pcd_engine-final`, 2d800c6 |
 | Engine B0 repair | at most 4% of instances changed, setup at or above zero | 1,410 of 2,631 changed to global route (1,146 Vt swaps, 304 resizes, 86 buffers); setup +23.9 ps and FF hold +1.0 ps after the swaps, not timed after the rest; not yet routed | `2026-12-25-boundary-hold-reset`, 0898245 |
@@ -61,22 +61,19 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 
 ## Open items
 
-- Top timing. The route of run `2026-12-26-pcd_top-egress-spread` misses -197.7 ps of setup at SS and -150.6 and -102.9 ps of hold at SS and FF on its extracted wires. Its causes, read on that route and its global route: the clock bands and engines off the spine's mean once routed (now moved by the routed balance, and the engines by the global route stage's balance too); retry timer 3's clock gate, 28.9 um from its tree at 304.2 ps of slew (gates over 10 um from their trees are now moved to them, 12 on the relay floorplan); the egress read path's detour beside the channels (now relays in the channels); nets that placement estimated short, because the global route stage repairs on placement estimates while any overflow remains; and a cluster buffer beside the centre channel that takes 83.5 ps at FF, so that ingress buffer entries on neighbouring spine leaves are clocked about 140 ps apart, which the balance of the leaves' means does not see and which only hold buffers mend. The routed repair of that route, with the band move, met setup in the resizer's reading, but it left -54.0 ps of hold (TNS -4.6 ns) in its own reading, the worst the egress ready input into a stage's valid register at FF, which the flow's sessions read against a port reference register chosen once for both corners and 62.6 ps before the spine's mean at FF (sign-off chooses it at each corner), and its detailed route of the changes stopped on DRT-1231 at pins of untouched flops, twice in the first pass and once in the third, so the stage now routes every net again from the repair's global routes, which was running at the time of writing. The relay floorplan had reached detailed routing; its routed repair, with both balances, has not run.
-- Clock tree once routed. At the clock tree stage the spine structure meets the port register bound and the engines' balance at both corners. On the global routes its leaves spread from 687 to 786 ps at SS and are balanced again there (run `2026-12-26-pcd_top-grt-balance`), and after detailed routing the bands came out early again by 82.3 and 55.7 ps. Each balance moves whole delay buffers of about 22 ps at SS and 14 ps at FF, and a band or engine balanced on the mean of SS and FF stays up to about 20 ps off at each corner. The port skew and clock slew checks have not been run on a route since run `2026-12-24-pcd_top-rebuild`.
-- The tree builder's double spacing on its 1,629 root nets sent the top's global route into a restart loop; the rules are now cleared before the route, so the structure's long nets run at default width and spacing.
-- IR drop at the top. The IR check takes each engine's power at one node at its centre, where the old upper straps met each engine column at another offset, so the two west engines dropped 2.05% on VDD (run `2026-12-26-pcd_top-egress-spread`). The top's M7 to M9 straps now repeat at the engines' pitch with a VDD strap of each over every engine's node (70d3eac), and sign-off's IR check reads 0.89% on VDD and 1.25% on VSS on the rebuilt top's detailed route before its repair (run `2026-12-26-rebuild`). It has not yet run on a repaired route.
-- M7 over the engines opens for the global router (4,497,066 M7 resources against 1,970,682 with M7 on top), and the global route with it times better than a trial with M7 on top (-153.8 against -182.6 ps of setup, run `2026-12-25-pcd_top-route`; the trial ran at 4 threads). The nets between the south band and the spine still go through the channels.
-- The last detailed route of the top left one short over `u_engine_2` (`net68193`). The abstract now obstructs the whole outline, but no top has been routed in detail to the end since, so whether the short is gone is not known.
-- RTL match at the top. The 86 unpaired registers are explained and fixed in the RTL, and the check pairs every register on a database written from the synthesized netlist. The pending row stays until a routed top confirms it.
-- B0. On the rebuilt engine the B0 repair to its global route changes 1,410 of 2,631 allowed cells (run `2026-12-25-boundary-hold-reset`). Its detailed route has not ended in either of two tries (run `2026-12-26-pcd_engine-b0-route`), and no B0 database has been signed off at either level. The top's B0 rules exist, but its trial ran only on the old routed top. B0's 100 ps slew limit comes from its SDC, because the locked limits' `max_slew_ns` cannot be restated.
-- The top's B0 exposure (8,694 against 3,229 allowed, run `2026-12-24-pcd_top-rebuild`) has not been measured on the rebuilt top, which repairs slew with a 35% margin for it.
-- The hand-off target (`make handoff`) was run only on older A0 databases, and not for B0.
-- The top's functional crossings from `scan_in` into the engines' chains are listed as static in `signoff/pcd_top.toml`, which sign-off takes on the reason alone.
+- Top timing. On the repaired route of run `2026-12-26-rebuild` the worst setup paths are the ingress pin registers' fan-out to their buffer entries (-72.0 ps at SS) and the egress read select to the stage registers, which the routed repair had read as met on its global routes; the swap stage is meant for these. The worst hold misses are port inputs, the ingress data into their pin registers and `egrJ_ready` into the egress stages (-49.8 ps at FF). At the clock tree stage of run `2026-12-27-rebuild` the registers behind them stand 5 to 22 ps after the mean clock arrival from which their 0 ps minimum input delay counts, and the stage's hold repair leaves them. Ingress buffer entries fed across neighbouring spine leaves miss hold on their scan inputs, and the gated group of `clkspine_spine_0_1_1_1` (1,607 registers) stands about 43 ps after the spine's mean at SS once routed, with no delay buffer left to remove.
+- Router short at the centre channel. Both detailed routes of run `2026-12-26-rebuild` left the same 6 markers on one net between two repair buffers, from the centre channel (370.98, 148.50) to the spine above `u_engine_5` (341.50, 187.38), shorted on M2 to M6 into the engine's north-east corner and once into VSS. LVS reports it as the top's one short. The cause has not been found.
+- Clock tree once routed. Each balance moves whole delay buffers of about 22 ps at SS and 14 ps at FF, and a band or engine balanced on the mean of SS and FF stays up to about 20 ps off at each corner. The port skew and clock slew checks have not been run on a route since run `2026-12-24-pcd_top-rebuild`.
+- IR drop, RTL match and routing at the top have not been read by sign-off on a repaired route. The IR check read 0.89% on VDD and 1.25% on VSS before the repair.
+- Run time. On the machine of run `2026-12-27-rebuild` the engine took 3 h 15 min to its views and the top 44 min for its clock tree stage, 1.7 to 3.1 times as long as on the machine before. The top's two detailed routes (before and after its routed repair) then take most of a working day between them.
+- B0. The engine's B0 repair changes 1,410 of 2,631 allowed cells up to its global route (run `2026-12-25-boundary-hold-reset`), and its detailed route has not ended in either of two tries (run `2026-12-26-pcd_engine-b0-route`). The top's B0 rules were tried only on the old routed top. No B0 database has been signed off at either level. B0's 100 ps slew limit comes from its SDC, because the locked limits' `max_slew_ns` cannot be restated.
+- The top's B0 exposure (8,694 against 3,229 allowed, run `2026-12-24-pcd_top-rebuild`) has not been measured on the present floorplan, which repairs slew with a 35% margin for it.
+- The hand-off target (`make handoff`) was run only on older A0 engine databases, and not for the top or B0.
+- The top's functional crossings from `scan_in` into the engines' chains are listed as static in `signoff/pcd_top.toml`, which sign-off takes on the reason alone. The top's func constraints drop setup from `scan_in` (3f4e2a7), with the target check `scan_in loads other than SI`, the scan shift simulation and the kit's SE-conditioned SI checks as the proof.
 - The engine's scan chains end in a buffer at the last flop and one at the `scan_out` pin, and `repair_design` does not split the wire between them (up to about 120 um). At 6 threads four such pins broke the slew limit (run `2026-12-23-pcd_top-signoff`), at 8 threads none did.
 - The engine is about twice its cell estimate at every setting of `CHASE_POSITIONS` (see the plan's Sizing section). A sparse failing row costs a Chase pass about 50 cycles at 8 positions, 36 at 16 and 30 at 32 (the slope of one Chase pass over 2, 4 and 8 evenly spread failing rows, in RTL simulation by `tests/unit/chase_row_cost.py`), because words are written back in order behind a 4-word queue. Logic that no failing row uses remains in the Chase unit (the single-flip cancel path, the corrected flag, one fold buffer entry), and the ten pair patterns and the empty pattern never win on a failing row, although they are part of the specified 16 patterns.
-- The reset copies put 21 flops outside the scan chains (2 before), and no script places them. The bound on the reset assertion to the egress stages' valid registers was missed by 29.9 ps at placement, because the path runs from the south pin to the synchroniser and on to the stage's copy in the north band, and was met from the clock tree stage on (30.0 ps at global route).
+- The reset copies put 21 flops outside the scan chains, and no script places them. The bound on the reset assertion to the egress stages' valid registers is missed by 29.9 ps at placement, because the path runs from the south pin to the synchroniser and on to the stage's copy in the north band, and was met from the clock tree stage on (30.0 ps at global route in run `2026-12-26-pcd_top-grt-balance`).
 - `flow/cts_skew.tcl` still carries the top's tap-sharing option, which only the old tap scheme used. `flow/sdc_readback.tcl` repeats the Liberty loop of `flow/corners.tcl`, which every stage's checksum covers.
-- The top's func constraints drop setup from `scan_in` (3f4e2a7). Its proof is the target check `scan_in loads other than SI`, the scan shift simulation and the kit's SE-conditioned SI checks.
 
 ## Build and test
 
@@ -84,9 +81,9 @@ The test command, which `.ci/run` calls after installing its packages:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side; a run from a clean clone with an empty HOME took 15 min 24 s on an idle machine (commit b6f1543) and 27 min 41 s, 23 min 5 s, 24 min 41 s and 25 min 30 s with routing runs and trials beside it (commits 5ed9a1f, 2926d6a, fd7ec52 and ff9f7fc). On the replaced machine it took 20 min 11 s beside the engine's build (060e776) and 14 min 56 s beside the end of the top's sign-off run (8b35eee), 18 min 5 s beside the engine's sign-off run and the top's clock tree stage (4608519), 15 min 31 s beside the top's clock tree stage (22f65a2), 17 min 14 s (6588842), 14 min 41 s beside the engine's detailed route and the top's global route (6c2ea28), 15 min 14 s beside the top's global route (7ef393b), 14 min 12 s beside the end of the top's clock tree trials (64cfa29), 23 min 28 s beside the engine's sign-off run and its B0 route (615e3eb), 20 min 44 s beside the top's clock tree stage (6d5bee5), 23 min 50 s beside the top's band trial (72c31e7), and 24 min 52 s beside the top's sign-off run and routed repair (b6008f5). Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side. From a clean clone with an empty HOME it took 15 min 24 s on an idle machine (commit b6f1543), and between 14 and 28 minutes with routing runs beside it, last 16 min 20 s at 7be9e3c and 25 min 21 s at faa2ca0. Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
 
-`make` builds both levels to GDS: the engine through routing, a timing repair on its extracted routes, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. From a clean folder on this machine (run `2026-12-23-pcd_top-gds`, 8 threads) the engine took 2 h 10 min to its views (routing 1 h 35 min, 28.1 GB). In run `2026-12-24-pcd_top-rebuild` the engine took 1 h 31 min from its clock tree to its views (detailed routing 1 h 8 min, 24.8 GB), and the top its floorplan and placement 7 min, its clock tree 14 min, its global routing and repairs 27 min, and its detailed routing 1 h 43 min at a peak of 37.7 GB, so nothing large should run beside it. In run `2026-12-25-boundary-hold-reset` the engine took 2 h 29 min from an empty folder to its views (detailed routing 1 h 50 min, 24.8 GB), and the engine's B0 detailed route (about 22 GB) was killed for memory beside a sign-off run and CI. In run `2026-12-26-pcd_top-grt-balance` the top's global route stage with its clock balance took 1 h 17 min at 5.95 GB, and in run `2026-12-26-pcd_top-egress-spread`, with little overflow left, 45 min, and the top's detailed route 2 h 38 min at 10 threads and 24.9 GB. The engine's whole `signoff` run takes about 28 to 38 minutes at `-j 6`, the top's about 2 hours at `-j 10`. `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
+`make` builds both levels to GDS: the engine through routing, a timing repair on its extracted routes, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. The top's routed database gets a timing repair on its extracted wires with a full route of every net after it, and then Vt swaps in place on the extracted wires of that route. In run `2026-12-26-rebuild` the engine took 1 h 31 min from an empty folder to its views at 8 threads (detailed routing 1 h 3 min, 23.2 GB), and the top 31 min for its global route stage at 8 threads, 1 h 13 min for its detailed route at 12 threads (21.0 GB) and 1 h 39 min for the full route after its repair at 10 threads. The engine's whole `signoff` run takes about 28 to 38 minutes at `-j 6`, the top's about 2 hours at `-j 10`. `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
 
 `make b0` builds the B0 stepping of both levels from the routed A0 databases (`engine-b0`, then `top-b0`, at 4 threads, scripts in `eco/`). `make handoff` builds the hand-off views of A0 and B0 at both levels into `build/handoff/{a0,b0}/{pcd_engine,pcd_top}/`: GDS, LEF, Liberty at SS, TT and FF (one corner a session, without port drivers, the top's on the engine's views of the same corner), the netlist, one SPEF that serves every corner (the kit's extraction rules hold one model), and a plain SDC for each mode, read back on the netlist in OpenSTA without a message. `make signoff` also signs off B0 at both levels (reports in `build/signoff/pcd_engine_b0` and `build/signoff/pcd_top_b0`) and ends with `make handoff`.
 
