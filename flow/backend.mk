@@ -76,12 +76,6 @@ REPAIR_ROUTE_TRIES = 5
 TOP_REPAIR_SETUP_MARGIN = 5
 TOP_REPAIR_HOLD_MARGIN = 0
 TOP_REPAIR_HOLD_BUFFERS = 5
-# Delay cell put in front of the pin of each hold endpoint that the resizer leaves, as long as setup to the pin keeps
-# its margin. The resizer buffers a net at its driver, and at the clock tree stage it left egr0_ready into an egress
-# stage at -53.9 ps of hold at FF, because the same net feeds clock gate enables with no setup slack. Cells at the
-# endpoints' pins took the hold misses of that stage from -28.9 to -9.0 ps at SS and the FF hold TNS from -6.7 to
-# -5.5 ns, with setup unchanged (run 2026-12-27-rebuild).
-TOP_HOLD_PAD_CELL = HB1xp67_ASAP7_75t_R
 # Rounds of Vt swaps on the worst path before the resizer. Each took about 20 s at the top, whose repair would have
 # spent hours in them at the default of 300, which the engine keeps (run 2026-12-26-pcd_top-egress-spread).
 TOP_REPAIR_SWAP_ROUNDS = 20
@@ -238,16 +232,16 @@ top-repair: $(TOP)/5_2_repair.odb
 
 $(TOP)/repair.sum: $(TOP)/5_route.odb $(ENGINE)/clock_report.txt FORCE
 	$(call stamp,$< $(ENGINE_VIEWS) $(ENGINE)/clock_report.txt constraints/pcd_top.sdc $(BACKEND_TCL) flow/extract.tcl flow/routed_repair.tcl \
-	flow/routed_balance.tcl flow/clock_edit.tcl flow/vt_swap.tcl flow/eco_route.sh flow/eco_route.tcl,$(TOP_REPAIR_SETUP_MARGIN) $(TOP_REPAIR_HOLD_MARGIN) \
+	flow/routed_balance.tcl flow/clock_edit.tcl flow/eco_route.sh flow/eco_route.tcl,$(TOP_REPAIR_SETUP_MARGIN) $(TOP_REPAIR_HOLD_MARGIN) \
 	$(ROUTE_ITERATIONS) $(REPAIR_ROUTE_TRIES) $(TOP_MAX_LAYER) $(TOP_GRT_TOP_LAYER) $(TOP_REPAIR_HOLD_BUFFERS) $(TOP_REPAIR_SWAP_ROUNDS) \
-	$(TOP_REPAIR_SETUP_OPTIONS) $(TOP_ROUTED_BALANCE) $(TOP_REPAIR_ROUTE_ALL) $(TOP_HOLD_PAD_CELL))
+	$(TOP_REPAIR_SETUP_OPTIONS) $(TOP_ROUTED_BALANCE) $(TOP_REPAIR_ROUTE_ALL))
 
 $(TOP)/5_2_repair.odb: $(TOP)/repair.sum
 	OUT_DIR=$(@D) EXTRACT_STAGE=5_route $(call openroad,5_2_extract,flow/extract.tcl)
 	rm -f $(@D)/5_2_repair_grt.odb
 	DESIGN=pcd_top OUT_DIR=$(@D) SDC_FILE=constraints/pcd_top.sdc ENGINE_LEF=$(ENGINE)/pcd_engine.lef \
 	REPAIR_SETUP_MARGIN_PS=$(TOP_REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN_PS=$(TOP_REPAIR_HOLD_MARGIN) \
-	REPAIR_HOLD_BUFFER_PERCENT=$(TOP_REPAIR_HOLD_BUFFERS) HOLD_PAD_CELL=$(TOP_HOLD_PAD_CELL) REPAIR_SWAP_ROUNDS=$(TOP_REPAIR_SWAP_ROUNDS) REPAIR_SETUP_OPTIONS="$(TOP_REPAIR_SETUP_OPTIONS)" ROUTED_BALANCE=$(TOP_ROUTED_BALANCE) ENGINE_CLOCK_REPORT=$(ENGINE)/clock_report.txt ROUTER_MARKERS=$(@D)/5_route_drc.rpt ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) GRT_TOP_LAYER=$(TOP_GRT_TOP_LAYER) $(call openroad,5_2_repair,flow/routed_repair.tcl)
+	REPAIR_HOLD_BUFFER_PERCENT=$(TOP_REPAIR_HOLD_BUFFERS) REPAIR_SWAP_ROUNDS=$(TOP_REPAIR_SWAP_ROUNDS) REPAIR_SETUP_OPTIONS="$(TOP_REPAIR_SETUP_OPTIONS)" ROUTED_BALANCE=$(TOP_ROUTED_BALANCE) ENGINE_CLOCK_REPORT=$(ENGINE)/clock_report.txt ROUTER_MARKERS=$(@D)/5_route_drc.rpt ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) GRT_TOP_LAYER=$(TOP_GRT_TOP_LAYER) $(call openroad,5_2_repair,flow/routed_repair.tcl)
 	if [ -f $(@D)/5_2_repair_grt.odb ]; then \
 	  OUT_DIR=$(@D) THREADS=$(THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_TRIES=$(REPAIR_ROUTE_TRIES) \
 	  ROUTE_TOP_LAYER=$(TOP_MAX_LAYER) ROUTE_ALL=$(TOP_REPAIR_ROUTE_ALL) ROUTE_FROM=5_2_repair_grt ROUTE_TO=5_2_repair \

@@ -171,12 +171,6 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
   puts "Routed repair: hold repair stopped at its share of $hold_buffers% buffers"
 }
 
-# Delay the hold endpoints that the resizer left at their own pins, where the level names a delay cell
-if {[info exists ::env(HOLD_PAD_CELL)] && $::env(HOLD_PAD_CELL) ne ""} {
-  source $::env(FLOW_DIR)/vt_swap.tcl
-  puts "Figure repair_hold_pads: [llength [pad_hold_endpoints $::env(HOLD_PAD_CELL) $hold_margin $setup_margin]]"
-}
-
 # Find the new, resized and moved cells
 set changed {}
 foreach inst [$block getInsts] {

@@ -83,37 +83,3 @@ proc path_cells {endpoint min_max {scenes {}}} {
   }
   return [list [expr {[$end slack] * 1e12}] $cells]
 }
-
-# Delay the data pins of hold endpoints that the resizer left
-# repair_timing -hold buffers a net at its driver, and where another load of that net has no setup slack to spare,
-# such as an egress stage's clock gate enable on the ready input beside the hold-critical register, it leaves the
-# endpoint. A delay cell in front of the endpoint's own pin delays that path alone. A cell is kept when the endpoint
-# gains and setup to the pin stays at or above the lower of its margin and its value before. Returns the new cells.
-proc pad_hold_endpoints {master hold_margin setup_margin {most_cells 2000} {cells_per_pin 6}} {
-  set added {}
-  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
-  foreach name [lmap end $ends {get_full_name [$end pin]}] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} {
-      continue
-    }
-    for {set step 0} {$step < $cells_per_pin && [llength $added] < $most_cells} {incr step} {
-      set hold [pin_slack $pin min -to]
-      if {$hold >= $hold_margin} {
-        break
-      }
-      set setup [pin_slack $pin max -to]
-      lassign [[db_iterm $pin] getAvgXY] found x y
-      # The tool appends a number to the names given
-      set cell [insert_buffer -buffer_cell $master -load_pins $pin -buffer_name hold_pad -net_name hold_pad_net \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-      if {[pin_slack $pin min -to] > $hold && [pin_slack $pin max -to] >= min($setup_margin, $setup)} {
-        lappend added [get_full_name $cell]
-        continue
-      }
-      remove_buffers $cell
-      break
-    }
-  }
-  return $added
-}
