@@ -960,10 +960,10 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 0
      - 9,721.5 um2, 53.6%
    * - same run, top
-     - clock tree stage, the figures of ``2026-12-26-rebuild``; global route running at the time of writing
-     - -5.7 (clock tree stage)
-     - -22
-     - -28.9 (SS), -53.9 (FF)
-     - -
+     - global route (clock tree stage with the figures of ``2026-12-26-rebuild``); not routed in detail
+     - -191.2 (after the balance)
+     - -31,397
+     - -59.0 (SS), -81.3 (FF)
+     - 3 first, 3 final
      - -
      - -
