@@ -40,7 +40,7 @@ Every open item stands in `signoff/pending` with its figure. Each row of the tab
 | Engine B0 repair | at most 4% of instances changed, setup at or above zero | 1,410 of 2,631 changed to global route (1,146 Vt swaps, 304 resizes, 86 buffers); setup +23.9 ps and FF hold +1.0 ps after the swaps, not timed after the rest; not yet routed | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS -62.0 ps, TNS -0.197 ns with the egress relays, worst the ingress credit outputs on an ideal clock (6 threads); -139.7 ps, TNS -6.02 ns without them on the same netlist (8 threads), worst the egress read select to the stage registers | `2026-12-26-pcd_top-egress-relay`, bd54e23 |
 | Top clock tree | spine registers within 60 ps at SS once routed, port registers within 44.4 ps of the mean, engines' leaves within 30 ps of the spine's mean at both corners, clock slew 60 ps at TT | clock tree stage: spread 63.9 ps (SS) and 51.7 ps (FF) on mean arrivals, port registers within 23.2 ps (SS) and 28.9 ps (FF), engines +6 to +27 ps (SS) and -20 to -10 ps (FF), clock slew 41.8 ps at SS; at global route on the engine views of run `2026-12-25-boundary-hold-reset` the register groups spread from 687 to 786 ps at SS, and within 732.7 to 753.2 ps once balanced on the routes; on the rebuilt floorplan the balanced groups lie within 711.3 to 762.8 ps at SS, one gated group of the spine 39 ps late, and retry timer 3's clock gate drives its tree at 304.2 ps of slew; on that route's extraction the south band's registers stood 82.3 ps and the north band's 55.7 ps before the spine's mean at SS, and the engines' registers 10 to 62 ps before it over SS and FF, which the routed balance moved to within 10 ps (bands, SS) and -22 to +14 ps (engines, either corner) by whole buffers | `2026-12-25-pcd_top-clock-corners`, 553d998; `2026-12-26-pcd_top-grt-balance`, ed6c20d; `2026-12-26-pcd_top-egress-spread`, 4f3f966; `2026-12-26-pcd_top-routed-balance`, ab858a1; stands in `signoff/pending` |
-| Top setup, hold and overflow, global route | no overflow before detailed routing | 1 overflow at the first route and 2 after the repairs and the balance (15 and 18 before the relays); after the balance SS setup -220.2 ps (TNS -31.5 ns), worst an engine's answer to the dispatcher across the spine, hold -103.2 ps at SS and -112.6 ps at FF, worst ingress buffer entries' scan inputs; the engines within 5 ps of the spine's mean over SS and FF | `2026-12-26-rebuild`, 7be9e3c; stands in `signoff/pending` |
+| Top setup, hold and overflow, global route | no overflow before detailed routing | 3 overflow at the first route and 3 after the repairs and the balance; after the balance SS setup -191.2 ps (TNS -31.4 ns), hold -59.0 ps at SS and -81.3 ps at FF; on the engine views of run `2026-12-26-rebuild` 1 and 2 overflow, -220.2 ps of setup and -112.6 ps of hold at FF | `2026-12-27-rebuild`, 4088b55; stands in `signoff/pending` |
 | Top power, static IR drop | power with each engine at its own run's figure; IR 2.0% at the top | 401.23 mW (run `2026-12-24-pcd_top-rebuild`); IR 0.89% on VDD and 1.25% on VSS, with the upper straps at the engines' pitch (2.05% on VDD before, at the two west engines) | `signoff run --only power,ir,routing,grid,lvs` on the final database of the detailed route before its repair, `2026-12-26-rebuild`, 7be9e3c |
 | Top timing, routed and extracted, both modes | no violation | func: SS setup -197.7 ps on 1,856 endpoints (109.7 ns in all), hold -150.6 ps at SS, -119.3 ps at TT and -102.9 ps at FF (1,531 endpoints); scan_shift: the same hold, setup -30.9 ps on one endpoint | `signoff run` on the final database of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
 | Top max transition, port buffers | 150 ps | 990 pins over at SS, 457 at FF, worst 2.705 ns on the one tie-high net (41 reset copy pins across the die), now split in the floorplan script but not yet built; every port buffered | `signoff run` on the final database of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
@@ -81,7 +81,7 @@ The test command, which `.ci/run` calls after installing its packages:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side. From a clean clone with an empty HOME it took 15 min 24 s on an idle machine (commit b6f1543), and between 14 and 28 minutes with routing runs beside it, last 16 min 20 s at 7be9e3c and 25 min 21 s at faa2ca0. Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side. From a clean clone with an empty HOME it took 15 min 24 s on an idle machine (commit b6f1543), and between 14 and 28 minutes with routing runs beside it, last 16 min 20 s at 7be9e3c, 25 min 21 s at faa2ca0 and 22 min 15 s at 4088b55, beside the top's global route on a slower machine. Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
 
 `make` builds both levels to GDS: the engine through routing, a timing repair on its extracted routes, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. The top's routed database gets a timing repair on its extracted wires with a full route of every net after it, and then Vt swaps in place on the extracted wires of that route. In run `2026-12-26-rebuild` the engine took 1 h 31 min from an empty folder to its views at 8 threads (detailed routing 1 h 3 min, 23.2 GB), and the top 31 min for its global route stage at 8 threads, 1 h 13 min for its detailed route at 12 threads (21.0 GB) and 1 h 39 min for the full route after its repair at 10 threads. The engine's whole `signoff` run takes about 28 to 38 minutes at `-j 6`, the top's about 2 hours at `-j 10`. `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
 
