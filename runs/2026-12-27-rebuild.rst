@@ -8,6 +8,10 @@ Engine
 
 ``make engine-gds engine-views engine-final`` at 8 threads took 3 h 15 min from the RTL to the views (1 h 31 min in run ``2026-12-26-rebuild``), 2 h 17 min of it in detailed routing (25.0 GB peak, against 1 h 3 min and 23.2 GB). Synthesis gave the same 50,077 cells, and the top's placement on this engine's early abstract gave the last run's figures exactly, but the routed engine is not the last one: 65,682 cells against 65,746. Its detailed route ended with no marker after 6 stubborn-tile passes. The routed repair made 5 Vt swaps for setup and 1 for hold, in place.
 
+.. image:: 2026-12-27-rebuild-engine.png
+
+The picture is the routed engine of this run by unit (``make pictures``, ``flow/clock_picture.tcl``), with the four macros at the north corners and the spine face at the bottom. The top has no new picture, because its placement is the last run's.
+
 ``signoff run signoff/pcd_engine.toml -j 6`` on it, beside the top's clock tree stage, took 55 min::
 
     SIGNOFF PASS pcd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
