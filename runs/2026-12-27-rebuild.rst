@@ -10,7 +10,7 @@ Engine
 
 .. image:: 2026-12-27-rebuild-engine.png
 
-The picture is the routed engine of this run by unit (``make pictures``, ``flow/clock_picture.tcl``), with the four macros at the north corners and the spine face at the bottom. The top has no new picture, because its placement is the last run's.
+The picture is the routed engine of this run by unit (``make build/pcd_engine/units.png``, ``flow/clock_picture.tcl``), with the four macros at the north corners and the spine face at the bottom. The top has no new picture, because its placement is the last run's.
 
 ``signoff run signoff/pcd_engine.toml -j 6`` on it, beside the top's clock tree stage, took 55 min::
 
