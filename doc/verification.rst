@@ -101,7 +101,7 @@ Runs
      - configuration packets of 7 writes sent one beat every 21 cycles on port 3, as a controller starved of credits would send them, while page reads stream in on ports 0 to 2, alternating the hard pass limit between 4 and 1 under a cap of 0. Then two packets that complete on two ports at once, both of which must apply.
      - *Configuration registers*, R7
    * - ``reset``
-     - a reset of 20 cycles with every ingress and egress port inside a packet, under a changed configuration. Then traffic at the reset values with ready high from edge 0, a reset of 8 cycles with every port open, and more traffic. Then a reset of 10 cycles in the middle of a Chase pass over dense failing rows, followed by four such Chase codewords. Last, a reset of 12 cycles while egress ready is held low and both egress ports are inside a payload, so that their output stages are full. Ready stays low for about 50 cycles after the reset, and two drops of the spine are the first packets to leave after it, each with source 15, followed by four codewords.
+     - a reset of 20 cycles with every ingress and egress port inside a packet, under a changed configuration. Then traffic at the reset values with ready high from edge 0, a reset of 8 cycles with every port open, and more traffic. Then a reset of 10 cycles in the middle of a Chase pass over dense failing rows, followed by four such Chase codewords. Then a reset of 12 cycles while egress ready is held low and both egress ports are inside a payload, so that their output stages are full. Ready stays low for about 50 cycles after the reset, and two drops of the spine are the first packets to leave after it, each with source 15, followed by four codewords. Last, two resets of 10 cycles, one as the last of eight page reads has been sent and one a cycle later, so that one of them falls on each cycle parity while every engine is decoding. Each is followed by 16 codewords, so that every engine takes at least one before the next reset. Because a reset drops the phase's open packets, only such a full phase after a reset shows an engine that the reset left unable to finish its next codeword.
      - *Reset*, R6, S3
    * - ``mixed``
      - nine random packets on each port under bursty egress stalls: codewords of one and two passes, Chase codewords with their planes (on ports 0 and 1 only, so that no more than four are held), unknown types, unknown tags and page reads cut short
@@ -152,7 +152,7 @@ The mutants take about 15 minutes with 4 threads. In a worktree without ``../sha
 Surviving mutants
 -----------------
 
-Sign-off's mutant draw for ``pcd_engine`` leaves four of 30 mutants over all modules and two of 20 in control logic alive, so the engine catches 26 of 30 and 18 of 20. Each survivor was worked through against the RTL and against every input that the engine's own ports allow (*Engine boundary* in :doc:`plan`), not only the traffic that the spine sends: ingress beats and egress credits with any gaps, answers of the control handshakes at any delay, retry planes at any time that the handshakes allow, and configuration writes to any register before any codeword. The premises were checked with probes in a copy of the RTL, on all eight engines over the 11 runs of ``pcd_tb``, and in a copy of the engine's unit bench with and without random gaps on the ingress beats and egress credits:
+Sign-off's mutant draw for ``pcd_engine`` leaves four of 30 mutants over all modules and two of 20 in control logic alive, so the engine catches 26 of 30 and 18 of 20. Each survivor was worked through against the RTL and against every input that the engine's own ports allow (*Engine boundary* in :doc:`plan`), not only the traffic that the spine sends: ingress beats and egress credits with any gaps, answers of the control handshakes at any delay, retry planes at any time that the handshakes allow, and configuration writes to any register before any codeword. The premises were checked with probes in a copy of the RTL, on all eight engines over the 11 runs of ``pcd_tb`` with the cases of commit 7b7b371, and in a copy of the engine's unit bench with and without random gaps on the ingress beats and egress credits:
 
 .. list-table::
    :header-rows: 1

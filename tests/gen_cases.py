@@ -1015,6 +1015,26 @@ def reset():
         _, page, events = two_pass_codeword(rng)
         case.send(port, page_read(tag, page))
         case.expect_events(tag, events)
+
+    # Reset as the last page read of eight ends, while every engine decodes, once on each cycle parity, and then
+    # send 16 codewords, so that every engine takes one before the next reset. A reset drops the phase's open
+    # packets, so only a full phase after it shows an engine that such a reset leaves in a wrong state.
+    for delay in (0, 1):
+        barrier = case.barrier()
+        for round_index in range(2):
+            for port in range(4):
+                tag = case.new_tag()
+                _, page, events = two_pass_codeword(rng)
+                last_sent = case.send(port, page_read(tag, page), gate=barrier)
+                case.expect_events(tag, events)
+        case.reset(10, gate=("sent", last_sent), delay=delay)
+        case.new_phase()
+        for round_index in range(4):
+            for port in range(4):
+                tag = case.new_tag()
+                _, page, events = one_pass_codeword(rng) if round_index % 2 else two_pass_codeword(rng)
+                case.send(port, page_read(tag, page))
+                case.expect_events(tag, events)
     return case
 
 
