@@ -20,10 +20,10 @@ Every open item stands in `signoff/pending` with its figure. Each row of the tab
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Payload throughput, workload run | at least 307.2 Gb/s | 342.5 Gb/s | `signoff run` of `2026-12-25-boundary-hold-reset` (the top's bench), 0898245 |
-| Bench runs | all pass | 14 of 14 items at the engine; 14 of 14 at the top | `2026-12-25-boundary-hold-reset`, 0898245; `make ci`, clean clone, 6c2ea28 |
-| Line and branch coverage | 90% each | top 100% and 99.8%, engine 100% and 100% | `make ci`, clean clone, 6c2ea28; engine again in `2026-12-25-boundary-hold-reset` |
-| Mutants caught, all and control | 85% and 70% | top 28 of 30 and 19 of 20, engine 26 of 30 and 18 of 20 | `make ci`, clean clone, 6c2ea28; engine again in `2026-12-25-boundary-hold-reset` |
+| Payload throughput, workload run | at least 307.2 Gb/s | 342.5 Gb/s | `signoff run --only lock,design,bench,coverage,mutants` at both levels, b1eddd7 |
+| Bench runs | all pass | 14 of 14 items at the engine; 14 of 14 at the top | the same runs, b1eddd7 |
+| Line and branch coverage | 90% each | top 100% and 99.8%, engine 100% and 100% | the same runs, b1eddd7 |
+| Mutants caught, all and control | 85% and 70% | top 28 of 30 and 19 of 20, engine 26 of 30 and 18 of 20 | the same runs, b1eddd7 |
 | Engine cells (estimate 26,000; 78,000 allowed in synthesis) | nearest setting of `CHASE_POSITIONS` | 50,077 after synthesis at 8 positions (12,041 flops); 65,787 after routing | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 39,463 without buffers, 60,471 placed (17,569 flops) | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Die area goals | engine at most 31,000 um2, top at most 335,000 um2 | engine 30,657 um2 (174.15 x 176.04 um), top 333,010 um2 (751.14 x 443.34 um) | `2026-12-25-boundary-hold-reset`, 0898245; `2026-12-26-pcd_top-egress-spread`, 4f3f966 |
