@@ -967,3 +967,11 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 3 first, 3 final
      - -
      - -
+   * - two resets in mid-decode added to the bench's ``reset`` run (``2026-12-28-reset-mid-decode``)
+     - RTL bench and mutants at both levels, no layout; the row decoder's lost ``valid_1`` reset now fails the run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -20,7 +20,7 @@ Every open item stands in `signoff/pending` with its figure. Each row of the tab
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Payload throughput, workload run | at least 307.2 Gb/s | 342.5 Gb/s | `signoff run --only lock,design,bench,coverage,mutants` at both levels, b1eddd7 |
+| Payload throughput, workload run | at least 307.2 Gb/s | 342.5 Gb/s | `signoff run --only lock,design,bench,coverage,mutants` at both levels in `2026-12-28-reset-mid-decode`, b1eddd7 |
 | Bench runs | all pass | 14 of 14 items at the engine; 14 of 14 at the top | the same runs, b1eddd7 |
 | Line and branch coverage | 90% each | top 100% and 99.8%, engine 100% and 100% | the same runs, b1eddd7 |
 | Mutants caught, all and control | 85% and 70% | top 28 of 30 and 19 of 20, engine 26 of 30 and 18 of 20 | the same runs, b1eddd7 |
