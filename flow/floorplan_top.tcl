@@ -23,6 +23,25 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
 
+# Speed up the reset assertion to the port registers
+# The bound from rst_n to the credit and egress valid registers is one period and runs through two clear-to-output
+# arcs, the synchroniser's and a copy's. The kit's only asynchronous flop takes 80 to 120 ps for each at SS in LVT,
+# and SLVT gave the path 35 to 40 ps back at placement. The port's input buffer gets the same swap.
+set fast_flop [[ord::get_db] findMaster DFFASRHQNx1_ASAP7_75t_SL]
+set fast_flops 0
+foreach inst [$block getInsts] {
+  if {[string match DFFASRHQNx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $fast_flop
+    incr fast_flops
+  }
+}
+set reset_buffer [[[$block findBTerm rst_n] getNet] getITerms]
+if {[llength $reset_buffer] != 1} {
+  error "expected one buffer on rst_n, found [llength $reset_buffer]"
+}
+[[lindex $reset_buffer 0] getInst] swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+puts "Reset: $fast_flops asynchronous flops and the rst_n buffer set to SLVT"
+
 # Find the engines
 set engines {}
 foreach inst [$block getInsts] {
