@@ -214,7 +214,14 @@ set hold_margin [expr {$::env(HOLD_MARGIN_PS) * 1.0}]
 if {!$::env(SKIP_SETUP_REPAIR)} {
   repair_timing -setup -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+# The resizer ends with RSZ-0060 at its share of buffers and keeps those placed up to then. The stage goes on with
+# them, and the later stages see the misses that remain.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose} message]} {
+  if {![string match "*RSZ-0060*" $message]} {
+    error $message
+  }
+  puts "Clock tree: hold repair stopped at its share of 10% buffers"
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -181,7 +181,12 @@ proc repair_and_route {setup_options started label} {
   if {!$::env(SKIP_SETUP_REPAIR)} {
     repair_timing -setup -repair_tns 100 {*}$setup_options -verbose
   }
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose} message]} {
+    if {![string match "*RSZ-0060*" $message]} {
+      error $message
+    }
+    puts "Global route: hold repair stopped at its share of 10% buffers"
+  }
   if {!$started} {
     global_route -start_incremental
   }
