@@ -975,3 +975,19 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - -
      - -
      - -
+   * - engine rebuilt on a replaced machine, top to its global route with SLVT reset flops (``2026-12-28-pcd_top-reset-bound``)
+     - engine: sign-off, SIGNOFF PASS pcd_engine
+     - +23.9
+     - 0
+     - +0.72 (FF)
+     - 0
+     - 0
+     - 9,728.5 um2
+   * - same run, top
+     - global route; reset bound -22.0 ps into ``g_ingress[1]``'s credit register, boundary setup -292.8 ps
+     - -292.8 (after the balance)
+     - -25,552
+     - -119.1 (SS), -66.4 (FF)
+     - 3 first, 3 final
+     - -
+     - -

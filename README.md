@@ -10,9 +10,9 @@ The picture is the top after detailed routing and fill (run `2026-12-24-pcd_top-
 
 The design is **not signed off**. RTL freeze was declared at fd7ec52, and three RTL changes have been made since, each with its reason in its commit and in run record `2026-12-24-rtl-changes`.
 
-The engine (`pcd_engine`) is signed off. A whole `signoff run signoff/pcd_engine.toml` on the engine that `make` built from an empty folder with the scripts of 4088b55 gives **SIGNOFF PASS pcd_engine** (29 checks passed, none pending), with setup +22.6 ps at SS and hold +1.05 ps at FF (run `2026-12-27-rebuild`). The engine's inputs that a spine register drives through wire alone are timed from its mean clock arrival, and the rest from 30 ps after it. The engine's B0 revision has not been signed off.
+The engine (`pcd_engine`) is signed off. A whole `signoff run signoff/pcd_engine.toml` on the engine that `make` built with the scripts of de41084 on a replaced machine gives **SIGNOFF PASS pcd_engine** (29 checks passed, none pending), with setup +23.9 ps at SS and hold +0.72 ps at FF (run `2026-12-28-pcd_top-reset-bound`). The engine's inputs that a spine register drives through wire alone are timed from its mean clock arrival, and the rest from 30 ps after it. The engine's B0 revision has not been signed off.
 
-The last whole sign-off run of the top (`pcd_top`) was run `2026-12-24-pcd_top-rebuild`, on an earlier floorplan and clock tree. Its present floorplan has the spine clock structure (a trunk up the centre channel and balanced repeater trees along the spine and the bands), the egress pins spread over the north edge with a relay buffer for each egress bit at both ends of its channel, and the upper power straps at the engines' pitch. Built in full in run `2026-12-26-rebuild` (scripts of 5188ba8), it routed in detail to 6 markers, all on one net shorted into the north-east corner of `u_engine_5` at the mouth of the centre channel, and after its routed repair and a full route of every net the final stage read -72.0 ps of setup at SS and -49.8 ps of hold at FF in its own two-corner session. Sign-off's IR check read 0.89% on VDD and 1.25% on VSS on that route before its repair, and its LVS found the one short. No sign-off run has read the repaired route for timing. A stage of Vt swaps in place on the repaired route's extracted wires now runs before the final stage (4a44b3c), and has run only on the engine. On a slower replaced machine the top was built again to its global route in run `2026-12-27-rebuild` (scripts of 4088b55), whose placement and clock tree stage gave the figures of the run before to the tenth of a ps. On the new engine views its global route left 3 overflow and, after the clock balance, -191.2 ps of setup at SS and -81.3 ps of hold at FF. Its detailed route has not been run.
+The last whole sign-off run of the top (`pcd_top`) was run `2026-12-24-pcd_top-rebuild`, on an earlier floorplan and clock tree. Its present floorplan has the spine clock structure (a trunk up the centre channel and balanced repeater trees along the spine and the bands), the egress pins spread over the north edge with a relay buffer for each egress bit at both ends of its channel, and the upper power straps at the engines' pitch. Built in full in run `2026-12-26-rebuild` (scripts of 5188ba8), it routed in detail to 6 markers, all on one net shorted into the north-east corner of `u_engine_5` at the mouth of the centre channel, and after its routed repair and a full route of every net the final stage read -72.0 ps of setup at SS and -49.8 ps of hold at FF in its own two-corner session. Sign-off's IR check read 0.89% on VDD and 1.25% on VSS on that route before its repair, and its LVS found the one short. No sign-off run has read the repaired route for timing. A stage of Vt swaps in place on the repaired route's extracted wires now runs before the final stage (4a44b3c), and has run only on the engine. On a slower replaced machine the top was built again to its global route in run `2026-12-27-rebuild` (scripts of 4088b55), whose placement and clock tree stage gave the figures of the run before to the tenth of a ps. On the new engine views its global route left 3 overflow and, after the clock balance, -191.2 ps of setup at SS and -81.3 ps of hold at FF. On another replaced machine the top was built to its global route once more in run `2026-12-28-pcd_top-reset-bound` (scripts of 0906c33), with its asynchronous reset flops in SLVT: 3 overflow, -292.8 ps of setup at SS, worst on the paths across the engine boundary and the egress read select, and -119.1 ps of hold at SS and -66.4 ps at FF. Neither global route has been routed in detail to the end.
 
 B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). B0 has not been signed off at either level, and release 1.0 has not been declared.
 
@@ -28,19 +28,21 @@ Every open item stands in `signoff/pending` with its figure. Each row of the tab
 | Spine cells (estimate 16,000 to 19,000; 48,000 allowed) | | 39,463 without buffers, 60,471 placed (17,569 flops) | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Die area goals | engine at most 31,000 um2, top at most 335,000 um2 | engine 30,657 um2 (174.15 x 176.04 um), top 333,010 um2 (751.14 x 443.34 um) | `2026-12-25-boundary-hold-reset`, 0898245; `2026-12-26-pcd_top-egress-spread`, 4f3f966 |
 | Engine utilization, shape | 54%, near-square | 53.62% routed; 172.0 x 173.9 um core, aspect 0.989 | `make checks` on `2026-12-25-boundary-hold-reset`, 0898245 |
-| Engine setup and hold, routed, both modes | no violation | SS setup +22.6 ps, hold +16.0 ps at SS, +7.9 ps at TT and +1.05 ps at FF (36 of 36 items); the register-driven inputs held by +6.7 ps at FF against a 0 ps minimum in run `2026-12-25-boundary-hold-reset` | `2026-12-27-rebuild`, 4088b55 |
+| Engine setup and hold, routed, both modes | no violation | SS setup +23.9 ps, hold +16.6 ps at SS, +7.4 ps at TT and +0.72 ps at FF (36 of 36 items); the register-driven inputs held by +6.7 ps at FF against a 0 ps minimum in run `2026-12-25-boundary-hold-reset` | `2026-12-28-pcd_top-reset-bound`, de41084 |
 | Engine RTL match, equivalence, bench on the netlist | pass | pass | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Engine max transition, port buffers | 150 ps, a buffer at every port | pass, every input buffered at the floorplan | `2026-12-25-boundary-hold-reset`, 0898245 |
-| Engine static IR drop | 1.0% | 0.42% | `2026-12-27-rebuild`, 4088b55 |
-| Engine DRC, LVS | no class of error beyond a stock block's | DRC 3 of 3 items, LVS 7 of 7 items | `2026-12-27-rebuild`, 4088b55 |
-| Engine port skew, clock slew | within 44.4 ps of the mean, 60 ps at TT | 23.1 ps, 21.6 ps | `2026-12-27-rebuild`, 4088b55 |
-| Engine power | | 43.14 mW | `2026-12-27-rebuild`, 4088b55 |
+| Engine static IR drop | 1.0% | 0.42% | `2026-12-28-pcd_top-reset-bound`, de41084 |
+| Engine DRC, LVS | no class of error beyond a stock block's | DRC 3 of 3 items, LVS 7 of 7 items | `2026-12-28-pcd_top-reset-bound`, de41084 |
+| Engine port skew, clock slew | within 44.4 ps of the mean, 60 ps at TT | 23.5 ps, 24.9 ps | `2026-12-28-pcd_top-reset-bound`, de41084 |
+| Engine power | | 43.15 mW | `2026-12-28-pcd_top-reset-bound`, de41084 |
 | Engine hold buffers, SLVT | under 10% of cell area, at most 35% of cells | 4.32%, 4.1% | `make checks` on `2026-12-25-boundary-hold-reset`, 0898245 |
 | Engine B0 exposure (own check) | under 3% of instances for A0's margins | 682 of 64,571 instances, 1.1% (671 nets over 100 ps, 11 endpoints under 5 ps) | `make checks` on `2026-12-25-pcd_engine-final`, 2d800c6 |
 | Engine B0 repair | at most 4% of instances changed, setup at or above zero | 1,410 of 2,631 changed to global route (1,146 Vt swaps, 304 resizes, 86 buffers); setup +23.9 ps and FF hold +1.0 ps after the swaps, not timed after the rest; not yet routed | `2026-12-25-boundary-hold-reset`, 0898245 |
 | Top setup at placement, SS | WNS no worse than -45 ps | WNS -62.0 ps, TNS -0.197 ns with the egress relays, worst the ingress credit outputs on an ideal clock (6 threads); -139.7 ps, TNS -6.02 ns without them on the same netlist (8 threads), worst the egress read select to the stage registers | `2026-12-26-pcd_top-egress-relay`, bd54e23 |
 | Top clock tree | spine registers within 60 ps at SS once routed, port registers within 44.4 ps of the mean, engines' leaves within 30 ps of the spine's mean at both corners, clock slew 60 ps at TT | clock tree stage: spread 63.9 ps (SS) and 51.7 ps (FF) on mean arrivals, port registers within 23.2 ps (SS) and 28.9 ps (FF), engines +6 to +27 ps (SS) and -20 to -10 ps (FF), clock slew 41.8 ps at SS; at global route on the engine views of run `2026-12-25-boundary-hold-reset` the register groups spread from 687 to 786 ps at SS, and within 732.7 to 753.2 ps once balanced on the routes; on the rebuilt floorplan the balanced groups lie within 711.3 to 762.8 ps at SS, one gated group of the spine 39 ps late, and retry timer 3's clock gate drives its tree at 304.2 ps of slew; on that route's extraction the south band's registers stood 82.3 ps and the north band's 55.7 ps before the spine's mean at SS, and the engines' registers 10 to 62 ps before it over SS and FF, which the routed balance moved to within 10 ps (bands, SS) and -22 to +14 ps (engines, either corner) by whole buffers | `2026-12-25-pcd_top-clock-corners`, 553d998; `2026-12-26-pcd_top-grt-balance`, ed6c20d; `2026-12-26-pcd_top-egress-spread`, 4f3f966; `2026-12-26-pcd_top-routed-balance`, ab858a1; stands in `signoff/pending` |
-| Top setup, hold and overflow, global route | no overflow before detailed routing | 3 overflow at the first route and 3 after the repairs and the balance; after the balance SS setup -191.2 ps (TNS -31.4 ns), hold -59.0 ps at SS and -81.3 ps at FF; on the engine views of run `2026-12-26-rebuild` 1 and 2 overflow, -220.2 ps of setup and -112.6 ps of hold at FF | `2026-12-27-rebuild`, 4088b55; stands in `signoff/pending` |
+| Top setup, hold and overflow, global route | no overflow before detailed routing | 3 overflow at the first route and 3 after the repairs and the balance; after the balance SS setup -292.8 ps (TNS -25.6 ns), hold -119.1 ps at SS and -66.4 ps at FF; in run `2026-12-27-rebuild` (4088b55) 3 and 3 overflow, -191.2 ps of setup and -81.3 ps of hold at FF | `2026-12-28-pcd_top-reset-bound`, 0906c33; stands in `signoff/pending` |
+| Top reset assertion bound (own reading at global route) | `rst_n` to the D pins behind `ingK_credit` and `egrJ_valid` within 888.8 ps | -22.0 ps at SS into `g_ingress[1].u_port.pin_credit_reg`, -5.2 ps into port 2's, the other four met (+11.6 ps the worst); sign-off read -30.9 ps in scan_shift on the detailed route of run `2026-12-26-pcd_top-egress-spread` | `2026-12-28-pcd_top-reset-bound`, 0906c33; stands in `signoff/pending` |
+| Top engine boundary (own reading at global route) | setup and hold met at SS and FF | setup -292.8 ps into `u_engine_3` and -179.5 ps out of `u_engine_0` at SS; hold +40.3 ps into and +95.0 ps out of the engines at SS, and at the clock tree stage +15.8 and +9.8 ps at FF | `2026-12-28-pcd_top-reset-bound`, 0906c33; stands in `signoff/pending` |
 | Top power, static IR drop | power with each engine at its own run's figure; IR 2.0% at the top | 401.23 mW (run `2026-12-24-pcd_top-rebuild`); IR 0.89% on VDD and 1.25% on VSS, with the upper straps at the engines' pitch (2.05% on VDD before, at the two west engines) | `signoff run --only power,ir,routing,grid,lvs` on the final database of the detailed route before its repair, `2026-12-26-rebuild`, 7be9e3c |
 | Top timing, routed and extracted, both modes | no violation | func: SS setup -197.7 ps on 1,856 endpoints (109.7 ns in all), hold -150.6 ps at SS, -119.3 ps at TT and -102.9 ps at FF (1,531 endpoints); scan_shift: the same hold, setup -30.9 ps on one endpoint | `signoff run` on the final database of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
 | Top max transition, port buffers | 150 ps | 990 pins over at SS, 457 at FF, worst 2.705 ns on the one tie-high net (41 reset copy pins across the die), now split in the floorplan script but not yet built; every port buffered | `signoff run` on the final database of the detailed route before its repair, `2026-12-26-pcd_top-egress-spread`, 4f3f966; stands in `signoff/pending` |
@@ -65,14 +67,15 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 - Router short at the centre channel. Both detailed routes of run `2026-12-26-rebuild` left the same 6 markers on one net between two repair buffers, from the centre channel (370.98, 148.50) to the spine above `u_engine_5` (341.50, 187.38), shorted on M2 to M6 into the engine's north-east corner and once into VSS. LVS reports it as the top's one short. The cause has not been found.
 - Clock tree once routed. Each balance moves whole delay buffers of about 22 ps at SS and 14 ps at FF, and a band or engine balanced on the mean of SS and FF stays up to about 20 ps off at each corner. The port skew and clock slew checks have not been run on a route since run `2026-12-24-pcd_top-rebuild`.
 - IR drop, RTL match and routing at the top have not been read by sign-off on a repaired route. The IR check read 0.89% on VDD and 1.25% on VSS before the repair.
-- Run time. On the machine of run `2026-12-27-rebuild` the engine took 3 h 15 min to its views, and the top 44 min for its clock tree stage and 56 min for its global route, 1.7 to 3.1 times as long as on the machine before. The top's two detailed routes (before and after its routed repair) then take longer than a working day between them.
+- Run time. On the machine of run `2026-12-27-rebuild` the engine took 3 h 15 min to its views, and the top 44 min for its clock tree stage and 56 min for its global route. On the machine of run `2026-12-28-pcd_top-reset-bound` the engine took 1 h 25 min from its placement to its views, and the top 17 min for its clock tree stage and 29 min for its global route. The top's two detailed routes (before and after its routed repair) and its sign-off take longer than a working session between them.
 - B0. The engine's B0 repair changes 1,410 of 2,631 allowed cells up to its global route (run `2026-12-25-boundary-hold-reset`), and its detailed route has not ended in either of two tries (run `2026-12-26-pcd_engine-b0-route`). The top's B0 rules were tried only on the old routed top. No B0 database has been signed off at either level. B0's 100 ps slew limit comes from its SDC, because the locked limits' `max_slew_ns` cannot be restated.
 - The top's B0 exposure (8,694 against 3,229 allowed, run `2026-12-24-pcd_top-rebuild`) has not been measured on the present floorplan, which repairs slew with a 35% margin for it.
 - The hand-off target (`make handoff`) was run only on older A0 engine databases, and not for the top or B0.
 - The top's functional crossings from `scan_in` into the engines' chains are listed as static in `signoff/pcd_top.toml`, which sign-off takes on the reason alone. The top's func constraints drop setup from `scan_in` (3f4e2a7), with the target check `scan_in loads other than SI`, the scan shift simulation and the kit's SE-conditioned SI checks as the proof.
 - The engine's scan chains end in a buffer at the last flop and one at the `scan_out` pin, and `repair_design` does not split the wire between them (up to about 120 um). At 6 threads four such pins broke the slew limit (run `2026-12-23-pcd_top-signoff`), at 8 threads none did.
 - The engine is about twice its cell estimate at every setting of `CHASE_POSITIONS` (see the plan's Sizing section). A sparse failing row costs a Chase pass about 50 cycles at 8 positions, 36 at 16 and 30 at 32 (the slope of one Chase pass over 2, 4 and 8 evenly spread failing rows, in RTL simulation by `tests/unit/chase_row_cost.py`), because words are written back in order behind a 4-word queue. Logic that no failing row uses remains in the Chase unit (the single-flip cancel path, the corrected flag, one fold buffer entry), and the ten pair patterns and the empty pattern never win on a failing row, although they are part of the specified 16 patterns.
-- The reset copies put 21 flops outside the scan chains, and no script places them. The bound on the reset assertion to the egress stages' valid registers is missed by 29.9 ps at placement, because the path runs from the south pin to the synchroniser and on to the stage's copy in the north band, and was met from the clock tree stage on (30.0 ps at global route in run `2026-12-26-pcd_top-grt-balance`).
+- Reset assertion bound. The one-period bound from `rst_n` to the registers behind `ingK_credit` and `egrJ_valid` is not met in the layout, so the interface's promise that those ports are low from the second rising edge of `clk` after `rst_n` falls holds in the RTL but is not yet shown for the layout. Sign-off read -30.9 ps in scan_shift on the detailed route of run `2026-12-26-pcd_top-egress-spread`. With the synchroniser and the reset copies in SLVT (884e16f), the global route of run `2026-12-28-pcd_top-reset-bound` misses by 22.0 ps into `g_ingress[1]`'s credit register, because the path climbs from the synchroniser to the port's copy and reset gate in the spine and comes back down to the credit register at the south pin. Fixing the synchroniser and the ingress copies in the south band was tried at placement and made other paths worse. The reset copies put 21 flops outside the scan chains.
+- Paths through the reset clears. With `sta_preset_clear_arcs_enabled`, the timer also starts paths at the synchroniser's clock pin and runs them through the copies' clears into every register they reset, within one period. They miss by up to 108.2 ps at the global route of run `2026-12-28-pcd_top-reset-bound`. The synchroniser's output only rises on a clock edge, so these paths cannot occur, but no constraint with a proof covers them yet.
 - `flow/cts_skew.tcl` still carries the top's tap-sharing option, which only the old tap scheme used. `flow/sdc_readback.tcl` repeats the Liberty loop of `flow/corners.tcl`, which every stage's checksum covers.
 
 ## Build and test
