@@ -37,7 +37,7 @@ endef
 openroad = /usr/bin/time -v -o $(@D)/$(1).time openroad -no_init -no_splash -exit -threads $(THREADS) -log $(@D)/$(1).log $(2) > /dev/null
 yosys = /usr/bin/time -v -o $(@D)/$(1).time yosys -q -l $(@D)/$(1).log -c $(2) > /dev/null
 
-.PHONY: all signoff libs engine-synth engine-floorplan engine-place engine-abstract engine-views engine-check ci ci-model ci-function ci-layout \
+.PHONY: all signoff proof libs engine-synth engine-floorplan engine-place engine-abstract engine-views engine-check ci ci-model ci-function ci-layout \
 	top-synth top-floorplan top-place top-check ci-place images pictures clean FORCE
 FORCE:
 
@@ -193,8 +193,12 @@ CI := $(BUILD)/ci
 ci: ci-model
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
-ci-model:
+ci-model: proof
 	python3 model/test_model.py
+
+# Prove that the reset synchroniser's output never falls on a clock edge, for the top's false path through the clears
+proof:
+	sby -f -d $(BUILD)/formal/reset_sync tests/formal/pcd_reset_sync.sby
 
 ci-function:
 	signoff run signoff/pcd_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI)/pcd_top

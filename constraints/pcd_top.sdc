@@ -102,3 +102,11 @@ set_max_delay -ignore_clock_latency 888.8 -from [get_ports rst_n] -to $reset_syn
 set quiet_registers [get_fanin -to [get_ports {ing*_credit egr*_valid}] -startpoints_only -only_cells]
 set quiet_inputs [get_pins -of_objects $quiet_registers -filter "direction == input && name == D"]
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports rst_n] -to $quiet_inputs
+
+# Leave out clocked falls of the synchroniser's output through the copies' clears
+# With the clear arcs enabled, the timer also starts paths at the synchroniser's clock pin that fall through each
+# copy's clear into every register that the copy resets, within one period. After a reset the synchroniser's output
+# never falls on a clock edge, which tests/formal/pcd_reset_sync.sby proves, so those paths cannot occur. Its rise
+# on the releasing edge keeps its recovery check at each copy.
+set reset_copy_clears [get_pins -of_objects [get_cells *rst_copy_n_reg] -filter "name == RESETN"]
+set_false_path -from [get_cells u_reset_sync.rst_sync_n_reg] -fall_through $reset_copy_clears

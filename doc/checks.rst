@@ -140,6 +140,11 @@ The check fails when a driver has no parasitics, when no path crosses an engine 
 
 Note that the port budgets count from the mean clock arrival of the registers in the session, which here includes the engines' registers, so port paths read slightly differently from the top's own sign-off. The flat figures judge the boundary paths, and the top's sign-off judges the ports.
 
+Reset synchroniser proof
+------------------------
+
+The top's constraints leave out the paths that start at the synchroniser's clock pin and fall through a reset copy's clear, because the synchroniser's output never falls on a clock edge once the block has been reset. ``tests/formal/pcd_reset_sync.sby`` proves that by k-induction (SymbiYosys with Yices, depth 8) on ``pcd_reset_sync`` alone, starting in reset: with ``rst_n`` high before and after a rising edge of ``clk``, a high output stays high. ``make proof`` runs it into ``build/formal/reset_sync/``, and ``make ci`` runs it with the model's tests.
+
 Seen to fail
 ------------
 
@@ -170,6 +175,9 @@ Each check was run once on a bad input, made from the databases and netlists of 
    * - targets
      - a copy of the top's placed database with ``u_engine_1`` moved 2 um east
      - ``FAIL widest channel between engines 13.472 um``
+   * - reset synchroniser proof
+     - a copy of ``rtl/pcd_reset_sync.sv`` whose first flop loads its own inverse instead of 1
+     - ``BMC failed!`` at the assertion of ``tests/formal/pcd_reset_sync_proof.sv`` and ``DONE (FAIL, rc=2)``
    * - flat timing
      - a run before the top had any sign-off output
      - ``FAIL  missing input build/signoff/pcd_top/layout/final.v`` and exit status 1. The check has not yet run on real inputs.

@@ -160,7 +160,7 @@ Every port budget counts from the mean clock arrival at the block's registers, n
 Reset
 -----
 
-``rst_n`` is active low and asynchronous at the pin, and reaches only the two-flop synchroniser ``pcd_reset_sync`` in the spine, from which registered copies reset every region and engine. You can assert and release it at any time relative to ``clk``. Hold it low for at least 8 cycles of ``clk``. The constraints bound the path inside the block from the pin to the synchroniser to one clock period (888.8 ps), and so is the assertion from the pin through the clears of the synchroniser and the copies to the registers that drive ``ingK_credit`` and ``egrJ_valid``. Every other register is bound to 8 periods, and none of these paths has a hold check. OpenSTA times through a clear pin only with ``sta_preset_clear_arcs_enabled`` set, so the hand-off SDC of the top sets it, and your own timing of the block must set it too.
+``rst_n`` is active low and asynchronous at the pin, and reaches only the two-flop synchroniser ``pcd_reset_sync`` in the spine, from which registered copies reset every region and engine. You can assert and release it at any time relative to ``clk``. Hold it low for at least 8 cycles of ``clk``. The constraints bound the path inside the block from the pin to the synchroniser to one clock period (888.8 ps), and so is the assertion from the pin through the clears of the synchroniser and the copies to the registers that drive ``ingK_credit`` and ``egrJ_valid``. Every other register is bound to 8 periods, and none of these paths has a hold check. OpenSTA times through a clear pin only with ``sta_preset_clear_arcs_enabled`` set, so the hand-off SDC of the top sets it, and your own timing of the block must set it too. With it set, the timer also starts paths at the synchroniser's clock pin that fall through the copies' clears. Those cannot occur, because the synchroniser's output never falls on a clock edge once the block has been reset, so the same SDC leaves them out and keeps the copies' recovery checks.
 
 ``rst_n`` is also the reset of the block's link partners. Reset the four channel controllers and the buffer manager with the same signal, so that a controller clears its credit count and the buffer manager drops any open egress packet while the block is in reset. From the second rising edge of ``clk`` after ``rst_n`` falls, the block holds every ``ingK_credit`` and ``egrJ_valid`` low. The link partners are in reset by then and discard any credit or egress beat that the block shows before that edge. The ingress ports hand out their 8 initial credits as pulses only after ``rst_n`` has been high for 16 edges of ``clk``, so a controller may send from the cycle after its first credit arrives. The exact edges are given in *Interface*, section *Reset*.
 
