@@ -95,7 +95,7 @@ The clock tree and global route figures were read by a probe in a session of one
 
 A second change was tried at placement in a side folder and not kept: the synchroniser and the rst_n buffer fixed in the south band at the rst_n pin, and each ingress port's copy at its credit pin. The credit register's reset gate stayed in the spine with the rest of the port's logic, so the path still climbed to it and came back, through the copy's own net now. Ingress ports 1 and 2 gained (+159.7 and +118.4 ps) but port 3 fell to -0.3 ps, ``g_egress[0]`` to -3.0 ps, and the ``ing0_credit`` output from -20.8 to -81.0 ps, with placement WNS -81.0 ps against -20.8 ps.
 
-With ``sta_preset_clear_arcs_enabled`` set, the timer also starts paths at the synchroniser's clock pin and runs them through the copies' clear arcs into every register that a copy resets, in one period. On the global route they miss by up to 108.2 ps (``u_reset_sync.rst_sync_n_reg`` to ``u_dispatch.wait_no[7]_reg``). The synchroniser's output can only rise at a clock edge, since both of its flops clear together and its first flop's D is tied high, so the falling edge that such a path needs never leaves the synchroniser on a clock edge. No constraint covers them yet.
+With ``sta_preset_clear_arcs_enabled`` set, the timer also starts paths at the synchroniser's clock pin and runs them through the copies' clear arcs into every register that a copy resets, in one period. On the global route they miss by up to 108.2 ps (``u_reset_sync.rst_sync_n_reg`` to ``u_dispatch.wait_no[7]_reg``). The synchroniser's output can only rise at a clock edge, since both of its flops clear together and its first flop's D is tied high, so the falling edge that such a path needs never leaves the synchroniser on a clock edge. The top's SDC now leaves those falls out (d4afc12), with ``tests/formal/pcd_reset_sync.sby`` as the proof, which passed by k-induction and failed on a copy whose first flop loads its own inverse. On the placed top of this run the exception took the paths from the synchroniser's clock pin from 783 to the 19 recovery checks at the copies, whose worst slack stayed +316.3 ps at SS on placement estimates. ``signoff run --early`` on the top's synthesised netlist passed its exceptions, constrained and sdc checks with it.
 
 Top to its global route
 -----------------------

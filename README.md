@@ -75,7 +75,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 - The engine's scan chains end in a buffer at the last flop and one at the `scan_out` pin, and `repair_design` does not split the wire between them (up to about 120 um). At 6 threads four such pins broke the slew limit (run `2026-12-23-pcd_top-signoff`), at 8 threads none did.
 - The engine is about twice its cell estimate at every setting of `CHASE_POSITIONS` (see the plan's Sizing section). A sparse failing row costs a Chase pass about 50 cycles at 8 positions, 36 at 16 and 30 at 32 (the slope of one Chase pass over 2, 4 and 8 evenly spread failing rows, in RTL simulation by `tests/unit/chase_row_cost.py`), because words are written back in order behind a 4-word queue. Logic that no failing row uses remains in the Chase unit (the single-flip cancel path, the corrected flag, one fold buffer entry), and the ten pair patterns and the empty pattern never win on a failing row, although they are part of the specified 16 patterns.
 - Reset assertion bound. The one-period bound from `rst_n` to the registers behind `ingK_credit` and `egrJ_valid` is not met in the layout, so the interface's promise that those ports are low from the second rising edge of `clk` after `rst_n` falls holds in the RTL but is not yet shown for the layout. Sign-off read -30.9 ps in scan_shift on the detailed route of run `2026-12-26-pcd_top-egress-spread`. With the synchroniser and the reset copies in SLVT (884e16f), the global route of run `2026-12-28-pcd_top-reset-bound` misses by 22.0 ps into `g_ingress[1]`'s credit register, because the path climbs from the synchroniser to the port's copy and reset gate in the spine and comes back down to the credit register at the south pin. Fixing the synchroniser and the ingress copies in the south band was tried at placement and made other paths worse. The reset copies put 21 flops outside the scan chains.
-- Paths through the reset clears. With `sta_preset_clear_arcs_enabled`, the timer also starts paths at the synchroniser's clock pin and runs them through the copies' clears into every register they reset, within one period. They miss by up to 108.2 ps at the global route of run `2026-12-28-pcd_top-reset-bound`. The synchroniser's output only rises on a clock edge, so these paths cannot occur, but no constraint with a proof covers them yet.
+- Paths through the reset clears. With `sta_preset_clear_arcs_enabled`, the timer also started paths at the synchroniser's clock pin and ran them through the copies' clears into every register they reset, within one period, and they missed by up to 108.2 ps at the global route of run `2026-12-28-pcd_top-reset-bound`. Since d4afc12 the top's SDC leaves them out, because the synchroniser's output never falls on a clock edge once the block has been reset, which `make proof` shows (`doc/checks.rst`). On the placed top the exception takes out 764 such paths and keeps the 19 recovery checks at the copies. No layout has been timed with it yet.
 - `flow/cts_skew.tcl` still carries the top's tap-sharing option, which only the old tap scheme used. `flow/sdc_readback.tcl` repeats the Liberty loop of `flow/corners.tcl`, which every stage's checksum covers.
 
 ## Build and test
@@ -84,7 +84,7 @@ The test command, which `.ci/run` calls after installing its packages:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side. From a clean clone with an empty HOME it took 15 min 24 s on an idle machine (commit b6f1543), and between 14 and 28 minutes with routing runs beside it, last 16 min 20 s at 7be9e3c, 25 min 21 s at faa2ca0, 22 min 15 s at 4088b55 beside the top's global route on a slower machine, 24 min 18 s at f09c7fc on that machine alone, and 14 min 19 s at b1eddd7 on an idle machine. Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
+It runs the reference model's tests, the reset synchroniser's proof (`make proof`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side. From a clean clone with an empty HOME it took 15 min 24 s on an idle machine (commit b6f1543), and between 14 and 28 minutes with routing runs beside it, last 16 min 20 s at 7be9e3c, 25 min 21 s at faa2ca0, 22 min 15 s at 4088b55 beside the top's global route on a slower machine, 24 min 18 s at f09c7fc on that machine alone, and 14 min 19 s at b1eddd7 on an idle machine. Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
 
 `make` builds both levels to GDS: the engine through routing, a timing repair on its extracted routes, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. The top's routed database gets a timing repair on its extracted wires with a full route of every net after it, and then Vt swaps in place on the extracted wires of that route. In run `2026-12-26-rebuild` the engine took 1 h 31 min from an empty folder to its views at 8 threads (detailed routing 1 h 3 min, 23.2 GB), and the top 31 min for its global route stage at 8 threads, 1 h 13 min for its detailed route at 12 threads (21.0 GB) and 1 h 39 min for the full route after its repair at 10 threads. The engine's whole `signoff` run takes about 28 to 38 minutes at `-j 6`, the top's about 2 hours at `-j 10`. `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
 
@@ -94,7 +94,7 @@ The project's own checks for what `signoff` does not measure are `make checks` (
 
 ## Tools
 
-The flow needs Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, Python 3.11, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Sign-off is the machine's `signoff` command, which reads `signoff/pcd_top.toml` and `signoff/pcd_engine.toml`, and for B0 `signoff/pcd_top_b0.toml` and `signoff/pcd_engine_b0.toml`. Only its SIGNOFF PASS counts as signed off.
+The flow needs Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout with its Python module, Python 3.11, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Sign-off is the machine's `signoff` command, which reads `signoff/pcd_top.toml` and `signoff/pcd_engine.toml`, and for B0 `signoff/pcd_top_b0.toml` and `signoff/pcd_engine_b0.toml`. Only its SIGNOFF PASS counts as signed off.
 
 ## Layout of the repository
 
