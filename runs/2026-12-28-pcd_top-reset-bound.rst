@@ -153,7 +153,15 @@ Hold across the boundary was met at both corners on placement estimates. Setup a
 Detailed route
 --------------
 
-The detailed route started from this global route at 10 threads, beside the engine's B0 repair. Its outcome is not part of this record.
+The detailed route ran from this global route at 10 threads in 1 h 18 min (19.5 GB peak) and left 6 markers, all on one net, as both detailed routes of run ``2026-12-26-rebuild`` did at the same corner::
+
+    violation type: Short
+    	srcs: inst:u_engine_5 net:net54702
+    	bbox = (368.7250, 178.9440) - (368.8120, 178.9680) on Layer M4
+    Figure router_violations: 6
+    Detailed routing: stage took 4719 s
+
+``net54702`` runs from a buffer that placement's repair put in the centre channel (``place54703`` at 370.98, 172.26 um) to eight ingress buffer entries of port 2 in the spine at about (321, 193) um. The router cut the north-east corner of ``u_engine_5`` (its outline ends at 369.85, 186.04 um) with a stack from M2 to M6 about 1 um inside the outline, shorted into the engine and once into VSS. In all three routes the shorted net leaves a repair buffer in the centre channel below its mouth for loads to the west in the spine. The centre channel carries the wires of ingress ports 1 and 2, where each of the other two channels carries one port. The route has not been repaired, extracted or signed off.
 
 B0 engine
 ---------

@@ -984,10 +984,10 @@ Every run that decided something, in order. Setup figures are at the slow corner
      - 0
      - 9,728.5 um2
    * - same run, top
-     - global route; reset bound -22.0 ps into ``g_ingress[1]``'s credit register, boundary setup -292.8 ps
+     - detailed route, 6 markers on one net at ``u_engine_5``'s corner; at global route the reset bound -22.0 ps into ``g_ingress[1]``'s credit register, boundary setup -292.8 ps
      - -292.8 (after the balance)
      - -25,552
      - -119.1 (SS), -66.4 (FF)
      - 3 first, 3 final
-     - -
+     - 6
      - -

@@ -12,7 +12,7 @@ The design is **not signed off**. RTL freeze was declared at fd7ec52, and three 
 
 The engine (`pcd_engine`) is signed off. A whole `signoff run signoff/pcd_engine.toml` on the engine that `make` built with the scripts of de41084 on a replaced machine gives **SIGNOFF PASS pcd_engine** (29 checks passed, none pending), with setup +23.9 ps at SS and hold +0.72 ps at FF (run `2026-12-28-pcd_top-reset-bound`). The engine's inputs that a spine register drives through wire alone are timed from its mean clock arrival, and the rest from 30 ps after it. The engine's B0 revision has not been signed off.
 
-The last whole sign-off run of the top (`pcd_top`) was run `2026-12-24-pcd_top-rebuild`, on an earlier floorplan and clock tree. Its present floorplan has the spine clock structure (a trunk up the centre channel and balanced repeater trees along the spine and the bands), the egress pins spread over the north edge with a relay buffer for each egress bit at both ends of its channel, and the upper power straps at the engines' pitch. Built in full in run `2026-12-26-rebuild` (scripts of 5188ba8), it routed in detail to 6 markers, all on one net shorted into the north-east corner of `u_engine_5` at the mouth of the centre channel, and after its routed repair and a full route of every net the final stage read -72.0 ps of setup at SS and -49.8 ps of hold at FF in its own two-corner session. Sign-off's IR check read 0.89% on VDD and 1.25% on VSS on that route before its repair, and its LVS found the one short. No sign-off run has read the repaired route for timing. A stage of Vt swaps in place on the repaired route's extracted wires now runs before the final stage (4a44b3c), and has run only on the engine. On a slower replaced machine the top was built again to its global route in run `2026-12-27-rebuild` (scripts of 4088b55), whose placement and clock tree stage gave the figures of the run before to the tenth of a ps. On the new engine views its global route left 3 overflow and, after the clock balance, -191.2 ps of setup at SS and -81.3 ps of hold at FF. On another replaced machine the top was built to its global route once more in run `2026-12-28-pcd_top-reset-bound` (scripts of 0906c33), with its asynchronous reset flops in SLVT: 3 overflow, -292.8 ps of setup at SS, worst on the paths across the engine boundary and the egress read select, and -119.1 ps of hold at SS and -66.4 ps at FF. Neither global route has been routed in detail to the end.
+The last whole sign-off run of the top (`pcd_top`) was run `2026-12-24-pcd_top-rebuild`, on an earlier floorplan and clock tree. Its present floorplan has the spine clock structure (a trunk up the centre channel and balanced repeater trees along the spine and the bands), the egress pins spread over the north edge with a relay buffer for each egress bit at both ends of its channel, and the upper power straps at the engines' pitch. Built in full in run `2026-12-26-rebuild` (scripts of 5188ba8), it routed in detail to 6 markers, all on one net shorted into the north-east corner of `u_engine_5` at the mouth of the centre channel, and after its routed repair and a full route of every net the final stage read -72.0 ps of setup at SS and -49.8 ps of hold at FF in its own two-corner session. Sign-off's IR check read 0.89% on VDD and 1.25% on VSS on that route before its repair, and its LVS found the one short. No sign-off run has read the repaired route for timing. A stage of Vt swaps in place on the repaired route's extracted wires now runs before the final stage (4a44b3c), and has run only on the engine. On a slower replaced machine the top was built again to its global route in run `2026-12-27-rebuild` (scripts of 4088b55), whose placement and clock tree stage gave the figures of the run before to the tenth of a ps. On the new engine views its global route left 3 overflow and, after the clock balance, -191.2 ps of setup at SS and -81.3 ps of hold at FF. On another replaced machine the top was built to its global route once more in run `2026-12-28-pcd_top-reset-bound` (scripts of 0906c33), with its asynchronous reset flops in SLVT: 3 overflow, -292.8 ps of setup at SS, worst on the paths across the engine boundary and the egress read select, and -119.1 ps of hold at SS and -66.4 ps at FF. Its detailed route (1 h 18 min at 10 threads) left 6 markers, all on one net shorted into the north-east corner of `u_engine_5` at the mouth of the centre channel, the same corner as both routes of run `2026-12-26-rebuild`, and has not been repaired or signed off.
 
 B0 has rules and scripts at both levels (`make b0`, `signoff/pcd_engine_b0.toml`, `signoff/pcd_top_b0.toml`), and `make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). B0 has not been signed off at either level, and release 1.0 has not been declared.
 
@@ -64,7 +64,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 ## Open items
 
 - Top timing. On the repaired route of run `2026-12-26-rebuild` the worst setup paths are the ingress pin registers' fan-out to their buffer entries (-72.0 ps at SS) and the egress read select to the stage registers, which the routed repair had read as met on its global routes; the swap stage is meant for these. The worst hold misses are port inputs, the ingress data into their pin registers and `egrJ_ready` into the egress stages (-49.8 ps at FF). The port budgets count from a reference register's derated clock arrival, with no common path credit against the capturing register, so at the clock tree stage of run `2026-12-27-rebuild` an ingress input must reach its pin register about 75 ps after the mean at FF and within about 172 ps at SS, less the register's setup time. The registers behind those ports stand 5 to 22 ps after the mean, which narrows that window further, and `egr0_ready` shares its net with clock gate enables that have no setup slack, so the resizer's buffer at the net's driver does not fit. Ingress buffer entries fed across neighbouring spine leaves miss hold on their scan inputs, and the gated group of `clkspine_spine_0_1_1_1` (1,607 registers) stands about 43 ps after the spine's mean at SS once routed, with no delay buffer left to remove.
-- Router short at the centre channel. Both detailed routes of run `2026-12-26-rebuild` left the same 6 markers on one net between two repair buffers, from the centre channel (370.98, 148.50) to the spine above `u_engine_5` (341.50, 187.38), shorted on M2 to M6 into the engine's north-east corner and once into VSS. LVS reports it as the top's one short. The cause has not been found.
+- Router short at the centre channel. Both detailed routes of run `2026-12-26-rebuild`, and the one of run `2026-12-28-pcd_top-reset-bound` (`net54702`, from a repair buffer in the channel at (370.98, 172.26) to ingress port 2's buffer entries), left 6 markers on one net between two repair buffers, from the centre channel (370.98, 148.50) to the spine above `u_engine_5` (341.50, 187.38), shorted on M2 to M6 into the engine's north-east corner and once into VSS. LVS reports it as the top's one short. The cause has not been found.
 - Clock tree once routed. Each balance moves whole delay buffers of about 22 ps at SS and 14 ps at FF, and a band or engine balanced on the mean of SS and FF stays up to about 20 ps off at each corner. The port skew and clock slew checks have not been run on a route since run `2026-12-24-pcd_top-rebuild`.
 - IR drop, RTL match and routing at the top have not been read by sign-off on a repaired route. The IR check read 0.89% on VDD and 1.25% on VSS before the repair.
 - Run time. On the machine of run `2026-12-27-rebuild` the engine took 3 h 15 min to its views, and the top 44 min for its clock tree stage and 56 min for its global route. On the machine of run `2026-12-28-pcd_top-reset-bound` the engine took 1 h 25 min from its placement to its views, and the top 17 min for its clock tree stage and 29 min for its global route. The top's two detailed routes (before and after its routed repair) and its sign-off take longer than a working session between them.
