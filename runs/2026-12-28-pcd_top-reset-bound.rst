@@ -93,7 +93,34 @@ The clock tree and global route figures were read by a probe in a session of one
      1    8.41   34.18   69.58  887.12 v place46831/Y (BUFx3_ASAP7_75t_L)
                                 -21.97   slack (VIOLATED)
 
-A second change was tried at placement in a side folder and not kept: the synchroniser and the rst_n buffer fixed in the south band at the rst_n pin, and each ingress port's copy at its credit pin. The credit register's reset gate stayed in the spine with the rest of the port's logic, so the path still climbed to it and came back, through the copy's own net now. Ingress ports 1 and 2 gained (+159.7 and +118.4 ps) but port 3 fell to -0.3 ps, ``g_egress[0]`` to -3.0 ps, and the ``ing0_credit`` output from -20.8 to -81.0 ps, with placement WNS -81.0 ps against -20.8 ps.
+Two placements of the reset path were tried in a side folder and not kept. In the first, the synchroniser and the rst_n buffer were fixed in the south band at the rst_n pin, and each ingress port's copy at its credit pin. The credit register's reset gate stayed in the spine with the rest of the port's logic, so the path still climbed to it and came back, through the copy's own net now. Ingress ports 1 and 2 gained at placement (+159.7 and +118.4 ps), but port 3 fell to -0.3 ps, ``g_egress[0]`` to -3.0 ps and the ``ing0_credit`` output from -20.8 to -81.0 ps. In the second, the credit register, its reset gate and the inverter between the gate and the copy were fixed beside the copy at each credit pin as well, with the false path below in the SDC. It was taken through its clock tree stage and global route at 5 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS
+     - this run's top
+     - second placement of the reset path
+   * - reset bound, ingress credit registers (worst)
+     - -22.0 ps at global route
+     - +378.7 ps at global route (+402.2 ps at placement)
+   * - reset bound, ``g_egress[0]`` and ``g_egress[1]``
+     - +11.6 and +17.4 ps at global route
+     - -16.0 and +10.4 ps at global route
+   * - placement WNS
+     - -20.8 ps
+     - -7.1 ps
+   * - global route overflow, first and final
+     - 3, 3
+     - 9, 31
+   * - global route setup after the balance, WNS and TNS
+     - -292.8 ps, -25.6 ns
+     - -205.3 ps, -47.8 ns
+   * - global route hold at SS and FF
+     - -119.1 ps, -66.4 ps
+     - -26.4 ps, -39.5 ps
+
+The ingress paths then meet the bound with over 370 ps to spare, but the egress stage paths lost 27.6 ps with the synchroniser at the south pin, and the overflow rose, 5 of the first 5 reported at the edges of the centre channel. Keeping the ingress placement and leaving the synchroniser free is the next step.
 
 With ``sta_preset_clear_arcs_enabled`` set, the timer also starts paths at the synchroniser's clock pin and runs them through the copies' clear arcs into every register that a copy resets, in one period. On the global route they miss by up to 108.2 ps (``u_reset_sync.rst_sync_n_reg`` to ``u_dispatch.wait_no[7]_reg``). The synchroniser's output can only rise at a clock edge, since both of its flops clear together and its first flop's D is tied high, so the falling edge that such a path needs never leaves the synchroniser on a clock edge. The top's SDC now leaves those falls out (d4afc12), with ``tests/formal/pcd_reset_sync.sby`` as the proof, which passed by k-induction and failed on a copy whose first flop loads its own inverse. On the placed top of this run the exception took the paths from the synchroniser's clock pin from 783 to the 19 recovery checks at the copies, whose worst slack stayed +316.3 ps at SS on placement estimates. ``signoff run --early`` on the top's synthesised netlist passed its exceptions, constrained and sdc checks with it.
 

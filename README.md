@@ -74,7 +74,7 @@ RTL freeze is declared with the RTL as it stands at commit fd7ec52, whose last R
 - The top's functional crossings from `scan_in` into the engines' chains are listed as static in `signoff/pcd_top.toml`, which sign-off takes on the reason alone. The top's func constraints drop setup from `scan_in` (3f4e2a7), with the target check `scan_in loads other than SI`, the scan shift simulation and the kit's SE-conditioned SI checks as the proof.
 - The engine's scan chains end in a buffer at the last flop and one at the `scan_out` pin, and `repair_design` does not split the wire between them (up to about 120 um). At 6 threads four such pins broke the slew limit (run `2026-12-23-pcd_top-signoff`), at 8 threads none did.
 - The engine is about twice its cell estimate at every setting of `CHASE_POSITIONS` (see the plan's Sizing section). A sparse failing row costs a Chase pass about 50 cycles at 8 positions, 36 at 16 and 30 at 32 (the slope of one Chase pass over 2, 4 and 8 evenly spread failing rows, in RTL simulation by `tests/unit/chase_row_cost.py`), because words are written back in order behind a 4-word queue. Logic that no failing row uses remains in the Chase unit (the single-flip cancel path, the corrected flag, one fold buffer entry), and the ten pair patterns and the empty pattern never win on a failing row, although they are part of the specified 16 patterns.
-- Reset assertion bound. The one-period bound from `rst_n` to the registers behind `ingK_credit` and `egrJ_valid` is not met in the layout, so the interface's promise that those ports are low from the second rising edge of `clk` after `rst_n` falls holds in the RTL but is not yet shown for the layout. Sign-off read -30.9 ps in scan_shift on the detailed route of run `2026-12-26-pcd_top-egress-spread`. With the synchroniser and the reset copies in SLVT (884e16f), the global route of run `2026-12-28-pcd_top-reset-bound` misses by 22.0 ps into `g_ingress[1]`'s credit register, because the path climbs from the synchroniser to the port's copy and reset gate in the spine and comes back down to the credit register at the south pin. Fixing the synchroniser and the ingress copies in the south band was tried at placement and made other paths worse. The reset copies put 21 flops outside the scan chains.
+- Reset assertion bound. The one-period bound from `rst_n` to the registers behind `ingK_credit` and `egrJ_valid` is not met in the layout, so the interface's promise that those ports are low from the second rising edge of `clk` after `rst_n` falls holds in the RTL but is not yet shown for the layout. Sign-off read -30.9 ps in scan_shift on the detailed route of run `2026-12-26-pcd_top-egress-spread`. With the synchroniser and the reset copies in SLVT (884e16f), the global route of run `2026-12-28-pcd_top-reset-bound` misses by 22.0 ps into `g_ingress[1]`'s credit register, because the path climbs from the synchroniser to the port's copy and reset gate in the spine and comes back down to the credit register at the south pin. With each copy, reset gate and credit register fixed together at the credit pin and the synchroniser at the `rst_n` pin (a trial to global route in the same run), the ingress paths met the bound by 378.7 ps or more, but `g_egress[0]`'s missed by 16.0 ps and the overflow rose from 3 to 31, so the flow does not do it yet. The reset copies put 21 flops outside the scan chains.
 - Paths through the reset clears. With `sta_preset_clear_arcs_enabled`, the timer also started paths at the synchroniser's clock pin and ran them through the copies' clears into every register they reset, within one period, and they missed by up to 108.2 ps at the global route of run `2026-12-28-pcd_top-reset-bound`. Since d4afc12 the top's SDC leaves them out, because the synchroniser's output never falls on a clock edge once the block has been reset, which `make proof` shows (`doc/checks.rst`). On the placed top the exception takes out 764 such paths and keeps the 19 recovery checks at the copies. No layout has been timed with it yet.
 - `flow/cts_skew.tcl` still carries the top's tap-sharing option, which only the old tap scheme used. `flow/sdc_readback.tcl` repeats the Liberty loop of `flow/corners.tcl`, which every stage's checksum covers.
 
