@@ -200,9 +200,9 @@ B0 engine
     Figure b0_swapped_nets_over_slew_target: 26
     Figure b0_swapped_hold_endpoints_under_margin: 0
 
-Its detailed route stopped after 30 min on a pin without an access point (``u_columns.accumulator[1][181]_reg/SE``, DRT-1231), and the wrapper started it again without that net's wires.
+Its detailed route stopped after 30 min on a pin without an access point (``u_columns.accumulator[1][181]_reg/SE``, DRT-1231), and the wrapper started it again without that net's wires. The second try was stopped after 1 h in its first pass, to give the trial placement of the reset path its memory, so there is still no B0 engine database.
 
 Not done
 --------
 
-Sign-off and the flat timing script have not read this top, the reset bound is still missed by 22.0 ps at the global route, and the paths across the engine boundary miss setup by up to 292.8 ps there. The top's B0 was not worked on. There is no picture, because the top's layout was not drawn at any stage of this run.
+Sign-off and the flat timing script have not read this top, whose detailed route was neither repaired nor extracted. In the flow the reset bound is still missed by 22.0 ps at the global route, and the paths across the engine boundary miss setup by up to 292.8 ps there. The top's B0 was not worked on. There is no picture, because the top's layout was not drawn at any stage of this run.
