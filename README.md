@@ -84,7 +84,7 @@ The test command, which `.ci/run` calls after installing its packages:
 
     make ci
 
-It runs the reference model's tests, the reset synchroniser's proof (`make proof`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side. From a clean clone with an empty HOME it took 15 min 24 s on an idle machine (commit b6f1543), and between 14 and 28 minutes with routing runs beside it, last 16 min 20 s at 7be9e3c, 25 min 21 s at faa2ca0, 22 min 15 s at 4088b55 beside the top's global route on a slower machine, 24 min 18 s at f09c7fc on that machine alone, 14 min 19 s at b1eddd7 on an idle machine, and about 19 minutes at 09569b3 beside a top trial at 5 threads. Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
+It runs the reference model's tests, the reset synchroniser's proof (`make proof`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the engine's flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist. The function and layout halves run side by side. From a clean clone with an empty HOME it took 15 min 24 s on an idle machine (commit b6f1543), and between 14 and 28 minutes with routing runs beside it, last 16 min 20 s at 7be9e3c, 25 min 21 s at faa2ca0, 22 min 15 s at 4088b55 beside the top's global route on a slower machine, 24 min 18 s at f09c7fc on that machine alone, 14 min 19 s at b1eddd7 on an idle machine, and 15 min 22 s at 09569b3 on an idle machine. Items that fail and are listed in `signoff/pending` leave a run OPEN, which passes.
 
 `make` builds both levels to GDS: the engine through routing, a timing repair on its extracted routes, the final stage, GDS and one Liberty view per corner, and the top, which is floorplanned and placed on the placed engine's abstract and reads the routed engine's views from its clock tree on. The top's routed database gets a timing repair on its extracted wires with a full route of every net after it, and then Vt swaps in place on the extracted wires of that route. In run `2026-12-26-rebuild` the engine took 1 h 31 min from an empty folder to its views at 8 threads (detailed routing 1 h 3 min, 23.2 GB), and the top 31 min for its global route stage at 8 threads, 1 h 13 min for its detailed route at 12 threads (21.0 GB) and 1 h 39 min for the full route after its repair at 10 threads. The engine's whole `signoff` run takes about 28 to 38 minutes at `-j 6`, the top's about 2 hours at `-j 10`. `make signoff` runs `signoff` whole on the engine and then the top, followed by the project's own checks. Build products go to `build/`, which may be a link to a cache folder.
 
