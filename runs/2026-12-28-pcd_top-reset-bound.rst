@@ -188,6 +188,10 @@ The detailed route ran from this global route at 10 threads in 1 h 18 min (19.5 
     Figure router_violations: 6
     Detailed routing: stage took 4719 s
 
+.. image:: 2026-12-28-pcd_top-reset-bound.png
+
+The picture is the top's detailed route of this run by unit (``flow/clock_picture.tcl`` and ``flow/clock_picture.py`` run by hand on ``5_route.odb``, since the make target reads the final database): egress in blue, ingress in green, egress collection in orange, dispatch in purple, the clock structure's wires in red, and the eight engines hatched. The centre channel between ``u_engine_5`` and ``u_engine_6`` carries the wires of ingress ports 1 and 2, and its mouth into the spine is where the short lies.
+
 ``net54702`` runs from a buffer that placement's repair put in the centre channel (``place54703`` at 370.98, 172.26 um) to eight ingress buffer entries of port 2 in the spine at about (321, 193) um. The router cut the north-east corner of ``u_engine_5`` (its outline ends at 369.85, 186.04 um) with a stack from M2 to M6 about 1 um inside the outline, shorted into the engine and once into VSS. In all three routes the shorted net leaves a repair buffer in the centre channel below its mouth for loads to the west in the spine. The centre channel carries the wires of ingress ports 1 and 2, where each of the other two channels carries one port. The route has not been repaired, extracted or signed off.
 
 B0 engine
@@ -205,4 +209,4 @@ Its detailed route stopped after 30 min on a pin without an access point (``u_co
 Not done
 --------
 
-Sign-off and the flat timing script have not read this top, whose detailed route was neither repaired nor extracted. In the flow the reset bound is still missed by 22.0 ps at the global route, and the paths across the engine boundary miss setup by up to 292.8 ps there. The top's B0 was not worked on. There is no picture, because the top's layout was not drawn at any stage of this run.
+Sign-off and the flat timing script have not read this top, whose detailed route was neither repaired nor extracted. In the flow the reset bound is still missed by 22.0 ps at the global route, and the paths across the engine boundary miss setup by up to 292.8 ps there. The top's B0 was not worked on.
